@@ -1,0 +1,566 @@
+=====================================
+Zumbrota-LBP Beat Processor Macro
+=====================================
+
+.. ============================================================================
+.. spec.rst : macro specification and datasheet
+.. ============================================================================
+
+1. Description
+==============
+
+Zumbrota-LBP (``zlbp``) is a two-lane FMCW lidar beat processor, hardened as one flat ASAP7 macro. The SoC abuts
+eight instances in a row, one for each pair of optical phased-array receive apertures. Each lane takes one
+aperture's 12-bit I/Q beat samples at 1.44 GHz, one per cycle with no back-pressure, and turns each beam of 1,024
+samples into at most eight 64-bit point records. The processing is chirp correction, windowing, a 1,024-point
+FFT, magnitude, peak search and ghost rejection against the floor of each bin and against the peaks of
+neighbouring beams, including the beams of the adjacent apertures in the next instance.
+
+The macro has two clocks. The core clock ``clk`` runs at 694.4 ps and carries all data. The configuration ring
+runs on ``cfg_clk`` at 10 ns, asynchronous to ``clk``, and enters on the west edge and leaves on the east edge.
+
+The sizing parameter is ``LANES`` (1 or 2, default 2). Every figure in this document is for ``LANES`` = 2 unless
+stated.
+
+1.1 Conventions
+---------------
+
+All numbers are two's complement unless called unsigned. ``sat16(v)`` clamps ``v`` to [-32768, 32767].
+``>>`` is an arithmetic shift, so ``(v + 2^(k-1)) >> k`` rounds half up. Cycle numbers count rising edges of the
+clock of the port concerned. A signal is "in cycle c" when it is sampled by the rising edge that ends cycle c.
+An output "in cycle c" is the value that the output register holds between the edge that starts cycle c and the
+edge that ends it.
+
+2. Data Path of One Lane
+========================
+
+Every lane runs a free pipeline at one sample per cycle. Nothing stalls, so every latency below is a constant.
+A valid tag, a frame position (0 to 1,023) and a parameter-queue slot travel with each sample.
+
+The table below gives each unit with its cycle count. S is the cycle of the beam's accepted strobe at the pins,
+n is the frame position of a sample, t the FFT output index and k the natural bin number.
+
+=====  ================  ==========================================================  =====================
+Step   Unit              Function                                                    Cycle of the result
+=====  ================  ==========================================================  =====================
+1      ``zlbp_ingest``   pin registers, strobe check, 32-entry sample delay line     S + 34 + n
+2      ``zlbp_cal``      table read and interpolation at the strobe                  ready before S + 34
+3      ``zlbp_nco``,     phase and frequency accumulators, sine table, complex      S + 46 + n
+       ``zlbp_rotator``  rotation, gain
+4      ``zlbp_window``   window coefficient from the shared table, multiply          S + 52 + n
+5      ``zlbp_fft``      1,024-point radix-2^2 SDF FFT, bit-reversed output          S + 1,115 + t
+6      ``zlbp_mag``      I^2 + Q^2                                                   S + 1,119 + t
+7      ``zlbp_specbuf``  ping-pong spectrum buffer, natural-order readout            S + 2,147 + k
+8      ``zlbp_peak``     sorted top-eight local maxima                               S + 3,174 (list)
+9      ``zlbp_ghost``    list exchange, floor and neighbour rules                    S + 4,256 (decision)
+10     ``zlbp_stitch``   sub-bin offset, record format, fixed slot window            S + 4,261 to S + 4,268
+=====  ================  ==========================================================  =====================
+
+2.1 Ingest
+----------
+
+The ADC word of each lane (``adc_i``, ``adc_q``, ``adc_start``, ``adc_steer``) is registered at the pins. A beam
+starts with ``adc_start`` high for one cycle. The steering code on ``adc_steer`` in that cycle belongs to the beam.
+A strobe is accepted when all of the following hold:
+
+* the core is out of reset and the lane is running (section 7),
+* the lane is not clearing its floor table after a start,
+* no strobe was accepted in the 1,023 cycles before (an accepted strobe in cycle S blocks cycles S + 1 to
+  S + 1,023).
+
+A strobe refused because of the clear or because it came early is counted in ``STROBES_IGNORED``. A strobe that
+reaches a stopped lane is ignored without a count.
+
+The beam's frame is the 1,024 samples that reach the pins in cycles S + d to S + d + 1,023, where d (0 to 31) is
+the sample delay from the calibration table (2.2). A tapped delay line of 32 flip-flop stages aligns every frame
+to the strobe, so frame sample n leaves the ingest in cycle S + 34 + n whatever d is. The rest of the lane therefore
+runs at a fixed offset from the strobe, and frames never overlap even when d changes from beam to beam.
+
+Beams may follow each other back to back (strobes 1,024 cycles apart) or with any gap. During a gap the lane
+carries invalid samples and drains with its latency unchanged.
+
+2.2 Calibration
+---------------
+
+Each lane has a calibration table of 256 words of 64 bits (one ``fakeram_256x64``). The fields of a word are listed
+below.
+
+=========  ======  ========================  =====================================
+Bits       Width   Field                     Format
+=========  ======  ========================  =====================================
+[63:40]    24      frequency offset          signed, cycles of 2^24 per sample
+[39:24]    16      chirp-rate trim           signed, added to the frequency each sample
+[23:16]    8       sample delay              unsigned, bits [20:16] used, [23:21] ignored
+[15:0]     16      gain                      unsigned Q2.14 (16,384 = 1.0)
+=========  ======  ========================  =====================================
+
+At an accepted strobe with steering code ``steer``, the unit reads word ``a = steer[9:2]`` and word
+``min(a + 1, 255)``, and interpolates every field with ``f = steer[1:0]``::
+
+    v = v0 + floor(((v1 - v0) * f + 2) / 4)
+
+The frequency offset and the trim are interpolated as signed values, the delay (5 bits) and the gain as unsigned
+values. The results are ready before the frame's first sample leaves the ingest.
+
+2.3 NCO and rotator
+-------------------
+
+Each 12-bit sample x is widened to 16 bits as ``X = x * 16``. For the frame's samples n = 0 to 1,023 the NCO runs
+two 24-bit accumulators, both modulo 2^24::
+
+    phase(0) = 0,  freq(0) = F
+    phase(n+1) = phase(n) + freq(n)
+    freq(n+1)  = freq(n) + sign_extend(trim)
+
+where F is the interpolated frequency offset. The table index is ``i = phase(n)[23:14]`` (10 bits, truncated).
+
+The sine table is a quarter wave of 257 entries held in logic::
+
+    Q(j) = min(32767, floor(32768 * sin(2 * pi * j / 1024) + 0.5)),  j = 0 to 256
+
+and the full circle follows by symmetry with ``h = i[9:8]`` and ``j = i[7:0]``:
+
+====  ================  ================
+h     sin               cos
+====  ================  ================
+0     Q(j)              Q(256 - j)
+1     Q(256 - j)        -Q(j)
+2     -Q(j)             -Q(256 - j)
+3     -Q(256 - j)       Q(j)
+====  ================  ================
+
+The rotator multiplies by exp(-j theta), with c = cos and s = sin from the table, rounds each component once and
+saturates::
+
+    yi = sat16((Xi * c + Xq * s + 2^14) >> 15)
+    yq = sat16((Xq * c - Xi * s + 2^14) >> 15)
+
+The gain g (Q2.14) follows::
+
+    zi = sat16((yi * g + 2^13) >> 14)
+    zq = sat16((yq * g + 2^13) >> 14)
+
+The NCO and rotator take 12 cycles.
+
+2.4 Window
+----------
+
+The window is symmetric and 1,024 points long. The shared window table (one ``fakeram7_256x32`` at the south
+centre) holds its first half, T(0) to T(511), as unsigned Q1.15 coefficients: word j holds T(2j) in bits [15:0] and
+T(2j+1) in bits [31:16]. Sample n uses ``w = T(n)`` for n < 512 and ``w = T(1023 - n)`` otherwise::
+
+    wi = sat16((zi * w + 2^14) >> 15)
+    wq = sat16((zq * w + 2^14) >> 15)
+
+Both lanes read the table through one port. Each lane needs one word every two cycles, so the port serves the two
+lanes in alternate cycles and each lane fetches its next word ahead of use. The window takes 6 cycles.
+
+2.5 FFT
+-------
+
+The FFT is a 1,024-point radix-2^2 single-path delay-feedback pipeline with decimation in frequency: ten radix-2
+stages in five pairs. Pair p (0 to 4) works on blocks of ``Np = 1024 / 4^p`` samples. On a block
+x(0) to x(Np - 1) a pair computes:
+
+1. First butterfly, for n < Np/2: ``y(n) = H(x(n) + x(n + Np/2))``, ``y(n + Np/2) = H(x(n) - x(n + Np/2))``.
+2. Trivial factor, for 3Np/4 <= n < Np: ``y(n) = -j * y(n)``, that is (I, Q) becomes (Q, sat16(-I)).
+3. Second butterfly within each half, for n < Np/4:
+   ``z(n) = H(y(n) + y(n + Np/4))``, ``z(n + Np/4) = H(y(n) - y(n + Np/4))``.
+4. Twiddle after pairs 0 to 3: with ``n = q * Np/4 + r`` (q = 0 to 3),
+   ``z(n) = z(n) * W1024^(4^p * r * e(q))`` with e = (0, 2, 1, 3).
+5. The next pair works on each quarter as a block of its own.
+
+``H(v) = sat16((v + 1) >> 1)`` acts on I and Q separately, so every radix-2 stage scales by one half with rounding
+half up. A twiddle ``W1024^k = exp(-2 pi j k / 1024)`` is held as Q1.15 ``c = floor(32768 cos(theta) + 0.5)`` and
+``s = floor(32768 sin(theta) + 0.5)``, theta = -2 pi k / 1024, each clamped to [-32768, 32767]. The complex product
+is formed exactly and each component is rounded once::
+
+    re = sat16((zi * c - zq * s + 2^14) >> 15)
+    im = sat16((zi * s + zq * c + 2^14) >> 15)
+
+The output leaves in bit-reversed order: output index t carries bin ``k = bitrev10(t)``. Stage s (0 to 9) has a
+feedback delay of 512 >> s samples. Stage 0 uses one ``fakeram_256x64`` and stage 1 one ``fakeram7_128x64``, each
+holding two samples a word with reads and writes in alternate cycles. Stages 2 and 3 use one
+``fakeregfile_64x64`` each. Stages 4 to 9 use 2,016 flip-flops. The feedback loop of every stage, registers
+included, is exactly its delay. No address sequence reads and writes one word in the same cycle, because the
+macro models leave read-during-write undefined.
+
+With pos 0 of a frame at the FFT input in cycle T0, output index t leaves in cycle T0 + 1,063 + t: the 1,023-cycle
+fill and 40 cycles of butterfly, rounding and multiplier registers.
+
+2.6 Magnitude
+-------------
+
+``m = I^2 + Q^2`` as an unsigned 32-bit value. The largest sum is 2 x 32768^2 = 2^31, so the saturating result never
+needs to clip. The unit takes 4 cycles.
+
+2.7 Spectrum buffer
+-------------------
+
+Each lane has two ``fakeram_256x128`` buffers used in turn (ping-pong). Word w holds bins w, w + 256, w + 512 and
+w + 768 in bits [31:0], [63:32], [95:64] and [127:96]. Four consecutive FFT outputs 4u to 4u + 3 carry bins with
+the same low eight bits, so they fill one word, which is written once. While one buffer fills, the other is read in
+natural order, one bin per cycle: each word is read four times. With the last magnitude (t = 1,023) at the input in
+cycle T1, bin k leaves in cycle T1 + 5 + k.
+
+2.8 Peak detector
+-----------------
+
+Bin k is a local maximum when ``m(k) > m(k-1)`` and ``m(k) >= m(k+1)``, with ``m(-1) = m(1024) = 0``. So a plateau
+gives its lowest bin, and bins 0 and 1,023 can be peaks. The detector keeps the eight largest local maxima of the
+beam, sorted by magnitude with the lower bin first among equal magnitudes. This is the same as sorting all local
+maxima by (magnitude descending, bin ascending) and keeping the first eight. Each entry holds the bin (10 bits),
+its magnitude m and both neighbours' magnitudes a = m(k-1) and c = m(k+1) (32 bits each). The list and its count
+(0 to 8) are complete in cycle S + 3,174.
+
+3. Ghost Rejection and the Neighbour Exchange
+=============================================
+
+3.1 Peak lists on the neighbour buses
+-------------------------------------
+
+Each beam's list leaves the lane as one header word followed by one word for each entry, one word a cycle, in list
+order. The words of the 48-bit bus are listed below. The bus is zero in every other cycle.
+
+========  =====================  ==============================
+Bits      Header word            Peak word
+========  =====================  ==============================
+[47]      1 (valid)              1 (valid)
+[46]      1 (first)              0
+[45:42]   count (0 to 8)         0
+[41:32]   0                      bin
+[31:10]   0                      magnitude bits [31:10]
+[9:0]     steering code          magnitude bits [9:0]
+========  =====================  ==============================
+
+Lane 0's list leaves on ``nbrw_out`` and the last lane's list on ``nbre_out``, with the header in cycle
+H = S + 3,184 of the beam. With two lanes each lane's list also goes to the other lane through pipeline registers
+across the centre line.
+
+3.2 Which lists are neighbours
+------------------------------
+
+The neighbour lists of beam k of lane L are:
+
+* the lane's own beam k-1, when beam k's strobe came at most 1,024 + G cycles after beam k-1's, with G = 32,
+* the lane's own beam k+1, when its strobe came at most 1,024 + G cycles after beam k's,
+* one list from each of the two cross-aperture sources, chosen as in 3.3.
+
+With two lanes, lane 0's sources are lane 1 and ``nbrw_in``, and lane 1's sources are lane 0 and ``nbre_in``. With
+one lane, the sources are ``nbrw_in`` and ``nbre_in``.
+
+A list arrives in the cycle its header word reaches the lane: the cycle it is on ``nbrw_in`` or ``nbre_in``, or
+cycle H + 2 for a list from the other lane of the same macro.
+
+3.3 Selection of the cross-aperture list
+----------------------------------------
+
+Each lane keeps the last three lists from each cross-aperture source. Three are needed because the acceptance
+window below spans 2,081 cycles and a source can send one list every 1,024 cycles. A list from a source qualifies
+for beam k when
+
+* its steering code equals beam k's steering code, and
+* it arrived no earlier than H - 1,024 and no later than H + 1,056, where H is the cycle of beam k's own header.
+
+Among qualifying lists the one whose arrival is nearest to H is used, and the earlier one wins a tie. A source with
+no qualifying list is skipped for this beam and counted in ``SOURCES_MISSING``. A compliant source sends lists at
+least 1,024 cycles apart, which the strobe rule of 2.1 ensures, so no qualifying list can be displaced before the
+decision.
+
+3.4 Decision
+------------
+
+Beam k is judged in cycle D = H + 1,072 (1,024 + G + 16 after its own header), so the next beam's list, due by
+H + 1,056, is in. Each entry e of the beam's list (bin b, magnitude m) is accepted unless
+
+* m is below the floor of bin b (3.5), or
+* some peak of a neighbour list with bin b' where ``|b' - b| <= 1`` and magnitude M gives
+  ``m < (R * M) >> 16``, where R is the beam's sidelobe ratio (unsigned 16-bit fraction).
+
+The floor used for beam k is the table after the floor passes of every earlier beam of the lane.
+
+3.5 Floor
+---------
+
+Each lane keeps a recursive floor per bin in one ``fakeram_256x64``: word w holds bins 4w to 4w + 3 in bits
+[15:0], [31:16], [47:32] and [63:48]. A floor is a 16-bit code: exponent E in bits [15:11] and mantissa F in
+bits [10:0]. Its value is
+
+* F when E = 0,
+* (2048 + F) x 2^(E - 1) when E > 0.
+
+The code order equals the value order. A value v (below 2^32) is encoded by truncation: v itself when v < 2,048,
+else E = p - 10 and F = (v >> (p - 11)) - 2048, where p is the position of the leading one of v.
+
+Once a beam, after its decision, one read-modify-write pass over all 256 words updates every bin:
+
+1. Decay by the beam's shift s (0 to 15). Take the significand M (F when E = 0, 2048 + F otherwise) and
+   ``M' = M - max(1, M >> s)``, or 0 when M = 0. The code keeps E when M' >= 2,048 (E > 0) or E = 0, becomes
+   E = 0 with F = M' when E = 1, and becomes E - 1 with significand 2M' when E > 1 (s = 0 gives M' = 0 and code 0).
+   So every step removes at least one unit and every floor reaches zero.
+2. Raise each accepted bin to the larger code of its decayed floor and ``encode((R * m) >> 16)``.
+
+The pass makes 512 accesses on the single port and ends by S + 4,800. A start clears the table to zero in 256
+cycles (section 7).
+
+4. Point Records
+================
+
+Each accepted entry gives one 64-bit record on ``pt_data`` of its lane, with ``pt_valid`` high. The bits are listed
+below.
+
+========  ======  ==================================================
+Bits      Width   Field
+========  ======  ==================================================
+[63:54]   10      steering code
+[53]      1       lane (0 or 1)
+[52:43]   10      bin
+[42:37]   6       sub-bin offset, signed, in 1/64 bin
+[36:5]    32      magnitude
+[4:0]     5       beam sequence count
+========  ======  ==================================================
+
+The sub-bin offset is the parabolic vertex of the entry's three magnitudes a, m and c, with
+``D = 2m - a - c`` (always above zero for a local maximum) and ``N = c - a``::
+
+    offset = min(31, floor((64 * N + D) / (2 * D)))
+
+The division rounds toward minus infinity. The result lies in -31 to 32 before the clamp, so only +32 saturates.
+
+The records of a beam leave in list order in the last n of eight slot cycles, S + 4,261 to S + 4,268, where n is
+the number of accepted entries. So the last record of every beam leaves in cycle S + 4,268. ``pt_valid`` and
+``pt_data`` are zero in every other cycle.
+
+The beam sequence count of a lane counts accepted strobes from the core reset, modulo 32. The first beam after a
+reset has count 0.
+
+4.1 Latency and throughput
+--------------------------
+
+A lane completes one beam per 1,024 cycles. The latency is counted from the last cycle of the beam's slot at the
+pins (S + 1,023) to its last record (S + 4,268) and is 3,245 cycles, against the limit of 3,300. The frame's own
+last sample reaches the pins d cycles after the slot's last cycle, so measured from it the latency is 3,245 - d.
+The count is made up as follows.
+
+===================================  =======
+Part                                 Cycles
+===================================  =======
+Ingest and delay line                34
+NCO, rotator and gain                12
+Window                               6
+FFT fill                             1,023
+FFT registers                        40
+Magnitude                            4
+Spectrum buffer turnaround           5
+Natural-order readout                1,023
+Peak detector                        4
+List send                            10
+Wait for the next list (1,024 + G)   1,056
+Decision                             16
+Record slots                         12
+Less the slot itself                 -1,023
+Total                                3,245
+===================================  =======
+
+5. Configuration Ring
+=====================
+
+5.1 Packets
+-----------
+
+The ring carries bytes from ``ring_in`` (west) to ``ring_out`` (east) on ``cfg_clk``. Bit 8 is high for every byte
+of a packet and bits [7:0] carry the byte. The ring is idle (all zero) between packets. A packet is 12 bytes in
+consecutive cycles and starts with a byte that follows an idle cycle. The bytes are listed below.
+
+======  ===================================================================
+Byte    Content
+======  ===================================================================
+0       hop count: bit 7 done, bits [6:0] hops
+1       command: bits [7:6] operation, bits [5:0] status (zero in requests)
+2       address bits [15:8]
+3       address bits [7:0]
+4-11    data bits [7:0] in byte 4 up to bits [63:56] in byte 11
+======  ===================================================================
+
+The operations are write (0), read (1), fetch (2) and no operation (3).
+
+Each instance forwards every byte two cycles later: ``ring_out`` in cycle r + 2 carries the byte of ``ring_in`` in
+cycle r. A packet with done = 0 and hops = 0 is executed by this instance and leaves with byte 0 = 0x80. A packet
+with done = 0 and hops > 0 leaves with hops - 1. A done packet passes unchanged. So identical instances need no
+identity pins, and the n-th instance from the west executes a packet sent with hops = n - 1.
+
+A write or a read is taken when its twelfth byte arrives. A fetch returns the result of the last write or read
+that this instance took: it leaves with byte 1 replaced by the status below and bytes 4 to 11 by the read data
+(zero after a write). The other bytes pass unchanged.
+
+======  =========  ===============================================================
+Bit     Name       Meaning
+======  =========  ===============================================================
+[7:6]   operation  2 (fetch)
+[5]     ready      the core has answered the last request
+[4]     error      the core refused the request or was in reset
+[3]     overrun    a request came while the previous one was still in progress
+[2]     busy       a request is in progress
+[1:0]   0
+======  =========  ===============================================================
+
+The overrun bit is cleared by the fetch that returns it. A request that arrives while the previous one is still in
+progress is dropped.
+
+5.2 Handshake to the core
+-------------------------
+
+A taken request crosses to the core through a four-phase handshake with two-flop synchronizers in each direction.
+The address, data and operation are held stable while the request is high.
+
+The ring side has three states, updated at every ``cfg_clk`` edge:
+
+=========  ==========================================================================================
+State      Action
+=========  ==========================================================================================
+IDLE       With the twelfth byte of a write or read on ``ring_in`` in cycle r, the request rises at the
+           edge that ends cycle r + 1 and the state becomes REQ, provided the synchronized acknowledge is
+           low. Ready is cleared. Otherwise the request is dropped and overrun is set.
+REQ        When the synchronized acknowledge is high, the response (error bit and read data) is captured,
+           ready is set, the request falls and the state becomes WAIT.
+WAIT       When the synchronized acknowledge is low, the state becomes IDLE.
+=========  ==========================================================================================
+
+A write or read that completes in REQ or WAIT is dropped and sets overrun. Busy is high in REQ and WAIT.
+
+The core side has three states, updated at every ``clk`` edge from the synchronized request:
+
+=========  ==========================================================================================
+State      Action
+=========  ==========================================================================================
+IDLE       When the synchronized request is high: in reset, or for a refused access, acknowledge with
+           the error bit (state ACK). For a register, perform the access and acknowledge at this edge.
+           For an allowed table access, start it (state ACCESS).
+ACCESS     Five edges after the start, acknowledge with the read data. If the core reset becomes active
+           first, abandon the access and acknowledge with the error bit.
+ACK        The acknowledge is high and the response is held. When the synchronized request is low, the
+           acknowledge falls (state IDLE).
+=========  ==========================================================================================
+
+So the acknowledge of a register access rises at the third ``clk`` edge after the request rose (two edges load the
+synchronizer), and the ring captures the response at the third ``cfg_clk`` edge after the acknowledge rose. A core
+reset never changes the core side while the synchronized request is high. With the synchronized request low, the
+reset puts the core side in IDLE.
+
+A fetch sent 10 ``cfg_clk`` cycles or more after the request's last byte finds the answer of a register or table
+access ready. The ring is free again about 8 cycles after a request's last byte, so back-to-back packets of 12 bytes
+with one idle byte between them never overrun.
+
+5.3 Address map
+---------------
+
+Address bits [15:12] select the space and bits [11:0] the register or word. The data are 64 bits wide. Reads of
+unused bits return zero.
+
+=======  ===========================  =========  ==================================
+Space    Contents                     Words      Access
+=======  ===========================  =========  ==================================
+0        registers                    below      any time out of reset
+1        calibration table, lane 0    256 x 64   lane 0 idle
+2        calibration table, lane 1    256 x 64   lane 1 idle
+3        floor table, lane 0          256 x 64   lane 0 idle
+4        floor table, lane 1          256 x 64   lane 1 idle
+5        window table                 256 x 32   both lanes idle (bits [31:0])
+=======  ===========================  =========  ==================================
+
+The registers are listed below. Offset 0x010 holds lane 0's registers and 0x020 lane 1's.
+
+=============  ==================  ======  ===========  ==============================================
+Offset         Name                Access  Reset        Content
+=============  ==================  ======  ===========  ==============================================
+0x000          ``ID``              R       see content  [31:0] 0x5A4C4250, [35:32] LANES
+0x001          ``CONTROL``         RW      0            [0] run lane 0, [1] run lane 1
+0x002          ``STATUS``          R, W1C  0x3          [0] idle lane 0, [1] idle lane 1,
+                                                        [2] clearing lane 0, [3] clearing lane 1,
+                                                        [8] refused (sticky, write 1 to clear)
+0x010 + L*16   ``RATIO``           RW      0            [15:0] sidelobe ratio R
+0x011 + L*16   ``DECAY``           RW      0            [3:0] decay shift s
+0x012 + L*16   ``STROBES_IGNORED`` R, W    0            [15:0] count, saturating; a write clears it
+0x013 + L*16   ``SOURCES_MISSING`` R, W    0            [15:0] count, saturating; a write clears it
+=============  ==================  ======  ===========  ==============================================
+
+An access to an unused offset, to lane 1's registers or tables with ``LANES`` = 1, or to a table outside its access
+condition is refused: it is acknowledged with the error bit and sets the sticky refused bit, and a refused write
+changes nothing.
+
+6. Lane Control and Parameters
+==============================
+
+6.1 Start, stop and idle
+------------------------
+
+A lane is started by writing its run bit to 1 while the lane is idle. The start clears the floor table to zero in
+the 256 cycles that follow the write, and the lane accepts strobes from the 257th cycle on. A strobe during the
+clear is ignored and counted. Writing the run bit to 1 while the lane is not idle is refused, and the bit stays 0.
+
+A lane is stopped by writing its run bit to 0. The lane then accepts no further strobe and finishes the beams in
+flight. It reports idle once 4,800 cycles have passed since its last accepted strobe, by which time the beam's last
+record has left and its floor pass has ended. After a reset every lane is stopped and idle.
+
+6.2 Per-beam parameters
+-----------------------
+
+The sidelobe ratio and the decay shift of a beam are the values that ``RATIO`` and ``DECAY`` hold in the cycle after
+the beam's strobe. They are captured into a queue of five entries per lane, one entry for each beam in flight (a
+beam lives 4,800 cycles, under five beam periods), together with the steering code and the beam sequence count.
+So a write lands in the first beam whose strobe comes at least one cycle after the register takes the new value,
+and no beam already in flight sees it.
+
+6.3 Error counters
+------------------
+
+``STROBES_IGNORED`` counts strobes refused by a running lane (early or during the clear). ``SOURCES_MISSING``
+counts, for each decision, every cross-aperture source that gave no qualifying list. Both saturate at 65,535.
+
+7. Resets and Clocks
+====================
+
+7.1 Resets
+----------
+
+``rst_n`` resets the core domain and ``cfg_rst_n`` the ring domain. Both are active low and asynchronous at the pins.
+Each is synchronized by two flip-flops of its own domain and then resets the domain's registers synchronously,
+because the ASAP7 scan flip-flops have no asynchronous reset. A reset therefore needs a running clock.
+
+With ``rst_n`` low from cycle c0 to cycle c1, the core registers take their reset values at the edge that ends cycle
+c0 + 2, hold them until the edge that ends cycle c1 + 2, and run normally from then on. Inputs are accepted from
+cycle c1 + 3, the second cycle after the first cycle with ``rst_n`` high. The same holds for ``cfg_rst_n`` in
+``cfg_clk`` cycles.
+
+Every functional clock gate is forced open while its domain's synchronized reset is active, so a reset reaches every
+register whatever the enables were.
+
+The minimum reset lengths are listed below.
+
+=============  ==============  =====================================================================
+Reset          Minimum length  Reason
+=============  ==============  =====================================================================
+``rst_n``      4 clk cycles    two synchronizer stages, the clock gate latch and one reset edge
+``cfg_rst_n``  4 cfg_clk       the above, and time for the core to drop a held acknowledge
+=============  ==============  =====================================================================
+
+While the core domain is in reset the ADC, neighbour and ring-to-core ports accept nothing, requests from the ring
+are acknowledged with the error bit, and ``pt_valid``, ``pt_data``, ``nbrw_out`` and ``nbre_out`` are zero. A core
+reset clears every beam in flight, the lists held, the counters and the registers.
+
+While the ring domain is in reset ``ring_out`` is zero, incoming bytes are dropped, and the core keeps its
+configuration. The ring side of the handshake waits until the acknowledge has fallen before it takes a new request.
+
+7.2 Clock gating
+----------------
+
+Clock gates (ASAP7 ICG cells with the test enable on ``scan_en``) sit behind a wrapper. Each lane has one gate for
+its clock, enabled while the lane is running, clearing, not idle, or serving a table access. Each SRAM clock pin is
+gated on access. Synthesis infers further gates for registers with an enable.
+
+7.3 Scan
+--------
+
+Every flip-flop is scanned. Chains are stitched by placement, about 1,000 flip-flops each, with the ring-domain
+flip-flops on a chain of their own. In the shift mode both clocks run at 10 ns with ``scan_en`` and ``test_mode``
+high. The scan ports are in the RTL with the outputs tied low until the chains are stitched.
