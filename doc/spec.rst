@@ -515,7 +515,25 @@ and no beam already in flight sees it.
 ------------------
 
 ``STROBES_IGNORED`` counts strobes refused by a running lane (early or during the clear). ``SOURCES_MISSING``
-counts, for each decision, every cross-aperture source that gave no qualifying list. Both saturate at 65,535.
+counts, for each decision, every cross-aperture source that gave no qualifying list. Both saturate at 65,535. A
+write clears a counter, and an increment in the same cycle as the write is lost.
+
+6.4 Requests that meet
+----------------------
+
+Where two requests meet on one register, table or port, the outcome is fixed as follows.
+
+* A ``RATIO`` or ``DECAY`` write and a strobe: the rule of 6.2 decides by cycle.
+* A ``CONTROL`` write that starts a lane and a strobe in the same cycle or during the next 256 cycles: the strobe is
+  ignored and counted.
+* A ``CONTROL`` write that stops a lane and a strobe: a strobe in the cycle after the write or later is ignored
+  without a count.
+* A table access and the lane's own use of that table: the access is refused unless the lane is idle, so the two
+  never meet. The clear after a start is the lane's own use.
+* Two requests to one instance through the ring: the second is dropped with overrun while the first is in progress.
+* A fetch while a request is in progress: it returns busy with ready low and the data of the previous answer.
+* A counter write and an increment: the write wins (6.3).
+* A ring request and a core reset: the request is acknowledged with the error bit (5.2).
 
 7. Resets and Clocks
 ====================
