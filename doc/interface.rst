@@ -142,7 +142,7 @@ Register               Behaviour seen at the ring
 ``ID``                 reads 0x5A4C4250 with ``LANES`` in bits [35:32]
 ``CONTROL``            run bits; a start while not idle is refused and the bit stays 0
 ``STATUS``             idle and clearing per lane, sticky refused bit cleared by writing 1
-``RATIO``, ``DECAY``   apply to beams whose strobe comes at least one cycle after the write lands
+``RATIO``, ``DECAY``   apply to beams whose strobe is in the cycle of the write edge or later
 ``STROBES_IGNORED``    counts early strobes and strobes during the clear, saturating, cleared by a write
 ``SOURCES_MISSING``    counts missing cross-aperture sources per decision, saturating, cleared by a write
 =====================  ==============================================================================

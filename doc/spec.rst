@@ -40,12 +40,12 @@ A valid tag, a frame position (0 to 1,023) and a parameter-queue slot travel wit
 The table below gives each unit with its cycle count. S is the cycle of the beam's accepted strobe at the pins,
 n is the frame position of a sample, t the FFT output index and k the natural bin number.
 
-=====  ================  ==========================================================  =====================
+=====  ================  ==========================================================  ======================
 Step   Unit              Function                                                    Cycle of the result
-=====  ================  ==========================================================  =====================
+=====  ================  ==========================================================  ======================
 1      ``zlbp_ingest``   pin registers, strobe check, 32-entry sample delay line     S + 34 + n
 2      ``zlbp_cal``      table read and interpolation at the strobe                  ready before S + 34
-3      ``zlbp_nco``,     phase and frequency accumulators, sine table, complex      S + 46 + n
+3      ``zlbp_nco``,     phase and frequency accumulators, sine table, complex       S + 46 + n
        ``zlbp_rotator``  rotation, gain
 4      ``zlbp_window``   window coefficient from the shared table, multiply          S + 52 + n
 5      ``zlbp_fft``      1,024-point radix-2^2 SDF FFT, bit-reversed output          S + 1,115 + t
@@ -54,7 +54,7 @@ Step   Unit              Function                                               
 8      ``zlbp_peak``     sorted top-eight local maxima                               S + 3,174 (list)
 9      ``zlbp_ghost``    list exchange, floor and neighbour rules                    S + 4,256 (decision)
 10     ``zlbp_stitch``   sub-bin offset, record format, fixed slot window            S + 4,261 to S + 4,268
-=====  ================  ==========================================================  =====================
+=====  ================  ==========================================================  ======================
 
 2.1 Ingest
 ----------
@@ -325,7 +325,7 @@ The sub-bin offset is the parabolic vertex of the entry's three magnitudes a, m 
 
     offset = min(31, floor((64 * N + D) / (2 * D)))
 
-The division rounds toward minus infinity. The result lies in -31 to 32 before the clamp, so only +32 saturates.
+The division rounds toward minus infinity. The result lies in -32 to 32 before the clamp, so only +32 saturates.
 
 The records of a beam leave in list order in the last n of eight slot cycles, S + 4,261 to S + 4,268, where n is
 the number of accepted entries. So the last record of every beam leaves in cycle S + 4,268. ``pt_valid`` and
@@ -350,6 +350,7 @@ NCO, rotator and gain                12
 Window                               6
 FFT fill                             1,023
 FFT registers                        40
+FFT output, bit-reversed order       1,023
 Magnitude                            4
 Spectrum buffer turnaround           5
 Natural-order readout                1,023
@@ -389,7 +390,8 @@ cycle r. A packet with done = 0 and hops = 0 is executed by this instance and le
 with done = 0 and hops > 0 leaves with hops - 1. A done packet passes unchanged. So identical instances need no
 identity pins, and the n-th instance from the west executes a packet sent with hops = n - 1.
 
-A write or a read is taken when its twelfth byte arrives. A fetch returns the result of the last write or read
+A write or a read is taken when its twelfth byte arrives. The status and data that a fetch returns are those of the
+cycle after each byte is on ``ring_in``. A fetch returns the result of the last write or read
 that this instance took: it leaves with byte 1 replaced by the status below and bytes 4 to 11 by the read data
 (zero after a write). The other bytes pass unchanged.
 
@@ -447,8 +449,8 @@ synchronizer), and the ring captures the response at the third ``cfg_clk`` edge 
 reset never changes the core side while the synchronized request is high. With the synchronized request low, the
 reset puts the core side in IDLE.
 
-A fetch sent 10 ``cfg_clk`` cycles or more after the request's last byte finds the answer of a register or table
-access ready. The ring is free again about 8 cycles after a request's last byte, so back-to-back packets of 12 bytes
+At the 10 ns ring clock, a fetch sent 10 ``cfg_clk`` cycles or more after the request's last byte finds the answer
+of a register or table access ready. The ring is free again about 8 cycles after a request's last byte, so back-to-back packets of 12 bytes
 with one idle byte between them never overrun.
 
 5.3 Address map
@@ -484,7 +486,7 @@ Offset         Name                Access  Reset        Content
 0x013 + L*16   ``SOURCES_MISSING`` R, W    0            [15:0] count, saturating; a write clears it
 =============  ==================  ======  ===========  ==============================================
 
-An access to an unused offset, to lane 1's registers or tables with ``LANES`` = 1, or to a table outside its access
+An access to an unused offset (table words 256 to 4,095, spaces 6 to 15, a write to ``ID``), to lane 1's registers or tables with ``LANES`` = 1, or to a table outside its access
 condition is refused: it is acknowledged with the error bit and sets the sticky refused bit, and a refused write
 changes nothing.
 
@@ -496,11 +498,12 @@ changes nothing.
 
 A lane is started by writing its run bit to 1 while the lane is idle. The start clears the floor table to zero in
 the 256 cycles that follow the write, and the lane accepts strobes from the 257th cycle on. A strobe during the
-clear is ignored and counted. Writing the run bit to 1 while the lane is not idle is refused, and the bit stays 0.
+clear is ignored and counted. A ``CONTROL`` write that would start a lane that is not idle is refused as a whole. Writing 1 to a running lane
+leaves it running.
 
 A lane is stopped by writing its run bit to 0. The lane then accepts no further strobe and finishes the beams in
-flight. It reports idle once 4,800 cycles have passed since its last accepted strobe, by which time the beam's last
-record has left and its floor pass has ended. After a reset every lane is stopped and idle.
+flight. It reports idle from cycle S + 4,800 on, S being its last accepted strobe, by which time the beam's last record
+has left and its floor pass has ended. After a reset every lane is stopped and idle.
 
 6.2 Per-beam parameters
 -----------------------
@@ -508,8 +511,8 @@ record has left and its floor pass has ended. After a reset every lane is stoppe
 The sidelobe ratio and the decay shift of a beam are the values that ``RATIO`` and ``DECAY`` hold in the cycle after
 the beam's strobe. They are captured into a queue of five entries per lane, one entry for each beam in flight (a
 beam lives 4,800 cycles, under five beam periods), together with the steering code and the beam sequence count.
-So a write lands in the first beam whose strobe comes at least one cycle after the register takes the new value,
-and no beam already in flight sees it.
+So a write performed by the edge that ends cycle w lands in every beam whose strobe is in cycle w or later, and no
+beam already in flight sees it.
 
 6.3 Error counters
 ------------------
@@ -551,7 +554,9 @@ cycle c1 + 3, the second cycle after the first cycle with ``rst_n`` high. The sa
 ``cfg_clk`` cycles.
 
 Every functional clock gate is forced open while its domain's synchronized reset is active, so a reset reaches every
-register whatever the enables were.
+register whatever the enables were. The handshake synchronizers are not reset, because the core side must follow the
+request through a core reset (5.2). A table write abandoned by a core reset leaves its word undefined, and a core
+reset during a floor pass leaves the floor table undefined until the next start clears it.
 
 The minimum reset lengths are listed below.
 
@@ -582,3 +587,64 @@ gated on access. Synthesis infers further gates for registers with an enable.
 Every flip-flop is scanned. Chains are stitched by placement, about 1,000 flip-flops each, with the ring-domain
 flip-flops on a chain of their own. In the shift mode both clocks run at 10 ns with ``scan_en`` and ``test_mode``
 high. The scan ports are in the RTL with the outputs tied low until the chains are stitched.
+
+8. Floorplan and Clocking
+=========================
+
+8.1 Outline
+-----------
+
+The macro is about twice as tall (north to south) as it is wide, because the SoC abuts instances along the west and
+east edges and each lane's data flows from the ADC pins on the south edge to the record pins on the north edge. The
+two lanes are mirror images about the north-south centre line, with lane 0 on the west.
+
+The 17 macros take the area below.
+
+==========================  ===============  ======  =============
+Macro                       Size (um)        Count   Area (um2)
+==========================  ===============  ======  =============
+``fakeram_256x128``         16.72 x 84.0     4       5,618
+``fakeram_256x64``          16.72 x 42.0     6       4,213
+``fakeram7_128x64``         16.72 x 21.6     2       722
+``fakeregfile_64x64``       8.36 x 28.0      4       936
+``fakeram7_256x32``         8.36 x 42.0      1       351
+Total                                        17      11,841
+==========================  ===============  ======  =============
+
+The core area follows from the standard-cell area at 66% utilization of the area that the macros and their
+keep-outs leave free, with the height about twice the width. The first synthesis fixes the cell area, and the
+outline is recorded in the README with the run that set it.
+
+8.2 Macro placement
+-------------------
+
+One lane's eight macros stack to about 344 um in a 16.72 um column, more than the die is tall, so each lane has two
+columns. The outer column, at the die edge, holds in data-flow order from south to north the calibration table,
+FFT stage 0, FFT stage 1 and the two register files, with the floor table at the north end. The inner column holds
+the two spectrum buffers stacked from about mid-height to the north edge. The window table sits at the south centre
+between the two lanes' window multipliers. Every macro's pin edge faces the logic that uses it. The channel in front
+of a pin edge is sized for its pins and about three hold buffers each, and is never under 5 um.
+
+8.3 Pins
+--------
+
+The ADC pins lie on the south edge under their lane and the record pins on the north edge above it, on M5. The
+neighbour and ring pins lie on the west and east edges on M4 and M6, between the register files and the floor
+table, next to each lane's ghost unit. Each east pin has the offset and layer of its west counterpart. The clock,
+reset and test pins lie near the south centre on M5.
+
+8.4 Clock tree
+--------------
+
+The core tree starts at the ``clk`` pin at the south centre and runs up a trunk on the centre line, with branches
+into each lane. The insertion delay is planned at about 300 ps against the limit of 380 ps, and the skew at 40 ps
+against 60 ps. SRAM clock pins are clocked about 50 ps ahead of their registers, which pays the macros' hold time
+and gives the read path more room. The west and east port registers hang on one branch, with input registers never
+later than output registers, and are never SLVT. The ring tree is small and runs at 10 ns.
+
+8.5 Power
+---------
+
+Rails run on M1 and M2 and the top mesh on M8 and M9, with ``VDD`` and ``VSS`` pins on M9. The static IR drop within
+the macro is held to 2% of the supply, leaving 1% for the grid of the level above. The analysis adds 3 mW for each
+``fakeram_256x128`` and 2 mW for each other SRAM to the Liberty power.
