@@ -472,23 +472,23 @@ Space    Contents                     Words      Access
 
 The registers are listed below. Offset 0x010 holds lane 0's registers and 0x020 lane 1's.
 
-=============  ==================  ======  ===========  ==============================================
-Offset         Name                Access  Reset        Content
-=============  ==================  ======  ===========  ==============================================
-0x000          ``ID``              R       see content  [31:0] 0x5A4C4250, [35:32] LANES
-0x001          ``CONTROL``         RW      0            [0] run lane 0, [1] run lane 1
-0x002          ``STATUS``          R, W1C  0x3          [0] idle lane 0, [1] idle lane 1,
-                                                        [2] clearing lane 0, [3] clearing lane 1,
-                                                        [8] refused (sticky, write 1 to clear)
-0x010 + L*16   ``RATIO``           RW      0            [15:0] sidelobe ratio R
-0x011 + L*16   ``DECAY``           RW      0            [3:0] decay shift s
-0x012 + L*16   ``STROBES_IGNORED`` R, W    0            [15:0] count, saturating; a write clears it
-0x013 + L*16   ``SOURCES_MISSING`` R, W    0            [15:0] count, saturating; a write clears it
-=============  ==================  ======  ===========  ==============================================
+=============  ====================  ======  ===========  ==============================================
+Offset         Name                  Access  Reset        Content
+=============  ====================  ======  ===========  ==============================================
+0x000          ``ID``                R       see content  [31:0] 0x5A4C4250, [35:32] LANES
+0x001          ``CONTROL``           RW      0            [0] run lane 0, [1] run lane 1
+0x002          ``STATUS``            R, W1C  0x3          [0] idle lane 0, [1] idle lane 1,
+                                                          [2] clearing lane 0, [3] clearing lane 1,
+                                                          [8] refused (sticky, write 1 to clear)
+0x010 + L*16   ``RATIO``             RW      0            [15:0] sidelobe ratio R
+0x011 + L*16   ``DECAY``             RW      0            [3:0] decay shift s
+0x012 + L*16   ``STROBES_IGNORED``   R, W    0            [15:0] count, saturating; a write clears it
+0x013 + L*16   ``SOURCES_MISSING``   R, W    0            [15:0] count, saturating; a write clears it
+=============  ====================  ======  ===========  ==============================================
 
-An access to an unused offset (table words 256 to 4,095, spaces 6 to 15, a write to ``ID``), to lane 1's registers or tables with ``LANES`` = 1, or to a table outside its access
-condition is refused: it is acknowledged with the error bit and sets the sticky refused bit, and a refused write
-changes nothing.
+An access to an unused offset (table words 256 to 4,095, spaces 6 to 15, a write to ``ID``), to lane 1's registers
+or tables with ``LANES`` = 1, or to a table outside its access condition is refused. It is acknowledged with the
+error bit and sets the sticky refused bit, and a refused write changes nothing.
 
 6. Lane Control and Parameters
 ==============================
