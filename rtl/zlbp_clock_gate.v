@@ -1,0 +1,19 @@
+// ============================================================================
+// zlbp_clock_gate.v : integrated clock gate, ASAP7 ICG cell
+// ============================================================================
+
+module zlbp_clock_gate (
+  input  clk,
+  input  en,
+  input  test_en,
+  output gclk
+);
+
+  ICGx1_ASAP7_75t_R u_icg (
+    .CLK  (clk),
+    .ENA  (en),
+    .SE   (test_en),
+    .GCLK (gclk)
+  );
+
+endmodule
