@@ -488,7 +488,8 @@ Offset         Name                  Access  Reset        Content
 
 An access to an unused offset (table words 256 to 4,095, spaces 6 to 15, a write to ``ID``), to lane 1's registers
 or tables with ``LANES`` = 1, or to a table outside its access condition is refused. It is acknowledged with the
-error bit and sets the sticky refused bit, and a refused write changes nothing.
+error bit and sets the sticky refused bit, and a refused write changes nothing. With ``LANES`` = 1 the lane 1 bits of
+``CONTROL`` and ``STATUS`` read zero, so ``STATUS`` resets to 0x1.
 
 6. Lane Control and Parameters
 ==============================
@@ -527,8 +528,9 @@ write clears a counter, and an increment in the same cycle as the write is lost.
 Where two requests meet on one register, table or port, the outcome is fixed as follows.
 
 * A ``RATIO`` or ``DECAY`` write and a strobe: the rule of 6.2 decides by cycle.
-* A ``CONTROL`` write that starts a lane and a strobe in the same cycle or during the next 256 cycles: the strobe is
-  ignored and counted.
+* A ``CONTROL`` write that starts a lane and a strobe: a strobe in the cycle whose ending edge performs the write
+  finds the lane stopped and is ignored without a count, a strobe in the 256 cycles after it is ignored and counted,
+  and the lane accepts strobes from the 257th cycle on.
 * A ``CONTROL`` write that stops a lane and a strobe: a strobe in the cycle after the write or later is ignored
   without a count.
 * A table access and the lane's own use of that table: the access is refused unless the lane is idle, so the two
