@@ -40,13 +40,14 @@ module zlbp_core_handshake (
   // State
   // --------------------------------------------------------------------------
 
-  // The reset acts on the state only while the synchronized request is low.
-  // With the request high it is answered instead, so the ring never sees the
-  // acknowledge or its data change under it.
+  // In reset the state becomes IDLE with the synchronized request low and ACK
+  // with it high, so the ring never sees the acknowledge or its data change
+  // under it. table_active is cleared without looking at the request, because
+  // the synchronizer has no reset and can still be unknown when the reset ends.
   always @(posedge clk) begin
-    if (rst && !request_sync) begin
+    if (rst) begin
       table_active <= 1'b0;
-      acknowledge <= 1'b0;
+      acknowledge <= request_sync;
     end
     else if (waiting) begin
       if (request_sync) begin

@@ -38,7 +38,8 @@ module zlbp_stitch #(
   reg [2:0]   bank_slot   [0:1];
   reg [79:0]  bank_bin    [0:1];
   reg [255:0] bank_mag    [0:1];
-  reg [47:0]  bank_offset [0:1];
+  reg [47:0]  bank0_offset;
+  reg [47:0]  bank1_offset;
 
   // Neighbours are needed only while the divider runs, so one copy will do.
   reg [255:0] work_left;
@@ -157,9 +158,14 @@ module zlbp_stitch #(
 
   assign offset = quotient[6] ? 6'd31 : {~quotient[5], quotient[4:0]};
 
+  // Two plain registers rather than an array, because a part-select write
+  // into an array element is read as a whole-word memory write by some tools.
   always @(posedge clk) begin
-    if (divide_active && divide_step == STEP_STORE) begin
-      bank_offset[divide_bank][6*divide_entry +: 6] <= offset;
+    if (divide_active && divide_step == STEP_STORE && !divide_bank) begin
+      bank0_offset[6*divide_entry +: 6] <= offset;
+    end
+    if (divide_active && divide_step == STEP_STORE && divide_bank) begin
+      bank1_offset[6*divide_entry +: 6] <= offset;
     end
   end
 
@@ -265,7 +271,7 @@ module zlbp_stitch #(
     for (entry = 0; entry < 8; entry = entry + 1) begin
       if (send_pick[entry]) begin
         pick_bin    = bank_bin[send_bank][10*entry +: 10];
-        pick_offset = bank_offset[send_bank][6*entry +: 6];
+        pick_offset = send_bank ? bank1_offset[6*entry +: 6] : bank0_offset[6*entry +: 6];
         pick_mag    = bank_mag[send_bank][32*entry +: 32];
       end
     end
