@@ -1,0 +1,67 @@
+#!/usr/bin/env bash
+# ============================================================================
+# equiv.sh : prove a netlist of zlbp equal to the RTL
+# ============================================================================
+# Usage: tools/equiv.sh NETLIST STAGES_DIR WORK_DIR
+set -euo pipefail
+
+netlist=$(realpath "$1")
+stages=$(realpath "$2")
+root=$(pwd)
+mkdir -p "$3"
+work=$(realpath "$3")
+
+# The checker refuses paths through a link and inputs in its own folder
+rm -rf "$work/in"
+mkdir -p "$work/in"
+cp "$netlist" "$work/in/net.v"
+cp -r "$stages" "$work/in/stages"
+
+# Libraries
+lib_dir=$FLOW_HOME/platforms/asap7/lib/NLDM
+macros="fakeram_256x128 fakeram_256x64 fakeram7_128x64 fakeregfile_64x64 fakeram7_256x32"
+ref_libs="--lib $lib_dir/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib"
+job_libs="'$lib_dir/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib'"
+for vt in RVT LVT SLVT; do
+  job_libs="$job_libs, '$lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz'"
+  for group in SIMPLE AO OA; do
+    job_libs="$job_libs, '$lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_211120.lib.gz'"
+  done
+done
+for macro in $macros; do
+  ref_libs="$ref_libs --lib $lib_dir/$macro.lib"
+  job_libs="$job_libs, '$lib_dir/$macro.lib'"
+done
+
+# Reference
+gatesyn ref --top zlbp $ref_libs -o "$work/in/ref.v" --findings "$work/in/findings.txt" \
+  $(ls "$root"/rtl/*.v) > "$work/ref.log" 2>&1
+
+# Job
+cat > "$work/job.yaml" <<EOF
+input_paths:
+  - ['in/ref.v', 'in/ref.v.boxes']
+  - ['in/net.v', 'in/ref.v.boxes']
+verilog_design1_top: 'zlbp'
+verilog_design2_top: 'zlbp'
+liberty_files: [$job_libs]
+mode: replace
+golden_x: free
+coarse_cells: true
+clock: ['clk', 'cfg_clk']
+control_rule: off
+hints: ['in/stages']
+budget_wall_s: 3600
+threads: ${THREADS:-4}
+report_json: 'report.json'
+log_file: 'equiv.log'
+EOF
+
+# Only exit 0 is a proof
+cd "$work"
+set +e
+eqcheck --config job.yaml > run.log 2>&1
+status=$?
+set -e
+grep -E "Verdict" run.log | tail -1
+exit $status

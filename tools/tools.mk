@@ -1,0 +1,31 @@
+# ============================================================================
+# tools.mk : commands and options of the synthesis and layout tools
+# ============================================================================
+
+THREADS ?= 4
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+# Words: output folder, top, RTL files
+SYNTH_RUN = SYNTH_THREADS=$(THREADS) gatesyn tools/synth.tcl
+
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+
+PNR_RUN = laypnr -exit -no_init -no_splash -threads $(THREADS)
+
+# ----------------------------------------------------------------------------
+# Simulation and equivalence
+# ----------------------------------------------------------------------------
+
+SIM_RUN   = poppy sim
+EQUIV_RUN = eqcheck --config
+
+# Words: testbench top, then the source files
+SIM_CHECK = $(SIM_RUN) --threads 2 --build-threads 2 --timescale 1ns/1ps --top
+
+# Equivalence of a synthesized netlist with the RTL; words: netlist, stages folder, work folder
+EQUIV_CHECK = THREADS=$(THREADS) tools/equiv.sh
