@@ -35,9 +35,11 @@ module zlbp_stitch #(
   // and bank 1 counts only once it has been filled since the reset.
   reg         fill_bank;
   reg         bank1_live;
-  reg [2:0]   bank_slot   [0:1];
-  reg [79:0]  bank_bin    [0:1];
-  reg [255:0] bank_mag    [0:1];
+  reg [2:0]   bank1_slot;
+  reg [79:0]  bank0_bin;
+  reg [79:0]  bank1_bin;
+  reg [255:0] bank0_mag;
+  reg [255:0] bank1_mag;
   reg [47:0]  bank0_offset;
   reg [47:0]  bank1_offset;
 
@@ -59,9 +61,14 @@ module zlbp_stitch #(
 
   always @(posedge clk) begin
     if (peak_done) begin
-      bank_slot[fill_bank] <= peak_slot;
-      bank_bin[fill_bank]  <= peak_bin;
-      bank_mag[fill_bank]  <= peak_mag;
+      if (fill_bank) begin
+        bank1_slot <= peak_slot;
+        bank1_bin  <= peak_bin;
+        bank1_mag  <= peak_mag;
+      end else begin
+        bank0_bin  <= peak_bin;
+        bank0_mag  <= peak_mag;
+      end
       work_left            <= peak_left;
       work_right           <= peak_right;
     end
@@ -120,7 +127,7 @@ module zlbp_stitch #(
   // Entry select, then x and y
   always @(posedge clk) begin
     if (divide_active && divide_step == STEP_SELECT) begin
-      work_mag <= bank_mag[divide_bank][32*divide_entry +: 32];
+      work_mag <= divide_bank ? bank1_mag[32*divide_entry +: 32] : bank0_mag[32*divide_entry +: 32];
       rise     <= work_left[32*divide_entry +: 32];
       fall     <= work_right[32*divide_entry +: 32];
     end else if (divide_active && divide_step == STEP_SETUP) begin
@@ -158,14 +165,18 @@ module zlbp_stitch #(
 
   assign offset = quotient[6] ? 6'd31 : {~quotient[5], quotient[4:0]};
 
-  // Two plain registers rather than an array, because a part-select write
-  // into an array element is read as a whole-word memory write by some tools.
+  // Plain registers rather than arrays, because a netlist reader took the
+  // part-select accesses of an array element for whole-word memory accesses.
+  integer store;
+
   always @(posedge clk) begin
-    if (divide_active && divide_step == STEP_STORE && !divide_bank) begin
-      bank0_offset[6*divide_entry +: 6] <= offset;
-    end
-    if (divide_active && divide_step == STEP_STORE && divide_bank) begin
-      bank1_offset[6*divide_entry +: 6] <= offset;
+    for (store = 0; store < 8; store = store + 1) begin
+      if (divide_active && divide_step == STEP_STORE && divide_entry == store && !divide_bank) begin
+        bank0_offset[6*store +: 6] <= offset;
+      end
+      if (divide_active && divide_step == STEP_STORE && divide_entry == store && divide_bank) begin
+        bank1_offset[6*store +: 6] <= offset;
+      end
     end
   end
 
@@ -243,7 +254,7 @@ module zlbp_stitch #(
 
   always @(posedge clk) begin
     if (decide) begin
-      send_bank  <= bank1_live && bank_slot[1] == decide_slot;
+      send_bank  <= bank1_live && bank1_slot == decide_slot;
       send_mask  <= decide_accept;
       send_left  <= accept_count;
       send_steer <= slot_steer;
@@ -270,9 +281,9 @@ module zlbp_stitch #(
     pick_mag    = 32'd0;
     for (entry = 0; entry < 8; entry = entry + 1) begin
       if (send_pick[entry]) begin
-        pick_bin    = bank_bin[send_bank][10*entry +: 10];
+        pick_bin    = send_bank ? bank1_bin[10*entry +: 10] : bank0_bin[10*entry +: 10];
         pick_offset = send_bank ? bank1_offset[6*entry +: 6] : bank0_offset[6*entry +: 6];
-        pick_mag    = bank_mag[send_bank][32*entry +: 32];
+        pick_mag    = send_bank ? bank1_mag[32*entry +: 32] : bank0_mag[32*entry +: 32];
       end
     end
   end
