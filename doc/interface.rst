@@ -41,8 +41,8 @@ Port             Dir   Width   Clock       Edge        Function
 ``cfg_rst_n``    in    1       async       south       ring reset, active low
 ``scan_en``      in    1       -           south       scan shift enable, also the clock gates' test enable
 ``test_mode``    in    1       -           south       test mode, high in the shift mode
-``scan_in``      in    24      clk/cfg     south       scan chain inputs
-``scan_out``     out   24      clk/cfg     south       scan chain outputs, low until the chains are stitched
+``scan_in``      in    36      clk/cfg     south       scan chain inputs
+``scan_out``     out   36      clk/cfg     south       scan chain outputs, low until the chains are stitched
 ===============  ====  ======  ==========  ==========  ==============================================================
 
 The west and east pins pair straight across: ``nbre_out[i]`` with ``nbrw_in[i]``, ``nbre_in[i]`` with

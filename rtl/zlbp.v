@@ -27,7 +27,7 @@ module zlbp #(
   scan_out
 );
 
-  localparam SCAN_CHAINS = 24;
+  localparam SCAN_CHAINS = 36;
 
   // --------------------------------------------------------------------------
   // Ports

@@ -15,7 +15,7 @@ module zlbp_tb;
   localparam int MAX_EVENTS      = 1 << 17;
   localparam int MAX_ERRORS      = 20;
   localparam int STROBE_HISTORY  = 256;
-  localparam int SCAN_WIDTH      = 24;
+  localparam int SCAN_WIDTH      = 36;
 
   localparam int RESET_DELAY     = 3;       // pin low in cycle c, outputs reset in cycle c + 3
   localparam int SLOT_FIRST      = 4261;    // record slots after the strobe

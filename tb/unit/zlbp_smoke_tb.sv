@@ -7,7 +7,7 @@
 module zlbp_smoke_tb;
 
   localparam LANES       = 2;
-  localparam SCAN_CHAINS = 24;
+  localparam SCAN_CHAINS = 36;
   localparam CLK_HALF    = 347;
   localparam CFG_HALF    = 1000;
   localparam CFG_OFFSET  = 131;

@@ -53,14 +53,14 @@ module zlbp_xreset_run #(
   logic [47:0]  nbrw_in   = '0;
   logic [47:0]  nbre_in   = '0;
   logic [8:0]   ring_in   = '0;
-  logic [23:0]  scan_in   = '0;
+  logic [35:0]  scan_in   = '0;
 
   wire  [1:0]   pt_valid;
   wire  [127:0] pt_data;
   wire  [47:0]  nbrw_out;
   wire  [47:0]  nbre_out;
   wire  [8:0]   ring_out;
-  wire  [23:0]  scan_out;
+  wire  [35:0]  scan_out;
 
   zlbp dut (
     .clk       (clk),
@@ -202,7 +202,7 @@ module zlbp_xreset_run #(
 
   // Outputs are sampled at the falling edge inside each cycle
   always @(negedge clk) begin
-    if (scan_out !== 24'd0)
+    if (scan_out !== 36'd0)
       scan_unknown++;
 
     if (core_cycle >= RESET_ACTS) begin
