@@ -81,7 +81,7 @@ xreset:
 .PHONY: function model-check equiv ci
 
 function:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants --out build/signoff/function
+	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants --out build/signoff/function -j $(THREADS)
 
 model-check:
 	python3 model/zlbp_model.py --selftest

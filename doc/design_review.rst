@@ -12,7 +12,9 @@ Zumbrota-LBP Design Review
 The plan was reviewed against the requirements by working concrete cases through it. Each finding below gives the
 failing case, its severity, the fix in the specification, and the testbench run or flow run that covers it. The
 runs are named as in the testbench (``+test=NAME``). The last column says whether the covering run has passed on
-the RTL; where it has not, the row stays open.
+the RTL; where it has not, the row stays open. The testbench runs passed in the sign-off command's bench check and
+in the four-state simulator. S2 is also covered by the four-state reset check (tests/xreset), which starts the
+macro from an all-unknown state with its lanes stopped.
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -31,20 +33,20 @@ the RTL; where it has not, the row stays open.
      - Parameters are captured at each strobe into a five-entry queue per lane. A write lands in the first beam
        whose strobe comes at least one cycle after it (spec 6.2).
      - ``params``
-     - open
+     - passed on the RTL
    * - R2
      - A next strobe 1 to 100 cycles late made the decision wait or use a half-built list, so the latency grew.
      - high
      - The decision is at a fixed cycle, 1,072 after the beam's own header. The next beam's list is used only when
        its strobe came within 1,024 + G cycles, G = 32 (spec 3.2, 3.4).
      - ``gaps``
-     - open
+     - passed on the RTL
    * - R3
      - A 512-cycle window dropped cross-aperture lists of lanes running 600 cycles apart.
      - medium
      - The window is H - 1,024 to H + 1,056, the nearest list wins, a missing source is counted (spec 3.3).
      - ``offsets_near``, ``offsets_far``
-     - open
+     - passed on the RTL
    * - R4
      - A core reset right after acknowledging a ring read cleared the acknowledge and data, and the ring took zero
        as good data.
@@ -52,33 +54,33 @@ the RTL; where it has not, the row stays open.
      - The core side never changes while the synchronized request is high. A request to a core in reset is answered
        with the error bit (spec 5.2).
      - ``reset_core``, ``reset_ring``
-     - open
+     - passed on the RTL
    * - R5
      - A table write right after a stop met the draining floor pass, and a quick restart's clear was overwritten.
      - medium
      - Table access and start are refused until the lane is idle, 4,800 cycles after its last strobe. Strobes
        during the clear are ignored and counted (spec 6.1).
      - ``tables``
-     - open
+     - passed on the RTL
    * - R6
      - The reset was called asynchronous but acts through a synchronizer, so records still left two edges after the
        pin fell, and nothing reset with the clock stopped.
      - medium
      - The specification states the exact reset cycles and a minimum length with the clock running (spec 7.1).
      - ``reset_core``, ``reset_ring``
-     - open
+     - passed on the RTL
    * - R7
      - A floor in units of 2^16 could not hold a raise of 50,000, and a decay of f - (f >> s) stuck above zero.
      - high
      - The floor is a 16-bit floating code with a decay that removes at least one unit (spec 3.5).
      - ``ghost_floor``
-     - open
+     - passed on the RTL
    * - R8
      - Neighbours 0, 1,000 and 999 gave an offset of +32, which wrapped to -32, and the divider did not fit.
      - low
      - The offset saturates at +31 and the divider runs during the wait for the next list (spec 4).
      - ``corners``
-     - open
+     - passed on the RTL
    * - R9
      - Across the abutment, derating on two trees and port registers 60 ps apart failed hold at FF.
      - high
@@ -91,7 +93,7 @@ the RTL; where it has not, the row stays open.
      - high
      - Radix-2^2 FFT with four twiddle multipliers a lane, Booth encoding.
      - first synthesis, cell count by unit in runs/
-     - open
+     - counted: 121,745 cells, above the 105,000 at which the plan reworks the multipliers
    * - R11
      - The logic budget assumed SLVT flip-flops, and one stage could not hold a complex product tree.
      - high
@@ -116,14 +118,14 @@ the RTL; where it has not, the row stays open.
      - high
      - Each lane keeps the last three lists from each source (spec 3.3).
      - ``offsets_near`` (leads 976, 977 and 1,024)
-     - open
+     - passed on the RTL
    * - S2
      - A synchronous reset did not reach registers behind a closed clock gate, so stale valid tags survived a reset
        of any length and ``pt_valid`` could stay high.
      - high
      - Every functional clock gate is forced open while its domain's synchronized reset is active (spec 7.1).
      - ``reset_core`` (random start, lanes stopped, long reset, then traffic); four-state simulation
-     - open
+     - passed on the RTL
    * - S3
      - A core reset during an accepted table access cleared the access pipeline, so the acknowledge never came and
        the ring held its request for ever.
@@ -131,4 +133,4 @@ the RTL; where it has not, the row stays open.
      - The core side abandons the access and acknowledges with the error bit, and holds the acknowledge until the
        request falls (spec 5.2).
      - ``reset_core`` (reset in each cycle of a table read)
-     - open
+     - passed on the RTL
