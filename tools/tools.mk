@@ -15,7 +15,10 @@ SYNTH_RUN = SYNTH_THREADS=$(THREADS) gatesyn tools/synth.tcl
 # Layout
 # ----------------------------------------------------------------------------
 
-PNR_RUN = laypnr -exit -no_init -no_splash -threads $(THREADS)
+# Stage scripts source their hooks from PNR_HOOKS by name
+PNR_HOOKS      = tools/hooks
+PNR_HOOK_FILES = $(wildcard $(PNR_HOOKS)/*.tcl)
+PNR_RUN        = PNR_HOOKS=$(PNR_HOOKS) laypnr -exit -no_init -no_splash -threads $(THREADS)
 
 # ----------------------------------------------------------------------------
 # Simulation and equivalence
