@@ -47,7 +47,7 @@ $(BUILD)/floorplan.sum: $(NETLIST) $(SDC) $(FLOOR_SCRIPTS) tools/tools.mk
 $(BUILD)/floorplan.odb: $(BUILD)/floorplan.sum
 	NETLIST=$(NETLIST) OUT_DIR=$(BUILD) $(PNR_RUN) flow/floorplan.tcl > $(BUILD)/floorplan.log 2>&1 || (rm -f $<; tail -20 $(BUILD)/floorplan.log; false)
 
-$(BUILD)/place.sum: $(BUILD)/floorplan.odb $(SDC) $(PLACE_SCRIPTS) tools/tools.mk
+$(BUILD)/place.sum: $(BUILD)/floorplan.odb $(SDC) $(PLACE_SCRIPTS) tools/tools.mk $(PNR_HOOK_FILES)
 
 $(BUILD)/place.odb: $(BUILD)/place.sum
 	OUT_DIR=$(BUILD) THREADS=$(THREADS) $(PNR_RUN) flow/place.tcl > $(BUILD)/place.log 2>&1 || (rm -f $<; tail -20 $(BUILD)/place.log; false)

@@ -302,21 +302,40 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Nets reached from a net through buffers that repair put in
+# Nets reached from a net through the buffers and inverter pairs that repair
+# put in. A net behind an odd number of inverters carries the complement and
+# is left out, so that a chain never reads an inverted bit.
 proc buffered {net} {
   set nets [list $net]
+  set inverted [list 0]
   for {set index 0} {$index < [llength $nets]} {incr index} {
     foreach iterm [[lindex $nets $index] getITerms] {
       set inst [$iterm getInst]
-      if {[$iterm getIoType] eq "INPUT" && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
-        set out [[$inst findITerm Y] getNet]
-        if {$out ne "NULL"} {
-          lappend nets $out
-        }
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|HB)} $master]} {
+        set flip 0
+      } elseif {[regexp {^(INV|CKINV)} $master]} {
+        set flip 1
+      } else {
+        continue
+      }
+      set out [[$inst findITerm Y] getNet]
+      if {$out ne "NULL"} {
+        lappend nets $out
+        lappend inverted [expr {[lindex $inverted $index] ^ $flip}]
       }
     }
   }
-  return $nets
+  set even {}
+  foreach reached $nets odd $inverted {
+    if {!$odd} {
+      lappend even $reached
+    }
+  }
+  return $even
 }
 
 set chains [llength [lsearch -all -regexp [lmap bterm [$block getBTerms] {$bterm getName}] {^scan_in\[}]]

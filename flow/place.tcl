@@ -37,6 +37,21 @@ scan_enable_tree
 estimate_parasitics -placement
 repair_design
 detailed_placement
+
+# ----------------------------------------------------------------------------
+# Setup repair
+# ----------------------------------------------------------------------------
+
+# Sizing, buffering and threshold swaps on the legal placement. Hold waits
+# for the clock tree, which moves every capture edge.
+estimate_parasitics -placement
+
+# Settings that only the present layout tool knows are kept with the tools
+if {[info exists env(PNR_HOOKS)] && [file exists $env(PNR_HOOKS)/place_repair.tcl]} {
+  source $env(PNR_HOOKS)/place_repair.tcl
+}
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
 check_placement
 
 # ----------------------------------------------------------------------------
@@ -48,6 +63,47 @@ set report [open $out_dir/place_timing.txt w]
 puts $report "setup wns [worst_slack -max]"
 puts $report "setup tns [total_negative_slack -max]"
 puts $report "hold wns [worst_slack -min]"
+
+# ----------------------------------------------------------------------------
+# Utilization and threshold voltages
+# ----------------------------------------------------------------------------
+
+# Counted as the floorplan check counts them: every standard cell, taps
+# included, over the core less the macros and their halos. SLVT is a share of
+# the logic cells, so taps are left out of the count.
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set cell_area 0.0
+set macro_area 0.0
+set cells 0
+set vt_cells [dict create R 0 L 0 SL 0]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set box [$inst getBBox]
+  set width [expr {[$box dx] / double($dbu)}]
+  set height [expr {[$box dy] / double($dbu)}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + ($width + 2 * $macro_halo) * ($height + 2 * $macro_halo)}]
+    continue
+  }
+  set cell_area [expr {$cell_area + $width * $height}]
+  if {[string match TAPCELL* [$master getName]]} {
+    continue
+  }
+  incr cells
+  if {[regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] -> vt]} {
+    dict incr vt_cells $vt
+  }
+}
+set core [$block getCoreArea]
+set free_area [expr {[$core dx] * [$core dy] / double($dbu * $dbu) - $macro_area}]
+
+puts $report [format "utilization %.1f %%" [expr {100.0 * $cell_area / $free_area}]]
+puts $report "cells $cells"
+foreach vt {R L SL} {
+  set count [dict get $vt_cells $vt]
+  puts $report [format "%s cells %d %.1f %%" ${vt}VT $count [expr {100.0 * $count / $cells}]]
+}
 close $report
 report_checks -path_delay max -group_path_count 5 > $out_dir/place_setup.txt
 report_checks -path_delay min -group_path_count 5 > $out_dir/place_hold.txt

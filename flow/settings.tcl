@@ -61,3 +61,4 @@ set scan_buffer         BUFx4_ASAP7_75t_R
 set tap_distance        25
 set place_density       0.72
 set timing_derate       0.05
+set setup_margin        15

@@ -23,13 +23,43 @@ beside this file under the run's name.
      - DRC
      - Cell area (um2)
      - Note
-   * - none yet
-     -
-     -
-     -
-     -
-     -
-     -
-     -
-     -
-     -
+   * - placement_first
+     - 2bbba76
+     - placement
+     - -123.9
+     - -7,745
+     - -6.5
+     - not routed
+     - not routed
+     - not recorded
+     - no timing repair, 24 scan chains
+   * - placement_repair
+     - 8a38f11
+     - placement
+     - -101.4
+     - -2,507
+     - -6.5
+     - not routed
+     - not routed
+     - 22,818
+     - no timing repair, 36 scan chains
+   * - placement_repair
+     - 8a38f11 and the repair
+     - placement
+     - -79.0
+     - -1,171
+     - -6.5
+     - not routed
+     - not routed
+     - 22,845
+     - repair stopped after its first pass
+   * - placement_repair
+     - 8a38f11, the repair and its hook
+     - placement
+     - +20.9
+     - 0
+     - -6.5
+     - not routed
+     - not routed
+     - 22,937
+     - SLVT 9.8%, utilization 67.5%
