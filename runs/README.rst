@@ -44,7 +44,7 @@ beside this file under the run's name.
      - 22,818
      - no timing repair, 36 scan chains
    * - placement_repair
-     - 8a38f11 and the repair
+     - 8a38f11 with the repair, no hook
      - placement
      - -79.0
      - -1,171
@@ -54,7 +54,7 @@ beside this file under the run's name.
      - 22,845
      - repair stopped after its first pass
    * - placement_repair
-     - 8a38f11, the repair and its hook
+     - 08c7386
      - placement
      - +20.9
      - 0
