@@ -6,10 +6,11 @@
     "rtl/zlbp_cal.v",
     "rtl/zlbp_clock_gate.v",
     "rtl/zlbp_cmult.v",
-    "rtl/zlbp_cmult_merge.v",
     "rtl/zlbp_core_handshake.v",
     "rtl/zlbp_fft.v",
+    "rtl/zlbp_fft_booth.v",
     "rtl/zlbp_fft_butterfly.v",
+    "rtl/zlbp_fft_compress.v",
     "rtl/zlbp_fft_delay_ram.v",
     "rtl/zlbp_fft_delay_rf.v",
     "rtl/zlbp_fft_delay_rf_pair.v",
@@ -18,7 +19,7 @@
     "rtl/zlbp_fft_octant0.v",
     "rtl/zlbp_fft_octant1.v",
     "rtl/zlbp_fft_rom2.v",
-    "rtl/zlbp_fft_rom3.v",
+    "rtl/zlbp_fft_rotate3.v",
     "rtl/zlbp_fft_stage.v",
     "rtl/zlbp_fft_tag.v",
     "rtl/zlbp_fft_twiddle.v",
@@ -101,6 +102,7 @@
       "+test=reset_core",
       "+test=reset_ring",
       "+test=tables",
+      "+test=ring_race",
       "+test=corners"
     ]
   },

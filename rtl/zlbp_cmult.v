@@ -8,18 +8,16 @@ module zlbp_cmult (
   input  [15:0] in_q,
   input  [15:0] coef_cos,
   input  [16:0] coef_difference,
-  input  [16:0] coef_sum,
+  input  [16:0] coef_negated_sum,
   output [15:0] out_i,
   output [15:0] out_q
 );
 
-  // The products are (i + q) cos, i (sin - cos) and q (cos + sin). The
-  // coefficients arrive one cycle after the sample, from the table register,
-  // together with the pre-added sample.
-  localparam W = 33;
-
-  localparam [W-1:0] ROUND          = 33'd16384;
-  localparam [W-1:0] ROUND_NEGATED  = 33'd16386;
+  // The products are (i + q) cos, i (sin - cos) and -q (cos + sin), the
+  // first with the rounding constant. The coefficients arrive one cycle after
+  // the sample, from the table register, together with the pre-added sample.
+  // Every result fits in 32 bits, so the sums are taken modulo 2^32.
+  localparam W = 32;
 
   // --------------------------------------------------------------------------
   // Pre-add
@@ -39,6 +37,8 @@ module zlbp_cmult (
   // Products in carry-save form
   // --------------------------------------------------------------------------
 
+  // The carry rows of the cross products skip the first level of the merge,
+  // so they are held uninverted (see zlbp_fft_booth)
   wire [W-1:0] common_sum;
   wire [W-1:0] common_carry;
   wire [W-1:0] cross_i_sum;
@@ -46,9 +46,8 @@ module zlbp_cmult (
   wire [W-1:0] cross_q_sum;
   wire [W-1:0] cross_q_carry;
 
-  zlbp_booth_mult #(
-    .AW (17),
-    .BW (16)
+  zlbp_fft_booth #(
+    .ADDEND (32'd16384)
   ) u_common (
     .clk   (clk),
     .a     (pre_sum),
@@ -57,9 +56,8 @@ module zlbp_cmult (
     .carry (common_carry)
   );
 
-  zlbp_booth_mult #(
-    .AW (17),
-    .BW (16)
+  zlbp_fft_booth #(
+    .INVERT_CARRY (0)
   ) u_cross_i (
     .clk   (clk),
     .a     (coef_difference),
@@ -68,102 +66,103 @@ module zlbp_cmult (
     .carry (cross_i_carry)
   );
 
-  zlbp_booth_mult #(
-    .AW (17),
-    .BW (16)
+  zlbp_fft_booth #(
+    .INVERT_CARRY (0)
   ) u_cross_q (
     .clk   (clk),
-    .a     (coef_sum),
+    .a     (coef_negated_sum),
     .b     (data_q),
     .sum   (cross_q_sum),
     .carry (cross_q_carry)
   );
 
   // --------------------------------------------------------------------------
-  // Merge with the rounding constant
+  // Merge
   // --------------------------------------------------------------------------
-
-  // Real part: common - cross_q, the subtrahend inverted with +2 in the
-  // constant. Imaginary part: common + cross_i.
-  wire [W-1:0] real_rows [0:4];
-  wire [W-1:0] imag_rows [0:4];
-
-  assign real_rows[0] = common_sum;
-  assign real_rows[1] = common_carry;
-  assign real_rows[2] = ~cross_q_sum;
-  assign real_rows[3] = ~cross_q_carry;
-  assign real_rows[4] = ROUND_NEGATED;
-
-  assign imag_rows[0] = common_sum;
-  assign imag_rows[1] = common_carry;
-  assign imag_rows[2] = cross_i_sum;
-  assign imag_rows[3] = cross_i_carry;
-  assign imag_rows[4] = ROUND;
 
   wire [W-1:0] real_merged_sum;
   wire [W-1:0] real_merged_carry;
   wire [W-1:0] imag_merged_sum;
   wire [W-1:0] imag_merged_carry;
 
-  zlbp_cmult_merge u_real_merge (
-    .row_0 (real_rows[0]),
-    .row_1 (real_rows[1]),
-    .row_2 (real_rows[2]),
-    .row_3 (real_rows[3]),
-    .row_4 (real_rows[4]),
+  zlbp_fft_compress #(
+    .ROWS (4),
+    .W    (W)
+  ) u_real_merge (
+    .rows  ({cross_q_carry, cross_q_sum, common_carry, common_sum}),
     .sum   (real_merged_sum),
     .carry (real_merged_carry)
   );
 
-  zlbp_cmult_merge u_imag_merge (
-    .row_0 (imag_rows[0]),
-    .row_1 (imag_rows[1]),
-    .row_2 (imag_rows[2]),
-    .row_3 (imag_rows[3]),
-    .row_4 (imag_rows[4]),
+  zlbp_fft_compress #(
+    .ROWS (4),
+    .W    (W)
+  ) u_imag_merge (
+    .rows  ({cross_i_carry, cross_i_sum, common_carry, common_sum}),
     .sum   (imag_merged_sum),
     .carry (imag_merged_carry)
   );
 
-  reg [W-1:0] real_sum;
-  reg [W-1:0] real_carry;
-  reg [W-1:0] imag_sum;
-  reg [W-1:0] imag_carry;
+  // Of the 15 bits below the result only their carry is kept
+  wire [15:0] real_low;
+  wire [15:0] imag_low;
+
+  assign real_low = {1'b0, real_merged_sum[14:0]} + {1'b0, real_merged_carry[14:0]};
+  assign imag_low = {1'b0, imag_merged_sum[14:0]} + {1'b0, imag_merged_carry[14:0]};
+
+  reg [W-1:15] real_sum;
+  reg [W-1:15] real_carry;
+  reg          real_round;
+  reg [W-1:15] imag_sum;
+  reg [W-1:15] imag_carry;
+  reg          imag_round;
 
   always @(posedge clk) begin
-    real_sum   <= real_merged_sum;
-    real_carry <= real_merged_carry;
-    imag_sum   <= imag_merged_sum;
-    imag_carry <= imag_merged_carry;
+    real_sum   <= real_merged_sum[W-1:15];
+    real_carry <= real_merged_carry[W-1:15];
+    real_round <= real_low[15];
+    imag_sum   <= imag_merged_sum[W-1:15];
+    imag_carry <= imag_merged_carry[W-1:15];
+    imag_round <= imag_low[15];
   end
 
   // --------------------------------------------------------------------------
-  // Final add, scale and saturate
+  // Final add and saturate
   // --------------------------------------------------------------------------
 
-  wire [W-1:0] real_total;
-  wire [W-1:0] imag_total;
-  wire [17:0]  real_scaled;
-  wire [17:0]  imag_scaled;
+  // The upper bits are added for both carries from the lower ones, so that
+  // no carry ripples across the whole result
+  wire [10:0] real_lower;
+  wire [10:0] imag_lower;
+  wire [6:0]  real_upper;
+  wire [6:0]  imag_upper;
+  wire [6:0]  real_upper_carried;
+  wire [6:0]  imag_upper_carried;
+  wire [16:0] real_scaled;
+  wire [16:0] imag_scaled;
 
-  assign real_total  = real_sum + real_carry;
-  assign imag_total  = imag_sum + imag_carry;
-  assign real_scaled = real_total[W-1:15];
-  assign imag_scaled = imag_total[W-1:15];
+  assign real_lower         = {1'b0, real_sum[24:15]} + {1'b0, real_carry[24:15]} + {10'd0, real_round};
+  assign imag_lower         = {1'b0, imag_sum[24:15]} + {1'b0, imag_carry[24:15]} + {10'd0, imag_round};
+  assign real_upper         = real_sum[W-1:25] + real_carry[W-1:25];
+  assign imag_upper         = imag_sum[W-1:25] + imag_carry[W-1:25];
+  assign real_upper_carried = real_sum[W-1:25] + real_carry[W-1:25] + 7'd1;
+  assign imag_upper_carried = imag_sum[W-1:25] + imag_carry[W-1:25] + 7'd1;
+  assign real_scaled        = {real_lower[10] ? real_upper_carried : real_upper, real_lower[9:0]};
+  assign imag_scaled        = {imag_lower[10] ? imag_upper_carried : imag_upper, imag_lower[9:0]};
 
   reg [15:0] result_i;
   reg [15:0] result_q;
 
   always @(posedge clk) begin
-    if (real_scaled[17:15] == 3'b000 || real_scaled[17:15] == 3'b111) begin
+    if (real_scaled[16] == real_scaled[15]) begin
       result_i <= real_scaled[15:0];
     end else begin
-      result_i <= real_scaled[17] ? 16'h8000 : 16'h7fff;
+      result_i <= real_scaled[16] ? 16'h8000 : 16'h7fff;
     end
-    if (imag_scaled[17:15] == 3'b000 || imag_scaled[17:15] == 3'b111) begin
+    if (imag_scaled[16] == imag_scaled[15]) begin
       result_q <= imag_scaled[15:0];
     end else begin
-      result_q <= imag_scaled[17] ? 16'h8000 : 16'h7fff;
+      result_q <= imag_scaled[16] ? 16'h8000 : 16'h7fff;
     end
   end
 

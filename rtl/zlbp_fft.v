@@ -62,22 +62,25 @@ module zlbp_fft (
   genvar s;
   generate
     for (s = 0; s < 10; s = s + 1) begin : stage
+      // A stage behind a twiddle multiplier times its frame from the tag in
+      // front of the multiplier, later by the multiplier's latency
+      localparam LAG   = (s == 2 || s == 4) ? 5 : (s == 6 || s == 8) ? 4 : 0;
+      localparam DELAY = (512 >> s) + 1 + LAG + ((s == 9) ? ALIGN : 0);
+
       wire        in_valid_s;
       wire [9:0]  in_pos_s;
       wire [2:0]  in_slot_s;
       wire [15:0] in_i_s;
       wire [15:0] in_q_s;
+      wire        second_s;
+      wire        rotate_s;
       wire        butterfly_valid;
       wire [9:0]  butterfly_pos;
       wire [2:0]  butterfly_slot;
       wire [15:0] butterfly_i;
       wire [15:0] butterfly_q;
-      wire        out_valid_s;
-      wire [9:0]  out_pos_s;
-      wire [2:0]  out_slot_s;
       wire [15:0] out_i_s;
       wire [15:0] out_q_s;
-      wire        rotate_s;
 
       if (s == 0) begin : from_input
         assign in_valid_s = first_valid;
@@ -86,16 +89,35 @@ module zlbp_fft (
         assign in_i_s     = first_i;
         assign in_q_s     = first_q;
       end else begin : from_stage
-        assign in_valid_s = stage[s-1].out_valid_s;
-        assign in_pos_s   = stage[s-1].out_pos_s;
-        assign in_slot_s  = stage[s-1].out_slot_s;
+        assign in_valid_s = stage[s-1].butterfly_valid;
+        assign in_pos_s   = stage[s-1].butterfly_pos;
+        assign in_slot_s  = stage[s-1].butterfly_slot;
         assign in_i_s     = stage[s-1].out_i_s;
         assign in_q_s     = stage[s-1].out_q_s;
       end
 
-      if (s % 2 == 0) begin : first_of_pair
+      // Butterfly controls, delayed past the multiplier. The rotation only
+      // counts in the second half, so it needs no reset.
+      if (LAG > 0) begin : lagged
+        reg [LAG-1:0] second_line;
+        reg [LAG-1:0] rotate_line;
+
+        always @(posedge clk) begin
+          if (rst) begin
+            second_line <= {LAG{1'b0}};
+          end else begin
+            second_line <= {second_line[LAG-2:0], in_valid_s & in_pos_s[9-s]};
+          end
+          rotate_line <= {rotate_line[LAG-2:0], in_pos_s[8-s]};
+        end
+
+        assign second_s = second_line[LAG-1];
+        assign rotate_s = rotate_line[LAG-1];
+      end else if (s % 2 == 0) begin : first_of_pair
+        assign second_s = in_valid_s & in_pos_s[9-s];
         assign rotate_s = in_pos_s[8-s];
       end else begin : second_of_pair
+        assign second_s = in_valid_s & in_pos_s[9-s];
         assign rotate_s = 1'b0;
       end
 
@@ -105,7 +127,7 @@ module zlbp_fft (
         .clk     (clk),
         .rst     (rst),
         .test_en (test_en),
-        .second  (in_valid_s & in_pos_s[9-s]),
+        .second  (second_s),
         .rotate  (rotate_s),
         .in_i    (in_i_s),
         .in_q    (in_q_s),
@@ -114,7 +136,7 @@ module zlbp_fft (
       );
 
       zlbp_fft_tag #(
-        .DELAY ((512 >> s) + 1)
+        .DELAY (DELAY)
       ) u_stage_tag (
         .clk       (clk),
         .rst       (rst),
@@ -138,25 +160,9 @@ module zlbp_fft (
           .out_i (out_i_s),
           .out_q (out_q_s)
         );
-
-        zlbp_fft_tag #(
-          .DELAY ((s < 4) ? 5 : 4)
-        ) u_twiddle_tag (
-          .clk       (clk),
-          .rst       (rst),
-          .in_valid  (butterfly_valid),
-          .in_pos    (butterfly_pos),
-          .in_slot   (butterfly_slot),
-          .out_valid (out_valid_s),
-          .out_pos   (out_pos_s),
-          .out_slot  (out_slot_s)
-        );
       end else begin : no_rotation
-        assign out_valid_s = butterfly_valid;
-        assign out_pos_s   = butterfly_pos;
-        assign out_slot_s  = butterfly_slot;
-        assign out_i_s     = butterfly_i;
-        assign out_q_s     = butterfly_q;
+        assign out_i_s = butterfly_i;
+        assign out_q_s = butterfly_q;
       end
     end
   endgenerate
@@ -165,6 +171,7 @@ module zlbp_fft (
   // Output alignment
   // --------------------------------------------------------------------------
 
+  // The last stage's tag already counts the alignment
   wire [31:0] aligned;
 
   zlbp_fft_delay_shift #(
@@ -175,20 +182,10 @@ module zlbp_fft (
     .out_data (aligned)
   );
 
-  zlbp_fft_tag #(
-    .DELAY (ALIGN)
-  ) u_align_tag (
-    .clk       (clk),
-    .rst       (rst),
-    .in_valid  (stage[9].out_valid_s),
-    .in_pos    (stage[9].out_pos_s),
-    .in_slot   (stage[9].out_slot_s),
-    .out_valid (out_valid),
-    .out_pos   (out_index),
-    .out_slot  (out_slot)
-  );
-
-  assign out_i = aligned[31:16];
-  assign out_q = aligned[15:0];
+  assign out_valid = stage[9].butterfly_valid;
+  assign out_index = stage[9].butterfly_pos;
+  assign out_slot  = stage[9].butterfly_slot;
+  assign out_i     = aligned[31:16];
+  assign out_q     = aligned[15:0];
 
 endmodule

@@ -34,14 +34,18 @@ module zlbp_fft_butterfly #(
 
   wire [17:0] difference_i;
   wire [17:0] difference_q;
+  wire        saturate_i;
+  wire        saturate_q;
   wire [15:0] half_difference_i;
   wire [15:0] half_difference_q;
 
   assign difference_i = {{2{a_i[15]}}, a_i} - {{2{b_i[15]}}, b_i} + 18'd1;
   assign difference_q = {{2{a_q[15]}}, a_q} - {{2{b_q[15]}}, b_q} + 18'd1;
 
-  assign half_difference_i = (difference_i[17:16] == 2'b01) ? 16'h7fff : difference_i[16:1];
-  assign half_difference_q = (difference_q[17:16] == 2'b01) ? 16'h7fff : difference_q[16:1];
+  assign saturate_i        = (difference_i[17:16] == 2'b01);
+  assign saturate_q        = (difference_q[17:16] == 2'b01);
+  assign half_difference_i = saturate_i ? 16'h7fff : difference_i[16:1];
+  assign half_difference_q = saturate_q ? 16'h7fff : difference_q[16:1];
 
   // --------------------------------------------------------------------------
   // Output selection
@@ -60,10 +64,10 @@ module zlbp_fft_butterfly #(
       wire [15:0] negated_i;
 
       // -H(a - b) equals (b - a) >> 1 without the rounding constant. Its
-      // lowest value, -32768, stands for the saturated +32767 and so becomes
-      // -32767.
+      // lowest value, -32768, comes only where H(a - b) saturates, and there
+      // becomes -32767.
       assign reverse_i = {b_i[15], b_i} - {a_i[15], a_i};
-      assign negated_i = (reverse_i[16:1] == 16'h8000) ? 16'h8001 : reverse_i[16:1];
+      assign negated_i = {reverse_i[16:2], reverse_i[1] | saturate_i};
 
       assign next_bottom_i = !second ? b_i : (rotate ? half_difference_q : half_difference_i);
       assign next_bottom_q = !second ? b_q : (rotate ? negated_i : half_difference_q);

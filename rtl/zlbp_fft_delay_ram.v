@@ -15,11 +15,13 @@ module zlbp_fft_delay_ram #(
   localparam WORDS     = DELAY / 2;
   localparam ADDR_BITS = (WORDS == 256) ? 8 : 7;
 
-  // The line is DELAY - 1 cycles long: the word is written in the cycle after
-  // its second sample arrives and read back so that its first sample leaves
-  // the read register DELAY - 1 cycles after it came in.
-  localparam integer         OFFSET_WORDS = (DELAY - 4) / 2;
+  // The line is DELAY - 1 cycles long: the word is written in the cycle its
+  // second sample arrives and read back so that its first sample leaves the
+  // output register DELAY - 1 cycles after it came in. A reset restarts the
+  // words at 0 in read phase.
+  localparam integer         OFFSET_WORDS = (DELAY - 6) / 2;
   localparam [ADDR_BITS-1:0] OFFSET       = OFFSET_WORDS[ADDR_BITS-1:0];
+  localparam [ADDR_BITS-1:0] RESTART      = {ADDR_BITS{1'b0}} - OFFSET - 1'b1;
 
   // --------------------------------------------------------------------------
   // Access phase and word pointer
@@ -27,6 +29,7 @@ module zlbp_fft_delay_ram #(
 
   reg                 phase;
   reg [ADDR_BITS-1:0] pointer;
+  wire                reading;
 
   always @(posedge clk) begin
     if (rst) begin
@@ -40,25 +43,34 @@ module zlbp_fft_delay_ram #(
     end
   end
 
+  // Accesses are set up from the phase of the cycle they fall in
+  assign reading = rst | phase;
+
   // --------------------------------------------------------------------------
-  // Write side: pair two samples, then alternate write and read
+  // Write side: hold the first sample, write with the second
   // --------------------------------------------------------------------------
 
-  reg [31:0]          held;
-  reg [63:0]          write_word;
+  // The flip-flops drive only an inverted output, so the held sample is kept
+  // as its complement and the word is stored as {~second, first}. Neither
+  // side of a register then needs an inverter.
+  reg [31:0]          held_n;
   reg [ADDR_BITS-1:0] address;
   reg                 write;
+  wire [63:0]         write_word;
 
   always @(posedge clk) begin
     if (!phase) begin
-      held <= in_data;
+      held_n <= ~in_data;
     end
-    if (phase) begin
-      write_word <= {in_data, held};
+    if (rst) begin
+      address <= RESTART;
+    end else begin
+      address <= phase ? pointer - OFFSET : pointer;
     end
-    address <= phase ? pointer : pointer - OFFSET;
-    write   <= phase;
+    write <= ~reading;
   end
+
+  assign write_word = {~in_data, ~held_n};
 
   // --------------------------------------------------------------------------
   // Memory
@@ -95,13 +107,15 @@ module zlbp_fft_delay_ram #(
   // --------------------------------------------------------------------------
 
   reg [63:0] read_word;
+  reg [31:0] out_n;
 
   always @(posedge clk) begin
-    if (!phase) begin
+    if (reading) begin
       read_word <= read_data;
     end
+    out_n <= reading ? read_word[63:32] : ~read_word[31:0];
   end
 
-  assign out_data = phase ? read_word[31:0] : read_word[63:32];
+  assign out_data = ~out_n;
 
 endmodule

@@ -47,7 +47,7 @@ module zlbp_fft_delay_rf #(
     .test_en (test_en),
     .wen     (1'b1),
     .waddr   (write_address),
-    .wdata   ({32'd0, in_data}),
+    .wdata   ({32'd0, ~in_data}),
     .ren     (1'b1),
     .raddr   (read_address),
     .rdata   (read_data)
@@ -57,12 +57,14 @@ module zlbp_fft_delay_rf #(
   // Read register
   // --------------------------------------------------------------------------
 
-  reg [31:0] read_word;
+  // Samples are stored as their complements, which the flip-flops on either
+  // side give and take without an inverter
+  reg [31:0] read_word_n;
 
   always @(posedge clk) begin
-    read_word <= read_data[31:0];
+    read_word_n <= read_data[31:0];
   end
 
-  assign out_data = read_word;
+  assign out_data = ~read_word_n;
 
 endmodule

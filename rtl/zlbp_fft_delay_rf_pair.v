@@ -14,8 +14,9 @@ module zlbp_fft_delay_rf_pair #(
 
   // Same word timing as the single-port line. Writes and reads fall in
   // alternate cycles, so one word is never read and written together.
-  localparam integer OFFSET_WORDS = (DELAY - 4) / 2;
+  localparam integer OFFSET_WORDS = (DELAY - 6) / 2;
   localparam [5:0]   OFFSET       = OFFSET_WORDS[5:0];
+  localparam [5:0]   RESTART      = 6'd0 - OFFSET - 6'd1;
 
   // --------------------------------------------------------------------------
   // Access phase and word pointer
@@ -36,29 +37,35 @@ module zlbp_fft_delay_rf_pair #(
     end
   end
 
+  // Accesses are set up from the phase of the cycle they fall in
+  wire reading;
+
+  assign reading = rst | phase;
+
   // --------------------------------------------------------------------------
   // Write and read requests
   // --------------------------------------------------------------------------
 
-  reg [31:0] held;
-  reg [63:0] write_word;
-  reg [5:0]  write_address;
-  reg [5:0]  read_address;
-  reg        write;
-  reg        read;
+  // The held sample is kept as its complement and the word is stored as
+  // {~second, first}, as in the single-port line
+  reg [31:0]  held_n;
+  reg [5:0]   write_address;
+  reg [5:0]   read_address;
+  reg         write;
+  reg         read;
+  wire [63:0] write_word;
 
   always @(posedge clk) begin
     if (!phase) begin
-      held <= in_data;
-    end
-    if (phase) begin
-      write_word <= {in_data, held};
+      held_n <= ~in_data;
     end
     write_address <= pointer;
-    read_address  <= pointer - OFFSET;
-    write         <= phase;
-    read          <= ~phase;
+    read_address  <= rst ? RESTART : pointer - OFFSET;
+    write         <= ~reading;
+    read          <= reading;
   end
+
+  assign write_word = {~in_data, ~held_n};
 
   // --------------------------------------------------------------------------
   // Register file
@@ -82,13 +89,15 @@ module zlbp_fft_delay_rf_pair #(
   // --------------------------------------------------------------------------
 
   reg [63:0] read_word;
+  reg [31:0] out_n;
 
   always @(posedge clk) begin
-    if (!phase) begin
+    if (reading) begin
       read_word <= read_data;
     end
+    out_n <= reading ? read_word[63:32] : ~read_word[31:0];
   end
 
-  assign out_data = phase ? read_word[31:0] : read_word[63:32];
+  assign out_data = ~out_n;
 
 endmodule

@@ -5,11 +5,11 @@
 module zlbp_fft_folded_rom #(
   parameter PAIR = 0
 ) (
-  input                    clk,
-  input  [9-2*PAIR:0]      index,
-  output [15:0]            coef_cos,
-  output [16:0]            coef_difference,
-  output [16:0]            coef_sum
+  input               clk,
+  input  [9-2*PAIR:0] index,
+  output [15:0]       coef_cos,
+  output [16:0]       coef_difference,
+  output [16:0]       coef_negated_sum
 );
 
   localparam INDEX_BITS  = 10 - 2 * PAIR;
@@ -89,16 +89,17 @@ module zlbp_fft_folded_rom #(
 
   reg [15:0] cos_q;
   reg [16:0] difference_q;
-  reg [16:0] sum_q;
+  reg [16:0] negated_sum_q;
 
+  // The multiplier takes -(cos + sin), the complement of both terms
   always @(posedge clk) begin
-    cos_q        <= cos_inverted[15:0] + {15'd0, cos_increment};
-    difference_q <= sin_inverted + ~cos_inverted + {16'd0, sin_increment} + {16'd0, ~cos_increment};
-    sum_q        <= cos_inverted + sin_inverted + {16'd0, cos_increment} + {16'd0, sin_increment};
+    cos_q         <= cos_inverted[15:0] + {15'd0, cos_increment};
+    difference_q  <= sin_inverted + ~cos_inverted + {16'd0, sin_increment} + {16'd0, ~cos_increment};
+    negated_sum_q <= ~cos_inverted + ~sin_inverted + {16'd0, ~cos_increment} + {16'd0, ~sin_increment};
   end
 
-  assign coef_cos        = cos_q;
-  assign coef_difference = difference_q;
-  assign coef_sum        = sum_q;
+  assign coef_cos         = cos_q;
+  assign coef_difference  = difference_q;
+  assign coef_negated_sum = negated_sum_q;
 
 endmodule

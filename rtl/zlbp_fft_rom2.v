@@ -7,83 +7,83 @@ module zlbp_fft_rom2 (
   input  [5:0]  index,
   output [15:0] coef_cos,
   output [16:0] coef_difference,
-  output [16:0] coef_sum
+  output [16:0] coef_negated_sum
 );
 
   reg [49:0] entry;
 
-  // {cos, sin - cos, cos + sin} of W_1024^(16 index)
+  // {cos, sin - cos, -(cos + sin)} of W_1024^(16 index)
   always @(posedge clk) begin
     case (index)
-      6'd0    : entry <= {16'h7fff, 17'h18001, 17'h07fff};
-      6'd1    : entry <= {16'h7f62, 17'h17412, 17'h072d6};
-      6'd2    : entry <= {16'h7d8a, 17'h1697d, 17'h06491};
-      6'd3    : entry <= {16'h7a7d, 17'h1605b, 17'h05555};
-      6'd4    : entry <= {16'h7642, 17'h158c2, 17'h04546};
-      6'd5    : entry <= {16'h70e3, 17'h152c6, 17'h0348c};
-      6'd6    : entry <= {16'h6a6e, 17'h14e75, 17'h02351};
-      6'd7    : entry <= {16'h62f2, 17'h14bda, 17'h011be};
+      6'd0    : entry <= {16'h7fff, 17'h18001, 17'h18001};
+      6'd1    : entry <= {16'h7f62, 17'h17412, 17'h18d2a};
+      6'd2    : entry <= {16'h7d8a, 17'h1697d, 17'h19b6f};
+      6'd3    : entry <= {16'h7a7d, 17'h1605b, 17'h1aaab};
+      6'd4    : entry <= {16'h7642, 17'h158c2, 17'h1baba};
+      6'd5    : entry <= {16'h70e3, 17'h152c6, 17'h1cb74};
+      6'd6    : entry <= {16'h6a6e, 17'h14e75, 17'h1dcaf};
+      6'd7    : entry <= {16'h62f2, 17'h14bda, 17'h1ee42};
       6'd8    : entry <= {16'h5a82, 17'h14afc, 17'h00000};
-      6'd9    : entry <= {16'h5134, 17'h14bda, 17'h1ee42};
-      6'd10   : entry <= {16'h471d, 17'h14e75, 17'h1dcaf};
-      6'd11   : entry <= {16'h3c57, 17'h152c6, 17'h1cb74};
-      6'd12   : entry <= {16'h30fc, 17'h158c2, 17'h1baba};
-      6'd13   : entry <= {16'h2528, 17'h1605b, 17'h1aaab};
-      6'd14   : entry <= {16'h18f9, 17'h1697d, 17'h19b6f};
-      6'd15   : entry <= {16'h0c8c, 17'h17412, 17'h18d2a};
-      6'd16   : entry <= {16'h0000, 17'h18000, 17'h18000};
-      6'd17   : entry <= {16'hf374, 17'h18d2a, 17'h17412};
-      6'd18   : entry <= {16'he707, 17'h19b6f, 17'h1697d};
-      6'd19   : entry <= {16'hdad8, 17'h1aaab, 17'h1605b};
-      6'd20   : entry <= {16'hcf04, 17'h1baba, 17'h158c2};
-      6'd21   : entry <= {16'hc3a9, 17'h1cb74, 17'h152c6};
-      6'd22   : entry <= {16'hb8e3, 17'h1dcaf, 17'h14e75};
-      6'd23   : entry <= {16'haecc, 17'h1ee42, 17'h14bda};
-      6'd24   : entry <= {16'ha57e, 17'h00000, 17'h14afc};
-      6'd25   : entry <= {16'h9d0e, 17'h011be, 17'h14bda};
-      6'd26   : entry <= {16'h9592, 17'h02351, 17'h14e75};
-      6'd27   : entry <= {16'h8f1d, 17'h0348c, 17'h152c6};
-      6'd28   : entry <= {16'h89be, 17'h04546, 17'h158c2};
-      6'd29   : entry <= {16'h8583, 17'h05555, 17'h1605b};
-      6'd30   : entry <= {16'h8276, 17'h06491, 17'h1697d};
-      6'd31   : entry <= {16'h809e, 17'h072d6, 17'h17412};
-      6'd32   : entry <= {16'h8000, 17'h08000, 17'h18000};
-      6'd33   : entry <= {16'h809e, 17'h08bee, 17'h18d2a};
-      6'd34   : entry <= {16'h8276, 17'h09683, 17'h19b6f};
-      6'd35   : entry <= {16'h8583, 17'h09fa5, 17'h1aaab};
-      6'd36   : entry <= {16'h89be, 17'h0a73e, 17'h1baba};
-      6'd37   : entry <= {16'h8f1d, 17'h0ad3a, 17'h1cb74};
-      6'd38   : entry <= {16'h9592, 17'h0b18b, 17'h1dcaf};
-      6'd39   : entry <= {16'h9d0e, 17'h0b426, 17'h1ee42};
+      6'd9    : entry <= {16'h5134, 17'h14bda, 17'h011be};
+      6'd10   : entry <= {16'h471d, 17'h14e75, 17'h02351};
+      6'd11   : entry <= {16'h3c57, 17'h152c6, 17'h0348c};
+      6'd12   : entry <= {16'h30fc, 17'h158c2, 17'h04546};
+      6'd13   : entry <= {16'h2528, 17'h1605b, 17'h05555};
+      6'd14   : entry <= {16'h18f9, 17'h1697d, 17'h06491};
+      6'd15   : entry <= {16'h0c8c, 17'h17412, 17'h072d6};
+      6'd16   : entry <= {16'h0000, 17'h18000, 17'h08000};
+      6'd17   : entry <= {16'hf374, 17'h18d2a, 17'h08bee};
+      6'd18   : entry <= {16'he707, 17'h19b6f, 17'h09683};
+      6'd19   : entry <= {16'hdad8, 17'h1aaab, 17'h09fa5};
+      6'd20   : entry <= {16'hcf04, 17'h1baba, 17'h0a73e};
+      6'd21   : entry <= {16'hc3a9, 17'h1cb74, 17'h0ad3a};
+      6'd22   : entry <= {16'hb8e3, 17'h1dcaf, 17'h0b18b};
+      6'd23   : entry <= {16'haecc, 17'h1ee42, 17'h0b426};
+      6'd24   : entry <= {16'ha57e, 17'h00000, 17'h0b504};
+      6'd25   : entry <= {16'h9d0e, 17'h011be, 17'h0b426};
+      6'd26   : entry <= {16'h9592, 17'h02351, 17'h0b18b};
+      6'd27   : entry <= {16'h8f1d, 17'h0348c, 17'h0ad3a};
+      6'd28   : entry <= {16'h89be, 17'h04546, 17'h0a73e};
+      6'd29   : entry <= {16'h8583, 17'h05555, 17'h09fa5};
+      6'd30   : entry <= {16'h8276, 17'h06491, 17'h09683};
+      6'd31   : entry <= {16'h809e, 17'h072d6, 17'h08bee};
+      6'd32   : entry <= {16'h8000, 17'h08000, 17'h08000};
+      6'd33   : entry <= {16'h809e, 17'h08bee, 17'h072d6};
+      6'd34   : entry <= {16'h8276, 17'h09683, 17'h06491};
+      6'd35   : entry <= {16'h8583, 17'h09fa5, 17'h05555};
+      6'd36   : entry <= {16'h89be, 17'h0a73e, 17'h04546};
+      6'd37   : entry <= {16'h8f1d, 17'h0ad3a, 17'h0348c};
+      6'd38   : entry <= {16'h9592, 17'h0b18b, 17'h02351};
+      6'd39   : entry <= {16'h9d0e, 17'h0b426, 17'h011be};
       6'd40   : entry <= {16'ha57e, 17'h0b504, 17'h00000};
-      6'd41   : entry <= {16'haecc, 17'h0b426, 17'h011be};
-      6'd42   : entry <= {16'hb8e3, 17'h0b18b, 17'h02351};
-      6'd43   : entry <= {16'hc3a9, 17'h0ad3a, 17'h0348c};
-      6'd44   : entry <= {16'hcf04, 17'h0a73e, 17'h04546};
-      6'd45   : entry <= {16'hdad8, 17'h09fa5, 17'h05555};
-      6'd46   : entry <= {16'he707, 17'h09683, 17'h06491};
-      6'd47   : entry <= {16'hf374, 17'h08bee, 17'h072d6};
-      6'd48   : entry <= {16'h0000, 17'h07fff, 17'h07fff};
-      6'd49   : entry <= {16'h0c8c, 17'h072d6, 17'h08bee};
-      6'd50   : entry <= {16'h18f9, 17'h06491, 17'h09683};
-      6'd51   : entry <= {16'h2528, 17'h05555, 17'h09fa5};
-      6'd52   : entry <= {16'h30fc, 17'h04546, 17'h0a73e};
-      6'd53   : entry <= {16'h3c57, 17'h0348c, 17'h0ad3a};
-      6'd54   : entry <= {16'h471d, 17'h02351, 17'h0b18b};
-      6'd55   : entry <= {16'h5134, 17'h011be, 17'h0b426};
-      6'd56   : entry <= {16'h5a82, 17'h00000, 17'h0b504};
-      6'd57   : entry <= {16'h62f2, 17'h1ee42, 17'h0b426};
-      6'd58   : entry <= {16'h6a6e, 17'h1dcaf, 17'h0b18b};
-      6'd59   : entry <= {16'h70e3, 17'h1cb74, 17'h0ad3a};
-      6'd60   : entry <= {16'h7642, 17'h1baba, 17'h0a73e};
-      6'd61   : entry <= {16'h7a7d, 17'h1aaab, 17'h09fa5};
-      6'd62   : entry <= {16'h7d8a, 17'h19b6f, 17'h09683};
-      6'd63   : entry <= {16'h7f62, 17'h18d2a, 17'h08bee};
+      6'd41   : entry <= {16'haecc, 17'h0b426, 17'h1ee42};
+      6'd42   : entry <= {16'hb8e3, 17'h0b18b, 17'h1dcaf};
+      6'd43   : entry <= {16'hc3a9, 17'h0ad3a, 17'h1cb74};
+      6'd44   : entry <= {16'hcf04, 17'h0a73e, 17'h1baba};
+      6'd45   : entry <= {16'hdad8, 17'h09fa5, 17'h1aaab};
+      6'd46   : entry <= {16'he707, 17'h09683, 17'h19b6f};
+      6'd47   : entry <= {16'hf374, 17'h08bee, 17'h18d2a};
+      6'd48   : entry <= {16'h0000, 17'h07fff, 17'h18001};
+      6'd49   : entry <= {16'h0c8c, 17'h072d6, 17'h17412};
+      6'd50   : entry <= {16'h18f9, 17'h06491, 17'h1697d};
+      6'd51   : entry <= {16'h2528, 17'h05555, 17'h1605b};
+      6'd52   : entry <= {16'h30fc, 17'h04546, 17'h158c2};
+      6'd53   : entry <= {16'h3c57, 17'h0348c, 17'h152c6};
+      6'd54   : entry <= {16'h471d, 17'h02351, 17'h14e75};
+      6'd55   : entry <= {16'h5134, 17'h011be, 17'h14bda};
+      6'd56   : entry <= {16'h5a82, 17'h00000, 17'h14afc};
+      6'd57   : entry <= {16'h62f2, 17'h1ee42, 17'h14bda};
+      6'd58   : entry <= {16'h6a6e, 17'h1dcaf, 17'h14e75};
+      6'd59   : entry <= {16'h70e3, 17'h1cb74, 17'h152c6};
+      6'd60   : entry <= {16'h7642, 17'h1baba, 17'h158c2};
+      6'd61   : entry <= {16'h7a7d, 17'h1aaab, 17'h1605b};
+      6'd62   : entry <= {16'h7d8a, 17'h19b6f, 17'h1697d};
+      6'd63   : entry <= {16'h7f62, 17'h18d2a, 17'h17412};
     endcase
   end
 
-  assign coef_cos        = entry[49:34];
-  assign coef_difference = entry[33:17];
-  assign coef_sum        = entry[16:0];
+  assign coef_cos         = entry[49:34];
+  assign coef_difference  = entry[33:17];
+  assign coef_negated_sum = entry[16:0];
 
 endmodule

@@ -1,5 +1,5 @@
 // ============================================================================
-// zlbp_fft_twiddle.v : twiddle index, table and multiplier of one pair
+// zlbp_fft_twiddle.v : twiddle index and product of one pair
 // ============================================================================
 
 module zlbp_fft_twiddle #(
@@ -50,76 +50,74 @@ module zlbp_fft_twiddle #(
   end
 
   // --------------------------------------------------------------------------
-  // Coefficient table
+  // Products
   // --------------------------------------------------------------------------
 
-  wire [15:0] coef_cos;
-  wire [16:0] coef_difference;
-  wire [16:0] coef_sum;
-  wire [15:0] sample_i;
-  wire [15:0] sample_q;
-
-  // The folded tables take one cycle more, so the sample waits a cycle for
-  // them. The FFT output alignment is shorter by the same amount.
+  // Pair 3 has only seven twiddles and multiplies by shifts and adds. The
+  // other pairs read a table into the general multiplier. The folded tables
+  // take one cycle more, so the sample waits a cycle for them.
   generate
-    if (PAIR < 2) begin : folded
-      reg [15:0] wait_i;
-      reg [15:0] wait_q;
-
-      always @(posedge clk) begin
-        wait_i <= in_i;
-        wait_q <= in_q;
-      end
-
-      assign sample_i = wait_i;
-      assign sample_q = wait_q;
-
-      zlbp_fft_folded_rom #(
-        .PAIR (PAIR)
-      ) u_rom (
-        .clk             (clk),
-        .index           (index),
-        .coef_cos        (coef_cos),
-        .coef_difference (coef_difference),
-        .coef_sum        (coef_sum)
+    if (PAIR == 3) begin : shift_add
+      zlbp_fft_rotate3 u_rotate (
+        .clk   (clk),
+        .index (index),
+        .in_i  (in_i),
+        .in_q  (in_q),
+        .out_i (out_i),
+        .out_q (out_q)
       );
-    end else begin : direct
-      assign sample_i = in_i;
-      assign sample_q = in_q;
+    end else begin : table_product
+      wire [15:0] coef_cos;
+      wire [16:0] coef_difference;
+      wire [16:0] coef_negated_sum;
+      wire [15:0] sample_i;
+      wire [15:0] sample_q;
 
-      if (PAIR == 2) begin : pair_2
-        zlbp_fft_rom2 u_rom (
-          .clk             (clk),
-          .index           (index),
-          .coef_cos        (coef_cos),
-          .coef_difference (coef_difference),
-          .coef_sum        (coef_sum)
+      if (PAIR < 2) begin : folded
+        reg [15:0] wait_i;
+        reg [15:0] wait_q;
+
+        always @(posedge clk) begin
+          wait_i <= in_i;
+          wait_q <= in_q;
+        end
+
+        assign sample_i = wait_i;
+        assign sample_q = wait_q;
+
+        zlbp_fft_folded_rom #(
+          .PAIR (PAIR)
+        ) u_rom (
+          .clk              (clk),
+          .index            (index),
+          .coef_cos         (coef_cos),
+          .coef_difference  (coef_difference),
+          .coef_negated_sum (coef_negated_sum)
         );
-      end else begin : pair_3
-        zlbp_fft_rom3 u_rom (
-          .clk             (clk),
-          .index           (index),
-          .coef_cos        (coef_cos),
-          .coef_difference (coef_difference),
-          .coef_sum        (coef_sum)
+      end else begin : direct
+        assign sample_i = in_i;
+        assign sample_q = in_q;
+
+        zlbp_fft_rom2 u_rom (
+          .clk              (clk),
+          .index            (index),
+          .coef_cos         (coef_cos),
+          .coef_difference  (coef_difference),
+          .coef_negated_sum (coef_negated_sum)
         );
       end
+
+      zlbp_cmult u_cmult (
+        .clk              (clk),
+        .in_i             (sample_i),
+        .in_q             (sample_q),
+        .coef_cos         (coef_cos),
+        .coef_difference  (coef_difference),
+        .coef_negated_sum (coef_negated_sum),
+        .out_i            (out_i),
+        .out_q            (out_q)
+      );
     end
   endgenerate
-
-  // --------------------------------------------------------------------------
-  // Multiplier
-  // --------------------------------------------------------------------------
-
-  zlbp_cmult u_cmult (
-    .clk             (clk),
-    .in_i            (sample_i),
-    .in_q            (sample_q),
-    .coef_cos        (coef_cos),
-    .coef_difference (coef_difference),
-    .coef_sum        (coef_sum),
-    .out_i           (out_i),
-    .out_q           (out_q)
-  );
 
 endmodule

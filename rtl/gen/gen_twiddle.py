@@ -1,11 +1,13 @@
 #!/usr/bin/env python3
 # ============================================================================
-# gen_twiddle.py : writes the FFT twiddle tables
+# gen_twiddle.py : writes the FFT twiddle tables and pair 3 products
 # ============================================================================
 
 import argparse
+import functools
 import math
 import os
+import random
 
 POINTS = 1024
 SCALE = 32768
@@ -13,7 +15,8 @@ LOW = -32768
 HIGH = 32767
 
 # Pair p of the FFT reads W_1024^(4^p * index), index = r * e(q). Pairs 0 and
-# 1 keep one octant and rebuild the rest; pairs 2 and 3 keep every entry.
+# 1 keep one octant and rebuild the rest, pair 2 keeps every entry, and pair 3
+# multiplies by shifts and adds.
 INDEX_BITS = [10, 8, 6, 4]
 FOLDED_PAIRS = [0, 1]
 
@@ -141,26 +144,533 @@ def table_text(pair):
         "  input  [%d:0]  index," % (bits - 1),
         "  output [15:0] coef_cos,",
         "  output [16:0] coef_difference,",
-        "  output [16:0] coef_sum",
+        "  output [16:0] coef_negated_sum",
         ");",
         "",
         "  reg [49:0] entry;",
         "",
-        "  // {cos, sin - cos, cos + sin} of W_1024^(%d index)" % (4 ** pair),
+        "  // {cos, sin - cos, -(cos + sin)} of W_1024^(%d index)" % (4 ** pair),
         "  always @(posedge clk) begin",
         "    case (index)",
     ]
     for index in range(1 << bits):
         cos, sin = twiddle((4 ** pair * index) % POINTS)
         lines.append("      %d'd%-4d : entry <= {%s, %s, %s};" % (
-            bits, index, hex_field(cos, 16), hex_field(sin - cos, 17), hex_field(cos + sin, 17)))
+            bits, index, hex_field(cos, 16), hex_field(sin - cos, 17), hex_field(-(cos + sin), 17)))
     lines += [
         "    endcase",
         "  end",
         "",
-        "  assign coef_cos        = entry[49:34];",
-        "  assign coef_difference = entry[33:17];",
-        "  assign coef_sum        = entry[16:0];",
+        "  assign coef_cos         = entry[49:34];",
+        "  assign coef_difference  = entry[33:17];",
+        "  assign coef_negated_sum = entry[16:0];",
+        "",
+        "endmodule",
+    ]
+    return "\n".join(lines) + "\n"
+
+
+# -----------------------------------------------------------------------------
+# Pair 3 by shifts and adds
+# -----------------------------------------------------------------------------
+
+# Pair 3 multiplies only by W_16^k for k = r * e(q), r < 4, which take three
+# magnitudes besides 0 and 1. Each output sums fixed rows
+#   high row     2^15 * high operand
+#   low rows     (A - 2^15) * low operand, A = cos(pi/8)
+#   cross rows   +B (real) or -B (imaginary) * the other output's low operand
+#   diagonal     D * diagonal operand, D = cos(pi/4)
+# with the operands chosen from the sample (i, q), their sum i + q and their
+# difference q - i. A negated output takes -2^14 - 1 for its rounding
+# constant and is complemented after the shift, which rounds -x exactly as x.
+# k = 0 multiplies by 32767: its high row takes the sample, and a correction
+# of one unit from the sample's range stands for the missing -x.
+ROTATE_PAIR = 3
+ROTATE_WIDTH = 32
+ROTATE_SHIFT = 15
+ROTATE_UNIT = 0
+
+# k: (high, low, diagonal, negate real, negate imaginary), each operand
+# "straight", "swapped" or None
+ROTATE_SELECTS = {
+    0: ("straight", None, None, 0, 0),
+    1: ("straight", "straight", None, 0, 0),
+    2: (None, None, "straight", 0, 0),
+    3: ("swapped", "swapped", None, 0, 1),
+    4: ("swapped", None, None, 0, 1),
+    6: (None, None, "swapped", 0, 1),
+    9: ("straight", "straight", None, 1, 1),
+}
+
+# name: (width, source when straight, source when swapped, select column)
+ROTATE_OPERANDS = {
+    "real_high": (16, "i", "q", 0),
+    "imag_high": (16, "q", "i", 0),
+    "real_low": (16, "i", "q", 1),
+    "imag_low": (16, "q", "i", 1),
+    "real_diagonal": (17, "sum", "difference", 2),
+    "imag_diagonal": (17, "difference", "sum", 2),
+}
+
+PARTS = ("real", "imag")
+
+
+def rotate_steps():
+    quarter = 1 << (INDEX_BITS[ROTATE_PAIR] - 2)
+    return sorted({r * e for r in range(quarter) for e in (0, 2, 1, 3)})
+
+
+def rotate_constants():
+    a, minus_b = twiddle(4 ** ROTATE_PAIR)
+    d, _ = twiddle(2 * 4 ** ROTATE_PAIR)
+    return a, -minus_b, d
+
+
+def signed_digits(value):
+    """Canonical signed digits of value as (shift, +1 or -1), lowest first."""
+    digits = []
+    shift = 0
+    while value:
+        if value & 1:
+            digit = 2 - (value & 3)
+            digits.append((shift, digit))
+            value -= digit
+        value >>= 1
+        shift += 1
+    return digits
+
+
+@functools.lru_cache(maxsize=None)
+def rotate_rows():
+    """Rows of each output as (operand, shift, sign)."""
+    a, b, d = rotate_constants()
+    rows = {}
+    for part, cross, cross_sign in (("real", "imag_low", 1), ("imag", "real_low", -1)):
+        rows[part] = [(part + "_high", ROTATE_SHIFT, 1)]
+        rows[part] += [(part + "_low", shift, digit) for shift, digit in signed_digits(a - (1 << ROTATE_SHIFT))]
+        rows[part] += [(cross, shift, cross_sign * digit) for shift, digit in signed_digits(b)]
+        rows[part] += [(part + "_diagonal", shift, digit) for shift, digit in signed_digits(d)]
+    return rows
+
+
+def rotate_low_shift():
+    return min(shift for rows in rotate_rows().values() for _, shift, _ in rows)
+
+
+@functools.lru_cache(maxsize=None)
+def row_bits(width, shift, sign):
+    """Bits of a row as (position, operand bit, inverted), and its constant.
+
+    The operand is sign-extended by inverting its top bit and subtracting
+    2^(width - 1). A negated row is the complement plus one."""
+    bits = []
+    for bit in range(width):
+        position = shift + bit
+        if position >= ROTATE_WIDTH:
+            break
+        inverted = (bit == width - 1) if sign > 0 else (bit != width - 1)
+        bits.append((position, bit, inverted))
+    constant = -(1 << (shift + width - 1)) + (0 if sign > 0 else (1 << shift))
+    return bits, constant
+
+
+def rotate_operand(name, k, i, q):
+    width, straight, swapped, column = ROTATE_OPERANDS[name]
+    source = {"straight": straight, "swapped": swapped, None: None}[ROTATE_SELECTS[k][column]]
+    value = {"i": i, "q": q, "sum": i + q, "difference": q - i, None: 0}[source]
+    return value & ((1 << width) - 1)
+
+
+def rotate_negate(part, k):
+    return ROTATE_SELECTS[k][3 if part == "real" else 4]
+
+
+def rotate_correction(value):
+    """Rounding of 32767 x against 32768 x, in units of the result."""
+    if value > (1 << 14):
+        return -1
+    if value <= -(1 << 14):
+        return 1
+    return 0
+
+
+def rotate_constant(part, k, sample):
+    """The constant row: row constants, rounding and the k = 0 correction."""
+    total = sum(row_bits(ROTATE_OPERANDS[name][0], shift, sign)[1] for name, shift, sign in rotate_rows()[part])
+    total += -(1 << (ROTATE_SHIFT - 1)) - 1 if rotate_negate(part, k) else 1 << (ROTATE_SHIFT - 1)
+    if k == ROTATE_UNIT:
+        total += rotate_correction(sample) << ROTATE_SHIFT
+    # Below the lowest row the constant carries into nothing, so it is left out
+    return total % (1 << ROTATE_WIDTH) >> rotate_low_shift() << rotate_low_shift()
+
+
+def rotate_constant_cases(part):
+    """The constant for a negated result, k = 0 rounded up and down, and the rest."""
+    negated = next(k for k in rotate_steps() if rotate_negate(part, k))
+    plain = next(k for k in rotate_steps() if k != ROTATE_UNIT and not rotate_negate(part, k))
+    return [rotate_constant(part, negated, 0), rotate_constant(part, ROTATE_UNIT, LOW),
+            rotate_constant(part, ROTATE_UNIT, HIGH), rotate_constant(part, plain, 0)]
+
+
+class AdderTree:
+    """Dadda reduction of bit columns to two rows.
+
+    A full adder cell gives its sum and carry inverted, so every signal keeps
+    a polarity (1: the wire holds the complement) and each adder takes three
+    inputs of one polarity where it can, which leaves the cells without
+    inverters between them."""
+
+    def __init__(self, name):
+        self.name = name
+        self.nodes = []
+
+    def node(self, expression, inputs, function):
+        self.nodes.append((expression, inputs, function))
+        return "%s[%d]" % (self.name, len(self.nodes) - 1)
+
+    @staticmethod
+    def pick(column, count):
+        ones = [bit for bit in column if bit[1]]
+        zeros = [bit for bit in column if not bit[1]]
+        if len(ones) >= count:
+            chosen = ones[:count]
+        elif len(zeros) >= count:
+            chosen = zeros[:count]
+        else:
+            chosen = (ones + zeros)[:count]
+        for bit in chosen:
+            column.remove(bit)
+        return chosen
+
+    def full(self, bits):
+        polarity = 1 if sum(bit[1] for bit in bits) >= 2 else 0
+        inputs = [(wire, bit_polarity != polarity) for wire, bit_polarity in bits]
+        terms = [("~" if flip else "") + wire for wire, flip in inputs]
+        total = self.node("~(%s ^ %s ^ %s)" % tuple(terms), inputs,
+                          lambda a, b, c: 1 ^ a ^ b ^ c)
+        carry = self.node("~((%s & %s) | (%s & %s) | (%s & %s))" % (
+            terms[0], terms[1], terms[0], terms[2], terms[1], terms[2]), inputs,
+            lambda a, b, c: 1 ^ ((a & b) | (a & c) | (b & c)))
+        return (total, 1 - polarity), (carry, 1 - polarity)
+
+    def half(self, bits):
+        polarity = 1 if any(bit[1] for bit in bits) else 0
+        inputs = [(wire, bit_polarity != polarity) for wire, bit_polarity in bits]
+        terms = [("~" if flip else "") + wire for wire, flip in inputs]
+        total = self.node("%s ^ %s" % tuple(terms), inputs, lambda a, b: a ^ b)
+        if polarity:
+            carry = self.node("%s | %s" % tuple(terms), inputs, lambda a, b: a | b)
+        else:
+            carry = self.node("%s & %s" % tuple(terms), inputs, lambda a, b: a & b)
+        return (total, 0), (carry, polarity)
+
+    def reduce(self, columns):
+        heights = [2]
+        while heights[-1] < max(len(column) for column in columns):
+            heights.append(heights[-1] * 3 // 2)
+        for target in reversed(heights[:-1]):
+            carries = [[] for _ in columns]
+            for position, column in enumerate(columns):
+                column += carries[position]
+                while len(column) > target:
+                    if len(column) - target >= 2:
+                        total, carry = self.full(self.pick(column, 3))
+                    else:
+                        total, carry = self.half(self.pick(column, 2))
+                    column.append(total)
+                    if position + 1 < len(columns):
+                        carries[position + 1].append(carry)
+        return columns
+
+    def evaluate(self, values):
+        """Wire values of every node, from the values of the input wires."""
+        values = dict(values)
+        for number, (_, inputs, function) in enumerate(self.nodes):
+            values["%s[%d]" % (self.name, number)] = function(*[values[wire] ^ flip for wire, flip in inputs])
+        return values
+
+
+@functools.lru_cache(maxsize=None)
+def rotate_tree(part):
+    """The reduction of one output's rows and constant, and its two rows."""
+    columns = [[] for _ in range(ROTATE_WIDTH)]
+    for name, shift, sign in rotate_rows()[part]:
+        bits, _ = row_bits(ROTATE_OPERANDS[name][0], shift, sign)
+        for position, bit, inverted in bits:
+            columns[position].append(("%s[%d]" % (name, bit), int(inverted)))
+    constant = 0
+    for value in rotate_constant_cases(part):
+        constant |= value
+    for position in range(ROTATE_WIDTH):
+        if constant >> position & 1:
+            columns[position].append(("%s_constant[%d]" % (part, position), 0))
+    tree = AdderTree(part + "_node")
+    columns = tree.reduce(columns)
+    rows = [[column[row] if row < len(column) else None for column in columns] for row in range(2)]
+    return tree, rows
+
+
+def rotate_tree_value(part, k, i, q):
+    """The sum of the two rows that the RTL registers."""
+    values = {}
+    for name, (width, _, _, _) in ROTATE_OPERANDS.items():
+        operand = rotate_operand(name, k, i, q)
+        for bit in range(width):
+            values["%s[%d]" % (name, bit)] = operand >> bit & 1
+    constant = rotate_constant(part, k, i if part == "real" else q)
+    for position in range(ROTATE_WIDTH):
+        values["%s_constant[%d]" % (part, position)] = constant >> position & 1
+    tree, rows = rotate_tree(part)
+    values = tree.evaluate(values)
+    total = 0
+    for row in rows:
+        for position, bit in enumerate(row):
+            if bit:
+                total += (values[bit[0]] ^ bit[1]) << position
+    return total % (1 << ROTATE_WIDTH)
+
+
+def rotate_model(k, i, q):
+    """The RTL's arithmetic: trees, shift, complement and saturation."""
+    results = []
+    for part in PARTS:
+        scaled = rotate_tree_value(part, k, i, q) >> ROTATE_SHIFT
+        if rotate_negate(part, k):
+            scaled ^= (1 << (ROTATE_WIDTH - ROTATE_SHIFT)) - 1
+        if scaled >= 1 << (ROTATE_WIDTH - ROTATE_SHIFT - 1):
+            scaled -= 1 << (ROTATE_WIDTH - ROTATE_SHIFT)
+        results.append(max(LOW, min(HIGH, scaled)))
+    return tuple(results)
+
+
+def rotate_reference(k, i, q):
+    cos, sin = twiddle((4 ** ROTATE_PAIR * k) % POINTS)
+    real = (i * cos - q * sin + (1 << 14)) >> 15
+    imag = (i * sin + q * cos + (1 << 14)) >> 15
+    return max(LOW, min(HIGH, real)), max(LOW, min(HIGH, imag))
+
+
+def check_rotate():
+    if sorted(ROTATE_SELECTS) != rotate_steps():
+        raise ValueError("pair %d selects do not cover its twiddles" % ROTATE_PAIR)
+    # Every row is exact for every operand value
+    shapes = {(ROTATE_OPERANDS[name][0], shift, sign) for rows in rotate_rows().values() for name, shift, sign in rows}
+    for width, shift, sign in sorted(shapes):
+        bits, constant = row_bits(width, shift, sign)
+        for value in range(-(1 << (width - 1)), 1 << (width - 1)):
+            total = constant + sum(((value >> bit & 1) ^ inverted) << position for position, bit, inverted in bits)
+            if (total - sign * value * (1 << shift)) % (1 << ROTATE_WIDTH):
+                raise ValueError("row of %d bits << %d is not exact for %d" % (width, shift, value))
+    # The rows add up to the product of each twiddle, so the result is exact
+    # when it is for the corners and for samples that probe the roundings
+    corners = [LOW, LOW + 1, -1, 0, 1, HIGH - 1, HIGH, 1 << 14, (1 << 14) + 1, -(1 << 14), -(1 << 14) - 1]
+    generator = random.Random(POINTS)
+    pairs = [(i, q) for i in corners for q in corners]
+    pairs += [(generator.randint(LOW, HIGH), generator.randint(LOW, HIGH)) for _ in range(200)]
+    for k in rotate_steps():
+        for i, q in pairs:
+            if rotate_model(k, i, q) != rotate_reference(k, i, q):
+                raise ValueError("pair %d step %d differs for (%d, %d)" % (ROTATE_PAIR, k, i, q))
+
+
+def rotate_text():
+    a, b, d = rotate_constants()
+    bits = INDEX_BITS[ROTATE_PAIR]
+    top = ROTATE_WIDTH - 1
+    lines = [
+        RULE,
+        "// zlbp_fft_rotate3.v : twiddle products of FFT pair 3, generated by rtl/gen/gen_twiddle.py, do not edit",
+        RULE,
+        "",
+        "module zlbp_fft_rotate3 (",
+        "  input         clk,",
+        "  input  [%d:0]  index," % (bits - 1),
+        "  input  [15:0] in_i,",
+        "  input  [15:0] in_q,",
+        "  output [15:0] out_i,",
+        "  output [15:0] out_q",
+        ");",
+        "",
+        "  // W_1024^(%d index) by fixed rows of A = %d, B = %d and D = %d, with" % (4 ** ROTATE_PAIR, a, b, d),
+        "  // the operands chosen by the index. A negated result is complemented",
+        "  // after the shift, its rounding constant being -2^14 - 1.",
+        "",
+        "  // --------------------------------------------------------------------------",
+        "  // Samples, sum, difference and selects",
+        "  // --------------------------------------------------------------------------",
+        "",
+        "  reg  [15:0] sample_i;",
+        "  reg  [15:0] sample_q;",
+        "  reg  [16:0] pair_sum;",
+        "  reg  [16:0] pair_difference;",
+        "  reg  [7:0]  select;",
+        "  reg         real_up;",
+        "  reg         real_down;",
+        "  reg         imag_up;",
+        "  reg         imag_down;",
+        "  wire        unit;",
+        "  wire [15:0] offset_i;",
+        "  wire [15:0] offset_q;",
+        "",
+        "  // Index %d multiplies by 32767: the result is the sample, one less" % ROTATE_UNIT,
+        "  // above 16384 and one more at -16384 and below.",
+        "  assign unit     = (index == %d'd%d);" % (bits, ROTATE_UNIT),
+        "  assign offset_i = {~in_i[15], in_i[14:0]};",
+        "  assign offset_q = {~in_q[15], in_q[14:0]};",
+        "",
+        "  always @(posedge clk) begin",
+        "    sample_i        <= in_i;",
+        "    sample_q        <= in_q;",
+        "    pair_sum        <= {in_i[15], in_i} + {in_q[15], in_q};",
+        "    pair_difference <= {in_q[15], in_q} - {in_i[15], in_i};",
+        "    real_up         <= unit && offset_i <= 16'h4000;",
+        "    real_down       <= unit && offset_i > 16'hc000;",
+        "    imag_up         <= unit && offset_q <= 16'h4000;",
+        "    imag_down       <= unit && offset_q > 16'hc000;",
+        "    case (index)",
+    ]
+    for k in rotate_steps():
+        high, low, diagonal, negate_real, negate_imag = ROTATE_SELECTS[k]
+        value = [high == "straight", high == "swapped", low == "straight", low == "swapped",
+                 diagonal == "straight", diagonal == "swapped", negate_real, negate_imag]
+        lines.append("      %d'd%-4d : select <= 8'b%s;" % (bits, k, "".join("1" if v else "0" for v in value)))
+    lines += [
+        "      default : select <= 8'b00000000;",
+        "    endcase",
+        "  end",
+        "",
+        "  wire high_straight;",
+        "  wire high_swapped;",
+        "  wire low_straight;",
+        "  wire low_swapped;",
+        "  wire diagonal_straight;",
+        "  wire diagonal_swapped;",
+        "  wire real_negate;",
+        "  wire imag_negate;",
+        "",
+        "  assign high_straight     = select[7];",
+        "  assign high_swapped      = select[6];",
+        "  assign low_straight      = select[5];",
+        "  assign low_swapped       = select[4];",
+        "  assign diagonal_straight = select[3];",
+        "  assign diagonal_swapped  = select[2];",
+        "  assign real_negate       = select[1];",
+        "  assign imag_negate       = select[0];",
+        "",
+        "  // --------------------------------------------------------------------------",
+        "  // Operands",
+        "  // --------------------------------------------------------------------------",
+        "",
+        "  wire [15:0] real_high;",
+        "  wire [15:0] imag_high;",
+        "  wire [15:0] real_low;",
+        "  wire [15:0] imag_low;",
+        "  wire [16:0] real_diagonal;",
+        "  wire [16:0] imag_diagonal;",
+        "",
+        "  assign real_high     = ({16{high_straight}} & sample_i) | ({16{high_swapped}} & sample_q);",
+        "  assign imag_high     = ({16{high_straight}} & sample_q) | ({16{high_swapped}} & sample_i);",
+        "  assign real_low      = ({16{low_straight}} & sample_i) | ({16{low_swapped}} & sample_q);",
+        "  assign imag_low      = ({16{low_straight}} & sample_q) | ({16{low_swapped}} & sample_i);",
+        "  assign real_diagonal = ({17{diagonal_straight}} & pair_sum) | ({17{diagonal_swapped}} & pair_difference);",
+        "  assign imag_diagonal = ({17{diagonal_straight}} & pair_difference) | ({17{diagonal_swapped}} & pair_sum);",
+    ]
+    registers = []
+    for part, title in (("real", "Real part"), ("imag", "Imaginary part")):
+        tree, rows = rotate_tree(part)
+        cases = rotate_constant_cases(part)
+        lines += [
+            "",
+            "  // --------------------------------------------------------------------------",
+            "  // %s to carry-save" % title,
+            "  // --------------------------------------------------------------------------",
+            "",
+            "  // Rows: %s and the constant" % ", ".join(
+                "%s%s << %d" % ("-" if sign < 0 else "+", name, shift) for name, shift, sign in rotate_rows()[part]),
+            "  wire [%d:0] %s_constant;" % (top, part),
+            "  wire [%d:0] %s_node;" % (len(tree.nodes) - 1, part),
+            "",
+            "  assign %s_constant = %s_negate ? 32'h%08x : %s_up ? 32'h%08x : %s_down ? 32'h%08x : 32'h%08x;" % (
+                part, part, cases[0], part, cases[1], part, cases[2], cases[3]),
+            "",
+            "  // Dadda tree of full adders, each giving its sum and carry inverted as",
+            "  // the cell does",
+        ]
+        for number, (expression, _, _) in enumerate(tree.nodes):
+            lines.append("  assign %s_node[%d] = %s;" % (part, number, expression))
+        registers.append((part, rows))
+    lines += [
+        "",
+        "  // --------------------------------------------------------------------------",
+        "  // Carry-save registers",
+        "  // --------------------------------------------------------------------------",
+        "",
+        "  // Each wire is held as it is, and its polarity is undone behind the",
+        "  // register. Below bit %d only the constant has bits, which carry nothing." % rotate_low_shift(),
+    ]
+    declarations = []
+    loads = []
+    values = []
+    for part, rows in registers:
+        for name, row in zip(("sum", "carry"), rows):
+            kept = [(position, bit) for position, bit in enumerate(row) if bit]
+            register = "%s_%s" % (part, name)
+            declarations.append("  reg  [%d:0] %s;" % (len(kept) - 1, register))
+            declarations.append("  wire [%d:0] %s_value;" % (top, register))
+            loads.append("    %s <= {%s};" % (register, ", ".join(bit[0] for _, bit in reversed(kept))))
+            terms = []
+            index = {position: number for number, (position, _) in enumerate(kept)}
+            for position in range(top, -1, -1):
+                if position in index:
+                    polarity = kept[index[position]][1][1]
+                    terms.append("%s%s[%d]" % ("~" if polarity else "", register, index[position]))
+                else:
+                    terms.append("1'b0")
+            values.append("  assign %s_value = {%s};" % (register, ", ".join(terms)))
+        declarations.append("  reg         %s_negate_late;" % part)
+        loads.append("    %s_negate_late <= %s_negate;" % (part, part))
+    lines += [""] + declarations + ["", "  always @(posedge clk) begin"] + loads + ["  end", ""] + values
+    lines += [
+        "",
+        "  // --------------------------------------------------------------------------",
+        "  // Final add and complement",
+        "  // --------------------------------------------------------------------------",
+        "",
+        "  wire [%d:0] real_total;" % top,
+        "  wire [%d:0] imag_total;" % top,
+        "  reg  [16:0] real_scaled;",
+        "  reg  [16:0] imag_scaled;",
+        "",
+        "  assign real_total = real_sum_value + real_carry_value;",
+        "  assign imag_total = imag_sum_value + imag_carry_value;",
+        "",
+        "  always @(posedge clk) begin",
+        "    real_scaled <= real_total[%d:%d] ^ {17{real_negate_late}};" % (top, ROTATE_SHIFT),
+        "    imag_scaled <= imag_total[%d:%d] ^ {17{imag_negate_late}};" % (top, ROTATE_SHIFT),
+        "  end",
+        "",
+        "  // --------------------------------------------------------------------------",
+        "  // Saturate",
+        "  // --------------------------------------------------------------------------",
+        "",
+        "  reg [15:0] result_i;",
+        "  reg [15:0] result_q;",
+        "",
+        "  always @(posedge clk) begin",
+        "    if (real_scaled[16] == real_scaled[15]) begin",
+        "      result_i <= real_scaled[15:0];",
+        "    end else begin",
+        "      result_i <= real_scaled[16] ? 16'h8000 : 16'h7fff;",
+        "    end",
+        "    if (imag_scaled[16] == imag_scaled[15]) begin",
+        "      result_q <= imag_scaled[15:0];",
+        "    end else begin",
+        "      result_q <= imag_scaled[16] ? 16'h8000 : 16'h7fff;",
+        "    end",
+        "  end",
+        "",
+        "  assign out_i = result_i;",
+        "  assign out_q = result_q;",
         "",
         "endmodule",
     ]
@@ -168,20 +678,23 @@ def table_text(pair):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Write the FFT twiddle tables as Verilog.")
+    parser = argparse.ArgumentParser(description="Write the FFT twiddle tables and pair 3 products as Verilog.")
     parser.add_argument("folder", nargs="?", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."),
                         help="folder for the table modules (default: rtl/)")
     arguments = parser.parse_args()
 
     check_rounding()
     check_folding()
-    for pair in range(len(INDEX_BITS)):
+    check_rotate()
+    for pair in range(ROTATE_PAIR):
         if pair in FOLDED_PAIRS:
             name, text = "zlbp_fft_octant%d.v" % pair, octant_text(pair)
         else:
             name, text = "zlbp_fft_rom%d.v" % pair, table_text(pair)
         with open(os.path.join(arguments.folder, name), "w") as handle:
             handle.write(text)
+    with open(os.path.join(arguments.folder, "zlbp_fft_rotate3.v"), "w") as handle:
+        handle.write(rotate_text())
 
 
 if __name__ == "__main__":

@@ -4,8 +4,10 @@ rtl/zlbp_ram_256x64.v
 rtl/zlbp_ram_128x64.v
 rtl/zlbp_rf_64x64.v
 rtl/zlbp_booth_mult.v
+rtl/zlbp_fft_booth.v
+rtl/zlbp_fft_compress.v
+rtl/zlbp_fft_rotate3.v
 rtl/zlbp_cmult.v
-rtl/zlbp_cmult_merge.v
 rtl/zlbp_fft_tag.v
 rtl/zlbp_fft_butterfly.v
 rtl/zlbp_fft_delay_shift.v
@@ -16,7 +18,6 @@ rtl/zlbp_fft_stage.v
 rtl/zlbp_fft_octant0.v
 rtl/zlbp_fft_octant1.v
 rtl/zlbp_fft_rom2.v
-rtl/zlbp_fft_rom3.v
 rtl/zlbp_fft_folded_rom.v
 rtl/zlbp_fft_twiddle.v
 rtl/zlbp_fft.v
