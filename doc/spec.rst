@@ -185,6 +185,10 @@ holding two samples a word with reads and writes in alternate cycles. Stages 2 a
 included, is exactly its delay. No address sequence reads and writes one word in the same cycle, because the
 macro models leave read-during-write undefined.
 
+The twiddle multipliers after pairs 0 to 2 are radix-4 Booth multipliers of three stages in the three-product
+form, with the tables holding c, s and -(c + s). The twiddles after pair 3 are multiples of pi/8 only, so that
+multiplier is a set of fixed shift-and-add rows selected by the index, with the same rounding.
+
 With pos 0 of a frame at the FFT input in cycle T0, output index t leaves in cycle T0 + 1,063 + t: the 1,023-cycle
 fill and 40 cycles of butterfly, rounding and multiplier registers.
 
