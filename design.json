@@ -51,6 +51,7 @@
     "rtl/zlbp_rotator.v",
     "rtl/zlbp_sine_table.v",
     "rtl/zlbp_specbuf.v",
+    "rtl/zlbp_square.v",
     "rtl/zlbp_stitch.v",
     "rtl/zlbp_sync2.v",
     "rtl/zlbp_window.v",

@@ -22,7 +22,7 @@ module zlbp_mag (
   // Input registers
   // --------------------------------------------------------------------------
 
-  // The squares start from registers beside the multipliers, because the
+  // The squares start from registers beside the squarers, because the
   // partial-product stage takes nearly the whole period.
   reg [15:0] sample_i;
   reg [15:0] sample_q;
@@ -41,24 +41,20 @@ module zlbp_mag (
   wire [31:0] square_q_sum;
   wire [31:0] square_q_carry;
 
-  zlbp_booth_mult #(
-    .AW (16),
-    .BW (16)
+  zlbp_square #(
+    .AW (16)
   ) u_square_i (
     .clk   (clk),
     .a     (sample_i),
-    .b     (sample_i),
     .sum   (square_i_sum),
     .carry (square_i_carry)
   );
 
-  zlbp_booth_mult #(
-    .AW (16),
-    .BW (16)
+  zlbp_square #(
+    .AW (16)
   ) u_square_q (
     .clk   (clk),
     .a     (sample_q),
-    .b     (sample_q),
     .sum   (square_q_sum),
     .carry (square_q_carry)
   );

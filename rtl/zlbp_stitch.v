@@ -10,7 +10,6 @@ module zlbp_stitch #(
 
   input          peak_done,
   input  [2:0]   peak_slot,
-  input  [79:0]  peak_bin,
   input  [255:0] peak_mag,
   input  [255:0] peak_left,
   input  [255:0] peak_right,
@@ -18,6 +17,8 @@ module zlbp_stitch #(
   input          decide,
   input  [2:0]   decide_slot,
   input  [7:0]   decide_accept,
+  input  [79:0]  decide_bin,
+  input  [255:0] decide_mag,
 
   input  [24:0]  queue_seq,
   input  [49:0]  queue_steer,
@@ -30,20 +31,20 @@ module zlbp_stitch #(
   // Beam store
   // --------------------------------------------------------------------------
 
-  // The next beam's list arrives before this beam's decision, so two beams
-  // are held, each tagged with its slot. Lists alternate between the banks,
-  // and bank 1 counts only once it has been filled since the reset.
+  // The next beam's offsets are ready before this beam's decision, so two
+  // beams of offsets are held, each tagged with its slot. Beams alternate
+  // between the banks, and bank 1 counts only once it has been filled since
+  // the reset.
   reg         fill_bank;
   reg         bank1_live;
   reg [2:0]   bank1_slot;
-  reg [79:0]  bank0_bin;
-  reg [79:0]  bank1_bin;
-  reg [255:0] bank0_mag;
-  reg [255:0] bank1_mag;
   reg [47:0]  bank0_offset;
   reg [47:0]  bank1_offset;
 
-  // Neighbours are needed only while the divider runs, so one copy will do.
+  // The magnitudes and neighbours are needed only while the divider runs, so
+  // one copy will do. The records take bins and magnitudes from the ghost
+  // unit's judged list, which holds the beam from D - 120 to D + 903.
+  reg [255:0] work_mag;
   reg [255:0] work_left;
   reg [255:0] work_right;
 
@@ -63,14 +64,10 @@ module zlbp_stitch #(
     if (peak_done) begin
       if (fill_bank) begin
         bank1_slot <= peak_slot;
-        bank1_bin  <= peak_bin;
-        bank1_mag  <= peak_mag;
-      end else begin
-        bank0_bin  <= peak_bin;
-        bank0_mag  <= peak_mag;
       end
-      work_left            <= peak_left;
-      work_right           <= peak_right;
+      work_mag   <= peak_mag;
+      work_left  <= peak_left;
+      work_right <= peak_right;
     end
   end
 
@@ -91,7 +88,7 @@ module zlbp_stitch #(
   reg        divide_bank;
   reg [2:0]  divide_entry;
   reg [3:0]  divide_step;
-  reg [31:0] work_mag;
+  reg [31:0] entry_mag;
   reg [31:0] rise;
   reg [31:0] fall;
   reg [39:0] remainder;
@@ -127,12 +124,12 @@ module zlbp_stitch #(
   // Entry select, then x and y
   always @(posedge clk) begin
     if (divide_active && divide_step == STEP_SELECT) begin
-      work_mag <= divide_bank ? bank1_mag[32*divide_entry +: 32] : bank0_mag[32*divide_entry +: 32];
-      rise     <= work_left[32*divide_entry +: 32];
-      fall     <= work_right[32*divide_entry +: 32];
+      entry_mag <= work_mag[32*divide_entry +: 32];
+      rise      <= work_left[32*divide_entry +: 32];
+      fall      <= work_right[32*divide_entry +: 32];
     end else if (divide_active && divide_step == STEP_SETUP) begin
-      rise <= work_mag - rise;
-      fall <= work_mag - fall;
+      rise <= entry_mag - rise;
+      fall <= entry_mag - fall;
     end
   end
 
@@ -281,9 +278,9 @@ module zlbp_stitch #(
     pick_mag    = 32'd0;
     for (entry = 0; entry < 8; entry = entry + 1) begin
       if (send_pick[entry]) begin
-        pick_bin    = send_bank ? bank1_bin[10*entry +: 10] : bank0_bin[10*entry +: 10];
+        pick_bin    = decide_bin[10*entry +: 10];
         pick_offset = send_bank ? bank1_offset[6*entry +: 6] : bank0_offset[6*entry +: 6];
-        pick_mag    = send_bank ? bank1_mag[32*entry +: 32] : bank0_mag[32*entry +: 32];
+        pick_mag    = decide_mag[32*entry +: 32];
       end
     end
   end
