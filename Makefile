@@ -91,3 +91,12 @@ equiv: $(NETLIST)
 	$(EQUIV_CHECK) $(NETLIST) $(BUILD)/synth/stages $(BUILD)/equiv
 
 ci: model-check function xreset equiv early check-floorplan
+
+# ----------------------------------------------------------------------------
+# Picture of the placed layout
+# ----------------------------------------------------------------------------
+
+.PHONY: picture
+
+picture: $(BUILD)/place.odb
+	DEF=$(BUILD)/place.def PICTURE=runs/placement.png QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash flow/picture.tcl

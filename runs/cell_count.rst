@@ -1,0 +1,68 @@
+=========================
+Cell Count and Lane Count
+=========================
+
+.. ============================================================================
+.. cell_count.rst : cells by unit against the plan, and LANES
+.. ============================================================================
+
+1. Runs
+=======
+
+Each count below is from ``make synth`` (synthesis at the slow corner, registers kept by name and polarity, clock
+gates inferred), read from ``synth/cells_by_unit.txt``. Placed counts are from ``place_timing.txt`` after timing
+repair, with tap cells left out. The first synthesis was of commit 2bbba76 and the second of commit 0d5bf92, after
+the FFT multiplier rework. The count for ``LANES`` = 1 was made from a copy of the RTL of commit 08c7386 with the
+default of ``LANES`` changed to 1.
+
+2. Cells by Unit
+================
+
+The cells of one lane and of the shared logic are listed below against the estimate of the plan (the architecture
+document, section 8).
+
+===========================================  ========  =================  ==================
+Unit                                         Plan      First synthesis    After FFT rework
+===========================================  ========  =================  ==================
+Ingest, sample delay, calibration            2,500     3,946              3,979
+NCO, sine table, rotator, gain               7,500     6,636              6,646
+Window                                       2,000     2,471              2,450
+FFT                                          23,000    23,445             19,857
+Magnitude, spectrum buffer, peak detector    4,600     5,897              5,830
+Ghost unit, parameter queue, stitcher        6,200     14,797             14,825
+Lane glue (lane level, control, gate)        -         1,762              1,670
+Lane total                                   45,800    58,954             55,257
+Shared logic                                 4,000     3,754              3,810
+Design, ``LANES`` = 2                        96,000    121,510            114,310
+===========================================  ========  =================  ==================
+
+The lane is 9,500 cells above the plan after the rework. Two causes account for most of it. Every ASAP7 scan
+flip-flop has an inverted output only, so each of the 33,400 registers costs an inverter wherever its reader cannot
+absorb the inversion (23,088 INVx1 cells in the first synthesis). The ghost unit holds about 3,400 bits of
+neighbour lists, twice what the plan counted, because each cross-aperture source keeps three lists.
+
+3. Rework
+=========
+
+The first synthesis gave 121,510 cells, above the 105,000 at which the plan reworks the multiplier and table
+structure. The FFT's last twiddle multiplier became fixed shift-and-add rows (its twiddles are multiples of pi/8),
+the other three fold the rounding constant into a Booth row and take -(c + s) from their tables, and the delay
+lines lost their write-word registers. That saved 3,600 cells a lane. The count is still above 105,000.
+
+4. Lane Count
+=============
+
+The counts for both lane settings are listed below.
+
+=====================  ============  ==========  ======================
+``LANES`` and commit   Synthesized   Placed      Distance from 90,000
+=====================  ============  ==========  ======================
+2, commit 0d5bf92      114,327       120,382     30,382
+1, commit 08c7386      61,130        not placed  about 25,600 (est.)
+=====================  ============  ==========  ======================
+
+The placed estimate for one lane scales the synthesized count by the growth that two lanes showed in placement
+(5.3%). One lane with the FFT rework would synthesize to about 57,300 cells and place to about 60,400, 29,600 from
+90,000, so the two settings lie within about 800 cells of the same distance, which is inside the spread of synthesis seeds (about
+600 cells a lane). ``LANES`` stays at 2, the planned value, which keeps all 17 SRAMs, the two-lane neighbour exchange
+and the testbench's cases. The count above the plan stays open.
