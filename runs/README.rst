@@ -63,3 +63,23 @@ beside this file under the run's name.
      - not routed
      - 22,937
      - SLVT 9.8%, utilization 67.5%
+   * - placement_fft
+     - 0d5bf92
+     - placement
+     - +13.7
+     - 0
+     - -6.5
+     - not routed
+     - not routed
+     - 21,442 (synthesis)
+     - FFT rework; 114,327 cells synthesized, 120,382 placed; SLVT 10.0%
+   * - placement_trim
+     - 069d3d7
+     - placement
+     - -12.1
+     - -19.6
+     - -6.5
+     - not routed
+     - not routed
+     - 21,277
+     - 111,168 cells synthesized, 116,957 placed; SLVT 9.4%, utilization 67.4%
