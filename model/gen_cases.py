@@ -567,9 +567,12 @@ def ghost_floor():
         "g3": [(900, 250, fixed), (800, 200)],
         "g4": [(901, 110, fixed), (800, 200), (251, 50)],
     }
+    # lane 1 carries eight tones in b1 and b2, with entry 6 at bin 520
+    lane1 = [(250, 250), (700, 120), (640.5, 30)]
+    lane1_full = lane1 + [(100, 95, fixed), (150, 80, fixed), (350, 66, fixed), (980, 52, fixed), (520, 40, fixed)]
     for name in names:
         run.beam(0, strobe[name], steer, tones[name], noise=0)
-        run.beam(1, strobe[name], steer, [(250, 250), (700, 120), (640.5, 30)], noise=1)
+        run.beam(1, strobe[name], steer, lane1_full if name in ("b1", "b2") else lane1, noise=1)
 
     # ratios that put the floor of b1 exactly on its weak peak, and one above it for b2
     peaks = {name: run.peaks_of(0, strobe[name]) for name in names}
@@ -595,6 +598,18 @@ def ghost_floor():
         header = strobe[name] + model.HEADER_OFFSET
         run.external("west", header + 40, steer,
                      [(451, boundary_magnitude(ratio[name], magnitude, reject)), (120, 5000)])
+
+    # east lists for lane 1: the ratio line on and one above the peak at 700, and entry 6 rejected by a peak
+    # one bin above it
+    peaks1 = {name: run.peaks_of(1, strobe[name]) for name in ("b1", "b2")}
+    for name in ("b1", "b2"):
+        if peaks1[name][6][0] != 520:
+            raise model.ModelError("ghost_floor: lane 1 entry 6 of %s at bin %d" % (name, peaks1[name][6][0]))
+    east_b1 = [(701, boundary_magnitude(16384, entry_at(peaks1["b1"], 700)[1], False)),
+               (521, 8 * peaks1["b1"][6][1])]
+    east_b2 = [(701, boundary_magnitude(16384, entry_at(peaks1["b2"], 700)[1], True))]
+    run.external("east", strobe["b1"] + model.HEADER_OFFSET + 40, steer, sorted(east_b1, key=lambda p: -p[1]))
+    run.external("east", strobe["b2"] + model.HEADER_OFFSET + 40, steer, east_b2)
 
     previous = None
     for name in names:
@@ -627,6 +642,14 @@ def ghost_floor():
     expect_verdict(result, 0, strobe["g2"], 901, "accepted")
     expect_verdict(result, 0, strobe["g4"], 901, "neighbour", "previous")
     expect_verdict(result, 0, strobe["g2"], 251, "neighbour", "lane")
+    item_e1 = expect_verdict(result, 1, strobe["b1"], 700, "accepted")
+    item_e2 = expect_verdict(result, 1, strobe["b2"], 700, "neighbour", "edge")
+    if item_e1["threshold"] != item_e1["entry"][1] or item_e2["threshold"] != item_e2["entry"][1] + 1:
+        raise model.ModelError("ghost_floor: lane 1 neighbour boundaries missed")
+    item_e3 = expect_verdict(result, 1, strobe["b1"], 520, "neighbour", "edge")
+    if item_e3["source"][2] != 521:
+        raise model.ModelError("ghost_floor: lane 1 entry 6 rejected by bin %d" % item_e3["source"][2])
+    expect_verdict(result, 1, strobe["b2"], 520, "accepted")
     codes = []
     for word, (_, fetch) in zip(words, reads):
         value = fetched_value(run, fetch)
@@ -692,10 +715,14 @@ def offsets_near():
     for cycle, steer, list_peaks in west:
         run.external("west", cycle, steer, list_peaks)
 
-    # east source: two ties (earlier wins) and one nearest pick
+    # east source: two ties (earlier wins) and one nearest pick. The second list, held in the second slot,
+    # is full and rejects with its last peak, and its other peaks lie clear of beam 3's entries.
     header1 = [cycle + model.HEADER_OFFSET for cycle in strobe[1]]
+    taken = {b + d for b, _, _, _ in run.peaks_of(1, strobe[1][3]) for d in (-1, 0, 1)}
+    clear = [b for b in (40, 80, 160, 200, 330, 380, 420, 560, 760, 840, 960) if b not in taken][:7]
+    full = [(b, 90000000 - 5000000 * i) for i, b in enumerate(clear)] + [(261, 40000000)]
     east = [(header1[2] - 512, 310, [(120, 1000)]),
-            (header1[2] + 512, 310, [(261, 40000000)]),
+            (header1[2] + 512, 310, full),
             (header1[3] + 512, 310, [(120, 1000)]),
             (header1[5] - 600, 305, [(120, 1000)]),
             (header1[5] + 424, 305, [(801, 40000000)])]
@@ -749,8 +776,9 @@ def offsets_far():
     run = Run("offsets_far", 1000, 900, seed=15, noise=1)
     run.power_on()
     steers = [400, 401, 402, 403, 404, 404, 406, 407, 408]
+    late_steers = [410, 411]
     calibration = [{}, {}]
-    for steer in set(steers):
+    for steer in set(steers + late_steers):
         for word in (steer >> 2, (steer >> 2) + 1):
             calibration[0][word] = calibration_word(bins_to_frequency(-0.5 * (word - 100)), 3, 9 - word % 4, 16600)
             calibration[1][word] = calibration_word(bins_to_frequency(0.75 * (word - 100)), -1, word % 3, 16200)
@@ -790,12 +818,29 @@ def offsets_far():
     for cycle, steer in ((header1[1] - 1025, 401), (header1[2] + 1056, 402), (header1[6] + 1057, 406)):
         run.external("east", cycle, steer, blocker)
 
-    last = max(strobe[1])
+    # lane 0 trailing lane 1 by 1,051 and 1,054 cycles, so that its list reaches lane 1 in the first and the
+    # last cycle of the late window (H + 1,053 and H + 1,056). The fifth peak of the full list rejects.
+    late = []
+    cycle = strobe[1][-1]
+    for lag, steer in zip((1051, 1054), late_steers):
+        cycle += 1100
+        run.beam(1, cycle, steer, [(120, 350, 0.4), (700, 120, 1.1), (345, 12, 2.3)], noise=1)
+        run.beam(0, cycle + lag, steer, [(120, 400, 0.9), (700, 150, 1.7), (200, 120, 2.9), (500, 100, 0.2),
+                                         (346, 70, 1.3), (620, 60, 2.1), (780, 50, 0.6), (880, 40, 2.6)], noise=1)
+        late.append((cycle, cycle + lag))
+
+    last = late[-1][1]
     earliest = run.ring_after_core(last + model.PASS_END_OFFSET + 50)
     counters = [run.read_and_fetch(address, earliest=earliest if i == 0 else None)
                 for i, address in enumerate((0x013, 0x023))]
 
     result = run.finish()
+    for (lane1_strobe, lane0_strobe), lag in zip(late, (1051, 1054)):
+        position = [b for b, _, _, _ in run.peaks_of(0, lane0_strobe)].index(346)
+        beam = beam_of(result, 1, lane1_strobe)
+        if position < 4 or ("lane", beam.header + lag + model.CROSS_LANE_DELAY) not in beam.lists:
+            raise model.ModelError("offsets_far: late list of lane 0 not as planned (%d, %s)" % (position, beam.lists))
+        expect_verdict(result, 1, lane1_strobe, 345, "neighbour", "lane")
     s0 = strobe[0]
     s1 = strobe[1]
     expect_verdict(result, 0, s0[1], 700, "accepted")
@@ -1217,6 +1262,52 @@ def tables():
 
 
 # -----------------------------------------------------------------------------
+# ring_race: a new request inside the core cycle of an access
+# -----------------------------------------------------------------------------
+
+def ring_race():
+    # The ring clock runs at 80 ps, far above its rated 10 ns, because only then do a ring reset and a whole
+    # new write fit between the take of a write and the core edge that acts on it. The core must then use the
+    # address and the data of the new write together.
+    run = Run("ring_race", 40, 2, seed=21, noise=0)
+    run.idle_gap = 200
+    run.fetch_delay = 200
+    run.power_on()
+    run.ring_free = run.ring_after_core(RESET_CYCLES + 10)
+    base = {20: 0x1111222233334444, 21: 0x5555666677778888}
+    for word, value in base.items():
+        run.fetch(after=run.write((1 << 12) | word, value))
+    race = (0x0F0F0F0F0F0F0F0F, 0xF0F0F0F0F0F0F0F0)
+
+    # first write taken less than one ring cycle before a core edge, so that the core sees its request
+    start = run.ring_free
+    while True:
+        take = start + 13
+        edge = (run.cfg_time(take) - model.HALF_CLK) // (2 * model.HALF_CLK) + 1
+        if (run.clk_time(edge) < run.cfg_time(take + 1)
+                and run.clk_time(edge + 1) < run.cfg_time(take + 17) < run.clk_time(edge + 2)):
+            break
+        start += 1
+    first = run.write((1 << 12) | 20, race[0], earliest=start, gap=5)
+    run.ring_reset(first["end"], first["end"] + 3)
+    second = run.write((1 << 12) | 21, race[1], earliest=first["end"] + 6)
+    run.fetch(after=second)
+    reads = [run.read_and_fetch((1 << 12) | word) for word in (21, 20)]
+
+    run.finish()
+    act = run.request_of(second)["act"]
+    if run.request_of(first)["act"] is not None or not (
+            run.clk_time(act - 1) < run.cfg_time(second["end"] + 2) < run.clk_time(act)):
+        raise model.ModelError("ring_race: second write not taken in the core cycle of the access")
+    values = [fetched_value(run, fetch) for _, fetch in reads]
+    if values != [race[1], base[20]]:
+        raise model.ModelError("ring_race: words read back as %s" % ["%x" % value for value in values])
+    run.notes.append("second write taken %d ps before core edge %d, words 21 and 20 read back as %016x %016x"
+                     % (run.clk_time(act) - run.cfg_time(second["end"] + 2), act, values[0], values[1]))
+    return run
+
+
+# -----------------------------------------------------------------------------
 # corners: full scale, extreme codes, bins and offsets
 # -----------------------------------------------------------------------------
 
@@ -1236,7 +1327,7 @@ def corners():
              255: unity}
     start = setup(run, flat_window(), [words, words], (16384, 16384), (2, 2))
     first = first_accepted(start) + 1
-    cycles = [first + 1100 * k for k in range(8)]
+    cycles = [first + 1100 * k for k in range(9)]
     n = np.arange(model.FRAME)
     full = np.full(model.FRAME, -2048)
     square = np.where((n >= 256) & (n < 768), -2048, 2047)
@@ -1270,9 +1361,20 @@ def corners():
     run.beam(0, cycles[6], 6, [(-1, 900), (511.5, 200), (100.25, 400)], noise=1)
     run.beam(0, cycles[7], 7, [(1023, 1200), (0, 600), (2.7, 300)], noise=1)
 
+    # Complex square waves through the gain of 4. The fundamental is 4/pi of full scale, so at bin 600 the
+    # difference of the last FFT stage saturates at +32767 in I, and at bin 280 the twiddle -j after stage 3
+    # meets a value above half scale, where its sine of exactly -32768 matters.
+    def square_wave(lane, cycle, bin_number):
+        angle = 2 * np.pi * bin_number * n / model.FRAME
+        run.raw_frame(lane, cycle, 1016, np.where(np.cos(angle) >= 0, 2047, -2048),
+                      np.where(np.sin(angle) >= 0, 2047, -2048))
+
+    square_wave(0, cycles[8], 600)
+
     run.raw_frame(1, cycles[0] + 300, 1023, full, zero)
     run.beam(1, cycles[1] + 300, 0, [(1023, 1500), (1, 1500), (512, 100)], noise=0)
     run.raw_frame(1, cycles[2] + 300, 1016, -np.abs(noise_i), noise_q)
+    square_wave(1, cycles[3] + 300, 280)
 
     result = run.finish()
     top = beam_of(result, 0, cycles[0]).outcome[0]["entry"]
@@ -1284,6 +1386,11 @@ def corners():
     run.notes.append("full-scale DC: bin %d magnitude 0x%x" % top[:2])
     run.notes.append("square wave bins %s, impulse pair bins %s" % (square_bins, impulse_bins))
     run.notes.append("offset +32 at bin %d (%s), -32 at bin %d (%s)" % (offsets[32] + offsets[-32]))
+    clipped = [beam_of(result, lane, cycle).outcome[0]["entry"] for lane, cycle in ((0, cycles[8]), (1, cycles[3] + 300))]
+    if clipped[0][0] != 600 or clipped[0][1] < 32767 * 32767 or clipped[1][0] != 280:
+        raise model.ModelError("corners: square waves gave %s" % [entry[:2] for entry in clipped])
+    run.notes.append("complex square waves: bin %d magnitude 0x%x, bin %d magnitude 0x%x"
+                     % (clipped[0][:2] + clipped[1][:2]))
     run.latency = LATENCY
     return run
 
@@ -1292,7 +1399,8 @@ def corners():
 # Main
 # -----------------------------------------------------------------------------
 
-RUNS = ["workload", "gaps", "ghost_floor", "offsets_near", "offsets_far", "params", "reset_core", "reset_ring", "tables", "corners"]
+RUNS = ["workload", "gaps", "ghost_floor", "offsets_near", "offsets_far", "params", "reset_core", "reset_ring", "tables",
+        "ring_race", "corners"]
 
 
 def main():
