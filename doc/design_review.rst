@@ -92,14 +92,14 @@ macro from an all-unknown state with its lanes stopped.
      - Seven complex twiddle multipliers brought the design to about 117,000 cells.
      - high
      - Radix-2^2 FFT with four twiddle multipliers a lane, Booth encoding.
-     - first synthesis, cell count by unit in runs/
-     - counted: 121,745 cells, above the 105,000 at which the plan reworks the multipliers
+     - first synthesis, cell count by unit (runs, cell count record)
+     - open: 121,510 at first, 111,168 after the multiplier rework, above 105,000
    * - R11
      - The logic budget assumed SLVT flip-flops, and one stage could not hold a complex product tree.
      - high
      - Every multiplier has three stages, and the latency carries them.
-     - placed timing at SS within 5% of the period; SLVT share script
-     - open
+     - placed timing at SS within 5% of the period; SLVT share in the placement report
+     - passed at placement: -12.1 ps, SLVT 9.4%; open after the clock tree
    * - R12
      - The SRAM Liberty charges every clock edge, far above the assumed power, and the drop split was inverted.
      - medium
@@ -111,7 +111,7 @@ macro from an all-unknown state with its lanes stopped.
      - medium
      - Both buffers are stacked in the inner column from mid-height to the north edge, pin edges toward their logic.
      - floorplan picture and congestion at the first placement; floorplan target script
-     - open
+     - open: picture and target script pass, congestion not yet read
    * - S1
      - With the adjacent aperture 977 to 1,024 cycles ahead and back-to-back beams, its qualifying list was the third
        newest at the decision and was overwritten when only two lists were kept, so a ghost passed.
