@@ -6,7 +6,7 @@ include tools/tools.mk
 
 TOP     = zlbp
 BUILD  ?= build/$(TOP)
-RTL    ?= $(sort $(wildcard rtl/*.v))
+RTL    ?= $(filter-out rtl/zlbp_pair.v,$(sort $(wildcard rtl/*.v)))
 SDC     = $(wildcard constraints/*.sdc)
 NETLIST = $(BUILD)/synth/$(TOP).v
 
