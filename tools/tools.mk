@@ -2,7 +2,8 @@
 # tools.mk : commands and options of the synthesis and layout tools
 # ============================================================================
 
-THREADS ?= 4
+# Layout results repeat exactly only at one thread count, so it is fixed
+THREADS = 4
 
 # ----------------------------------------------------------------------------
 # Synthesis
