@@ -131,14 +131,16 @@ class Run:
         self.ring_reset(0, RESET_CYCLES - 1)
         self.ring_free = RESET_CYCLES + 3
 
-    def send(self, operation, address, data=0, earliest=None, hops=0, gap=None):
+    def send(self, operation, address, data=0, earliest=None, hops=0, gap=None, length=12):
+        # bytes past the twelfth are zero, which reads as a hop count of 0 if framing restarted
         start = self.ring_free if earliest is None else max(self.ring_free, earliest)
         body = [hops & 0xFF, (operation & 3) << 6, (address >> 8) & 0xFF, address & 0xFF]
         body += [(data >> (8 * i)) & 0xFF for i in range(8)]
+        body += [0] * (length - 12)
         packet = {"start": start, "end": start + 11, "bytes": body, "operation": operation,
                   "address": address, "data": data}
         self.packets.append(packet)
-        self.ring_free = start + 12 + (self.idle_gap if gap is None else gap)
+        self.ring_free = start + length + (self.idle_gap if gap is None else gap)
         return packet
 
     def write(self, address, data, earliest=None, gap=None):
@@ -1364,10 +1366,13 @@ def corners():
     # Complex square waves through the gain of 4. The fundamental is 4/pi of full scale, so at bin 600 the
     # difference of the last FFT stage saturates at +32767 in I, and at bin 280 the twiddle -j after stage 3
     # meets a value above half scale, where its sine of exactly -32768 matters.
-    def square_wave(lane, cycle, bin_number):
+    def square_wave(lane, cycle, bin_number, turned=False):
         angle = 2 * np.pi * bin_number * n / model.FRAME
-        run.raw_frame(lane, cycle, 1016, np.where(np.cos(angle) >= 0, 2047, -2048),
-                      np.where(np.sin(angle) >= 0, 2047, -2048))
+        real = np.where(np.cos(angle) >= 0, 2047, -2048)
+        imag = np.where(np.sin(angle) >= 0, 2047, -2048)
+        if turned:
+            real, imag = ~imag, real
+        run.raw_frame(lane, cycle, 1016, real, imag)
 
     square_wave(0, cycles[8], 600)
 
@@ -1375,6 +1380,24 @@ def corners():
     run.beam(1, cycles[1] + 300, 0, [(1023, 1500), (1, 1500), (512, 100)], noise=0)
     run.raw_frame(1, cycles[2] + 300, 1016, -np.abs(noise_i), noise_q)
     square_wave(1, cycles[3] + 300, 280)
+
+    # The bin 600 wave times j saturates Q rather than I after pair 3, in both signs. The bitwise
+    # complement stands in for the negation, which would put 2048 out of range.
+    square_wave(1, cycles[5] + 300, 600, turned=True)
+
+    # Window coefficients near 2.0 on a full-scale square wave saturate the window product in both
+    # signs. The table can only be written with both lanes idle, so both stop first and start again.
+    stop = run.control(0, earliest=run.ring_after_core(cycles[8] + 1))
+    run.send(model.OP_WRITE, 0x10, 0x4444, hops=1, length=20)
+    idle = run.ring_after_core(cycles[8] + model.PASS_END_OFFSET + 40)
+    boosted_words = range(120, 136)
+    for word in boosted_words:
+        run.window[word] = 0xFFFFFFFF
+        run.write((model.SPACE_WINDOW << 12) | word, run.window[word], earliest=idle if word == 120 else None)
+    restart = run.control(3)
+    run.simulate()
+    again = first_accepted(run.act_cycle(restart))
+    run.raw_frame(0, again, 0, square, square)
 
     result = run.finish()
     top = beam_of(result, 0, cycles[0]).outcome[0]["entry"]
@@ -1391,6 +1414,24 @@ def corners():
         raise model.ModelError("corners: square waves gave %s" % [entry[:2] for entry in clipped])
     run.notes.append("complex square waves: bin %d magnitude 0x%x, bin %d magnitude 0x%x"
                      % (clipped[0][:2] + clipped[1][:2]))
+    turned = [item["entry"][:2] for item in beam_of(result, 1, cycles[5] + 300).outcome[:1]]
+    if not turned or turned[0][0] != 600 or turned[0][1] < 32767 * 32767:
+        raise model.ModelError("corners: the turned square wave gave %s" % turned)
+    run.notes.append("turned square wave in lane 1: bin %d magnitude 0x%x" % turned[0])
+
+    # products of the boosted samples before the clamp, from the samples through a window of 1.0
+    samples = [2 * word + k for word in boosted_words for k in (0, 1)]
+    samples += [model.FRAME - 1 - sample for sample in samples]
+    coefficients = model.window_coefficients(run.window)[samples]
+    for part in model.front_end(square, square, run.steer_calibration(0, 0), np.full(model.FRAME, 32768)):
+        products = (part[samples] * coefficients + (1 << 14)) >> 15
+        if products.max() <= 32767 or products.min() >= -32768:
+            raise model.ModelError("corners: the boosted window gives products %d to %d"
+                                   % (products.min(), products.max()))
+    if run.request_of(stop) is None or not beam_of(result, 0, again).outcome:
+        raise model.ModelError("corners: no records after the window change")
+    run.notes.append("window words %d to %d at 0x%x, restart written in cycle %d, strobe in cycle %d"
+                     % (boosted_words[0], boosted_words[-1], run.window[120], run.act_cycle(restart), again))
     run.latency = LATENCY
     return run
 
