@@ -12,6 +12,9 @@ THREADS = 4
 # Words: output folder, top, RTL files
 SYNTH_RUN = SYNTH_THREADS=$(THREADS) gatesyn tools/synth.tcl
 
+# Words: output folder, folder of the macro's views, RTL files of the pair
+SYNTH_PAIR_RUN = SYNTH_THREADS=$(THREADS) gatesyn tools/synth_pair.tcl
+
 # ----------------------------------------------------------------------------
 # Layout
 # ----------------------------------------------------------------------------
