@@ -31,6 +31,9 @@ PNR_RUN        = PNR_HOOKS=$(PNR_HOOKS) laypnr -exit -no_init -no_splash -thread
 SIM_RUN   = poppy sim
 EQUIV_RUN = eqcheck --config
 
+# Cell models without their specify blocks, so no path delays or timing checks
+SIM_NO_TIMING = -nospecify
+
 # Words: testbench top, then the source files
 SIM_CHECK = $(SIM_RUN) --threads 2 --build-threads 2 --timescale 1ns/1ps --top
 
