@@ -7,17 +7,27 @@ include tools/tools.mk
 TOP     = zlbp
 BUILD  ?= build/$(TOP)
 RTL    ?= $(filter-out rtl/zlbp_pair.v,$(sort $(wildcard rtl/*.v)))
-SDC     = $(wildcard constraints/*.sdc)
+SDC     = constraints/zlbp_common.sdc constraints/zlbp_flow.sdc constraints/zlbp_func.sdc constraints/zlbp_shift.sdc
 NETLIST = $(BUILD)/synth/$(TOP).v
 
 FLOOR_SCRIPTS = flow/setup.tcl flow/settings.tcl flow/floorplan.tcl flow/pdn.tcl flow/pins.tcl flow/scan.tcl
 PLACE_SCRIPTS = flow/setup.tcl flow/settings.tcl flow/place.tcl flow/scan.tcl
+CTS_SCRIPTS   = flow/setup.tcl flow/settings.tcl flow/cts.tcl
+ROUTE_SCRIPTS = flow/setup.tcl flow/settings.tcl flow/route.tcl
+FINAL_SCRIPTS = flow/setup.tcl flow/settings.tcl flow/final.tcl
+VIEW_SCRIPTS  = flow/setup.tcl flow/settings.tcl flow/views.tcl constraints/zlbp_views.sdc
+CORNERS       = ss tt ff
+VIEWS         = $(BUILD)/views/zlbp.lef $(foreach corner,$(CORNERS),$(BUILD)/views/zlbp_$(corner).lib)
 
-.PHONY: synth floorplan place early check-floorplan FORCE
+.PHONY: synth floorplan place cts route final views early check-floorplan FORCE
 
 synth: $(NETLIST)
 floorplan: $(BUILD)/floorplan.odb
 place: $(BUILD)/place.odb
+cts: $(BUILD)/cts.odb
+route: $(BUILD)/route.odb
+final: $(BUILD)/final.odb
+views: $(VIEWS)
 
 # ----------------------------------------------------------------------------
 # Content sums
@@ -32,6 +42,8 @@ $(BUILD)/%.sum: FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 FORCE:
+
+.SECONDARY:
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -51,6 +63,32 @@ $(BUILD)/place.sum: $(BUILD)/floorplan.odb $(SDC) $(PLACE_SCRIPTS) tools/tools.m
 
 $(BUILD)/place.odb: $(BUILD)/place.sum
 	OUT_DIR=$(BUILD) THREADS=$(THREADS) $(PNR_RUN) flow/place.tcl > $(BUILD)/place.log 2>&1 || (rm -f $<; tail -20 $(BUILD)/place.log; false)
+
+$(BUILD)/cts.sum: $(BUILD)/place.odb $(SDC) $(CTS_SCRIPTS) tools/tools.mk $(PNR_HOOK_FILES)
+
+$(BUILD)/cts.odb: $(BUILD)/cts.sum
+	OUT_DIR=$(BUILD) THREADS=$(THREADS) $(PNR_RUN) flow/cts.tcl > $(BUILD)/cts.log 2>&1 || (rm -f $<; tail -20 $(BUILD)/cts.log; false)
+
+$(BUILD)/route.sum: $(BUILD)/cts.odb $(SDC) $(ROUTE_SCRIPTS) tools/tools.mk $(PNR_HOOK_FILES)
+
+$(BUILD)/route.odb: $(BUILD)/route.sum
+	OUT_DIR=$(BUILD) THREADS=$(THREADS) $(PNR_RUN) flow/route.tcl > $(BUILD)/route.log 2>&1 || (rm -f $<; tail -20 $(BUILD)/route.log; false)
+
+$(BUILD)/final.sum: $(BUILD)/route.odb $(SDC) $(FINAL_SCRIPTS) tools/tools.mk
+
+$(BUILD)/final.odb: $(BUILD)/final.sum
+	OUT_DIR=$(BUILD) THREADS=$(THREADS) $(PNR_RUN) flow/final.tcl > $(BUILD)/final.log 2>&1 || (rm -f $<; tail -20 $(BUILD)/final.log; false)
+
+# One session a corner; the abstract comes with the slow corner's session
+$(BUILD)/views/%.sum: $(BUILD)/final.odb $(SDC) $(VIEW_SCRIPTS) tools/tools.mk FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(BUILD)/views/zlbp_%.lib: $(BUILD)/views/%.sum
+	VIEW_CORNER=$* OUT_DIR=$(BUILD) THREADS=$(THREADS) $(PNR_RUN) flow/views.tcl > $(BUILD)/views/$*.log 2>&1 || (rm -f $<; tail -20 $(BUILD)/views/$*.log; false)
+
+$(BUILD)/views/zlbp.lef: $(BUILD)/views/zlbp_ss.lib
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -91,6 +129,27 @@ equiv: $(NETLIST)
 	$(EQUIV_CHECK) $(NETLIST) $(BUILD)/synth/stages $(BUILD)/equiv
 
 ci: model-check function xreset equiv early check-floorplan
+
+# ----------------------------------------------------------------------------
+# Scan shift through every chain of the routed netlist
+# ----------------------------------------------------------------------------
+
+SCAN_NETLIST ?= $(BUILD)/final.v
+SCAN_CHAINS  ?= $(BUILD)/scan_chains.txt
+SCAN_DIR      = build/scan_sim
+CELL_MODELS   = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+RVT_MODELS    = $(wildcard $(CELL_MODELS)/asap7sc7p5t_*_RVT_TT_*.v)
+SCAN_FILES    = tests/scan/zlbp_scan_tb.sv $(SCAN_NETLIST) $(wildcard sim/macros/*.v) \
+                $(RVT_MODELS) $(CELL_MODELS)/empty.v $(SCAN_DIR)/vt_models.v
+
+.PHONY: scan-shift
+
+$(SCAN_DIR)/vt_models.v: tests/scan/vt_models.py $(RVT_MODELS)
+	@mkdir -p $(@D)
+	python3 tests/scan/vt_models.py $@ $(RVT_MODELS)
+
+scan-shift: $(SCAN_DIR)/vt_models.v $(SCAN_NETLIST) $(SCAN_CHAINS)
+	$(SIM_CHECK) zlbp_scan_tb $(SIM_NO_TIMING) +chains=$(SCAN_CHAINS) $(SCAN_FILES)
 
 # ----------------------------------------------------------------------------
 # Picture of the placed layout

@@ -3,13 +3,17 @@
 # ============================================================================
 
 # Sourced by each mode's file after its clocks and case analysis, which set
-# clk_period, cfg_clk_period, edge_load and scan_share.
+# clk_period, cfg_clk_period, input_driver, edge_load and scan_share.
 
 # ----------------------------------------------------------------------------
 # Drivers and loads
 # ----------------------------------------------------------------------------
 
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The timing views leave the driver to the level above, since a driver here
+# would count into every arc of the model.
+if {$input_driver ne ""} {
+  set_driving_cell -lib_cell $input_driver -pin Y [all_inputs]
+}
 
 set_load 10 [all_outputs]
 set_load $edge_load [get_ports {nbrw_out[*] nbre_out[*] ring_out[*]}]

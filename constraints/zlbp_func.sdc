@@ -32,6 +32,8 @@ set_case_analysis 0 [get_ports test_mode]
 # Ports
 # ----------------------------------------------------------------------------
 
+set input_driver BUFx4_ASAP7_75t_R
+
 # The abutted neighbour's input is the load of the edge outputs
 set edge_load 4
 

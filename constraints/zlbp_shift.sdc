@@ -32,6 +32,8 @@ set_case_analysis 1 [get_ports test_mode]
 # Ports
 # ----------------------------------------------------------------------------
 
+set input_driver BUFx4_ASAP7_75t_R
+
 # A tester, not a neighbour, loads the edge outputs in shift
 set edge_load 10
 

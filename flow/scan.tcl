@@ -165,8 +165,35 @@ proc connect_chain {block chain flops} {
   set old [$port getNet]
   $port disconnect
   $port connect $previous
-  if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} {
-    odb::dbNet_destroy $old
+  remove_idle_driver $old
+}
+
+# Removes a net that drives nothing, with the cells behind it that then drive
+# nothing either, such as the buffer and tie that held scan_out low
+proc remove_idle_driver {net} {
+  if {[llength [$net getBTerms]] > 0} {
+    return
+  }
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 0} {
+    odb::dbNet_destroy $net
+    return
+  }
+  if {[llength $iterms] > 1 || [[lindex $iterms 0] getIoType] ne "OUTPUT"} {
+    return
+  }
+  set inst [[lindex $iterms 0] getInst]
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] eq "SIGNAL" && [$iterm getIoType] eq "INPUT" && [$iterm getNet] ne "NULL"} {
+      lappend inputs [$iterm getNet]
+    }
+    $iterm disconnect
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+  foreach input $inputs {
+    remove_idle_driver $input
   }
 }
 

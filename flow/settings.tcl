@@ -62,3 +62,31 @@ set tap_distance        25
 set place_density       0.72
 set timing_derate       0.05
 set setup_margin        15
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+set clock_wire_layer    M5
+set clock_root_buffer   BUFx24_ASAP7_75t_SL
+set clock_buffers       {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+                         BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set clock_gate_flavour  SL
+set sram_clock_levels   2
+set clock_max_skew      40
+set clock_max_slew      60
+set hold_margin         10
+set hold_cells          {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# ----------------------------------------------------------------------------
+# Routing stages
+# ----------------------------------------------------------------------------
+
+# M1 holds the cells' pins and rails, so routed wires start on M2
+set route_signal_layers M2-M7
+set route_clock_layers  M4-M7
+set route_adjustment    0.25
+set route_hold_margin   5
+set route_setup_margin  5
+set filler_cells        {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_* DECAPx1_ASAP7_75t_* DECAPx2_ASAP7_75t_*
+                         DECAPx4_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx10_ASAP7_75t_*}

@@ -22,24 +22,45 @@ foreach macro $macros {
 }
 
 # ----------------------------------------------------------------------------
-# Slow corner
+# Corners
 # ----------------------------------------------------------------------------
 
-read_liberty $lib_dir/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
-foreach vt {RVT LVT SLVT} {
-  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
-  foreach group {SIMPLE AO OA} {
-    read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_211120.lib.gz
-  }
+# A stage sets flow_corners before sourcing this file. Placement times the
+# slow corner alone. Later stages add the fast one, where hold is repaired.
+if {![info exists flow_corners]} {
+  set flow_corners {ss}
 }
-foreach macro $macros {
-  read_liberty $lib_dir/$macro.lib
+set corner_tags {ss SS tt TT ff FF}
+if {[llength $flow_corners] > 1} {
+  define_corners {*}$flow_corners
 }
 
-# Layout adds no flip-flop without a scan twin and no weak gate
+foreach corner $flow_corners {
+  set tag [dict get $corner_tags $corner]
+  set corner_option {}
+  if {[llength $flow_corners] > 1} {
+    set corner_option [list -corner $corner]
+  }
+  foreach vt {RVT LVT SLVT} {
+    read_liberty {*}$corner_option $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+    read_liberty {*}$corner_option $lib_dir/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
+    foreach group {SIMPLE AO OA} {
+      read_liberty {*}$corner_option $lib_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_211120.lib.gz
+    }
+  }
+
+  # The SRAMs have one typical view, read at every corner
+  foreach macro $macros {
+    read_liberty {*}$corner_option $lib_dir/$macro.lib
+  }
+}
+
+# Layout adds no flip-flop without a scan twin and no weak gate. Flip-flops
+# and latches stay RVT, and only the clock gates may take a faster flavour.
 set_dont_use {
-  DFFHQx4_ASAP7_75t_R DFFLQx4_ASAP7_75t_R DFFASRHQNx1_ASAP7_75t_R
-  DHLx*_ASAP7_75t_R DLLx*_ASAP7_75t_R
+  DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* DFFASRHQNx1_ASAP7_75t_*
+  DHLx*_ASAP7_75t_* DLLx*_ASAP7_75t_*
+  DFF*_ASAP7_75t_L DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_L SDF*_ASAP7_75t_SL
   *xp*_ASAP7_75t_* *x1p*_ASAP7_75t_*
 }
 

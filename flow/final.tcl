@@ -1,0 +1,38 @@
+# ============================================================================
+# final.tcl : extraction, hand-off netlist, DEF, SDC, SPEF and GDS
+# ============================================================================
+
+source flow/setup.tcl
+
+read_db $out_dir/route.odb
+set ::clock_tree_built 1
+read_sdc constraints/zlbp_func.sdc
+set_propagated_clock [all_clocks]
+set_thread_count $env(THREADS)
+
+# ----------------------------------------------------------------------------
+# Netlist, DEF and constraints
+# ----------------------------------------------------------------------------
+
+# Written ahead of extraction, which drops the router's patches
+write_verilog $out_dir/final.v
+write_def $out_dir/final.def
+write_sdc $out_dir/final.sdc
+write_db $out_dir/final.odb
+
+# ----------------------------------------------------------------------------
+# Extraction
+# ----------------------------------------------------------------------------
+
+# The kit has one set of extraction rules, so the SPEF serves every corner
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out_dir/final.spef
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+
+# The SRAMs have no layout in the kit, so their cells stay empty
+set cell_layouts [glob $platform/gds/asap7sc7p5t_28_*_220121a.gds]
+write_gds -tech $platform/KLayout/asap7.lyt -cells $cell_layouts \
+  -allow_empty {^(fakeram.*|fakeregfile.*)$} $out_dir/final.gds

@@ -1,0 +1,90 @@
+# ============================================================================
+# route.tcl : global route, repair, detailed route and fill
+# ============================================================================
+
+set flow_corners {ss ff}
+source flow/setup.tcl
+
+read_db $out_dir/cts.odb
+set ::clock_tree_built 1
+read_sdc constraints/zlbp_flow.sdc
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+set_thread_count $env(THREADS)
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+
+set_routing_layers -signal $route_signal_layers -clock $route_clock_layers
+set_global_routing_layer_adjustment $route_signal_layers $route_adjustment
+global_route -congestion_report_file $out_dir/route_congestion.rpt
+write_db $out_dir/route_global.odb
+
+# ----------------------------------------------------------------------------
+# Repair on global routes
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -global_routing
+set report [open $out_dir/route_global_timing.txt w]
+foreach corner $flow_corners {
+  puts $report "$corner setup wns [worst_slack -max -corner $corner]"
+  puts $report "$corner hold wns [worst_slack -min -corner $corner]"
+}
+close $report
+
+if {[info exists env(PNR_HOOKS)] && [file exists $env(PNR_HOOKS)/place_repair.tcl]} {
+  source $env(PNR_HOOKS)/place_repair.tcl
+}
+repair_design
+repair_timing -setup -setup_margin $route_setup_margin
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_cells
+detailed_placement
+check_placement
+global_route -congestion_report_file $out_dir/route_congestion_repair.rpt
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+
+detailed_route -output_drc $out_dir/route_drc.rpt -verbose 1
+write_db $out_dir/route_detail.odb
+
+# ----------------------------------------------------------------------------
+# Repair on extracted wires
+# ----------------------------------------------------------------------------
+
+set extract_options [list -ext_model_file $platform/rcx_patterns.rules]
+unset_dont_use $hold_cells
+repair_routed_timing -setup_margin $route_setup_margin -hold_margin $route_hold_margin \
+  -extract_args $extract_options
+set_dont_use $hold_cells
+
+# ----------------------------------------------------------------------------
+# Fill and checks
+# ----------------------------------------------------------------------------
+
+filler_placement $filler_cells
+global_connect
+check_placement
+detailed_route -check_only -output_drc $out_dir/route_drc_final.rpt
+
+# Saved ahead of extraction, which drops the router's patches
+write_db $out_dir/route.odb
+
+extract_parasitics {*}$extract_options
+set report [open $out_dir/route_timing.txt w]
+foreach corner $flow_corners {
+  puts $report "$corner setup wns [worst_slack -max -corner $corner]"
+  puts $report "$corner setup tns [total_negative_slack -max -corner $corner]"
+  puts $report "$corner hold wns [worst_slack -min -corner $corner]"
+  puts $report "$corner hold tns [total_negative_slack -min -corner $corner]"
+}
+close $report
+report_checks -path_delay max -group_path_count 5 -corner ss > $out_dir/route_setup.txt
+report_checks -path_delay min -group_path_count 5 -corner ff > $out_dir/route_hold.txt
+report_clock_skew > $out_dir/route_skew.txt
+report_design_area
