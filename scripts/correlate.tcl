@@ -43,6 +43,11 @@ set sdc constraints/zlbp_pair_func.sdc
 if {[info exists env(SDC)]} {
   set sdc $env(SDC)
 }
+
+# clock_tree_built stays unset, so that both views count the port budgets
+# from the clock edge at the pair's clk port. The model hides the registers
+# that a mean arrival is taken from, so with it set the two views would
+# differ by the macro's insertion delay on every port path.
 read_sdc $sdc
 
 # The pair's constraints leave the SRAMs' own derate to the macro's views,
