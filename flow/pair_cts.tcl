@@ -1,0 +1,82 @@
+# ============================================================================
+# pair_cts.tcl : clock tree to the macros, then setup and hold repair
+# ============================================================================
+
+set flow_corners {ss ff}
+source flow/pair_setup.tcl
+
+read_db $out_dir/place.odb
+read_sdc $pair_sdc
+source $platform/setRC.tcl
+set_routing_layers -signal $signal_layers
+set_thread_count $env(THREADS)
+
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The sinks are the two macros' clock pins, which sit at the same offset in
+# identical macros, so their insertion delays from the timing views are
+# equal. Each clock gets one buffer at its port on the shared edge, which
+# drives both pins over branches of equal length. The tree builder's two
+# levels gave 30 ps more latency, all of which comes off the output budgets.
+set_wire_rc -clock -layer $clock_wire_layer
+set dbu [$block getDefUnits]
+foreach clock_port {clk cfg_clk} {
+  set bterm [$block findBTerm $clock_port]
+  set pin_box [$bterm getBBox]
+  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+  set y [expr {$core_inset_y + 1.0}]
+  insert_buffer -buffer_cell $clock_buffer -net [get_nets [[$bterm getNet] getName]] -location [list $x $y] \
+    -buffer_name ${clock_port}_root -net_name ${clock_port}_tree
+}
+detailed_placement
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_skew > $out_dir/cts_skew_tree.txt
+
+# ----------------------------------------------------------------------------
+# Constraints against the built tree
+# ----------------------------------------------------------------------------
+
+set ::clock_tree_built 1
+read_sdc $pair_sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Setup and hold repair
+# ----------------------------------------------------------------------------
+
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
+
+# Hold needs the platform's delay cells, which the general list leaves out
+unset_dont_use $hold_cells
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+set_dont_use $hold_cells
+check_placement
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+set report [open $out_dir/cts_timing.txt w]
+foreach corner $flow_corners {
+  puts $report "$corner setup wns [worst_slack -max -corner $corner]"
+  puts $report "$corner setup tns [total_negative_slack -max -corner $corner]"
+  puts $report "$corner hold wns [worst_slack -min -corner $corner]"
+  puts $report "$corner hold tns [total_negative_slack -min -corner $corner]"
+}
+close $report
+report_clock_skew > $out_dir/cts_skew.txt
+report_checks -path_delay max -group_path_count 5 -corner ss > $out_dir/cts_setup.txt
+report_checks -path_delay min -group_path_count 5 -corner ff > $out_dir/cts_hold.txt
+report_design_area
+
+write_db $out_dir/cts.odb

@@ -1,0 +1,110 @@
+# ============================================================================
+# pair_floorplan.tcl : die, abutted macros, rows, grid and pins
+# ============================================================================
+
+source flow/pair_setup.tcl
+
+read_verilog $env(NETLIST)
+link_design zlbp_pair
+read_sdc $pair_sdc
+source $platform/setRC.tcl
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
+proc um {value} {
+  return [expr {$value / double($::dbu)}]
+}
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+set macro_insts {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macro_insts $inst
+  }
+}
+if {[llength $macro_insts] != 2} {
+  error "pair_floorplan: expected two macros, found [llength $macro_insts]"
+}
+
+# The west macro is the one whose east neighbour output reaches the other's
+# west neighbour input
+proc abutted_partner {inst} {
+  set net [[$inst findITerm "nbre_out\[0\]"] getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "nbrw_in\[0\]" && [$iterm getInst] ne $inst} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+set west_inst ""
+foreach inst $macro_insts {
+  set partner [abutted_partner $inst]
+  if {$partner ne ""} {
+    set west_inst $inst
+    set east_inst $partner
+  }
+}
+if {$west_inst eq ""} {
+  error "pair_floorplan: no macro drives the other's nbrw_in"
+}
+
+set macro_master [$west_inst getMaster]
+set macro_width [um [$macro_master getWidth]]
+set macro_height [um [$macro_master getHeight]]
+
+# ----------------------------------------------------------------------------
+# Die
+# ----------------------------------------------------------------------------
+
+set die_width [expr {2 * $macro_width + 2 * $pair_margin}]
+set die_height [expr {$macro_height + 2 * $pair_margin}]
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_inset_x $core_inset_y [expr {$die_width - $core_inset_x}] [expr {$die_height - $core_inset_y}]]
+source $platform/openRoad/make_tracks.tcl
+
+# The two macros touch at the shared edge, so that their neighbour and ring
+# pins meet without wire
+place_macro -macro_name [$west_inst getName] -location [list $pair_margin $pair_margin] -orientation R0 -exact
+place_macro -macro_name [$east_inst getName] -location [list [expr {$pair_margin + $macro_width}] $pair_margin] -orientation R0 -exact
+$west_inst setPlacementStatus FIRM
+$east_inst setPlacementStatus FIRM
+
+# ----------------------------------------------------------------------------
+# Rows and taps
+# ----------------------------------------------------------------------------
+
+tapcell -distance $tap_distance \
+  -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+  -halo_width_x $row_halo_x -halo_width_y $row_halo_y
+
+# ----------------------------------------------------------------------------
+# Power grid and pins
+# ----------------------------------------------------------------------------
+
+source flow/pair_pdn.tcl
+source flow/pair_pins.tcl
+
+# ----------------------------------------------------------------------------
+# Results
+# ----------------------------------------------------------------------------
+
+set report [open $out_dir/floorplan.txt w]
+puts $report [format "%-16s %10.2f x %.2f um" die $die_width $die_height]
+puts $report [format "%-16s %10.2f x %.2f um" macro $macro_width $macro_height]
+puts $report [format "%-16s %10s" west [$west_inst getName]]
+puts $report [format "%-16s %10s" east [$east_inst getName]]
+puts $report [format "%-16s %10.2f um" margin $pair_margin]
+close $report
+
+write_db $out_dir/floorplan.odb
+write_def $out_dir/floorplan.def

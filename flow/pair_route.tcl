@@ -1,0 +1,89 @@
+# ============================================================================
+# pair_route.tcl : routing, fill and the final views of the pair
+# ============================================================================
+
+set flow_corners {ss tt ff}
+source flow/pair_setup.tcl
+
+read_db $out_dir/cts.odb
+read_sdc $pair_sdc
+source $platform/setRC.tcl
+set_routing_layers -signal $signal_layers
+set_thread_count $env(THREADS)
+
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Abutted nets
+# ----------------------------------------------------------------------------
+
+# The pins of these nets touch at the shared edge, and every way into them
+# lies inside the neighbouring macro. Both routers are kept off them by
+# marking them special, and the trace of the pins alone closes them.
+set abutted_file [open $out_dir/abutted_nets.txt]
+set abutted [split [string trim [read $abutted_file]] \n]
+close $abutted_file
+foreach name $abutted {
+  [$block findNet $name] setSpecial
+}
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+
+set_propagated_clock [all_clocks]
+global_route -congestion_report_file $out_dir/route_congestion.rpt
+estimate_parasitics -global_routing
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+
+detailed_route -output_drc $out_dir/route_drc.rpt -verbose 0
+
+set markers 0
+if {[file exists $out_dir/route_drc.rpt]} {
+  set drc_file [open $out_dir/route_drc.rpt]
+  set markers [regexp -all -line {^violation type} [read $drc_file]]
+  close $drc_file
+}
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+
+filler_placement $fill_cells
+global_connect
+check_placement
+
+# ----------------------------------------------------------------------------
+# Final views
+# ----------------------------------------------------------------------------
+
+write_db $out_dir/final.odb
+write_def $out_dir/final.def
+write_verilog $out_dir/final.v
+
+file mkdir $out_dir/spef
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+foreach corner $flow_corners {
+  write_spef $out_dir/spef/$corner.spef
+}
+
+# ----------------------------------------------------------------------------
+# Timing at every corner
+# ----------------------------------------------------------------------------
+
+foreach corner $flow_corners {
+  read_spef -corner $corner $out_dir/spef/$corner.spef
+}
+set report [open $out_dir/route_timing.txt w]
+puts $report "router markers $markers"
+foreach corner $flow_corners {
+  puts $report "$corner setup wns [worst_slack -max -corner $corner]"
+  puts $report "$corner hold wns [worst_slack -min -corner $corner]"
+}
+close $report
+report_checks -path_delay max -group_path_count 5 -corner ss > $out_dir/route_setup.txt
+report_checks -path_delay min -group_path_count 5 -corner ff > $out_dir/route_hold.txt
