@@ -55,5 +55,69 @@ reason = "each macro's chains are stitched at its own layout and reach the pair'
 # Layout
 # ----------------------------------------------------------------------------
 
-# The pair's netlist, DEF and GDS ([files]) and the zlbp macro's [[macro]]
-# entry with its LEF, GDS and Liberty are added here with the pair's layout.
+# Until the routed macro hands off its views, the pair is laid out on views
+# of the placed macro, so that -D zlbp_views=build/zlbp/views switches to the
+# final ones. The LEF is the copy that the pair's layout reads, whose M9
+# obstructions are left out because the pair's M9 straps lie on the macro's
+# M9 supply pins.
+
+[vars]
+zlbp_views = "build/pair/provisional"
+
+[files]
+synth = "build/pair/synth/zlbp_pair.v"
+def   = "build/pair/final.def"
+gds   = "build/pair/final.gds"
+
+[[macro]]
+name = "zlbp"
+lef  = "build/pair/zlbp_abstract.lef"
+gds  = "$zlbp_views/zlbp.gds"
+lib  = { slow = "$zlbp_views/zlbp_ss.lib", typical = "$zlbp_views/zlbp_tt.lib", fast = "$zlbp_views/zlbp_ff.lib" }
+
+# Port budgets beside the specification's, as the macro's configuration has
+# them. The scan ports carry nothing in the functional mode, where the
+# chains' ends get nearly the whole period, and in shift the tester takes
+# half the period. In shift the functional ports keep their budgets.
+
+[[timing.port]]
+name       = "scan_in*"
+modes      = ["func"]
+input_pct  = [0.0, 5.0]
+
+[[timing.port]]
+name       = "scan_out*"
+modes      = ["func"]
+output_pct = [0.0, 5.0]
+
+[[timing.port]]
+name       = "scan_in*"
+modes      = ["shift"]
+input_pct  = [0.0, 50.0]
+
+[[timing.port]]
+name       = "scan_out*"
+modes      = ["shift"]
+output_pct = [0.0, 50.0]
+
+[[timing.port]]
+name       = "adc_*"
+modes      = ["shift"]
+input_ns   = [0.0, 0.280]
+
+[[timing.port]]
+name       = "nbr*"
+modes      = ["shift"]
+input_ns   = [0.0, 0.350]
+output_ns  = [-0.025, 0.350]
+
+[[timing.port]]
+name       = "pt_*"
+modes      = ["shift"]
+output_ns  = [0.0, 0.350]
+
+[[timing.port]]
+name       = "ring_*"
+modes      = ["shift"]
+input_pct  = [0.0, 50.0]
+output_pct = [-0.25, 50.0]
