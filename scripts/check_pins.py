@@ -4,7 +4,6 @@
 # =============================================================================
 
 import argparse
-import re
 import sys
 
 # Signal ports of zlbp with LANES = 2: name, width, edge
