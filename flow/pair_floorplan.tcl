@@ -80,6 +80,36 @@ $west_inst setPlacementStatus FIRM
 $east_inst setPlacementStatus FIRM
 
 # ----------------------------------------------------------------------------
+# Abutted pins
+# ----------------------------------------------------------------------------
+
+# No wire is drawn between the macros, so every net from one to the other
+# must join two pins on one layer that meet at the shared edge with one span
+proc pin_layer {iterm} {
+  set mpin [lindex [[$iterm getMTerm] getMPins] 0]
+  return [[[lindex [$mpin getGeometry] 0] getTechLayer] getName]
+}
+set abutted_pins 0
+foreach iterm [$west_inst getITerms] {
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [llength [$net getBTerms]]} {
+    continue
+  }
+  foreach other [$net getITerms] {
+    if {[$other getInst] ne $east_inst} {
+      continue
+    }
+    set west_box [$iterm getBBox]
+    set east_box [$other getBBox]
+    if {[pin_layer $iterm] ne [pin_layer $other] || [$west_box xMax] != [$east_box xMin] ||
+        [$west_box yMin] != [$east_box yMin] || [$west_box yMax] != [$east_box yMax]} {
+      error "pair_floorplan: [$west_inst getName]/[[$iterm getMTerm] getName] and [$east_inst getName]/[[$other getMTerm] getName] do not meet at the shared edge"
+    }
+    incr abutted_pins
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Rows and taps
 # ----------------------------------------------------------------------------
 
@@ -104,6 +134,7 @@ puts $report [format "%-16s %10.2f x %.2f um" macro $macro_width $macro_height]
 puts $report [format "%-16s %10s" west [$west_inst getName]]
 puts $report [format "%-16s %10s" east [$east_inst getName]]
 puts $report [format "%-16s %10.2f um" margin $pair_margin]
+puts $report [format "%-16s %10d" "abutted pins" $abutted_pins]
 close $report
 
 write_db $out_dir/floorplan.odb

@@ -34,7 +34,7 @@ proc place_on_edge {name edge layer_name along} {
 
 # A port that reaches one macro pin takes that pin's edge, layer and offset,
 # moved out by the margin. The edge is the macro side that the pin touches.
-set shared_ports {}
+set shared_ports [dict create]
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {[$net getSigType] in {POWER GROUND}} {
@@ -42,7 +42,7 @@ foreach bterm [$block getBTerms] {
   }
   set iterms [$net getITerms]
   if {[llength $iterms] != 1} {
-    lappend shared_ports [$bterm getName]
+    dict set shared_ports [$bterm getName] [llength $iterms]
     continue
   }
   set iterm [lindex $iterms 0]
@@ -76,9 +76,9 @@ foreach bterm [$block getBTerms] {
 # Clocks, resets and test controls go to the south centre, on the shared
 # edge between the macros, in the order of the macro's own centre pins
 set shared_order {scan_en rst_n clk cfg_clk cfg_rst_n test_mode}
-foreach name $shared_ports {
+dict for {name count} $shared_ports {
   if {$name ni $shared_order} {
-    error "pair_pins: $name reaches both macros and has no place"
+    error "pair_pins: $name reaches $count macro pins and has no place"
   }
 }
 set centre [expr {$die_width / 2.0}]

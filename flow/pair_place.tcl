@@ -49,9 +49,11 @@ close $output
 
 buffer_ports -buffer_cell $port_buffer
 
-# The test controls are held by case analysis, which buffer_ports passes by
+# The test controls are held by case analysis, which buffer_ports passes by.
+# Each drives both macros from the centre, and the macros' scan_en pins allow
+# only 160 ps of slew, so they get the clock root's strong buffer.
 foreach port {scan_en test_mode} {
-  insert_buffer -buffer_cell $port_buffer -net [get_nets $port] \
+  insert_buffer -buffer_cell $clock_buffer -net [get_nets $port] \
     -buffer_name ${port}_buffer -net_name ${port}_buffered
 }
 

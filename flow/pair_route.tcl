@@ -17,15 +17,12 @@ set block [ord::get_db_block]
 # Abutted nets
 # ----------------------------------------------------------------------------
 
-# The pins of these nets touch at the shared edge, and every way into them
-# lies inside the neighbouring macro. Both routers are kept off them by
-# marking them special, and the trace of the pins alone closes them.
+# The pins of these nets meet at the shared edge (checked at the floorplan),
+# and both routers leave such nets without wire. That is confirmed after
+# detailed routing.
 set abutted_file [open $out_dir/abutted_nets.txt]
 set abutted [split [string trim [read $abutted_file]] \n]
 close $abutted_file
-foreach name $abutted {
-  [$block findNet $name] setSpecial
-}
 
 # ----------------------------------------------------------------------------
 # Global route
@@ -40,6 +37,16 @@ estimate_parasitics -global_routing
 # ----------------------------------------------------------------------------
 
 detailed_route -output_drc $out_dir/route_drc.rpt -verbose 0
+
+set wired {}
+foreach name $abutted {
+  if {[[$block findNet $name] getWire] ne "NULL"} {
+    lappend wired $name
+  }
+}
+if {[llength $wired]} {
+  error "pair_route: the router wired [llength $wired] abutted nets, such as [lindex $wired 0]"
+}
 
 set markers 0
 if {[file exists $out_dir/route_drc.rpt]} {
