@@ -40,7 +40,11 @@ detailed_route -output_drc $out_dir/route_drc.rpt -verbose 0
 
 set wired {}
 foreach name $abutted {
-  if {[[$block findNet $name] getWire] ne "NULL"} {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "pair_route: abutted net $name is missing"
+  }
+  if {[$net getWire] ne "NULL"} {
     lappend wired $name
   }
 }
