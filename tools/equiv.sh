@@ -2,8 +2,11 @@
 # ============================================================================
 # equiv.sh : prove a netlist of zlbp equal to the RTL
 # ============================================================================
-# Usage: tools/equiv.sh NETLIST STAGES_DIR WORK_DIR
+# Usage: tools/equiv.sh NETLIST STAGES_DIR WORK_DIR [scan]
+# With "scan", the netlist has its chains stitched: scan_en and test_mode are
+# held low, and scan_out is taken off both sides.
 set -euo pipefail
+scan=${4:-}
 
 netlist=$(realpath "$1")
 stages=$(realpath "$2")
@@ -14,7 +17,12 @@ work=$(realpath "$3")
 # The checker refuses paths through a link and inputs in its own folder
 rm -rf "$work/in"
 mkdir -p "$work/in"
-cp "$netlist" "$work/in/net.v"
+if [ "$scan" = scan ]; then
+  perl -0pe 's/,\s*scan_out\);/);/; s/\n(\s*)output (\[\d+:0\] scan_out;)/\n$1wire $2/' "$netlist" > "$work/in/net.v"
+  grep -q "wire \[[0-9]*:0\] scan_out;" "$work/in/net.v" || { echo "equiv: no scan_out port in $netlist"; exit 1; }
+else
+  cp "$netlist" "$work/in/net.v"
+fi
 cp -r "$stages" "$work/in/stages"
 
 # Libraries
@@ -22,6 +30,9 @@ lib_dir=$FLOW_HOME/platforms/asap7/lib/NLDM
 macros="fakeram_256x128 fakeram_256x64 fakeram7_128x64 fakeregfile_64x64 fakeram7_256x32"
 ref_libs="--lib $lib_dir/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib"
 job_libs="'$lib_dir/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib'"
+for vt in LVT SLVT; do
+  job_libs="$job_libs, '$lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib'"
+done
 for vt in RVT LVT SLVT; do
   job_libs="$job_libs, '$lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz'"
   for group in SIMPLE AO OA; do
@@ -34,8 +45,14 @@ for macro in $macros; do
 done
 
 # Reference
-gatesyn ref --top zlbp $ref_libs -o "$work/in/ref.v" --findings "$work/in/findings.txt" \
-  $(ls "$root"/rtl/*.v) > "$work/ref.log" 2>&1
+ref_options=""
+job_constants=""
+if [ "$scan" = scan ]; then
+  ref_options="--remove-port scan_out"
+  job_constants="constants: {scan_en: 0, test_mode: 0}"
+fi
+gatesyn ref --top zlbp $ref_libs $ref_options -o "$work/in/ref.v" --findings "$work/in/findings.txt" \
+  $(ls "$root"/rtl/*.v | grep -v zlbp_pair.v) > "$work/ref.log" 2>&1
 
 # Job
 cat > "$work/job.yaml" <<EOF
@@ -50,6 +67,7 @@ golden_x: free
 coarse_cells: true
 clock: ['clk', 'cfg_clk']
 control_rule: off
+$job_constants
 hints: ['in/stages']
 budget_wall_s: 3600
 threads: ${THREADS:-4}

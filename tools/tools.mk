@@ -24,6 +24,10 @@ PNR_HOOKS      = tools/hooks
 PNR_HOOK_FILES = $(wildcard $(PNR_HOOKS)/*.tcl)
 PNR_RUN        = PNR_HOOKS=$(PNR_HOOKS) laypnr -exit -no_init -no_splash -threads $(THREADS)
 
+# Words: the record file, then a check script; exits non-zero unless every
+# check that the script names passes
+PNR_CHECK      = laypnr -exit -no_init -no_splash -threads $(THREADS) --run-record
+
 # ----------------------------------------------------------------------------
 # Simulation and equivalence
 # ----------------------------------------------------------------------------
