@@ -19,7 +19,7 @@ VIEW_SCRIPTS  = flow/setup.tcl flow/settings.tcl flow/views.tcl constraints/zlbp
 CORNERS       = ss tt ff
 VIEWS         = $(BUILD)/views/zlbp.lef $(foreach corner,$(CORNERS),$(BUILD)/views/zlbp_$(corner).lib)
 
-.PHONY: synth floorplan place cts route final views early check-floorplan FORCE
+.PHONY: synth floorplan place cts route final views early check-floorplan check-route FORCE
 
 synth: $(NETLIST)
 floorplan: $(BUILD)/floorplan.odb
@@ -100,6 +100,11 @@ early: $(BUILD)/place.odb
 check-floorplan: $(BUILD)/place.odb
 	DEF=$(BUILD)/place.def $(PNR_RUN) flow/check_floorplan.tcl
 
+check-route: $(BUILD)/final.odb
+	CHECK_DB=$(BUILD)/final.odb CHECK_SPEF=$(BUILD)/final.spef $(PNR_CHECK) $(BUILD)/check_route.json \
+	  flow/check_route.tcl > $(BUILD)/check_route.log 2>&1 || (grep -E "^Check|run ends" $(BUILD)/check_route.log; false)
+	@grep -E "^Check|run ends" $(BUILD)/check_route.log
+
 # ----------------------------------------------------------------------------
 # Reset check
 # ----------------------------------------------------------------------------
@@ -116,19 +121,42 @@ xreset:
 # Function, equivalence and the integration run
 # ----------------------------------------------------------------------------
 
-.PHONY: function model-check equiv ci
+.PHONY: function model-check equiv equiv-synth ci
 
 function:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants --out build/signoff/function -j $(THREADS)
+	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage --out build/signoff/function -j $(THREADS)
 
 model-check:
 	python3 model/zlbp_model.py --selftest
 	python3 model/check_cases.py
 
-equiv: $(NETLIST)
-	$(EQUIV_CHECK) $(NETLIST) $(BUILD)/synth/stages $(BUILD)/equiv
+# The routed netlist has its scan chains stitched, which the check allows for
+equiv: $(BUILD)/final.odb
+	$(EQUIV_CHECK) $(BUILD)/final.v $(BUILD)/synth/stages $(BUILD)/equiv scan
+
+equiv-synth: $(NETLIST)
+	$(EQUIV_CHECK) $(NETLIST) $(BUILD)/synth/stages $(BUILD)/equiv_synth
 
 ci: model-check function xreset equiv early check-floorplan
+
+# ----------------------------------------------------------------------------
+# Pair of abutted macros: bench and cases
+# ----------------------------------------------------------------------------
+
+PAIR_RUNS        = workload reset reset_lists
+PAIR_BENCH_FILES = tb/zlbp_pair_tb.sv $(sort $(wildcard rtl/*.v)) $(wildcard sim/macros/*.v) \
+                   $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+.PHONY: pair-bench pair-cases pair-function
+
+pair-bench:
+	for run in $(PAIR_RUNS); do $(SIM_CHECK) zlbp_pair_tb $(PAIR_BENCH_FILES) +test=$$run || exit 1; done
+
+pair-cases:
+	python3 model/gen_pair_cases.py --check
+
+pair-function:
+	signoff run signoff/zlbp_pair.toml --only lock,design,bench --out build/signoff/pair_function -j $(THREADS)
 
 # ----------------------------------------------------------------------------
 # Scan shift through every chain of the routed netlist
@@ -152,10 +180,10 @@ scan-shift: $(SCAN_DIR)/vt_models.v $(SCAN_NETLIST) $(SCAN_CHAINS)
 	$(SIM_CHECK) zlbp_scan_tb $(SIM_NO_TIMING) +chains=$(SCAN_CHAINS) $(SCAN_FILES)
 
 # ----------------------------------------------------------------------------
-# Picture of the placed layout
+# Picture of the routed layout
 # ----------------------------------------------------------------------------
 
 .PHONY: picture
 
-picture: $(BUILD)/place.odb
-	DEF=$(BUILD)/place.def PICTURE=runs/placement.png QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash flow/picture.tcl
+picture: $(BUILD)/final.odb
+	DEF=$(BUILD)/final.def PICTURE=runs/layout.png QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash flow/picture.tcl

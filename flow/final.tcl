@@ -14,8 +14,9 @@ set_thread_count $env(THREADS)
 # Netlist, DEF and constraints
 # ----------------------------------------------------------------------------
 
-# Written ahead of extraction, which drops the router's patches
-write_verilog $out_dir/final.v
+# Written ahead of extraction, which drops the router's patches. Taps, fill
+# and decaps have no function and stay out of the netlist.
+write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $out_dir/final.v
 write_def $out_dir/final.def
 write_sdc $out_dir/final.sdc
 write_db $out_dir/final.odb

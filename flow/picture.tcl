@@ -17,4 +17,4 @@ read_def $env(DEF)
 gui::set_display_controls "Nets/*" visible false
 gui::set_display_controls "Shape Types/*" visible false
 gui::set_display_controls "Instances/*" visible true
-save_image -resolution 0.4 $env(PICTURE)
+save_image -resolution 0.8 $env(PICTURE)

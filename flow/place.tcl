@@ -31,6 +31,17 @@ scan_stitch
 scan_enable_tree
 
 # ----------------------------------------------------------------------------
+# Reset pins
+# ----------------------------------------------------------------------------
+
+# A reset pin feeds its synchronizer's first stage directly, so it gets the
+# buffer next to the pin that every other port has
+foreach port {rst_n cfg_rst_n} {
+  insert_buffer -buffer_cell $port_buffer -net [get_nets $port] \
+    -buffer_name ${port}_buffer -net_name ${port}_buffered
+}
+
+# ----------------------------------------------------------------------------
 # Repair and legalization
 # ----------------------------------------------------------------------------
 

@@ -62,6 +62,7 @@ set tap_distance        25
 set place_density       0.72
 set timing_derate       0.05
 set setup_margin        15
+set port_buffer         BUFx2_ASAP7_75t_R
 
 # ----------------------------------------------------------------------------
 # Clock tree
