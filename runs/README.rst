@@ -83,3 +83,23 @@ beside this file under the run's name.
      - not routed
      - 21,277
      - 111,168 cells synthesized, 116,957 placed; SLVT 9.4%, utilization 67.4%
+   * - pair_layout
+     - 2ec0dec
+     - routed pair, provisional views
+     - +32.3
+     - 0
+     - +24.4 (FF)
+     - not recorded
+     - 0 markers
+     - not recorded
+     - 1,012 cells of the pair; views of the placed macro
+   * - pair_layout
+     - d802294
+     - routed pair, routed macro's views
+     - -271.0
+     - not recorded
+     - -151.7 (FF)
+     - not recorded
+     - 2 markers
+     - not recorded
+     - 1,901 cells; port budgets count from the ports' clock edge

@@ -1,0 +1,104 @@
+==========================
+Layout of the Abutted Pair
+==========================
+
+.. ============================================================================
+.. pair_layout.rst : zlbp_pair from netlist to routed DEF and GDS
+.. ============================================================================
+
+1. Run
+======
+
+``zlbp_pair`` was laid out by the stages ``flow/pair_*.tcl`` on 4 threads, twice on the netlist of synthesis with
+``zlbp`` read as a cell. The first run used provisional views of the placed macro (``build/zlbp/place.odb`` with a
+stand-in clock tree, clocks ideal), the second the routed macro's views in ``build/zlbp/views``, which carry the
+macro's own insertion delay. Sign-off ran ``--early`` on the placed DEF and ``--only slack,electrical`` on the routed
+one. No DRC, LVS, power or drop run was made.
+
+2. Floorplan
+============
+
+The two macros are placed at R0 and touch at x = 164.16 um. The margin round them is 8.64 um, the least common
+multiple of the row height (0.27 um), the site (0.054 um) and the track pitches of M4 to M9 (0.048, 0.064 and
+0.080 um), so that every macro pin lands on a track of the pair. The die follows from it:
+
+=================  ==================================  ==============
+Size               Derivation                          Value (um)
+=================  ==================================  ==============
+Die width          2 x 155.52 + 2 x 8.64               328.32
+Die height         306.72 + 2 x 8.64                   324.00
+West macro         origin                              (8.64, 8.64)
+East macro         origin                              (164.16, 8.64)
+=================  ==================================  ==============
+
+Each port that reaches one macro pin sits on the die edge straight out from that pin, on its layer. The six ports
+that reach both macros (clocks, resets, ``scan_en``, ``test_mode``) sit at the south centre, on the shared edge.
+
+The margin grid has M1 and M2 rails, M5 and M7 straps, and M6 and M8 straps in the south and north bands only, so
+that none crosses the side pins. Its M9 straps lie on the macros' own M9 supply pins and run from the south band
+to the north band, which joins the margin grid and both macros into one net (``PSM-0040 All shapes on net VDD are
+connected``). The router counts a wire over a macro's obstruction as a short even where a pin of the same net lies
+under it, and the first route reported 28 of them:
+
+.. code-block:: text
+
+   violation type: Short
+           srcs: net:VSS inst:u_west
+           bbox = (13.0000, 8.6400) - (14.6000, 315.3600) on Layer M9
+
+The abstract of the macro gives its M9 straps both as pins and as obstructions, and its M9 holds nothing else. The
+pair therefore reads a copy of the abstract without the M9 obstructions (``build/pair/zlbp_abstract.lef``), which
+is also the LEF that sign-off is given.
+
+3. Abutted Pins
+===============
+
+The 105 nets between the macros (``nbre_*`` to ``nbrw_*`` and the ring) join two pins of 0.24 x 0.024 um on M4 or
+M6 that share an edge at x = 164.16 um. The floorplan stage checks that both pins of each net lie on one layer,
+with one span, and meet there. Routed as ordinary nets, and once marked special, these nets came out the same: the
+global and the detailed router gave them no wire and reported nothing, with 0 markers. They stay ordinary nets,
+and the route stage stops if any of them was wired. The pins alone close them.
+
+4. Clock Tree
+=============
+
+Each clock gets one ``BUFx16f_ASAP7_75t_R`` at its port, which drives both macro clock pins over branches of equal
+length. The tree builder made two levels for the same two sinks, with 95 ps of latency against 65 ps, and every
+picosecond of it comes off the output budgets, since the pair has no register of its own to count them from. At SS
+after routing, ``clk`` reaches the macros in 42 to 50 ps, with 8 ps of skew including the derates.
+
+5. Results
+==========
+
+The figures below are from ``route_timing.txt`` of each run and from the sign-off reports.
+
+==========================  =====================  =====================
+Figure                      Provisional views      Routed macro's views
+==========================  =====================  =====================
+Cells (no taps or fill)     1,012                  1,901
+Hold buffers                246                    1,129
+Setup WNS at SS (ps)        +32.3                  -271.0
+Hold WNS at FF (ps)         +24.4                  -151.7
+Router markers              0                      2
+Sign-off slack              min_period -38.6 ps    26 of 36 items
+Sign-off electrical         7 of 13 items          13 of 13 items
+==========================  =====================  =====================
+
+With provisional views the flow meets timing at SS, TT and FF. Sign-off's failures there come from the placed
+macro itself: its view asks a minimum period over 694.4 ps, its ``scan_out`` pins switch in up to 0.77 ns, and its
+``scan_en`` pins load 132 fF each (3.6 fF in the routed view).
+
+With the routed macro's views the port budgets fail. The macro's clock tree is inside its view, so ``clk`` to
+``nbre_out[26]`` takes 525 ps at SS, and an input such as ``nbre_in[12]`` has 136 ps of hold at the pin. The pair's
+budgets count from the clock edge at its ports, because it has no register of its own, while the macro's count
+from its mean register arrival, about 300 ps later. Hold repair put in 1,129 buffers and stopped with misses left.
+The two router markers are M5 spacing to the macro's obstructions at the south edge (x = 68.14 um and its
+counterpart at 223.66 um).
+
+6. Open Items
+=============
+
+- The pair's port budgets must count from the macros' register arrival before the routed views can pass.
+- ``build/zlbp/views`` has no ``zlbp.gds`` yet, so the merged GDS holds the macro as an empty cell on those views.
+- The merged GDS with provisional views carries the placed macro's layout, which has no signal wires.
+- DRC, LVS, antenna, power, drop and the routing group of sign-off were not run on the pair.
