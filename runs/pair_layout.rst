@@ -12,8 +12,8 @@ Layout of the Abutted Pair
 ``zlbp_pair`` was laid out by the stages ``flow/pair_*.tcl`` on 4 threads, twice on the netlist of synthesis with
 ``zlbp`` read as a cell. The first run used provisional views of the placed macro (``build/zlbp/place.odb`` with a
 stand-in clock tree, clocks ideal), the second the routed macro's views in ``build/zlbp/views``, which carry the
-macro's own insertion delay. Sign-off ran ``--early`` on the placed DEF and ``--only slack,electrical`` on the routed
-one. No DRC, LVS, power or drop run was made.
+macro's own insertion delay. Sign-off ran ``--early`` on the placed DEF, and ``--only slack,electrical`` and ``--only
+routing,grid,macros`` on the routed one. No DRC, LVS, power or drop run was made.
 
 2. Floorplan
 ============
@@ -57,7 +57,8 @@ The 105 nets between the macros (``nbre_*`` to ``nbrw_*`` and the ring) join two
 M6 that share an edge at x = 164.16 um. The floorplan stage checks that both pins of each net lie on one layer,
 with one span, and meet there. Routed as ordinary nets, and once marked special, these nets came out the same: the
 global and the detailed router gave them no wire and reported nothing, with 0 markers. They stay ordinary nets,
-and the route stage stops if any of them was wired. The pins alone close them.
+and the route stage stops if any of them was wired. The pins alone close them: sign-off's routing trace finds no
+open and no short on the provisional run, and its grid check finds each supply net in one piece.
 
 4. Clock Tree
 =============
@@ -101,4 +102,4 @@ counterpart at 223.66 um).
 - The pair's port budgets must count from the macros' register arrival before the routed views can pass.
 - ``build/zlbp/views`` has no ``zlbp.gds`` yet, so the merged GDS holds the macro as an empty cell on those views.
 - The merged GDS with provisional views carries the placed macro's layout, which has no signal wires.
-- DRC, LVS, antenna, power, drop and the routing group of sign-off were not run on the pair.
+- DRC, LVS, antenna, power and drop were not run on the pair, nor routing on the routed macro's views.
