@@ -137,6 +137,11 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]
 # The path to its first stage is bounded to one period of its clock and has
 # no hold check, because the pin has no relation to the clock.
 
+# The reset pins get an input delay of zero, so that their paths have a start
+# that the bounds below can limit
+set_input_delay {*}$core_clock 0 [get_ports rst_n]
+set_input_delay {*}$ring_clock 0 [get_ports cfg_rst_n]
+
 # core reset pin to its synchronizer
 set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
 # core reset pin is asynchronous, so no hold check
