@@ -17,7 +17,8 @@ ROUTE_SCRIPTS = flow/setup.tcl flow/settings.tcl flow/route.tcl
 FINAL_SCRIPTS = flow/setup.tcl flow/settings.tcl flow/final.tcl
 VIEW_SCRIPTS  = flow/setup.tcl flow/settings.tcl flow/views.tcl constraints/zlbp_views.sdc
 CORNERS       = ss tt ff
-VIEWS         = $(BUILD)/views/zlbp.lef $(foreach corner,$(CORNERS),$(BUILD)/views/zlbp_$(corner).lib)
+VIEWS         = $(BUILD)/views/zlbp.lef $(foreach corner,$(CORNERS),$(BUILD)/views/zlbp_$(corner).lib) \
+                $(BUILD)/views/zlbp.gds
 
 .PHONY: synth floorplan place cts route final views early check-floorplan check-route FORCE
 
@@ -90,6 +91,13 @@ $(BUILD)/views/zlbp_%.lib: $(BUILD)/views/%.sum
 
 $(BUILD)/views/zlbp.lef: $(BUILD)/views/zlbp_ss.lib
 
+# The hand-off copies of the layout, netlist, parasitics and constraints
+$(BUILD)/views/zlbp.gds: $(BUILD)/final.odb
+	cp $(BUILD)/final.gds $@
+	cp $(BUILD)/final.v $(BUILD)/views/zlbp.v
+	cp $(BUILD)/final.spef $(BUILD)/views/zlbp.spef
+	cp $(BUILD)/final.sdc $(BUILD)/views/zlbp.sdc
+
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
@@ -157,6 +165,76 @@ pair-cases:
 
 pair-function:
 	signoff run signoff/zlbp_pair.toml --only lock,design,bench --out build/signoff/pair_function -j $(THREADS)
+
+# ----------------------------------------------------------------------------
+# Pair of abutted macros: layout on the macro's views
+# ----------------------------------------------------------------------------
+
+PAIR       ?= build/pair
+PAIR_VIEWS ?= $(BUILD)/views
+PAIR_RTL    = rtl/zlbp_pair.v
+PAIR_SDC   ?= constraints/zlbp_pair_func.sdc
+PAIR_SETUP  = flow/pair_setup.tcl flow/pair_settings.tcl
+PAIR_VIEW_FILES = $(PAIR_VIEWS)/zlbp.lef $(PAIR_VIEWS)/zlbp_ss.lib $(PAIR_VIEWS)/zlbp_tt.lib $(PAIR_VIEWS)/zlbp_ff.lib
+PAIR_CELL_GDS   = $(wildcard $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_*_220121a.gds)
+PAIR_SRAM_LEFS  = $(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_128x64 fakeram7_256x32 fakeregfile_64x64,$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
+PAIR_GDS_CELLS  = $(PAIR_CELL_GDS) $(PAIR_VIEWS)/zlbp.gds
+PAIR_ALLOW_EMPTY = fakeram.*|fakeregfile.*
+PAIR_ENV    = OUT_DIR=$(PAIR) VIEW_DIR=$(PAIR_VIEWS) PAIR_SDC=$(PAIR_SDC) THREADS=$(THREADS)
+
+.PHONY: pair pair-synth pair-floorplan pair-place pair-cts pair-route pair-gds pair-early pair-timing FORCE
+
+pair: $(PAIR)/final.gds
+pair-synth: $(PAIR)/synth/zlbp_pair.v
+pair-floorplan: $(PAIR)/floorplan.odb
+pair-place: $(PAIR)/place.odb
+pair-cts: $(PAIR)/cts.odb
+pair-route: $(PAIR)/final.def
+pair-gds: $(PAIR)/final.gds
+
+$(PAIR)/%.sum: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(PAIR)/synth.sum: $(PAIR_RTL) $(PAIR_VIEWS)/zlbp_ss.lib tools/synth_pair.tcl tools/tools.mk
+
+$(PAIR)/synth/zlbp_pair.v: $(PAIR)/synth.sum
+	$(SYNTH_PAIR_RUN) $(PAIR)/synth $(PAIR_VIEWS) $(PAIR_RTL) > $(PAIR)/synth.log 2>&1 || (rm -f $<; tail -20 $(PAIR)/synth.log; false)
+
+$(PAIR)/floorplan.sum: $(PAIR)/synth/zlbp_pair.v $(PAIR_SDC) $(PAIR_VIEW_FILES) $(PAIR_SETUP) \
+    flow/pair_floorplan.tcl flow/pair_pdn.tcl flow/pair_pins.tcl tools/tools.mk
+
+$(PAIR)/floorplan.odb: $(PAIR)/floorplan.sum
+	NETLIST=$(PAIR)/synth/zlbp_pair.v $(PAIR_ENV) $(PNR_RUN) flow/pair_floorplan.tcl > $(PAIR)/floorplan.log 2>&1 || (rm -f $<; tail -20 $(PAIR)/floorplan.log; false)
+
+$(PAIR)/place.sum: $(PAIR)/floorplan.odb $(PAIR_SDC) $(PAIR_SETUP) flow/pair_place.tcl tools/tools.mk
+
+$(PAIR)/place.odb: $(PAIR)/place.sum
+	$(PAIR_ENV) $(PNR_RUN) flow/pair_place.tcl > $(PAIR)/place.log 2>&1 || (rm -f $<; tail -20 $(PAIR)/place.log; false)
+
+$(PAIR)/cts.sum: $(PAIR)/place.odb $(PAIR_SDC) $(PAIR_SETUP) flow/pair_cts.tcl tools/tools.mk
+
+$(PAIR)/cts.odb: $(PAIR)/cts.sum
+	$(PAIR_ENV) $(PNR_RUN) flow/pair_cts.tcl > $(PAIR)/cts.log 2>&1 || (rm -f $<; tail -20 $(PAIR)/cts.log; false)
+
+$(PAIR)/route.sum: $(PAIR)/cts.odb $(PAIR_SDC) $(PAIR_SETUP) flow/pair_route.tcl tools/tools.mk
+
+$(PAIR)/final.def: $(PAIR)/route.sum
+	$(PAIR_ENV) $(PNR_RUN) flow/pair_route.tcl > $(PAIR)/route.log 2>&1 || (rm -f $<; tail -20 $(PAIR)/route.log; false)
+
+# The GDS merge runs in KLayout; the SRAMs inside the macro have no layout
+$(PAIR)/gds.sum: $(PAIR)/final.def $(PAIR_GDS_CELLS) flow/pair_gds.py
+
+$(PAIR)/final.gds: $(PAIR)/gds.sum
+	DEF=$(PAIR)/final.def GDS=$@ CELL_GDS="$(PAIR_GDS_CELLS)" LEFS="$(PAIR)/zlbp_abstract.lef" ALLOW_EMPTY="$(PAIR_ALLOW_EMPTY)" \
+	  klayout -zz -r flow/pair_gds.py > $(PAIR)/gds.log 2>&1 || (rm -f $<; tail -20 $(PAIR)/gds.log; false)
+
+pair-early: $(PAIR)/place.odb
+	signoff run signoff/zlbp_pair.toml --early $(PAIR)/place.def -D zlbp_views=$(PAIR_VIEWS) --out $(PAIR)/early -j 2
+
+pair-timing: $(PAIR)/final.gds
+	signoff run signoff/zlbp_pair.toml --only slack,electrical -D zlbp_views=$(PAIR_VIEWS) --out $(PAIR)/so_timing -j 2
 
 # ----------------------------------------------------------------------------
 # Scan shift through every chain of the routed netlist

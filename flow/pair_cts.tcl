@@ -1,5 +1,5 @@
 # ============================================================================
-# pair_cts.tcl : clock tree to the macros, then setup and hold repair
+# pair_cts.tcl : clock buffers to the macros, and timing reports
 # ============================================================================
 
 set flow_corners {ss ff}
@@ -47,18 +47,14 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
-# Setup and hold repair
+# No timing repair
 # ----------------------------------------------------------------------------
 
-repair_timing -setup -setup_margin $setup_margin
-detailed_placement
-
-# Hold needs the platform's delay cells, which the general list leaves out
-unset_dont_use $hold_cells
-estimate_parasitics -placement
-repair_timing -hold -hold_margin $hold_margin
-detailed_placement
-set_dont_use $hold_cells
+# The pair has no register of its own, so its port budgets count from the
+# clock pin, while the macros' registers see the clock about 320 ps later at
+# SS. Those misses belong to the budgets, not to the pair's wires, and hold
+# buffers cannot make them up. Paths across the abutment run between the
+# macros' own port registers and are timed by their views.
 check_placement
 
 # ----------------------------------------------------------------------------

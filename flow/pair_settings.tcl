@@ -6,16 +6,10 @@
 # Macro views
 # ----------------------------------------------------------------------------
 
-set view_dir build/pair/provisional
+set view_dir build/zlbp/views
 if {[info exists env(VIEW_DIR)]} {
   set view_dir $env(VIEW_DIR)
 }
-set macro_place_db build/zlbp/place.odb
-if {[info exists env(MACRO_DB)]} {
-  set macro_place_db $env(MACRO_DB)
-}
-set macro_tree_skew     40
-set macro_tree_slew     60
 
 # ----------------------------------------------------------------------------
 # Floorplan
@@ -57,9 +51,6 @@ set band_strap_spacing  2.0
 
 set port_buffer         BUFx4_ASAP7_75t_R
 set place_density       0.5
-set setup_margin        10
-set hold_margin         10
-set hold_cells          {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # ----------------------------------------------------------------------------
 # Clock tree

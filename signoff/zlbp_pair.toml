@@ -55,14 +55,12 @@ reason = "each macro's chains are stitched at its own layout and reach the pair'
 # Layout
 # ----------------------------------------------------------------------------
 
-# Until the routed macro hands off its views, the pair is laid out on views
-# of the placed macro, so that -D zlbp_views=build/zlbp/views switches to the
-# final ones. The LEF is the copy that the pair's layout reads, whose M9
-# obstructions are left out because the pair's M9 straps lie on the macro's
-# M9 supply pins.
+# The pair is laid out on the routed macro's views. The LEF is the copy that
+# the pair's layout reads, whose M9 obstructions are left out because the
+# pair's M9 straps lie on the macro's M9 supply pins.
 
 [vars]
-zlbp_views = "build/pair/provisional"
+zlbp_views = "build/zlbp/views"
 
 [files]
 synth = "build/pair/synth/zlbp_pair.v"
