@@ -145,7 +145,8 @@ equiv: $(BUILD)/final.odb
 equiv-synth: $(NETLIST)
 	$(EQUIV_CHECK) $(NETLIST) $(BUILD)/synth/stages $(BUILD)/equiv_synth
 
-ci: model-check function xreset equiv early check-floorplan
+ci: model-check function pair-function xreset views check-route equiv scan-shift early check-floorplan \
+    pair pair-check pair-early
 
 # ----------------------------------------------------------------------------
 # Pair of abutted macros: bench and cases
@@ -182,7 +183,7 @@ PAIR_GDS_CELLS  = $(PAIR_CELL_GDS) $(PAIR_VIEWS)/zlbp.gds
 PAIR_ALLOW_EMPTY = fakeram.*|fakeregfile.*
 PAIR_ENV    = OUT_DIR=$(PAIR) VIEW_DIR=$(PAIR_VIEWS) PAIR_SDC=$(PAIR_SDC) THREADS=$(THREADS)
 
-.PHONY: pair pair-synth pair-floorplan pair-place pair-cts pair-route pair-gds pair-early pair-timing FORCE
+.PHONY: pair-check pair pair-synth pair-floorplan pair-place pair-cts pair-route pair-gds pair-early pair-timing FORCE
 
 pair: $(PAIR)/final.gds
 pair-synth: $(PAIR)/synth/zlbp_pair.v
@@ -230,11 +231,64 @@ $(PAIR)/final.gds: $(PAIR)/gds.sum
 	DEF=$(PAIR)/final.def GDS=$@ CELL_GDS="$(PAIR_GDS_CELLS)" LEFS="$(PAIR)/zlbp_abstract.lef" ALLOW_EMPTY="$(PAIR_ALLOW_EMPTY)" \
 	  klayout -zz -r flow/pair_gds.py > $(PAIR)/gds.log 2>&1 || (rm -f $<; tail -20 $(PAIR)/gds.log; false)
 
+# Router markers fail; negative slack fails unless signoff/pending lists it
+pair-check: $(PAIR)/final.gds
+	@cat $(PAIR)/route_timing.txt
+	@markers=$$(awk '/^router markers/ {print $$3}' $(PAIR)/route_timing.txt); \
+	  test "$$markers" = 0 || { echo "pair: '$$markers' router markers"; exit 1; }
+	@if awk '/ wns / && $$4 < 0 {late = 1} END {exit !late}' $(PAIR)/route_timing.txt; then \
+	  grep -q "^zlbp_pair:slack" signoff/pending || { echo "pair: negative slack that signoff/pending does not list"; exit 1; }; \
+	fi
+
 pair-early: $(PAIR)/place.odb
 	signoff run signoff/zlbp_pair.toml --early $(PAIR)/place.def -D zlbp_views=$(PAIR_VIEWS) --out $(PAIR)/early -j 2
 
 pair-timing: $(PAIR)/final.gds
 	signoff run signoff/zlbp_pair.toml --only slack,electrical -D zlbp_views=$(PAIR_VIEWS) --out $(PAIR)/so_timing -j 2
+
+# ----------------------------------------------------------------------------
+# The project's own target checks
+# ----------------------------------------------------------------------------
+
+.PHONY: targets correlate pair-budgets
+
+# Pin match, utilization, outline, SLVT share, then insertion and skew at
+# each corner, one session a corner
+targets: $(VIEWS)
+	python3 scripts/check_pins.py $(BUILD)/views/zlbp.lef
+	python3 scripts/check_targets.py $(BUILD)/final.def
+	@mkdir -p build/targets
+	for corner in $(CORNERS); do \
+	  CORNER=$$corner ODB=$(BUILD)/final.odb SPEF=$(BUILD)/final.spef OUT_DIR=build/targets $(PNR_RUN) \
+	    scripts/clock_report.tcl > build/targets/clock_$$corner.log 2>&1 || { tail -30 build/targets/clock_$$corner.log; exit 1; }; \
+	  grep -E "^insertion, latest|^skew, spread|^clock_report:" build/targets/clock_$$corner.log; \
+	done
+
+# Boundary paths of the pair, flat against the macro's timing models
+correlate: $(PAIR)/final.gds
+	@mkdir -p build/correlate
+	for corner in $(CORNERS); do \
+	  CORNER=$$corner VIEW=flat MACRO_NETLIST=$(BUILD)/final.v MACRO_SPEF=$(BUILD)/final.spef \
+	    PAIR_NETLIST=$(PAIR)/final.v PAIR_SPEF=$(PAIR)/spef/$$corner.spef OUT=build/correlate/flat_$$corner.tsv OUT_DIR=build/correlate \
+	    $(PNR_RUN) scripts/correlate.tcl > build/correlate/flat_$$corner.log 2>&1 || { tail -20 build/correlate/flat_$$corner.log; exit 1; }; \
+	  CORNER=$$corner VIEW=model MACRO_LIB=$(BUILD)/views/zlbp_$$corner.lib \
+	    PAIR_NETLIST=$(PAIR)/final.v PAIR_SPEF=$(PAIR)/spef/$$corner.spef OUT=build/correlate/model_$$corner.tsv OUT_DIR=build/correlate \
+	    $(PNR_RUN) scripts/correlate.tcl > build/correlate/model_$$corner.log 2>&1 || { tail -20 build/correlate/model_$$corner.log; exit 1; }; \
+	  python3 scripts/correlate.py build/correlate/flat_$$corner.tsv build/correlate/model_$$corner.tsv \
+	    > build/correlate/compare_$$corner.txt || { tail -20 build/correlate/compare_$$corner.txt; exit 1; }; \
+	  tail -3 build/correlate/compare_$$corner.txt; \
+	done
+
+# Flat timing of the pair, with the port budgets counted from the macros'
+# registers; the stand-in for the pair's slack in sign-off
+pair-budgets: $(PAIR)/final.gds
+	@mkdir -p build/budgets
+	status=0; for corner in $(CORNERS); do \
+	  CORNER=$$corner MACRO_NETLIST=$(BUILD)/final.v MACRO_SPEF=$(BUILD)/final.spef PAIR_NETLIST=$(PAIR)/final.v \
+	    PAIR_SPEF=$(PAIR)/spef/$$corner.spef OUT_DIR=build/budgets $(PNR_RUN) scripts/pair_budgets.tcl \
+	    > build/budgets/$$corner.log 2>&1 || status=1; \
+	  echo "corner $$corner"; grep -E "^(setup|hold|FAIL|pair_budgets)" build/budgets/$$corner.log; \
+	done; exit $$status
 
 # ----------------------------------------------------------------------------
 # Scan shift through every chain of the routed netlist

@@ -27,6 +27,9 @@ write_timing_model -library_name zlbp_$view_corner -cell_name zlbp $view_dir/zlb
 # Abstract
 # ----------------------------------------------------------------------------
 
+# Shapes grow by one step only, because a wider merge covers the south pins
+# with obstructions that the level above can't route into without spacing
+# faults
 if {$view_corner eq "ss"} {
-  write_abstract_lef $view_dir/zlbp.lef
+  write_abstract_lef -bloat_factor 1 -edge_detail 2 $view_dir/zlbp.lef
 }

@@ -57,6 +57,48 @@ stage  = "layout"
 reason = "scan chains are stitched after placement"
 
 # ----------------------------------------------------------------------------
+# Crossings between clk and cfg_clk, and the asynchronous resets
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_reset_core.u_sync.first"]
+modes  = ["func"]
+reason = "core reset pin, asynchronous, into its two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["cfg_rst_n"]
+to     = ["u_reset_ring.u_sync.first"]
+modes  = ["func"]
+reason = "ring reset pin, asynchronous, into its two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring_handshake.request", "u_core_handshake.acknowledge"]
+reason = "four-phase handshake between the ring and the core: request and acknowledge each pass a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_handshake.request_address", "u_ring_handshake.request_data", "u_ring_handshake.request_write"]
+reason = "request word, held from before the request rises until the acknowledge is seen, and taken by the core after its synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core_handshake.acknowledge_data", "u_core_handshake.acknowledge_error"]
+reason = "response word, held from before the acknowledge rises until the request falls, and taken by the ring after its synchronized acknowledge"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "test_mode is a port of the macro's fixed interface; scan_en alone drives the scan flip-flops and the clock gates' test enables, so the macro reads nothing of it"
+
+# ----------------------------------------------------------------------------
 # Port budgets beside the specification's
 # ----------------------------------------------------------------------------
 
