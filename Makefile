@@ -86,8 +86,10 @@ $(BUILD)/views/%.sum: $(BUILD)/final.odb $(SDC) $(VIEW_SCRIPTS) tools/tools.mk F
 	@sha256sum $(filter-out FORCE,$^) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
+# The views go to the level above without the writer's header line
 $(BUILD)/views/zlbp_%.lib: $(BUILD)/views/%.sum
 	VIEW_CORNER=$* OUT_DIR=$(BUILD) THREADS=$(THREADS) $(PNR_RUN) flow/views.tcl > $(BUILD)/views/$*.log 2>&1 || (rm -f $<; tail -20 $(BUILD)/views/$*.log; false)
+	sed -i '1{/generated-by/d}' $@ $(if $(filter ss,$*),$(BUILD)/views/zlbp.lef)
 
 $(BUILD)/views/zlbp.lef: $(BUILD)/views/zlbp_ss.lib
 
@@ -97,6 +99,14 @@ $(BUILD)/views/zlbp.gds: $(BUILD)/final.odb
 	cp $(BUILD)/final.v $(BUILD)/views/zlbp.v
 	cp $(BUILD)/final.spef $(BUILD)/views/zlbp.spef
 	cp $(BUILD)/final.sdc $(BUILD)/views/zlbp.sdc
+
+# Committed copies of the abstract and the timing views, which sign-off holds
+# equal to the ones just built
+.PHONY: hand-off
+
+hand-off: $(VIEWS)
+	mkdir -p views
+	cp $(BUILD)/views/zlbp.lef $(foreach corner,$(CORNERS),$(BUILD)/views/zlbp_$(corner).lib) views/
 
 # ----------------------------------------------------------------------------
 # Checks

@@ -87,7 +87,9 @@ macro from an all-unknown state with its lanes stopped.
      - Edge port registers on one branch, inputs never later than outputs, no SLVT, output budgets with 25 ps of
        hold after the clock.
      - hold at FF at the pair level; flat timing against the Liberty models
-     - open
+     - passed at the pair level: hold across the abutment +86.4 ps at FF on the views, +88.7 ps flat; views
+       and flat timing agree within 11.0 ps. Open: the latest input register is 10 to 12 ps later than the
+       earliest output register (clock report)
    * - R10
      - Seven complex twiddle multipliers brought the design to about 117,000 cells.
      - high
@@ -99,7 +101,7 @@ macro from an all-unknown state with its lanes stopped.
      - high
      - Every multiplier has three stages, and the latency carries them.
      - placed timing at SS within 5% of the period; SLVT share in the placement report
-     - passed at placement: -12.1 ps, SLVT 9.4%; open after the clock tree
+     - passed after routing: setup met in both modes at SS, TT and FF in sign-off's slack check; SLVT 12.3%
    * - R12
      - The SRAM Liberty charges every clock edge, far above the assumed power, and the drop split was inverted.
      - medium
@@ -111,7 +113,8 @@ macro from an all-unknown state with its lanes stopped.
      - medium
      - Both buffers are stacked in the inner column from mid-height to the north edge, pin edges toward their logic.
      - floorplan picture and congestion at the first placement; floorplan target script
-     - open: picture and target script pass, congestion not yet read
+     - passed: global route left a few gcells one track over capacity, and the detailed router none
+       (runs, clock tree and routing record)
    * - S1
      - With the adjacent aperture 977 to 1,024 cycles ahead and back-to-back beams, its qualifying list was the third
        newest at the decision and was overwritten when only two lists were kept, so a ghost passed.

@@ -35,10 +35,12 @@ scan_enable_tree
 # ----------------------------------------------------------------------------
 
 # A reset pin feeds its synchronizer's first stage directly, so it gets the
-# buffer next to the pin that every other port has
+# buffer next to the pin that every other port has. Repair would take the
+# buffer out again where timing lets it, so it is kept by dont_touch.
 foreach port {rst_n cfg_rst_n} {
-  insert_buffer -buffer_cell $port_buffer -net [get_nets $port] \
-    -buffer_name ${port}_buffer -net_name ${port}_buffered
+  set buffer [insert_buffer -buffer_cell $port_buffer -net [get_nets $port] \
+    -buffer_name ${port}_buffer -net_name ${port}_buffered]
+  set_dont_touch $buffer
 }
 
 # ----------------------------------------------------------------------------

@@ -432,7 +432,7 @@ def fetched_value(run, packet, ready=True, error=0):
 # -----------------------------------------------------------------------------
 
 def workload():
-    run = Run("workload", 1000, 236, seed=11)
+    run = Run("workload", 5000, 236, seed=11)
     run.power_on()
     run.steer_noise = True
     calibration = [{}, {}]

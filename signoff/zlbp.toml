@@ -23,6 +23,18 @@ name = "shift"
 sdc  = ["constraints/zlbp_shift.sdc"]
 
 # ----------------------------------------------------------------------------
+# Committed views, equal to the ones just built
+# ----------------------------------------------------------------------------
+
+[[rebuilt]]
+committed = "views/zlbp.lef"
+built     = "build/zlbp/views/zlbp.lef"
+
+[[rebuilt]]
+committed = "views/zlbp_*.lib"
+built     = "build/zlbp/views/zlbp_*.lib"
+
+# ----------------------------------------------------------------------------
 # Macros with simulation models of the project
 # ----------------------------------------------------------------------------
 
