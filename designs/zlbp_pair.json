@@ -107,7 +107,8 @@
     "fakeram_256x64",
     "fakeram7_128x64",
     "fakeregfile_64x64",
-    "fakeram7_256x32"
+    "fakeram7_256x32",
+    "zlbp"
   ],
   "platform": "asap7",
   "flow": {
