@@ -322,6 +322,21 @@ scan-shift: $(SCAN_DIR)/vt_models.v $(SCAN_NETLIST) $(SCAN_CHAINS)
 	$(SIM_CHECK) zlbp_scan_tb $(SIM_NO_TIMING) +chains=$(SCAN_CHAINS) $(SCAN_FILES)
 
 # ----------------------------------------------------------------------------
+# Whole sign-off of both levels and the own checks, outside CI
+# ----------------------------------------------------------------------------
+
+.PHONY: signoff
+
+# The macro's whole run comes first, since the pair's levels check reads it.
+# Every step runs even after a failure, and the target fails if any did.
+signoff: $(VIEWS) $(PAIR)/final.gds
+	status=0; \
+	signoff run signoff/$(TOP).toml -j $(THREADS) || status=1; \
+	signoff run signoff/zlbp_pair.toml -j $(THREADS) || status=1; \
+	$(MAKE) targets correlate pair-budgets scan-shift check-route || status=1; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
 # Picture of the routed layout
 # ----------------------------------------------------------------------------
 

@@ -28,7 +28,7 @@ add_pdn_connect -grid core -layers {M5 M6}
 
 # M7 carries signals too, so its straps run only at the mesh pitch. The cut
 # pitches keep the via arrays of V6 and V8 within the deck's spacing.
-add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch $mesh_pitch -offset 3.0
+add_pdn_stripe -grid core -layer M7 -width $strap_m7_width -pitch $mesh_pitch -offset 3.0
 add_pdn_stripe -grid core -layer M8 -width $mesh_width -pitch $mesh_pitch -offset 3.0
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -pitch $mesh_pitch -offset 3.0
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
@@ -46,6 +46,14 @@ define_pdn_grid -name sram -macro -cells $macros -halo [lrepeat 4 $macro_halo]
 add_pdn_stripe -grid sram -layer M5 -width $strap_m5_width -pitch 2.16 -offset 1.0
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
+
+# An SRAM draws 2 to 3 mW at one place. With M7 only at the mesh pitch, the
+# current of a register file at the die edge ran 7 um along a thin M6 strap
+# to the nearest M7, and dropped 6% there. M7 straps over every SRAM take
+# it straight up to the M8 mesh.
+add_pdn_stripe -grid sram -layer M7 -width $strap_m7_width -pitch $sram_m7_pitch -offset 1.0
+add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid sram -layers {M7 M8}
 
 pdngen
 

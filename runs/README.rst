@@ -103,3 +103,33 @@ beside this file under the run's name.
      - 2 markers
      - not recorded
      - 1,901 cells; port budgets count from the ports' clock edge
+   * - clock_route_first
+     - cffeb94
+     - routed macro
+     - +12.4
+     - 0
+     - +6.8 (FF)
+     - a few gcells one track over
+     - 0
+     - not recorded
+     - first tree of RVT buffers 529 to 561 ps; SLVT tree 311 to 336 ps
+   * - signoff_whole_first
+     - a33218a
+     - whole sign-off of the macro
+     - +18.0
+     - 0
+     - +8.5 (FF)
+     - a few gcells one track over
+     - 0
+     - 21,959
+     - SIGNOFF FAIL: structure, crossings, power, ir, electrical, record; 23 checks passed
+   * - pair_routed
+     - d065613
+     - routed pair, macro of 44e64ef
+     - -333.2
+     - not recorded
+     - -179.6 (FF)
+     - not recorded
+     - 0 markers
+     - not recorded
+     - 762 cells; no repair at the pair; flat budgets from the registers: setup -17.7 ps at SS outputs, hold met

@@ -1,0 +1,64 @@
+==========================================
+Whole Sign-off of the Macro, First Runs
+==========================================
+
+.. ============================================================================
+.. signoff_whole.rst : whole sign-off runs of zlbp and their fixes
+.. ============================================================================
+
+1. First Run (commit a33218a)
+=============================
+
+The first whole run of the routed macro took 59 minutes on 4 jobs. It passed 23 checks and failed six:
+
+.. code-block:: text
+
+   FAIL  structure    5 of 6 items passed, 74 s
+           fail unread_input: 1 unread inputs not listed under [[allow]] what = "unread_input": test_mode
+   FAIL  crossings    1 of 2 items passed, 413 s
+           fail unlisted/func: 3427 crossings with no [[crossing]] entry: cfg_rst_n (asynchronous) to ...
+   FAIL  electrical   12 of 13 items passed, 894 s
+           fail port_buffers: 1 ports meet logic with no buffer or pad between: rst_n
+   FAIL  power        3 of 4 items passed, 1116 s
+           fail period/cfg_clk: the workload test=workload runs cfg_clk at 2 ns, and the mode func signs it
+           off at 10 ns; pass the bench that period in power.workload
+   FAIL  ir           (not run: the workload's power is not known)
+   FAIL  record       runs/signoff.csv has no row for zlbp
+
+Slack passed in both modes at SS, TT and FF (setup +18.0 ps at SS, hold +8.5 ps at FF), and so did DRC, LVS,
+routing, gate-level simulation on both netlists, equivalence, coverage and mutants.
+
+The fixes were:
+
+- ``test_mode`` is a port of the fixed interface that the macro does not read, since ``scan_en`` drives the scan
+  flip-flops and the clock gates' test enables. It is listed under ``[[allow]]`` with that reason.
+- The crossings are listed: the two reset pins into their synchronizers, the request and acknowledge of the
+  ring-to-core handshake as synchronized signals, and the request and response words as qualified by them.
+- The buffer on ``rst_n`` had been put in at placement and taken out again by repair; it is now held by
+  dont_touch.
+- The workload case is generated with a 10 ns ring clock.
+- The run is made with ``--record`` from now on.
+
+2. Second Run (commit 44e64ef)
+==============================
+
+All checks but the static IR drop passed, with structure, crossings, electrical, power and rebuilt among them.
+Power on the workload at TT is the same figure within the run's own reading. The drop:
+
+.. code-block:: text
+
+   FAIL  ir           0 of 2 items passed, 1839 s
+           fail drop/VDD: 6.0279 % (at most 2), 42.2 mV at g_lane[0].u_lane.u_fft.stage[3].u_stage.
+                register_file.u_delay.u_rf.u_macro (6.34, 156.48)
+           fail drop/VSS: 6.05 % (at most 2), 42.4 mV at g_lane[1].u_lane.u_fft.stage[2].u_stage.
+                register_file_pair.u_delay.u_rf.u_macro (148.9, 126.24)
+
+The standard cells next to the worst register file sit at 0.6895 V (1.5% drop), the register file's own
+terminal at 0.6578 V. The segment currents of the run's drop analysis near that macro show the path: the M5
+straps over the register file at x = 6.4 and 8.56 um feed horizontal M6 straps, which carry 2.6 to 2.8 mA for
+7.4 um to the nearest VDD M7 strap at x = 15.96 um, then up to M8 and M9. The register files of the FFT's last
+two stages stand in the outer columns at both die edges, away from the M7 straps, which run only at the mesh
+pitch of 21.6 um.
+
+The fix gives every SRAM its own M7 straps, 0.544 um wide at a pitch of 4.32 um, joined to the M6 straps below
+and the M8 mesh above, in the SRAM grid of flow/pdn.tcl.
