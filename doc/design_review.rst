@@ -107,7 +107,7 @@ macro from an all-unknown state with its lanes stopped.
      - medium
      - Every SRAM clock is gated on access. The drop is split 2% in the macro and 1% above it.
      - power and drop checks at both levels
-     - open
+     - open: power passes; the drop was 6.0% at the register files before the SRAM grid got its own M7 straps
    * - R13
      - Two stacked spectrum buffers did not fit the north half as drawn.
      - medium

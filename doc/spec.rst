@@ -648,9 +648,15 @@ against 60 ps. SRAM clock pins are clocked about 50 ps ahead of their registers,
 and gives the read path more room. The west and east port registers hang on one branch, with input registers never
 later than output registers, and are never SLVT. The ring tree is small and runs at 10 ns.
 
+The tree is built from SLVT buffers with a BUFx24 root, and every clock gate takes its SLVT cell, because each
+register lies behind its lane's gate and most behind a unit gate too. Each SRAM's clock gate is then moved two
+buffer levels up the tree, which clocks the SRAMs about 50 ps early. The measured figures stand in the README.
+
 8.5 Power
 ---------
 
-Rails run on M1 and M2 and the top mesh on M8 and M9, with ``VDD`` and ``VSS`` pins on M9. The static IR drop within
+Rails run on M1 and M2, straps on M5 and M6 every 10.8 um, M7 straps every 21.6 um, and the top mesh on M8 and
+M9 every 21.6 um, with ``VDD`` and ``VSS`` pins on M9. Each SRAM has M5 straps every 2.16 um and M7 straps every
+4.32 um of its own, so that its current rises to the mesh where it is drawn. The static IR drop within
 the macro is held to 2% of the supply, leaving 1% for the grid of the level above. The analysis adds 3 mW for each
 ``fakeram_256x128`` and 2 mW for each other SRAM to the Liberty power.
