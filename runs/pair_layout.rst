@@ -96,10 +96,34 @@ from its mean register arrival, about 300 ps later. Hold repair put in 1,129 buf
 The two router markers are M5 spacing to the macro's obstructions at the south edge (x = 68.14 um and its
 counterpart at 223.66 um).
 
-6. Open Items
+6. Third Run, on the Final Views
+================================
+
+The pair's stages were then run on the routed macro's views as ``make pair``, with the macro's GDS among them, and
+without timing repair at the pair (commit 00a575f). The abstract is now written with shapes grown by one step and
+closed beyond 2 um of the edge: the wider merge of the first abstract covered the south pins of ``scan_out[16]``
+with an obstruction, which gave the two spacing markers.
+
+==========================  =====================
+Figure                      Final views
+==========================  =====================
+Cells (no taps or fill)     762 (756 port buffers)
+Router markers              0
+Setup WNS at SS (ps)        -337.1
+Hold WNS at FF (ps)         -180.7
+==========================  =====================
+
+Both misses are the port budgets counted from the pair's clock pin. Across the abutment the views give setup
++68.7 ps at SS and hold +86.4 ps at FF (commit 46c5761). Flat timing of the two macros with their own netlists
+and SPEF (``make pair-budgets``), which counts the budgets from their registers, passes hold at every corner and
+setup at TT and FF, and misses setup at SS by 50.8 ps at the inputs and 1.2 ps at the outputs. The worst input is
+``adc_i[37]``, whose path into the macro holds four hold buffers of 82 to 110 ps each at SS ahead of the ingest
+register. The views and flat timing agree within 9.2 ps at SS, 8.1 at TT and 6.0 at FF on every boundary path
+(``make correlate``).
+
+7. Open Items
 =============
 
-- The pair's port budgets must count from the macros' register arrival before the routed views can pass.
-- ``build/zlbp/views`` has no ``zlbp.gds`` yet, so the merged GDS holds the macro as an empty cell on those views.
-- The merged GDS with provisional views carries the placed macro's layout, which has no signal wires.
-- DRC, LVS, antenna, power and drop were not run on the pair, nor routing on the routed macro's views.
+- The pair's sign-off slack counts its port budgets from its clock pin (a 'tool:' row in signoff/pending).
+- The ADC inputs of the macro carry up to four hold buffers, which the flat timing of the pair shows at SS.
+- The whole sign-off run of the pair is listed in the runs table once it is made.
