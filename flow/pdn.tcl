@@ -26,9 +26,11 @@ add_pdn_stripe -grid core -layer M6 -width $strap_m6_width -pitch $strap_m6_pitc
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# M7 carries signals too, so its straps run only at the mesh pitch. The cut
-# pitches keep the via arrays of V6 and V8 within the deck's spacing.
-add_pdn_stripe -grid core -layer M7 -width $strap_m7_width -pitch $mesh_pitch -offset 3.0
+# M7 carries signals too, so its straps run at twice the mesh pitch. M8 and
+# M9 carry power alone, and their pitch of 10.8 um keeps the drop at the
+# SRAMs on the die's edges within the limit. The cut pitches keep the via
+# arrays of V6 and V8 within the deck's spacing.
+add_pdn_stripe -grid core -layer M7 -width $strap_m7_width -pitch $strap_m7_pitch -offset 3.0
 add_pdn_stripe -grid core -layer M8 -width $mesh_width -pitch $mesh_pitch -offset 3.0
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -pitch $mesh_pitch -offset 3.0
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}

@@ -37,9 +37,10 @@ set strap_m5_pitch      10.8
 set strap_m6_width      0.288
 set strap_m6_pitch      10.8
 set strap_m7_width      0.544
+set strap_m7_pitch      21.6
 set sram_m7_pitch       4.32
 set mesh_width          1.6
-set mesh_pitch          21.6
+set mesh_pitch          10.8
 
 # ----------------------------------------------------------------------------
 # Routing

@@ -62,3 +62,33 @@ pitch of 21.6 um.
 
 The fix gives every SRAM its own M7 straps, 0.544 um wide at a pitch of 4.32 um, joined to the M6 straps below
 and the M8 mesh above, in the SRAM grid of flow/pdn.tcl.
+
+3. Third Run (commit 00a575f)
+=============================
+
+With M7 straps over every SRAM the drop fell to a third. The run was stopped after the drop check, with 19 checks
+passed (slack, power, electrical, crossings, structure, rebuilt and LVS among them) and DRC, routing, macros,
+gate-level simulation and mutants not yet reported:
+
+.. code-block:: text
+
+   FAIL  ir           1 of 2 items passed, 1588 s
+           fail drop/VSS: 2.2753 % (at most 2), 15.9 mV at g_lane[1].u_lane.u_fft.stage[3].u_stage.
+                register_file.u_delay.u_rf.u_macro (148.9, 156.48)
+
+.. list-table:: Static drop, worst point
+   :header-rows: 1
+
+   * - Run
+     - VDD
+     - VSS
+   * - second, commit 44e64ef
+     - 6.03%
+     - 6.05%
+   * - third, commit 00a575f
+     - under 2% (passed)
+     - 2.28%
+
+The worst point is the east register file of the last FFT stage, whose nearest VSS strap on M9 lies about 15 um
+away along M8. M8 and M9 carry power alone, so their pitch is halved to 10.8 um, while M7 keeps 21.6 um in the
+core for its signals.
