@@ -649,8 +649,8 @@ and gives the read path more room. The west and east port registers hang on one 
 later than output registers, and are never SLVT. The ring tree is small and runs at 10 ns.
 
 The tree is built from SLVT buffers with a BUFx24 root, and every clock gate takes its SLVT cell, because each
-register lies behind its lane's gate and most behind a unit gate too. Each SRAM's clock gate is then moved two
-buffer levels up the tree, which clocks the SRAMs about 50 ps early. The measured figures stand in the README.
+register lies behind its lane's gate and most behind a unit gate too. Each SRAM's clock gate is then moved one
+buffer level up the tree, which clocks the SRAMs early. The measured figures stand in the README.
 
 8.5 Power
 ---------

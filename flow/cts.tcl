@@ -41,7 +41,9 @@ set_propagated_clock [all_clocks]
 
 # Each SRAM clock pin has a gate of its own. Moving the gate's clock input up
 # the tree clocks the SRAM early, which pays the macros' hold time and gives
-# the read path the same time more.
+# the read path the same time more. Two levels up reached the root net of a
+# lane, which then ran the whole die's height with a slew of 213 ps and
+# spread the lane's registers over 80 ps, so the gates move one level.
 proc clock_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {

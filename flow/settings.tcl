@@ -76,7 +76,7 @@ set clock_root_buffer   BUFx24_ASAP7_75t_SL
 set clock_buffers       {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
                          BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set clock_gate_flavour  SL
-set sram_clock_levels   2
+set sram_clock_levels   1
 set clock_max_skew      40
 set clock_max_slew      60
 set hold_margin         10
