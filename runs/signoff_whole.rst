@@ -92,3 +92,25 @@ gate-level simulation and mutants not yet reported:
 The worst point is the east register file of the last FFT stage, whose nearest VSS strap on M9 lies about 15 um
 away along M8. M8 and M9 carry power alone, so their pitch is halved to 10.8 um, while M7 keeps 21.6 um in the
 core for its signals.
+
+4. Fourth and Fifth Runs (commits 431883b and c17a10b)
+======================================================
+
+The fourth run started on the layout with the denser mesh, and was stopped after its early checks, because the
+project's clock report on the same layout failed:
+
+.. code-block:: text
+
+   skew, spread of registers          82.9 ps  limit   60  FAIL
+
+The router's tree repair gave no better round. The tree builder's warning named the cause:
+
+.. code-block:: text
+
+   [WARNING CTS-0915] 1 clock net(s) may not reach the rails within a pulse, and timing does not show that.
+   The worst is at clknet_0_g_lane_0__u_lane__2832_: slews of 213 and 208 ps, a pulse of 339 ps.
+
+That net, the root behind lane 0's gate, drove four branch buffers and ten SRAM clock gates from y = 43 um to
+303 um: moving the SRAM gates two levels up the tree had put them on the root. They now move one level, which
+keeps them on local nets. The SRAM clocks are then 25 to 42 ps ahead of the registers' mean at SS instead of 34
+to 84 ps, and the skew is 38.1 ps at SS, 34.7 at TT and 34.2 at FF. The fifth run is on that layout.
