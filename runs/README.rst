@@ -133,3 +133,13 @@ beside this file under the run's name.
      - 0 markers
      - not recorded
      - 762 cells; no repair at the pair; flat budgets from the registers: setup -17.7 ps at SS outputs, hold met
+   * - signoff_whole_fifth
+     - c17a10b
+     - whole sign-off of the macro
+     - +27.9
+     - 0
+     - -0.14 (FF)
+     - a few gcells one track over
+     - 0
+     - 21,906
+     - SIGNOFF FAIL on one hold end at FF; 28 checks passed; drop 1.44%, power 70.5 mW, skew 40 ps

@@ -114,3 +114,43 @@ That net, the root behind lane 0's gate, drove four branch buffers and ten SRAM 
 303 um: moving the SRAM gates two levels up the tree had put them on the root. They now move one level, which
 keeps them on local nets. The SRAM clocks are then 25 to 42 ps ahead of the registers' mean at SS instead of 34
 to 84 ps, and the skew is 38.1 ps at SS, 34.7 at TT and 34.2 at FF. The fifth run is on that layout.
+
+The fifth run (commit c17a10b, recorded in runs/signoff.csv) passed 28 checks, the drop among them, and failed
+one item of one check:
+
+.. code-block:: text
+
+   FAIL  slack        34 of 36 items passed, 1036 s
+           fail hold/func/FF: -0.000143 ns (at least 0), scan_in[1] to g_lane[1].u_lane.u_ingest.line_i[85]$_DFF_P_/SI;
+                1 of 68973 endpoints miss, by 0.000143 ns in all
+   PASS  ir           2 of 2 items passed, 2003 s
+   SIGNOFF FAIL zlbp (not signed off): 28 passed; failed: slack
+
+.. list-table:: Fifth run, main figures
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Setup slack, worst mode and corner
+     - +27.9 ps
+   * - Hold slack, worst
+     - -0.14 ps at FF
+   * - Mean clock arrival at the registers, SS
+     - 266 ps
+   * - Clock skew, clock slew at TT, port skew
+     - 40.3 ps, 44.9 ps, 19.0 ps
+   * - Static drop, VDD and VSS
+     - 1.27%, 1.44%
+   * - Power, workload at TT
+     - 70.5 mW
+   * - Placed cells, cell area
+     - 122,866, 21,906 um2
+   * - Router violations, wire length
+     - 0, 787,482 um
+   * - Mutants caught
+     - 29 of 30, 18 of 20
+
+The miss is the path from the scan input pin to the first flip-flop of chain 1, whose input delay is zero at
+the pin in both modes. The layout's own extraction gave every hold end +8.1 ps or more, so the two extractions
+differ by more than that on this short path. It is listed in signoff/pending; a delay cell on the input, placed
+and routed by a scripted ECO on the routed database, is the fix for the next pass.
