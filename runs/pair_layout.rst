@@ -127,3 +127,32 @@ register. The views and flat timing agree within 9.2 ps at SS, 8.1 at TT and 6.0
 - The pair's sign-off slack counts its port budgets from its clock pin (a 'tool:' row in signoff/pending).
 - The ADC inputs of the macro carry up to four hold buffers, which the flat timing of the pair shows at SS.
 - The whole sign-off run of the pair is listed in the runs table once it is made.
+
+8. Whole Sign-off Run (commit 99cbecf)
+======================================
+
+The first whole run of the pair, on the macro's views of commit c17a10b, reported the lines below. The drop and
+DRC had not reported when this record was written, and the macro's own run had ended in FAIL, which the levels
+check reads.
+
+.. code-block:: text
+
+   FAIL  crossings    2 of 4 items passed, 27 s
+           fail unlisted/func: 4 crossings with no [[crossing]] entry: cfg_rst_n (asynchronous) to
+                u_west.cfg_rst_n (cfg_clk), rst_n (asynchronous) to u_west.rst_n (clk). ...
+   FAIL  parasitics   0 of 3 items passed, 62 s
+           fail SS: 105 of 1627 loaded nets have no or partial parasitics (unrouted or open?): _0001_, ...
+   OPEN  slack        (output setup -304 ps at SS, hold -226 ps at SS, all on the pair's port budgets)
+   FAIL  electrical   11 of 13 items passed, 64 s
+           fail slew/func/SS: 2 pins over; worst u_west/nbre_in[8] 0.3565 ns (at most 0.2983)
+   FAIL  power        3 of 4 items passed, 134 s
+           fail period/cfg_clk: the workload test=workload runs cfg_clk at 1 ns, and the mode func signs it
+                off at 10 ns
+   FAIL  routing      5 of 8 items passed, 150 s
+           fail rules/Lef58EolKeepOut/M4: 152 ... M5: 522 ... M6: 174
+
+Bench, gate-level simulation, coverage, equivalence, the RTL check, LVS, grid, macros, clocks, constrained,
+exceptions, sdc, placement, size and structure passed. Each failure stands in signoff/pending with its figure and
+cause. The 105 abutted nets are the ones that touch at the shared edge: sign-off's trace finds them closed, but
+extraction finds no wire on them, so they need a short wire across the edge. The end-of-line markers lie where
+the pair's wires meet the macros' edge pins, next to the abstract's obstructions.
