@@ -143,3 +143,13 @@ beside this file under the run's name.
      - 0
      - 21,906
      - SIGNOFF FAIL on one hold end at FF; 28 checks passed; drop 1.44%, power 70.5 mW, skew 40 ps
+   * - signoff_pair_first
+     - 99cbecf
+     - whole sign-off of the pair
+     - -304.0
+     - not recorded
+     - -225.6 (SS)
+     - not recorded
+     - 848 end-of-line markers
+     - not recorded
+     - crossings, parasitics, electrical, power and routing failed; slack open on its tool row; DRC and drop had not reported
