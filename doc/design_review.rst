@@ -87,9 +87,9 @@ macro from an all-unknown state with its lanes stopped.
      - Edge port registers on one branch, inputs never later than outputs, no SLVT, output budgets with 25 ps of
        hold after the clock.
      - hold at FF at the pair level; flat timing against the Liberty models
-     - passed at the pair level: hold across the abutment +86.4 ps at FF on the views, +88.7 ps flat; views
-       and flat timing agree within 11.0 ps. Open: the latest input register is 10 to 12 ps later than the
-       earliest output register (clock report)
+     - passed at the pair level (commit c17a10b): hold across the abutment +78.2 ps at FF in flat timing of the
+       pair; views and flat timing agree within 7.3 ps (own correlation). Open: the latest input register is 14
+       to 21 ps later than the earliest output register (own clock report)
    * - R10
      - Seven complex twiddle multipliers brought the design to about 117,000 cells.
      - high
@@ -101,13 +101,15 @@ macro from an all-unknown state with its lanes stopped.
      - high
      - Every multiplier has three stages, and the latency carries them.
      - placed timing at SS within 5% of the period; SLVT share in the placement report
-     - passed after routing: setup met in both modes at SS, TT and FF in sign-off's slack check; SLVT 12.3%
+     - passed after routing: setup +27.9 ps in sign-off's slack check (commit c17a10b); SLVT 13.7% (own target
+       check)
    * - R12
      - The SRAM Liberty charges every clock edge, far above the assumed power, and the drop split was inverted.
      - medium
      - Every SRAM clock is gated on access. The drop is split 2% in the macro and 1% above it.
      - power and drop checks at both levels
-     - open: power passes; the drop was 6.0% at the register files before the SRAM grid got its own M7 straps
+     - passed at the macro (fifth whole sign-off run, commit c17a10b): power 70.5 mW, drop 1.27% on VDD and
+       1.44% on VSS. Open at the pair, whose workload runs the ring clock at 1 ns
    * - R13
      - Two stacked spectrum buffers did not fit the north half as drawn.
      - medium
