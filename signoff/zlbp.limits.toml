@@ -92,3 +92,7 @@ max = 3300
 figure = "latency_spread_cycles"      # the latency is constant over every run
 value = "bench_max_latency_cycles - bench_min_latency_cycles"
 max = 0
+
+[[goal]]
+figure = "die_area_um2"               # outline at 66% utilization: 21,906 um2 of cells, 14,429 um2 of macros with halos, 2.16 um margins, 2:1
+max = 49700
