@@ -14,19 +14,21 @@ FLOOR_SCRIPTS = flow/setup.tcl flow/settings.tcl flow/floorplan.tcl flow/pdn.tcl
 PLACE_SCRIPTS = flow/setup.tcl flow/settings.tcl flow/place.tcl flow/scan.tcl
 CTS_SCRIPTS   = flow/setup.tcl flow/settings.tcl flow/cts.tcl
 ROUTE_SCRIPTS = flow/setup.tcl flow/settings.tcl flow/route.tcl
+ECO_SCRIPTS   = flow/setup.tcl flow/settings.tcl flow/eco.tcl
 FINAL_SCRIPTS = flow/setup.tcl flow/settings.tcl flow/final.tcl
 VIEW_SCRIPTS  = flow/setup.tcl flow/settings.tcl flow/views.tcl constraints/zlbp_views.sdc
 CORNERS       = ss tt ff
 VIEWS         = $(BUILD)/views/zlbp.lef $(foreach corner,$(CORNERS),$(BUILD)/views/zlbp_$(corner).lib) \
                 $(BUILD)/views/zlbp.gds
 
-.PHONY: synth floorplan place cts route final views early check-floorplan check-route FORCE
+.PHONY: synth floorplan place cts route eco final views early check-floorplan check-route FORCE
 
 synth: $(NETLIST)
 floorplan: $(BUILD)/floorplan.odb
 place: $(BUILD)/place.odb
 cts: $(BUILD)/cts.odb
 route: $(BUILD)/route.odb
+eco: $(BUILD)/eco.odb
 final: $(BUILD)/final.odb
 views: $(VIEWS)
 
@@ -75,7 +77,13 @@ $(BUILD)/route.sum: $(BUILD)/cts.odb $(SDC) $(ROUTE_SCRIPTS) tools/tools.mk $(PN
 $(BUILD)/route.odb: $(BUILD)/route.sum
 	OUT_DIR=$(BUILD) THREADS=$(THREADS) $(PNR_RUN) flow/route.tcl > $(BUILD)/route.log 2>&1 || (rm -f $<; tail -20 $(BUILD)/route.log; false)
 
-$(BUILD)/final.sum: $(BUILD)/route.odb $(SDC) $(FINAL_SCRIPTS) tools/tools.mk
+# Hold at FF alone on the routed database, mended there if it misses
+$(BUILD)/eco.sum: $(BUILD)/route.odb $(SDC) $(ECO_SCRIPTS) tools/tools.mk $(PNR_HOOK_FILES)
+
+$(BUILD)/eco.odb: $(BUILD)/eco.sum
+	OUT_DIR=$(BUILD) THREADS=$(THREADS) $(PNR_RUN) flow/eco.tcl > $(BUILD)/eco.log 2>&1 || (rm -f $<; tail -20 $(BUILD)/eco.log; false)
+
+$(BUILD)/final.sum: $(BUILD)/eco.odb $(SDC) $(FINAL_SCRIPTS) tools/tools.mk $(PNR_HOOK_FILES)
 
 $(BUILD)/final.odb: $(BUILD)/final.sum
 	OUT_DIR=$(BUILD) THREADS=$(THREADS) $(PNR_RUN) flow/final.tcl > $(BUILD)/final.log 2>&1 || (rm -f $<; tail -20 $(BUILD)/final.log; false)
@@ -272,6 +280,11 @@ targets: $(VIEWS)
 	  CORNER=$$corner ODB=$(BUILD)/final.odb SPEF=$(BUILD)/final.spef OUT_DIR=build/targets $(PNR_RUN) \
 	    scripts/clock_report.tcl > build/targets/clock_$$corner.log 2>&1 || { tail -30 build/targets/clock_$$corner.log; exit 1; }; \
 	  grep -E "^insertion, latest|^skew, spread|^clock_report:" build/targets/clock_$$corner.log; \
+	done
+	for corner in $(CORNERS); do \
+	  CORNER=$$corner ODB=$(BUILD)/final.odb SPEF=$(BUILD)/final.spef $(PNR_RUN) scripts/port_margin.tcl \
+	    > build/targets/port_margin_$$corner.log 2>&1 || { grep -E "^(FAIL|port_margin)" build/targets/port_margin_$$corner.log; exit 1; }; \
+	  sed -n '/^port_margin: corner/,$$p' build/targets/port_margin_$$corner.log; \
 	done
 
 # Boundary paths of the pair, flat against the macro's timing models

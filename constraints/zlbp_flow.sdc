@@ -33,3 +33,16 @@ set edge_load 4
 set scan_share 0.05
 
 source constraints/zlbp_common.sdc
+
+# ----------------------------------------------------------------------------
+# Hold margin at the inputs
+# ----------------------------------------------------------------------------
+
+# Layout times both corners in one session, where the register nearest the
+# mean arrival, and so each input's reference, differs from the one that
+# sign-off finds at the fast corner alone. On the shortest input paths that
+# moved hold by 5.3 ps at FF, so the inputs are repaired against a minimum
+# arrival this much earlier than the specification's.
+set input_hold_margin 6
+set_input_delay {*}$core_clock -min -$input_hold_margin [concat $adc_inputs $neighbour_inputs [get_ports $core_scan_inputs]]
+set_input_delay {*}$ring_clock -min -$input_hold_margin [get_ports "ring_in\[*\] scan_in\[$ring_chain\]"]

@@ -83,6 +83,130 @@ foreach inst [$block getInsts] {
   }
 }
 puts "cts: $advanced SRAM clock gates moved up the tree by $sram_clock_levels levels"
+
+# ----------------------------------------------------------------------------
+# Port registers on their own branches
+# ----------------------------------------------------------------------------
+
+# Budgets at the ports count from the mean clock arrival. An input register
+# clocked at the mean misses hold by about the derate on the whole insertion
+# delay, and an output register clocked before it needs delay cells for the
+# outputs' hold, which then cost setup at the level above. Input registers
+# therefore move from their leaf to the net one level up, which passes the
+# leaf buffer by, and every run of output registers along an edge gets a
+# buffer of its own below its leaf.
+proc port_flops {bterm} {
+  set input [expr {[$bterm getIoType] eq "INPUT"}]
+  set nets [list [$bterm getNet]]
+  set found {}
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    set net [lindex $nets $index]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {$input && [$iterm isInputSignal]} {
+        if {[regexp {^(SDF|DFF)} $master] && $pin eq "D"} {
+          lappend found $inst
+        } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+          lappend nets [[$inst findITerm Y] getNet]
+        }
+      } elseif {!$input && [$iterm isOutputSignal]} {
+        if {[regexp {^(SDF|DFF)} $master]} {
+          lappend found $inst
+        } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+          lappend nets [[$inst findITerm A] getNet]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+proc group_flops {groups} {
+  set flops {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[regexp {^([a-z_]+)\[} [$bterm getName] -> group] && $group in $groups} {
+      foreach inst [port_flops $bterm] {
+        dict set flops [$inst getName] $inst
+      }
+    }
+  }
+  return [dict values $flops]
+}
+
+proc leaf_nets {flops} {
+  set leaves {}
+  foreach inst $flops {
+    set net [[$inst findITerm CLK] getNet]
+    dict lappend leaves [$net getName] $inst
+  }
+  return $leaves
+}
+
+# Each run of at most port_clock_fanout output registers, in order along the
+# edge, moves to a new buffer driven by its leaf
+set port_branches {}
+proc hang_runs {net flops} {
+  global port_clock_buffer port_clock_fanout port_branches
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $port_clock_buffer]
+  set flops [lsort -command {apply {{a b} {
+    set pa [$a getLocation]
+    set pb [$b getLocation]
+    expr {[lindex $pa 0] + [lindex $pa 1] - [lindex $pb 0] - [lindex $pb 1]}
+  }}} $flops]
+  for {set first 0} {$first < [llength $flops]} {incr first $port_clock_fanout} {
+    set run [lrange $flops $first [expr {$first + $port_clock_fanout - 1}]]
+    set name port_clock_[llength $port_branches]
+    set buffer [odb::dbInst_create $block $master $name]
+    set branch [odb::dbNet_create $block ${name}_net]
+    $branch setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $branch
+    set x 0
+    set y 0
+    foreach inst $run {
+      lassign [$inst getLocation] ix iy
+      incr x $ix
+      incr y $iy
+      set clock [$inst findITerm CLK]
+      $clock disconnect
+      $clock connect $branch
+    }
+    $buffer setLocation [expr {$x / [llength $run]}] [expr {$y / [llength $run]}]
+    $buffer setPlacementStatus PLACED
+    lappend port_branches $buffer
+  }
+}
+
+set port_inputs 0
+set port_leaves 0
+dict for {leaf flops} [leaf_nets [group_flops $port_input_groups]] {
+  set buffer [clock_driver [$block findNet $leaf]]
+  if {$buffer eq "" || ![string match BUF* [[[$buffer getInst] getMaster] getName]]} {
+    puts "cts: port registers on $leaf stay there, since no buffer drives it"
+    continue
+  }
+  set upper_net [[[$buffer getInst] findITerm A] getNet]
+  foreach inst $flops {
+    set clock [$inst findITerm CLK]
+    $clock disconnect
+    $clock connect $upper_net
+  }
+  incr port_inputs [llength $flops]
+  incr port_leaves
+}
+set port_outputs 0
+dict for {leaf flops} [leaf_nets [group_flops $port_output_groups]] {
+  hang_runs [$block findNet $leaf] $flops
+  incr port_outputs [llength $flops]
+}
+puts "cts: $port_inputs input port registers from $port_leaves leaves one level up, $port_outputs output port registers on [llength $port_branches] new buffers"
+
 write_db $out_dir/cts_tree.odb
 
 # ----------------------------------------------------------------------------
@@ -92,6 +216,46 @@ write_db $out_dir/cts_tree.odb
 # Port budgets count from the mean arrival at the registers, which exists
 # only now, so the constraints are read again.
 set ::clock_tree_built 1
+read_sdc constraints/zlbp_flow.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Port registers against the mean
+# ----------------------------------------------------------------------------
+
+proc midway {pin scene} {
+  with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
+  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "cts: no clk arrival at [get_full_name $pin]"
+  }
+  expr {($early + $late) / 2.0}
+}
+
+set reference [lindex [at_mean_arrival clk] end]
+set report [open $out_dir/cts_ports.txt w]
+puts $report "estimated at placement, against [get_full_name $reference]"
+puts $report [format "%-10s %6s %9s %9s %9s %9s" group count "ss min" "ss max" "ff min" "ff max"]
+foreach group [concat $port_input_groups $port_output_groups] {
+  set offsets {ss {} ff {}}
+  foreach inst [group_flops $group] {
+    set pin [get_pins -of_objects [get_cells [string map {[ \\[ ] \\] $ \\$} [$inst getName]]] -filter "name == CLK"]
+    foreach scene {ss ff} {
+      dict lappend offsets $scene [expr {[midway $pin $scene] - [midway $reference $scene]}]
+    }
+  }
+  set ss [lsort -real [dict get $offsets ss]]
+  set ff [lsort -real [dict get $offsets ff]]
+  if {![llength $ss]} {
+    puts $report [format "%-10s %6d" $group 0]
+    continue
+  }
+  puts $report [format "%-10s %6d %+9.1f %+9.1f %+9.1f %+9.1f" $group [llength $ss] \
+    [lindex $ss 0] [lindex $ss end] [lindex $ff 0] [lindex $ff end]]
+}
+close $report
+
+# The mean that the budgets count from moved with the branches
 read_sdc constraints/zlbp_flow.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

@@ -4,7 +4,10 @@
 
 source flow/setup.tcl
 
-read_db $out_dir/route.odb
+read_db $out_dir/eco.odb
+foreach {layer ohms} $cut_resistance {
+  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
 set ::clock_tree_built 1
 read_sdc constraints/zlbp_func.sdc
 set_propagated_clock [all_clocks]
@@ -35,5 +38,7 @@ write_spef $out_dir/final.spef
 
 # The SRAMs have no layout in the kit, so their cells stay empty
 set cell_layouts [glob $platform/gds/asap7sc7p5t_28_*_220121a.gds]
-write_gds -tech $platform/KLayout/asap7.lyt -cells $cell_layouts \
-  -allow_empty {^(fakeram.*|fakeregfile.*)$} $out_dir/final.gds
+set layout_tech $platform/KLayout/asap7.lyt
+set empty_cells {^(fakeram.*|fakeregfile.*)$}
+set layout_file $out_dir/final.gds
+run_hook write_layout

@@ -44,6 +44,36 @@ foreach port {rst_n cfg_rst_n} {
 }
 
 # ----------------------------------------------------------------------------
+# Edge input buffers
+# ----------------------------------------------------------------------------
+
+# Every neighbour and ring input drives one buffer placed at its pin, so that
+# the pin's capacitance in the timing views stays within the load that the
+# neighbour's outputs are timed with. Repair keeps them by dont_touch.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set edge_buffers 0
+foreach bterm [$block getBTerms] {
+  if {![regexp {^([a-z_]+)\[([0-9]+)\]$} [$bterm getName] -> group bit] || $group ni $edge_inputs} {
+    continue
+  }
+  set net_name [string map {[ \\[ ] \\]} [[$bterm getNet] getName]]
+  set buffer [insert_buffer -buffer_cell $edge_input_buffer -net [get_nets $net_name] \
+    -buffer_name ${group}_buffer_$bit -net_name ${group}_buffered_$bit]
+  set_dont_touch $buffer
+  set inst [sta::sta_to_db_inst $buffer]
+  set pin [$bterm getBBox]
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  set x [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - $width)}]
+  set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - $height)}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  incr edge_buffers
+}
+puts "place: $edge_buffers edge input buffers at their pins"
+
+# ----------------------------------------------------------------------------
 # Repair and legalization
 # ----------------------------------------------------------------------------
 

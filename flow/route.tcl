@@ -6,6 +6,9 @@ set flow_corners {ss ff}
 source flow/setup.tcl
 
 read_db $out_dir/cts.odb
+foreach {layer ohms} $cut_resistance {
+  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
 set ::clock_tree_built 1
 read_sdc constraints/zlbp_flow.sdc
 set_propagated_clock [all_clocks]
@@ -58,9 +61,10 @@ write_db $out_dir/route_detail.odb
 # ----------------------------------------------------------------------------
 
 set extract_options [list -ext_model_file $platform/rcx_patterns.rules]
+set repair_setup_margin $route_setup_margin
+set repair_hold_margin $route_hold_margin
 unset_dont_use $hold_cells
-repair_routed_timing -setup_margin $route_setup_margin -hold_margin $route_hold_margin \
-  -extract_args $extract_options
+run_hook routed_repair
 set_dont_use $hold_cells
 
 # ----------------------------------------------------------------------------
@@ -75,7 +79,10 @@ detailed_route -check_only -output_drc $out_dir/route_drc_final.rpt
 # Saved ahead of extraction, which drops the router's patches
 write_db $out_dir/route.odb
 
+# Extraction reaches the timer through a SPEF
 extract_parasitics {*}$extract_options
+write_spef $out_dir/route.spef
+read_spef $out_dir/route.spef
 set report [open $out_dir/route_timing.txt w]
 foreach corner $flow_corners {
   puts $report "$corner setup wns [worst_slack -max -corner $corner]"

@@ -66,6 +66,8 @@ set place_density       0.72
 set timing_derate       0.05
 set setup_margin        15
 set port_buffer         BUFx2_ASAP7_75t_R
+set edge_inputs         {nbrw_in nbre_in ring_in}
+set edge_input_buffer   BUFx4_ASAP7_75t_R
 
 # ----------------------------------------------------------------------------
 # Clock tree
@@ -77,6 +79,10 @@ set clock_buffers       {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t
                          BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set clock_gate_flavour  SL
 set sram_clock_levels   1
+set port_input_groups   {adc_i adc_q adc_start adc_steer nbrw_in nbre_in}
+set port_output_groups  {nbrw_out nbre_out pt_valid pt_data}
+set port_clock_buffer   BUFx4f_ASAP7_75t_SL
+set port_clock_fanout   12
 set clock_max_skew      40
 set clock_max_slew      60
 set hold_margin         10
@@ -90,7 +96,12 @@ set hold_cells          {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_7
 set route_signal_layers M2-M7
 set route_clock_layers  M4-M7
 set route_adjustment    0.25
+
+# Cut resistance in ohms, as in the platform's RC settings. The technology
+# LEF carries none, so extraction would otherwise give every via zero.
+set cut_resistance      {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}
 set route_hold_margin   5
 set route_setup_margin  5
+set eco_hold_margin     2
 set filler_cells        {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_* DECAPx1_ASAP7_75t_* DECAPx2_ASAP7_75t_*
                          DECAPx4_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx10_ASAP7_75t_*}

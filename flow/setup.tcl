@@ -73,3 +73,16 @@ if {[info exists env(OUT_DIR)]} {
   set out_dir $env(OUT_DIR)
 }
 file mkdir $out_dir
+
+# ----------------------------------------------------------------------------
+# Hooks
+# ----------------------------------------------------------------------------
+
+# Steps that only the present layout tool has stand in its hook folder. A
+# required hook that is missing stops the stage.
+proc run_hook {name} {
+  if {![info exists ::env(PNR_HOOKS)] || ![file exists $::env(PNR_HOOKS)/$name.tcl]} {
+    error "hook $name.tcl is missing from PNR_HOOKS"
+  }
+  uplevel #0 [list source $::env(PNR_HOOKS)/$name.tcl]
+}
