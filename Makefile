@@ -15,7 +15,7 @@ PLACE_SCRIPTS = flow/setup.tcl flow/settings.tcl flow/place.tcl flow/scan.tcl
 CTS_SCRIPTS   = flow/setup.tcl flow/settings.tcl flow/cts.tcl
 ROUTE_SCRIPTS = flow/setup.tcl flow/settings.tcl flow/route.tcl
 FINAL_SCRIPTS = flow/setup.tcl flow/settings.tcl flow/final.tcl
-VIEW_SCRIPTS  = flow/setup.tcl flow/settings.tcl flow/views.tcl constraints/zlbp_views.sdc
+VIEW_SCRIPTS  = flow/setup.tcl flow/settings.tcl flow/views.tcl flow/abstract_pins.tcl constraints/zlbp_views.sdc
 CORNERS       = ss tt ff
 VIEWS         = $(BUILD)/views/zlbp.lef $(foreach corner,$(CORNERS),$(BUILD)/views/zlbp_$(corner).lib) \
                 $(BUILD)/views/zlbp.gds

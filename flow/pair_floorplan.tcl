@@ -84,10 +84,24 @@ $east_inst setPlacementStatus FIRM
 # ----------------------------------------------------------------------------
 
 # No wire is drawn between the macros, so every net from one to the other
-# must join two pins on one layer that meet at the shared edge with one span
-proc pin_layer {iterm} {
-  set mpin [lindex [[$iterm getMTerm] getMPins] 0]
-  return [[[lindex [$mpin getGeometry] 0] getTechLayer] getName]
+# must join two pins on one layer that meet at the shared edge with one span.
+# A macro pin also carries its own wire into the macro as further shapes, so
+# only its shape on the macro's outline is compared.
+proc edge_shape {iterm} {
+  set inst [$iterm getInst]
+  set transform [$inst getTransform]
+  set outline [$inst getBBox]
+  foreach mpin [[$iterm getMTerm] getMPins] {
+    foreach box [$mpin getGeometry] {
+      set rect [$box getBox]
+      $transform apply $rect
+      if {[$rect xMin] == [$outline xMin] || [$rect xMax] == [$outline xMax] ||
+          [$rect yMin] == [$outline yMin] || [$rect yMax] == [$outline yMax]} {
+        return [list [[$box getTechLayer] getName] $rect]
+      }
+    }
+  }
+  error "pair_floorplan: [$inst getName]/[[$iterm getMTerm] getName] has no shape on the macro's outline"
 }
 set abutted_pins 0
 foreach iterm [$west_inst getITerms] {
@@ -99,9 +113,9 @@ foreach iterm [$west_inst getITerms] {
     if {[$other getInst] ne $east_inst} {
       continue
     }
-    set west_box [$iterm getBBox]
-    set east_box [$other getBBox]
-    if {[pin_layer $iterm] ne [pin_layer $other] || [$west_box xMax] != [$east_box xMin] ||
+    lassign [edge_shape $iterm] west_layer west_box
+    lassign [edge_shape $other] east_layer east_box
+    if {$west_layer ne $east_layer || [$west_box xMax] != [$east_box xMin] ||
         [$west_box yMin] != [$east_box yMin] || [$west_box yMax] != [$east_box yMax]} {
       error "pair_floorplan: [$west_inst getName]/[[$iterm getMTerm] getName] and [$east_inst getName]/[[$other getMTerm] getName] do not meet at the shared edge"
     }

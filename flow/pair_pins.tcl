@@ -47,14 +47,11 @@ foreach bterm [$block getBTerms] {
   }
   set iterm [lindex $iterms 0]
   set inst [$iterm getInst]
-  lassign [$inst getOrigin] origin_x origin_y
-  set mpin [lindex [[$iterm getMTerm] getMPins] 0]
-  set box [lindex [$mpin getGeometry] 0]
-  set layer_name [[$box getTechLayer] getName]
-  set x0 [um [expr {[$box xMin] + $origin_x}]]
-  set x1 [um [expr {[$box xMax] + $origin_x}]]
-  set y0 [um [expr {[$box yMin] + $origin_y}]]
-  set y1 [um [expr {[$box yMax] + $origin_y}]]
+  lassign [edge_shape $iterm] layer_name box
+  set x0 [um [$box xMin]]
+  set x1 [um [$box xMax]]
+  set y0 [um [$box yMin]]
+  set y1 [um [$box yMax]]
   set inst_box [$inst getBBox]
   if {abs($x0 - [um [$inst_box xMin]]) < 1e-6} {
     place_on_edge [$bterm getName] west $layer_name [expr {($y0 + $y1) / 2}]

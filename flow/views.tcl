@@ -31,5 +31,6 @@ write_timing_model -library_name zlbp_$view_corner -cell_name zlbp $view_dir/zlb
 # with obstructions that the level above can't route into without spacing
 # faults
 if {$view_corner eq "ss"} {
-  write_abstract_lef -bloat_factor 1 -edge_detail 2 $view_dir/zlbp.lef
+  write_abstract_lef -bloat_factor $abstract_bloat -edge_detail $abstract_edge_detail $view_dir/zlbp.lef
+  source flow/abstract_pins.tcl
 }

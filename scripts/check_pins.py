@@ -32,10 +32,15 @@ class Pin:
         self.rects = []
         self.problems = []
 
-    def box(self):
-        layers = sorted({layer for layer, _ in self.rects})
-        xs0, ys0, xs1, ys1 = zip(*(rect for _, rect in self.rects))
-        return layers, (min(xs0), min(ys0), max(xs1), max(ys1))
+    def layers(self):
+        return sorted({layer for layer, _ in self.rects})
+
+    def on_edge(self, edge, width, height, dbu):
+        """Shapes of the pin, in database units, that touch its edge of the outline"""
+        sides = {"west": lambda box: box[0] == 0, "east": lambda box: box[2] == width,
+                 "south": lambda box: box[1] == 0, "north": lambda box: box[3] == height}
+        boxes = [tuple(dbu(value) for value in rect) for _, rect in self.rects]
+        return [box for box in boxes if sides[edge](box)]
 
 
 def statements(text):
@@ -167,17 +172,16 @@ def main():
         pin = pins.get(name)
         if pin is None or pin.problems:
             continue
-        layers, box = pin.box()
-        x0, y0, x1, y1 = (dbu(value) for value in box)
-        placed[name] = (layers, (x0, y0, x1, y1))
-        touches = {"west": x0 == 0, "east": x1 == width, "south": y0 == 0, "north": y1 == height}
+        layers = pin.layers()
+        edge_boxes = pin.on_edge(edge, width, height, dbu)
+        if len(edge_boxes) == 1:
+            placed[name] = (layers, edge_boxes[0])
         if len(layers) != 1:
             mismatches.append("%s has shapes on %s, not on one layer" % (name, "/".join(layers)))
         elif layers[0] not in EDGE_LAYERS[edge]:
             mismatches.append("%s is on %s, not on %s" % (name, layers[0], "/".join(sorted(EDGE_LAYERS[edge]))))
-        if not touches[edge]:
-            mismatches.append("%s (%.3f %.3f %.3f %.3f) does not touch the %s edge"
-                              % (name, *box, edge))
+        if len(edge_boxes) != 1:
+            mismatches.append("%s has %d shapes on the %s edge, not one" % (name, len(edge_boxes), edge))
 
     # Straight across: same layer, same y span, same depth from its own edge
     for west_port, east_port in PARTNERS:
