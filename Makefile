@@ -235,10 +235,10 @@ $(PAIR)/final.def: $(PAIR)/route.sum
 	$(PAIR_ENV) $(PNR_RUN) flow/pair_route.tcl > $(PAIR)/route.log 2>&1 || (rm -f $<; tail -20 $(PAIR)/route.log; false)
 
 # The GDS merge runs in KLayout; the SRAMs inside the macro have no layout
-$(PAIR)/gds.sum: $(PAIR)/final.def $(PAIR_GDS_CELLS) flow/pair_gds.py
+$(PAIR)/gds.sum: $(PAIR)/final.def $(PAIR_GDS_CELLS) $(PAIR_VIEWS)/zlbp.lef flow/pair_gds.py
 
 $(PAIR)/final.gds: $(PAIR)/gds.sum
-	DEF=$(PAIR)/final.def GDS=$@ CELL_GDS="$(PAIR_GDS_CELLS)" LEFS="$(PAIR)/zlbp_abstract.lef" ALLOW_EMPTY="$(PAIR_ALLOW_EMPTY)" \
+	DEF=$(PAIR)/final.def GDS=$@ CELL_GDS="$(PAIR_GDS_CELLS)" LEFS="$(PAIR_VIEWS)/zlbp.lef" ALLOW_EMPTY="$(PAIR_ALLOW_EMPTY)" \
 	  klayout -zz -r flow/pair_gds.py > $(PAIR)/gds.log 2>&1 || (rm -f $<; tail -20 $(PAIR)/gds.log; false)
 
 # Router markers fail; negative slack fails unless signoff/pending lists it

@@ -16,36 +16,7 @@ read_lef $lef_dir/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
   read_lef $lef_dir/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-
-# The macro's M9 holds only its supply straps, which the abstract gives both
-# as pins and as obstructions. The pair's M9 straps lie right on those pins,
-# so a run-time copy of the abstract without the M9 obstructions is read.
-set out_dir build/pair
-if {[info exists env(OUT_DIR)]} {
-  set out_dir $env(OUT_DIR)
-}
-file mkdir $out_dir
-set macro_lef $out_dir/zlbp_abstract.lef
-set input [open $view_dir/zlbp.lef]
-set output [open $macro_lef w]
-set in_obs 0
-set on_m9 0
-foreach line [split [read $input] \n] {
-  if {[regexp {^\s*OBS\s*$} $line]} {
-    set in_obs 1
-  } elseif {$in_obs && [regexp {^\s*END\s*$} $line]} {
-    set in_obs 0
-  }
-  if {$in_obs && [regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
-    set on_m9 [expr {$layer eq "M9"}]
-  }
-  if {!($in_obs && $on_m9)} {
-    puts $output $line
-  }
-}
-close $input
-close $output
-read_lef $macro_lef
+read_lef $view_dir/zlbp.lef
 
 # ----------------------------------------------------------------------------
 # Corners
@@ -89,3 +60,13 @@ set pair_sdc constraints/zlbp_pair_func.sdc
 if {[info exists env(PAIR_SDC)]} {
   set pair_sdc $env(PAIR_SDC)
 }
+
+# ----------------------------------------------------------------------------
+# Stage files
+# ----------------------------------------------------------------------------
+
+set out_dir build/pair
+if {[info exists env(OUT_DIR)]} {
+  set out_dir $env(OUT_DIR)
+}
+file mkdir $out_dir

@@ -55,9 +55,8 @@ reason = "each macro's chains are stitched at its own layout and reach the pair'
 # Layout
 # ----------------------------------------------------------------------------
 
-# The pair is laid out on the routed macro's views. The LEF is the copy that
-# the pair's layout reads, whose M9 obstructions are left out because the
-# pair's M9 straps lie on the macro's M9 supply pins.
+# The pair is laid out on the routed macro's views, read as they are handed
+# off.
 
 [vars]
 zlbp_views = "build/zlbp/views"
@@ -69,7 +68,7 @@ gds   = "build/pair/final.gds"
 
 [[macro]]
 name = "zlbp"
-lef  = "build/pair/zlbp_abstract.lef"
+lef  = "$zlbp_views/zlbp.lef"
 gds  = "$zlbp_views/zlbp.gds"
 lib  = { slow = "$zlbp_views/zlbp_ss.lib", typical = "$zlbp_views/zlbp_tt.lib", fast = "$zlbp_views/zlbp_ff.lib" }
 
