@@ -260,10 +260,14 @@ pair-timing: $(PAIR)/final.gds
 # The project's own target checks
 # ----------------------------------------------------------------------------
 
-.PHONY: targets correlate pair-budgets
+.PHONY: targets edge-caps correlate pair-budgets
+
+EDGE_SDC  = constraints/zlbp_func.sdc constraints/zlbp_shift.sdc
+EDGE_CAPS = python3 scripts/check_edge_caps.py $(foreach sdc,$(EDGE_SDC),--sdc $(sdc)) \
+            $(foreach corner,$(CORNERS),$(BUILD)/views/zlbp_$(corner).lib)
 
 # Pin match, utilization, outline, SLVT share, then insertion and skew at
-# each corner, one session a corner
+# each corner, one session a corner, and last the edge input capacitance
 targets: $(VIEWS)
 	python3 scripts/check_pins.py $(BUILD)/views/zlbp.lef
 	python3 scripts/check_targets.py $(BUILD)/final.def
@@ -273,6 +277,12 @@ targets: $(VIEWS)
 	    scripts/clock_report.tcl > build/targets/clock_$$corner.log 2>&1 || { tail -30 build/targets/clock_$$corner.log; exit 1; }; \
 	  grep -E "^insertion, latest|^skew, spread|^clock_report:" build/targets/clock_$$corner.log; \
 	done
+	$(EDGE_CAPS)
+
+# Each edge input's capacitance at every corner against the load that the
+# neighbour's output facing it is constrained with, in each mode
+edge-caps: $(VIEWS)
+	$(EDGE_CAPS)
 
 # Boundary paths of the pair, flat against the macro's timing models
 correlate: $(PAIR)/final.gds
