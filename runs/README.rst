@@ -153,3 +153,13 @@ beside this file under the run's name.
      - 848 end-of-line markers
      - not recorded
      - crossings, parasitics, electrical, power and routing failed; slack open on its tool row; DRC and drop had not reported
+   * - abstract_pins
+     - e972b34
+     - routed pair on the abstract with its pins' own wire
+     - -302.5
+     - not recorded
+     - -167.4 (FF)
+     - not recorded
+     - 0 markers, sign-off routing 0
+     - not recorded
+     - sign-off's 848 end-of-line markers came from the pins' own wire given as obstructions; routing, grid and macros pass
