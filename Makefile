@@ -16,7 +16,7 @@ CTS_SCRIPTS   = flow/setup.tcl flow/settings.tcl flow/cts.tcl
 ROUTE_SCRIPTS = flow/setup.tcl flow/settings.tcl flow/route.tcl
 ECO_SCRIPTS   = flow/setup.tcl flow/settings.tcl flow/eco.tcl
 FINAL_SCRIPTS = flow/setup.tcl flow/settings.tcl flow/final.tcl
-VIEW_SCRIPTS  = flow/setup.tcl flow/settings.tcl flow/views.tcl constraints/zlbp_views.sdc
+VIEW_SCRIPTS  = flow/setup.tcl flow/settings.tcl flow/views.tcl flow/abstract_pins.tcl constraints/zlbp_views.sdc
 CORNERS       = ss tt ff
 VIEWS         = $(BUILD)/views/zlbp.lef $(foreach corner,$(CORNERS),$(BUILD)/views/zlbp_$(corner).lib) \
                 $(BUILD)/views/zlbp.gds
@@ -243,10 +243,10 @@ $(PAIR)/final.def: $(PAIR)/route.sum
 	$(PAIR_ENV) $(PNR_RUN) flow/pair_route.tcl > $(PAIR)/route.log 2>&1 || (rm -f $<; tail -20 $(PAIR)/route.log; false)
 
 # The GDS merge runs in KLayout; the SRAMs inside the macro have no layout
-$(PAIR)/gds.sum: $(PAIR)/final.def $(PAIR_GDS_CELLS) flow/pair_gds.py
+$(PAIR)/gds.sum: $(PAIR)/final.def $(PAIR_GDS_CELLS) $(PAIR_VIEWS)/zlbp.lef flow/pair_gds.py
 
 $(PAIR)/final.gds: $(PAIR)/gds.sum
-	DEF=$(PAIR)/final.def GDS=$@ CELL_GDS="$(PAIR_GDS_CELLS)" LEFS="$(PAIR)/zlbp_abstract.lef" ALLOW_EMPTY="$(PAIR_ALLOW_EMPTY)" \
+	DEF=$(PAIR)/final.def GDS=$@ CELL_GDS="$(PAIR_GDS_CELLS)" LEFS="$(PAIR_VIEWS)/zlbp.lef" ALLOW_EMPTY="$(PAIR_ALLOW_EMPTY)" \
 	  klayout -zz -r flow/pair_gds.py > $(PAIR)/gds.log 2>&1 || (rm -f $<; tail -20 $(PAIR)/gds.log; false)
 
 # Router markers fail; negative slack fails unless signoff/pending lists it
@@ -268,10 +268,14 @@ pair-timing: $(PAIR)/final.gds
 # The project's own target checks
 # ----------------------------------------------------------------------------
 
-.PHONY: targets correlate pair-budgets
+.PHONY: targets edge-caps correlate pair-budgets
+
+EDGE_SDC  = constraints/zlbp_func.sdc constraints/zlbp_shift.sdc
+EDGE_CAPS = python3 scripts/check_edge_caps.py $(foreach sdc,$(EDGE_SDC),--sdc $(sdc)) \
+            $(foreach corner,$(CORNERS),$(BUILD)/views/zlbp_$(corner).lib)
 
 # Pin match, utilization, outline, SLVT share, then insertion and skew at
-# each corner, one session a corner
+# each corner, one session a corner, and last the edge input capacitance
 targets: $(VIEWS)
 	python3 scripts/check_pins.py $(BUILD)/views/zlbp.lef
 	python3 scripts/check_targets.py $(BUILD)/final.def
@@ -286,6 +290,12 @@ targets: $(VIEWS)
 	    > build/targets/port_margin_$$corner.log 2>&1 || { grep -E "^(FAIL|port_margin)" build/targets/port_margin_$$corner.log; exit 1; }; \
 	  sed -n '/^port_margin: corner/,$$p' build/targets/port_margin_$$corner.log; \
 	done
+	$(EDGE_CAPS)
+
+# Each edge input's capacitance at every corner against the load that the
+# neighbour's output facing it is constrained with, in each mode
+edge-caps: $(VIEWS)
+	$(EDGE_CAPS)
 
 # Boundary paths of the pair, flat against the macro's timing models
 correlate: $(PAIR)/final.gds
