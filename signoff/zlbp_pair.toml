@@ -52,6 +52,40 @@ stage  = "layout"
 reason = "each macro's chains are stitched at its own layout and reach the pair's scan ports"
 
 # ----------------------------------------------------------------------------
+# Reset pins into both macros
+# ----------------------------------------------------------------------------
+
+# The raw pins reach only the macros' reset pins, through the pair's port
+# buffers. The two-flop synchronizers behind them lie inside each macro, where
+# the macro's own crossings check proves them as reset schemes. The reset
+# scheme here would ask for flip-flops at the macros' pins, so these entries
+# rest on their reasons.
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+to     = ["u_west.rst_n", "u_east.rst_n"]
+modes  = ["func"]
+reason = "core reset pin, asynchronous, into each macro's core reset synchronizer (u_reset_core.u_sync), proved at the macro's level"
+
+[[crossing]]
+scheme = "other"
+from   = ["cfg_rst_n"]
+to     = ["u_west.cfg_rst_n", "u_east.cfg_rst_n"]
+modes  = ["func"]
+reason = "ring reset pin, asynchronous, into each macro's ring reset synchronizer (u_reset_ring.u_sync), proved at the macro's level"
+
+# In shift every flip-flop of both macros takes its scan input, the
+# synchronizers' first stages too, so the reset pins are captured nowhere.
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "cfg_rst_n"]
+to     = ["u_west.rst_n", "u_east.rst_n", "u_west.cfg_rst_n", "u_east.cfg_rst_n"]
+modes  = ["shift"]
+reason = "reset pins into the macros in shift, where each synchronizer's first stage is a scan flip-flop that takes its scan input"
+
+# ----------------------------------------------------------------------------
 # Layout
 # ----------------------------------------------------------------------------
 
