@@ -19,7 +19,7 @@ set block [ord::get_db_block]
 
 # The pins of these nets meet at the shared edge (checked at the floorplan),
 # and both routers leave such nets without wire. That is confirmed after
-# detailed routing.
+# detailed routing, and each net then gets a wire of its own across the edge.
 set abutted_file [open $out_dir/abutted_nets.txt]
 set abutted [split [string trim [read $abutted_file]] \n]
 close $abutted_file
@@ -51,6 +51,44 @@ foreach name $abutted {
 if {[llength $wired]} {
   error "pair_route: the router wired [llength $wired] abutted nets, such as [lindex $wired 0]"
 }
+
+# ----------------------------------------------------------------------------
+# Abutment wires
+# ----------------------------------------------------------------------------
+
+# Touching pins alone give extraction nothing to annotate, so each abutted
+# net gets one segment on its pins' layer that covers both pin shapes
+# exactly. The path's ends are set in by half the width, because a routed
+# path extends that far past its end points.
+set tech [[ord::get_db] getTech]
+foreach name $abutted {
+  set net [$block findNet $name]
+  set iterms [$net getITerms]
+  if {[llength $iterms] != 2} {
+    error "pair_route: abutted net $name has [llength $iterms] pins"
+  }
+  lassign [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $iterms] west east
+  set west_box [$west getBBox]
+  set east_box [$east getBBox]
+  set layer [[lindex [[lindex [[$west getMTerm] getMPins] 0] getGeometry] 0] getTechLayer]
+  set width [$layer getWidth]
+  if {[$west_box yMax] - [$west_box yMin] != $width} {
+    error "pair_route: the pins of $name are not of [$layer getName]'s wire width"
+  }
+  set y [expr {([$west_box yMin] + [$west_box yMax]) / 2}]
+  set wire [odb::dbWire_create $net]
+  set encoder [odb::dbWireEncoder]
+  $encoder begin $wire
+  $encoder newPath $layer ROUTED
+  $encoder addPoint [expr {[$west_box xMin] + $width / 2}] $y
+  $encoder addITerm $west
+  $encoder addPoint [expr {[$east_box xMax] - $width / 2}] $y
+  $encoder addITerm $east
+  $encoder end
+}
+
+# The router's check runs again on the wires as written, bridges included
+detailed_route -check_only -output_drc $out_dir/route_drc.rpt -verbose 0
 
 set markers 0
 if {[file exists $out_dir/route_drc.rpt]} {
