@@ -27,6 +27,9 @@ CASES = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", 
 FILES = ("meta.hex", "core.hex", "ring.hex", "expect_core.hex", "expect_ring.hex")
 RUNS = ["workload", "reset", "reset_lists"]
 LIMIT = 60000
+# The workload loads both windows over a 10 ns ring, which takes about 107,000
+# core cycles; the testbench holds 1 << 17.
+WORKLOAD_LIMIT = 1 << 17
 WEST, EAST = 0, 1
 
 
@@ -35,8 +38,9 @@ WEST, EAST = 0, 1
 # -----------------------------------------------------------------------------
 
 class PairRun:
-    def __init__(self, name, half_cfg, cfg_offset, seed, noise=2):
+    def __init__(self, name, half_cfg, cfg_offset, seed, noise=2, limit=LIMIT):
         self.name = name
+        self.limit = limit
         self.half_cfg = half_cfg
         self.cfg_offset = cfg_offset
         self.random = random.Random(seed)
@@ -55,12 +59,12 @@ class PairRun:
         self.calibration = [[None] * 256 for _ in range(pair.PAIR_LANES)]
         self.notes = []
         self.result = None
-        self.adc_i = np.zeros((pair.PAIR_LANES, LIMIT), dtype=np.int64)
-        self.adc_q = np.zeros((pair.PAIR_LANES, LIMIT), dtype=np.int64)
+        self.adc_i = np.zeros((pair.PAIR_LANES, limit), dtype=np.int64)
+        self.adc_q = np.zeros((pair.PAIR_LANES, limit), dtype=np.int64)
         if noise:
             for lane in range(pair.PAIR_LANES):
-                self.adc_i[lane] = [self.random.randint(-noise, noise) for _ in range(LIMIT)]
-                self.adc_q[lane] = [self.random.randint(-noise, noise) for _ in range(LIMIT)]
+                self.adc_i[lane] = [self.random.randint(-noise, noise) for _ in range(limit)]
+                self.adc_q[lane] = [self.random.randint(-noise, noise) for _ in range(limit)]
 
     # time bases
     def clk_time(self, k):
@@ -177,8 +181,8 @@ class PairRun:
 
     def stimulus(self):
         core_cycles = self.extent()
-        if core_cycles > LIMIT:
-            raise model.ModelError("%s: %d core cycles, the builder holds %d" % (self.name, core_cycles, LIMIT))
+        if core_cycles > self.limit:
+            raise model.ModelError("%s: %d core cycles, the builder holds %d" % (self.name, core_cycles, self.limit))
         ring_cycles = self.ring_cycles_for(core_cycles)
         stimulus = pair.PairStimulus(core_cycles, ring_cycles, self.half_cfg, self.cfg_offset)
         for first, last in self.rst_low:
@@ -309,7 +313,8 @@ def expect_entry(result, lane, strobe, position, wanted, source=None):
 # -----------------------------------------------------------------------------
 
 def workload():
-    run = PairRun("workload", 500, 214, seed=31)
+    # the ring clock at the functional mode's 10 ns, as power is signed off there
+    run = PairRun("workload", 5000, 214, seed=31, limit=WORKLOAD_LIMIT)
     run.power_on()
     run.steer_noise = True
 
