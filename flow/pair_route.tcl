@@ -60,7 +60,6 @@ if {[llength $wired]} {
 # net gets one segment on its pins' layer that covers both pin shapes
 # exactly. The path's ends are set in by half the width, because a routed
 # path extends that far past its end points.
-set tech [[ord::get_db] getTech]
 foreach name $abutted {
   set net [$block findNet $name]
   set iterms [$net getITerms]
