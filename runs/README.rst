@@ -153,3 +153,13 @@ beside this file under the run's name.
      - 848 end-of-line markers
      - not recorded
      - crossings, parasitics, electrical, power and routing failed; slack open on its tool row; DRC and drop had not reported
+   * - pair_layout (section 9)
+     - 285a97c
+     - partial sign-off of the pair
+     - -304.4
+     - not recorded
+     - -225.4 (SS)
+     - not recorded
+     - 0 markers; 848 in sign-off
+     - not recorded
+     - slack from the route stage; crossings, parasitics, power and ir pass (141.25 mW, drop 0.253%); electrical and routing open

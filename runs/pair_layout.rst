@@ -58,7 +58,8 @@ M6 that share an edge at x = 164.16 um. The floorplan stage checks that both pin
 with one span, and meet there. Routed as ordinary nets, and once marked special, these nets came out the same: the
 global and the detailed router gave them no wire and reported nothing, with 0 markers. They stay ordinary nets,
 and the route stage stops if any of them was wired. The pins alone close them: sign-off's routing trace finds no
-open and no short on the provisional run, and its grid check finds each supply net in one piece.
+open and no short on the provisional run, and its grid check finds each supply net in one piece. Extraction needs
+a wire, so the route stage now draws one across the edge on each of them (section 9).
 
 4. Clock Tree
 =============
@@ -156,3 +157,66 @@ exceptions, sdc, placement, size and structure passed. Each failure stands in si
 cause. The 105 abutted nets are the ones that touch at the shared edge: sign-off's trace finds them closed, but
 extraction finds no wire on them, so they need a short wire across the edge. The end-of-line markers lie where
 the pair's wires meet the macros' edge pins, next to the abstract's obstructions.
+
+9. Reset Crossings, Abutment Wires and the 10 ns Workload
+=========================================================
+
+Three failures of the whole run were closed on the pair laid out on the macro's views of commit c17a10b, and
+checked by partial sign-off runs, each in its own output folder.
+
+The reset pins are listed as crossings of the scheme ``other`` (commit 637ad69). The reset scheme asks for a
+flip-flop at each end, and the ends at the pair are the macros' reset pins:
+
+.. code-block:: text
+
+   fail reset/rst_n: rst_n reaches u_east.rst_n, which is no flip-flop, rst_n reaches u_west.rst_n, which is
+        no flip-flop
+
+The two-flop synchronizers behind those pins pass as reset schemes in the macro's own run (commit c17a10b), so the
+entries rest on that run, and sign-off prints them as listed and not verified. The shift mode has an entry of its
+own, because every synchronizer's first stage is a scan flip-flop that takes its scan input there.
+
+The route stage now gives each of the 105 abutted nets one segment on its pins' layer (M4 or M6) that covers both
+pin shapes, from 163.92 to 164.40 um (commit ebcc29a). The path's end points are set in by half the wire width,
+since a routed path extends that far past them. The router's check then runs again on the wires as written, and
+``make pair-check`` reads its count. In a scratch session on the final database, a piece of ``_0002_`` drawn
+40 nm above the bridge of ``_0001_`` on M6 gave 9 markers there (spacing and end-of-line keep-out), so the check
+sees wires that a script draws. Sign-off's extraction gives each bridge 0.046 fF and 5.7 ohm at SS, and the
+streamed GDS holds the bridges on the M6 and M4 layers.
+
+The pair's workload is generated with the ring clock at 10 ns, as the macro's is (commit 285a97c). Loading both
+window tables over the slower ring takes about 107,000 core cycles, and the run now lasts 117,085 core cycles
+(81.3 us) against 21,463. It keeps its 278 events and 170 records. Sign-off's bench check passed all three runs
+in 36 s, most of it the build.
+
+The figures below come from the whole run of commit 99cbecf and from this command on commit 285a97c, with a copy
+of the macro's whole-run report (commit c17a10b) under ``build/signoff/zlbp``:
+
+.. code-block:: text
+
+   signoff run signoff/zlbp_pair.toml --only crossings,parasitics,routing,electrical,power,ir \
+     --out build/so_fix -j 2 -D zlbp_views=build/zlbp/views
+
+==============================  ====================  =======================
+Figure                          Commit 99cbecf        Commit 285a97c
+==============================  ====================  =======================
+Unlisted crossings, each mode   4                     0
+Nets without parasitics         105 of 1,627          0 of 1,627
+Router markers (route stage)    0                     0
+Sign-off routing markers        848                   848
+Worst slew at SS (ps)           356.5                 357.6 (limit 298.3)
+Workload ring clock (ns)        1                     10
+Power at TT (mW)                not judged            141.25
+Static drop, VDD and VSS        not judged            0.237% and 0.253%
+==============================  ====================  =======================
+
+Of the 141.25 mW, 141.09 mW are the two macros at the 70.55 mW of their own run and 0.163 mW the pair's cells.
+Sign-off counts a macro's own run only where that run's report stands under ``build/signoff/zlbp``, and without it
+the same command gave 0.163 mW. The drop's limit at the pair is 1.0%. The pair's supply pins are its M9 straps,
+which lie on the macros' own M9 pins, so the macros' current enters at the feed points and the drop shown is that
+of the pair's own cells. The drop inside each macro (1.27% on VDD, 1.44% on VSS) is judged in the macro's run.
+
+The end-of-line markers, the slew into ``u_west/nbre_in[8]`` and the port budgets stay open in signoff/pending.
+The bridges moved no marker of sign-off's routing check, since none lies at the shared edge. On the bridged layout
+``--only lvs,grid`` passed (LVS 7 of 7 items in 835 s, grid 7 of 7). DRC, slack, clocks and the level check were
+not run again; the route stage's own timing at SS, TT and FF is unchanged.
