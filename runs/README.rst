@@ -163,3 +163,13 @@ beside this file under the run's name.
      - 0 markers, sign-off routing 0
      - not recorded
      - sign-off's 848 end-of-line markers came from the pins' own wire given as obstructions; routing, grid and macros pass
+   * - pair_layout (section 9)
+     - 285a97c
+     - partial sign-off of the pair
+     - -304.4
+     - not recorded
+     - -225.4 (SS)
+     - not recorded
+     - 0 markers; 848 in sign-off
+     - not recorded
+     - slack from the route stage; crossings, parasitics, power and ir pass (141.25 mW, drop 0.253%); electrical and routing open
