@@ -281,7 +281,7 @@ correlate: $(PAIR)/final.gds
 	  CORNER=$$corner VIEW=flat MACRO_NETLIST=$(BUILD)/final.v MACRO_SPEF=$(BUILD)/final.spef \
 	    PAIR_NETLIST=$(PAIR)/final.v PAIR_SPEF=$(PAIR)/spef/$$corner.spef OUT=build/correlate/flat_$$corner.tsv OUT_DIR=build/correlate \
 	    $(PNR_RUN) scripts/correlate.tcl > build/correlate/flat_$$corner.log 2>&1 || { tail -20 build/correlate/flat_$$corner.log; exit 1; }; \
-	  CORNER=$$corner VIEW=model MACRO_LIB=$(BUILD)/views/zlbp_$$corner.lib \
+	  CORNER=$$corner VIEW=model MACRO_LEF=$(BUILD)/views/zlbp.lef MACRO_LIB=$(BUILD)/views/zlbp_$$corner.lib \
 	    PAIR_NETLIST=$(PAIR)/final.v PAIR_SPEF=$(PAIR)/spef/$$corner.spef OUT=build/correlate/model_$$corner.tsv OUT_DIR=build/correlate \
 	    $(PNR_RUN) scripts/correlate.tcl > build/correlate/model_$$corner.log 2>&1 || { tail -20 build/correlate/model_$$corner.log; exit 1; }; \
 	  python3 scripts/correlate.py build/correlate/flat_$$corner.tsv build/correlate/model_$$corner.tsv \

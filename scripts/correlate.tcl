@@ -2,62 +2,12 @@
 # correlate.tcl : slack through every macro pin of zlbp_pair
 # ============================================================================
 
-source scripts/read_corner.tcl
-
-set view $env(VIEW)
-if {$view ni {flat model}} {
-  puts "FAIL VIEW is '$view', not flat or model"
-  exit 1
-}
-
-# ----------------------------------------------------------------------------
-# Netlists and parasitics
-# ----------------------------------------------------------------------------
-
-# Flat, each macro is its own netlist with its own SPEF below its instance.
-# Otherwise the macro is the cell of its Liberty timing model.
-if {$view eq "flat"} {
-  read_verilog $env(MACRO_NETLIST)
-} else {
-  read_liberty $env(MACRO_LIB)
-}
-read_verilog $env(PAIR_NETLIST)
-link_design zlbp_pair
-
-if {$view eq "flat"} {
-  foreach inst {u_west u_east} {
-    read_spef -path $inst $env(MACRO_SPEF)
-  }
-}
-
-# Both views need the pair's SPEF. Without it a macro's port nets end at
-# its pins, the outer load is never joined, and flat output paths came out
-# up to 45 ps better than the model's.
-read_spef $env(PAIR_SPEF)
-
-# ----------------------------------------------------------------------------
-# Constraints
-# ----------------------------------------------------------------------------
-
-set sdc constraints/zlbp_pair_func.sdc
-if {[info exists env(SDC)]} {
-  set sdc $env(SDC)
-}
-
 # clock_tree_built stays unset, so that both views count the port budgets
 # from the clock edge at the pair's clk port. The model hides the registers
 # that a mean arrival is taken from, so with it set the two views would
 # differ by the macro's insertion delay on every port path.
-read_sdc $sdc
-
-# The pair's constraints leave the SRAMs' own derate to the macro's views,
-# which carry it, so the flat view takes it from the macro's constraints
-if {$view eq "flat"} {
-  set sram_cells [get_lib_cells {*/fakeram* */fakeregfile*}]
-  set_timing_derate -early 0.90 -cell_delay $sram_cells
-  set_timing_derate -late 1.10 -cell_delay $sram_cells
-}
-set_propagated_clock [all_clocks]
+set pair_view $env(VIEW)
+source scripts/read_pair.tcl
 
 # ----------------------------------------------------------------------------
 # Worst path through each macro pin
@@ -95,7 +45,7 @@ foreach inst {u_west u_east} {
 close $output
 file rename -force $env(OUT).part $env(OUT)
 
-puts "correlate: $view view at $corner, $pins macro pins, $constrained constrained checks, written to $env(OUT)"
+puts "correlate: $pair_view view at $corner, $pins macro pins, $constrained constrained checks, written to $env(OUT)"
 if {$pins == 0} {
   puts "FAIL no pin of u_west or u_east was found"
   exit 1

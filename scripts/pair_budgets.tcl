@@ -6,22 +6,9 @@
 # from the clk port. Flat, the macros' registers are visible, and the
 # budgets count from their mean arrival, as the specification states them.
 
-source scripts/read_corner.tcl
-
-read_verilog $env(MACRO_NETLIST)
-read_verilog $env(PAIR_NETLIST)
-link_design zlbp_pair
-foreach inst {u_west u_east} {
-  read_spef -path $inst $env(MACRO_SPEF)
-}
-read_spef $env(PAIR_SPEF)
-
+set pair_view flat
 set ::clock_tree_built 1
-read_sdc constraints/zlbp_pair_func.sdc
-set sram_cells [get_lib_cells {*/fakeram* */fakeregfile*}]
-set_timing_derate -early 0.90 -cell_delay $sram_cells
-set_timing_derate -late 1.10 -cell_delay $sram_cells
-set_propagated_clock [all_clocks]
+source scripts/read_pair.tcl
 
 # ----------------------------------------------------------------------------
 # Port paths and the abutment
