@@ -19,6 +19,7 @@ VIEW_SCRIPTS  = flow/setup.tcl flow/settings.tcl flow/views.tcl constraints/zlbp
 CORNERS       = ss tt ff
 VIEWS         = $(BUILD)/views/zlbp.lef $(foreach corner,$(CORNERS),$(BUILD)/views/zlbp_$(corner).lib) \
                 $(BUILD)/views/zlbp.gds
+CLOCK_VIEWS   = $(foreach corner,$(CORNERS),$(BUILD)/views/zlbp_clock_$(corner).tcl)
 
 .PHONY: synth floorplan place cts route final views early check-floorplan check-route FORCE
 
@@ -100,13 +101,21 @@ $(BUILD)/views/zlbp.gds: $(BUILD)/final.odb
 	cp $(BUILD)/final.spef $(BUILD)/views/zlbp.spef
 	cp $(BUILD)/final.sdc $(BUILD)/views/zlbp.sdc
 
-# Committed copies of the abstract and the timing views, which sign-off holds
-# equal to the ones just built
+# Clock report of one corner, which also writes the register arrival that
+# the pair's constraints read beside the timing view
+$(BUILD)/views/zlbp_clock_%.tcl: $(BUILD)/final.odb scripts/clock_report.tcl scripts/read_corner.tcl $(SDC)
+	@mkdir -p build/targets $(@D)
+	CORNER=$* ODB=$(BUILD)/final.odb SPEF=$(BUILD)/final.spef CLOCK_FILE=$@ OUT_DIR=build/targets $(PNR_RUN) \
+	  scripts/clock_report.tcl > build/targets/clock_$*.log 2>&1 || { rm -f $@; tail -30 build/targets/clock_$*.log; exit 1; }
+
+# Committed copies of the abstract, the timing views and the register
+# arrival; sign-off holds the abstract and the views equal to the ones just
+# built
 .PHONY: hand-off
 
-hand-off: $(VIEWS)
+hand-off: $(VIEWS) $(CLOCK_VIEWS)
 	mkdir -p views
-	cp $(BUILD)/views/zlbp.lef $(foreach corner,$(CORNERS),$(BUILD)/views/zlbp_$(corner).lib) views/
+	cp $(BUILD)/views/zlbp.lef $(foreach corner,$(CORNERS),$(BUILD)/views/zlbp_$(corner).lib) $(CLOCK_VIEWS) views/
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -262,16 +271,13 @@ pair-timing: $(PAIR)/final.gds
 
 .PHONY: targets correlate pair-budgets
 
-# Pin match, utilization, outline, SLVT share, then insertion and skew at
-# each corner, one session a corner
-targets: $(VIEWS)
+# Pin match, utilization, outline, SLVT share, then insertion, skew and the
+# port registers at each corner, one session a corner
+targets: $(VIEWS) $(CLOCK_VIEWS)
 	python3 scripts/check_pins.py $(BUILD)/views/zlbp.lef
 	python3 scripts/check_targets.py $(BUILD)/final.def
-	@mkdir -p build/targets
-	for corner in $(CORNERS); do \
-	  CORNER=$$corner ODB=$(BUILD)/final.odb SPEF=$(BUILD)/final.spef OUT_DIR=build/targets $(PNR_RUN) \
-	    scripts/clock_report.tcl > build/targets/clock_$$corner.log 2>&1 || { tail -30 build/targets/clock_$$corner.log; exit 1; }; \
-	  grep -E "^insertion, latest|^skew, spread|^clock_report:" build/targets/clock_$$corner.log; \
+	@for corner in $(CORNERS); do \
+	  echo "corner $$corner"; grep -E "^clk (insertion|skew, spread)|^clock_report:" build/targets/clock_$$corner.log; \
 	done
 
 # Boundary paths of the pair, flat against the macro's timing models
