@@ -280,7 +280,8 @@ targets: $(VIEWS) $(CLOCK_VIEWS)
 	  echo "corner $$corner"; grep -E "^clk (insertion|skew, spread)|^clock_report:" build/targets/clock_$$corner.log; \
 	done
 
-# Boundary paths of the pair, flat against the macro's timing models
+# Boundary paths of the pair, flat against the macro's timing models, at
+# every corner; the report is build/correlate/report.txt
 correlate: $(PAIR)/final.gds
 	@mkdir -p build/correlate
 	for corner in $(CORNERS); do \
@@ -290,10 +291,9 @@ correlate: $(PAIR)/final.gds
 	  CORNER=$$corner VIEW=model MACRO_LEF=$(BUILD)/views/zlbp.lef MACRO_LIB=$(BUILD)/views/zlbp_$$corner.lib \
 	    PAIR_NETLIST=$(PAIR)/final.v PAIR_SPEF=$(PAIR)/spef/$$corner.spef OUT=build/correlate/model_$$corner.tsv OUT_DIR=build/correlate \
 	    $(PNR_RUN) scripts/correlate.tcl > build/correlate/model_$$corner.log 2>&1 || { tail -20 build/correlate/model_$$corner.log; exit 1; }; \
-	  python3 scripts/correlate.py build/correlate/flat_$$corner.tsv build/correlate/model_$$corner.tsv \
-	    > build/correlate/compare_$$corner.txt || { tail -20 build/correlate/compare_$$corner.txt; exit 1; }; \
-	  tail -3 build/correlate/compare_$$corner.txt; \
 	done
+	python3 scripts/correlate.py $(foreach corner,$(CORNERS),build/correlate/flat_$(corner).tsv build/correlate/model_$(corner).tsv) \
+	  > build/correlate/report.txt; status=$$?; tail -5 build/correlate/report.txt; grep "^FAIL" build/correlate/report.txt | head -20; exit $$status
 
 # Flat timing of the pair, with the port budgets counted from the macros'
 # registers; the stand-in for the pair's slack in sign-off

@@ -13,8 +13,19 @@ source scripts/read_pair.tcl
 # Worst path through each macro pin
 # ----------------------------------------------------------------------------
 
-# Written under a temporary name, so that a session that stops leaves no table
+# Written under a temporary name, so that a session that stops leaves no table.
+# The head names the run and its inputs, which the comparison reads.
 set output [open $env(OUT).part w]
+set commit [exec git rev-parse --short HEAD]
+if {[catch {exec git diff --quiet HEAD -- scripts constraints flow}]} {
+  append commit " with uncommitted changes"
+}
+puts $output "# run\t$pair_view\t$corner\t$commit"
+set inputs [expr {$pair_view eq "flat" ? {MACRO_NETLIST MACRO_SPEF} : {MACRO_LEF MACRO_LIB}}]
+foreach variable [list PAIR_NETLIST PAIR_SPEF {*}$inputs] {
+  puts $output "# input\t$variable\t$env($variable)\t[lindex [exec sha256sum $env($variable)] 0]"
+}
+puts $output "# input\tSDC\t$sdc\t[lindex [exec sha256sum $sdc] 0]"
 puts $output "# pin\tcheck\tslack_ps\tstartpoint\tendpoint"
 set pins 0
 set constrained 0
