@@ -303,7 +303,7 @@ pair-budgets: $(PAIR)/final.gds
 	  CORNER=$$corner MACRO_NETLIST=$(BUILD)/final.v MACRO_SPEF=$(BUILD)/final.spef PAIR_NETLIST=$(PAIR)/final.v \
 	    PAIR_SPEF=$(PAIR)/spef/$$corner.spef OUT_DIR=build/budgets $(PNR_RUN) scripts/pair_budgets.tcl \
 	    > build/budgets/$$corner.log 2>&1 || status=1; \
-	  echo "corner $$corner"; grep -E "^(setup|hold|FAIL|pair_budgets)" build/budgets/$$corner.log; \
+	  echo "corner $$corner"; grep -E "^(setup|hold|arrival|FAIL|pair_budgets)" build/budgets/$$corner.log; \
 	done; exit $$status
 
 # ----------------------------------------------------------------------------

@@ -25,13 +25,59 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # ----------------------------------------------------------------------------
-# Core clock ports
+# Clock arrival at the registers
 # ----------------------------------------------------------------------------
 
 # Budgets count from the mean clock arrival at the registers once the tree
-# is built, and from the ideal clock before.
+# is built, and from the ideal clock before. The pair's registers all lie in
+# the macros, and a mean arrival leaves out what their timing views hide.
+# There the budgets count from a virtual clock, whose source latency is the
+# arrival at the macros' clock pins plus the macro's own mean early and late
+# arrival at this corner, which lies beside its timing view.
 source /opt/signoff/sdc.tcl
-set core_clock [at_mean_arrival clk]
+
+proc register_clock {clock} {
+  set macro [get_lib_cells -quiet */zlbp]
+  if {![info exists ::clock_tree_built] || !$::clock_tree_built || [llength $macro] == 0} {
+    return [at_mean_arrival $clock]
+  }
+
+  # One latency can't serve several corners in one session
+  if {[llength $macro] > 1} {
+    puts "zlbp_pair_common.sdc: several corners loaded, budgets count from the $clock pin"
+    return [at_mean_arrival $clock]
+  }
+  set library [get_property $macro library]
+  if {![regexp {^zlbp_(ss|tt|ff)$} [get_name $library] -> corner]} {
+    error "macro view [get_name $library] names no corner"
+  }
+  source [file dirname [get_property $library filename]]/zlbp_clock_$corner.tcl
+
+  set_propagated_clock [get_clocks $clock]
+  set early {}
+  set late {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    if {$clock in [lmap reaching [get_property $pin clocks] {get_name $reaching}]} {
+      lappend early [get_property $pin arrival_min_rise]
+      lappend late [get_property $pin arrival_max_rise]
+    }
+  }
+  if {![llength $early]} {
+    error "$clock reaches no clock pin of a macro"
+  }
+  set inside [dict get $zlbp_register_arrival $clock]
+  set early [expr {[tcl::mathop::+ {*}$early] / [llength $early] + [dict get $inside early]}]
+  set late [expr {[tcl::mathop::+ {*}$late] / [llength $late] + [dict get $inside late]}]
+  set_clock_latency -source -early $early [get_clocks ${clock}_registers]
+  set_clock_latency -source -late $late [get_clocks ${clock}_registers]
+  return [list -clock ${clock}_registers]
+}
+
+# ----------------------------------------------------------------------------
+# Core clock ports
+# ----------------------------------------------------------------------------
+
+set core_clock [register_clock clk]
 
 # ADC words of all four lanes
 set adc_inputs [get_ports {adc_i[*] adc_q[*] adc_start[*] adc_steer[*]}]
@@ -59,7 +105,7 @@ set_output_delay {*}$core_clock -min 0 $point_outputs
 # ----------------------------------------------------------------------------
 
 # Half of the ring period on each side of the pair
-set ring_clock [at_mean_arrival cfg_clk]
+set ring_clock [register_clock cfg_clk]
 set ring_budget [expr {0.5 * $cfg_clk_period}]
 
 set_input_delay {*}$ring_clock -max $ring_budget [get_ports {ring_in[*]}]

@@ -19,6 +19,17 @@ create_clock -name cfg_clk -period $cfg_clk_period [get_ports cfg_clk]
 set_clock_uncertainty -setup 300 [get_clocks cfg_clk]
 set_clock_uncertainty -hold 8 [get_clocks cfg_clk]
 
+# The macros' registers behind each clock pin, from which the port budgets
+# count once the tree is built (zlbp_pair_common.sdc)
+create_clock -name clk_registers -period $clk_period
+set_clock_uncertainty -setup 20 [get_clocks clk_registers]
+set_clock_uncertainty -hold 8 [get_clocks clk_registers]
+
+# Ring clock at the macros' registers
+create_clock -name cfg_clk_registers -period $cfg_clk_period
+set_clock_uncertainty -setup 300 [get_clocks cfg_clk_registers]
+set_clock_uncertainty -hold 8 [get_clocks cfg_clk_registers]
+
 # ----------------------------------------------------------------------------
 # Test controls
 # ----------------------------------------------------------------------------

@@ -2,9 +2,11 @@
 # pair_budgets.tcl : flat slack of zlbp_pair, budgets from the registers
 # ============================================================================
 
-# The pair has no register of its own, so sign-off counts its port budgets
-# from the clk port. Flat, the macros' registers are visible, and the
-# budgets count from their mean arrival, as the specification states them.
+# Flat, the macros' registers are visible, and the port budgets count from
+# their mean arrival, as the specification states them. On the macros'
+# timing views, as sign-off times the pair, the constraints take that
+# arrival from the clock pins and the arrival that the macro's clock report
+# recorded, which the figures below check.
 
 set pair_view flat
 set ::clock_tree_built 1
@@ -48,6 +50,33 @@ foreach {check kind} {max setup min hold} {
 report_checks -path_delay max -from [all_inputs] -group_path_count 1 > $env(OUT_DIR)/budgets_setup_in_$corner.txt
 report_checks -path_delay max -to [all_outputs] -group_path_count 1 > $env(OUT_DIR)/budgets_setup_out_$corner.txt
 report_checks -path_delay min -from [all_inputs] -group_path_count 1 > $env(OUT_DIR)/budgets_hold_in_$corner.txt
+report_checks -path_delay min -to [all_outputs] -group_path_count 1 > $env(OUT_DIR)/budgets_hold_out_$corner.txt
+
+# ----------------------------------------------------------------------------
+# Register arrival
+# ----------------------------------------------------------------------------
+
+# Mean early and late arrival at the registers of both macros, SRAMs and
+# clock gates aside, against which the latency of the constraints' virtual
+# clocks on the timing views can be held
+foreach clock {clk cfg_clk} {
+  set early {}
+  set late {}
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    if {[regexp {^(fakeram|fakeregfile|ICG)} [get_property [get_property $pin instance] ref_name]]} {
+      continue
+    }
+    lappend early [get_property $pin arrival_min_rise]
+    lappend late [get_property $pin arrival_max_rise]
+  }
+  if {![llength $early]} {
+    puts "FAIL no register is clocked by $clock"
+    incr failures
+    continue
+  }
+  puts [format "arrival %-8s %6d registers, mean early %7.2f ps, mean late %7.2f ps" $clock [llength $early] \
+    [expr {[tcl::mathop::+ {*}$early] / [llength $early]}] [expr {[tcl::mathop::+ {*}$late] / [llength $late]}]]
+}
 
 if {$failures} {
   puts "pair_budgets: $failures failures"

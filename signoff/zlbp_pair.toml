@@ -73,6 +73,34 @@ lef  = "build/pair/zlbp_abstract.lef"
 gds  = "$zlbp_views/zlbp.gds"
 lib  = { slow = "$zlbp_views/zlbp_ss.lib", typical = "$zlbp_views/zlbp_tt.lib", fast = "$zlbp_views/zlbp_ff.lib" }
 
+# The virtual clocks at the macros' registers, from which the port budgets
+# count once the tree is built, carry the period and uncertainty of the
+# clocks they stand for
+
+[[timing.clock]]
+name           = "clk_registers"
+modes          = ["func"]
+period_ns      = 0.6944
+uncertainty_ns = [0.008, 0.020]
+
+[[timing.clock]]
+name           = "cfg_clk_registers"
+modes          = ["func"]
+period_ns      = 10.0
+uncertainty_ns = [0.008, 0.300]
+
+[[timing.clock]]
+name           = "clk_registers"
+modes          = ["shift"]
+period_ns      = 10.0
+uncertainty_ns = [0.008, 0.020]
+
+[[timing.clock]]
+name           = "cfg_clk_registers"
+modes          = ["shift"]
+period_ns      = 10.0
+uncertainty_ns = [0.008, 0.300]
+
 # Port budgets beside the specification's, as the macro's configuration has
 # them. The scan ports carry nothing in the functional mode, where the
 # chains' ends get nearly the whole period, and in shift the tester takes
