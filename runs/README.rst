@@ -153,3 +153,13 @@ beside this file under the run's name.
      - 848 end-of-line markers
      - not recorded
      - crossings, parasitics, electrical, power and routing failed; slack open on its tool row; DRC and drop had not reported
+   * - timing_handoff
+     - 1c70fb1
+     - pair's slack on the routed views, budgets from the macros' registers
+     - -20.7
+     - -68.0
+     - +17.3 (FF)
+     - no new layout
+     - no new layout
+     - not recorded
+     - 35 of 36 slack items met; flat budgets -9.9 ps at SS outputs; correlation within 7.3 ps
