@@ -103,7 +103,8 @@ $(BUILD)/views/zlbp.gds: $(BUILD)/final.odb
 
 # Clock report of one corner, which also writes the register arrival that
 # the pair's constraints read beside the timing view
-$(BUILD)/views/zlbp_clock_%.tcl: $(BUILD)/final.odb scripts/clock_report.tcl scripts/read_corner.tcl $(SDC)
+$(BUILD)/views/zlbp_clock_%.tcl: $(BUILD)/final.odb scripts/clock_report.tcl scripts/read_corner.tcl flow/setup.tcl \
+    flow/settings.tcl $(SDC)
 	@mkdir -p build/targets $(@D)
 	CORNER=$* ODB=$(BUILD)/final.odb SPEF=$(BUILD)/final.spef CLOCK_FILE=$@ OUT_DIR=build/targets $(PNR_RUN) \
 	  scripts/clock_report.tcl > build/targets/clock_$*.log 2>&1 || { rm -f $@; tail -30 build/targets/clock_$*.log; exit 1; }
