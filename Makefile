@@ -20,6 +20,7 @@ VIEW_SCRIPTS  = flow/setup.tcl flow/settings.tcl flow/views.tcl flow/abstract_pi
 CORNERS       = ss tt ff
 VIEWS         = $(BUILD)/views/zlbp.lef $(foreach corner,$(CORNERS),$(BUILD)/views/zlbp_$(corner).lib) \
                 $(BUILD)/views/zlbp.gds
+CLOCK_VIEWS   = $(foreach corner,$(CORNERS),$(BUILD)/views/zlbp_clock_$(corner).tcl)
 
 .PHONY: synth floorplan place cts route eco final views early check-floorplan check-route FORCE
 
@@ -108,13 +109,22 @@ $(BUILD)/views/zlbp.gds: $(BUILD)/final.odb
 	cp $(BUILD)/final.spef $(BUILD)/views/zlbp.spef
 	cp $(BUILD)/final.sdc $(BUILD)/views/zlbp.sdc
 
-# Committed copies of the abstract and the timing views, which sign-off holds
-# equal to the ones just built
+# Clock report of one corner, which also writes the register arrival that
+# the pair's constraints read beside the timing view
+$(BUILD)/views/zlbp_clock_%.tcl: $(BUILD)/final.odb scripts/clock_report.tcl scripts/read_corner.tcl flow/setup.tcl \
+    flow/settings.tcl $(SDC)
+	@mkdir -p build/targets $(@D)
+	CORNER=$* ODB=$(BUILD)/final.odb SPEF=$(BUILD)/final.spef CLOCK_FILE=$@ OUT_DIR=build/targets $(PNR_RUN) \
+	  scripts/clock_report.tcl > build/targets/clock_$*.log 2>&1 || { rm -f $@; tail -30 build/targets/clock_$*.log; exit 1; }
+
+# Committed copies of the abstract, the timing views and the register
+# arrival; sign-off holds the abstract and the views equal to the ones just
+# built
 .PHONY: hand-off
 
-hand-off: $(VIEWS)
+hand-off: $(VIEWS) $(CLOCK_VIEWS)
 	mkdir -p views
-	cp $(BUILD)/views/zlbp.lef $(foreach corner,$(CORNERS),$(BUILD)/views/zlbp_$(corner).lib) views/
+	cp $(BUILD)/views/zlbp.lef $(foreach corner,$(CORNERS),$(BUILD)/views/zlbp_$(corner).lib) $(CLOCK_VIEWS) views/
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -274,17 +284,16 @@ EDGE_SDC  = constraints/zlbp_func.sdc constraints/zlbp_shift.sdc
 EDGE_CAPS = python3 scripts/check_edge_caps.py $(foreach sdc,$(EDGE_SDC),--sdc $(sdc)) \
             $(foreach corner,$(CORNERS),$(BUILD)/views/zlbp_$(corner).lib)
 
-# Pin match, utilization, outline, SLVT share, then insertion and skew at
-# each corner, one session a corner, and last the edge input capacitance
-targets: $(VIEWS)
+# Pin match, utilization, outline, SLVT share, then insertion, skew and the
+# port registers at each corner, one session a corner, the port groups' slack,
+# and last the edge input capacitance
+targets: $(VIEWS) $(CLOCK_VIEWS)
 	python3 scripts/check_pins.py $(BUILD)/views/zlbp.lef
 	python3 scripts/check_targets.py $(BUILD)/final.def
-	@mkdir -p build/targets
-	for corner in $(CORNERS); do \
-	  CORNER=$$corner ODB=$(BUILD)/final.odb SPEF=$(BUILD)/final.spef OUT_DIR=build/targets $(PNR_RUN) \
-	    scripts/clock_report.tcl > build/targets/clock_$$corner.log 2>&1 || { tail -30 build/targets/clock_$$corner.log; exit 1; }; \
-	  grep -E "^insertion, latest|^skew, spread|^clock_report:" build/targets/clock_$$corner.log; \
+	@for corner in $(CORNERS); do \
+	  echo "corner $$corner"; grep -E "^clk (insertion|skew, spread)|^clock_report:" build/targets/clock_$$corner.log; \
 	done
+	@mkdir -p build/targets
 	for corner in $(CORNERS); do \
 	  CORNER=$$corner ODB=$(BUILD)/final.odb SPEF=$(BUILD)/final.spef $(PNR_RUN) scripts/port_margin.tcl \
 	    > build/targets/port_margin_$$corner.log 2>&1 || { grep -E "^(FAIL|port_margin)" build/targets/port_margin_$$corner.log; exit 1; }; \
@@ -297,20 +306,20 @@ targets: $(VIEWS)
 edge-caps: $(VIEWS)
 	$(EDGE_CAPS)
 
-# Boundary paths of the pair, flat against the macro's timing models
+# Boundary paths of the pair, flat against the macro's timing models, at
+# every corner; the report is build/correlate/report.txt
 correlate: $(PAIR)/final.gds
 	@mkdir -p build/correlate
 	for corner in $(CORNERS); do \
 	  CORNER=$$corner VIEW=flat MACRO_NETLIST=$(BUILD)/final.v MACRO_SPEF=$(BUILD)/final.spef \
 	    PAIR_NETLIST=$(PAIR)/final.v PAIR_SPEF=$(PAIR)/spef/$$corner.spef OUT=build/correlate/flat_$$corner.tsv OUT_DIR=build/correlate \
 	    $(PNR_RUN) scripts/correlate.tcl > build/correlate/flat_$$corner.log 2>&1 || { tail -20 build/correlate/flat_$$corner.log; exit 1; }; \
-	  CORNER=$$corner VIEW=model MACRO_LIB=$(BUILD)/views/zlbp_$$corner.lib \
+	  CORNER=$$corner VIEW=model MACRO_LEF=$(BUILD)/views/zlbp.lef MACRO_LIB=$(BUILD)/views/zlbp_$$corner.lib \
 	    PAIR_NETLIST=$(PAIR)/final.v PAIR_SPEF=$(PAIR)/spef/$$corner.spef OUT=build/correlate/model_$$corner.tsv OUT_DIR=build/correlate \
 	    $(PNR_RUN) scripts/correlate.tcl > build/correlate/model_$$corner.log 2>&1 || { tail -20 build/correlate/model_$$corner.log; exit 1; }; \
-	  python3 scripts/correlate.py build/correlate/flat_$$corner.tsv build/correlate/model_$$corner.tsv \
-	    > build/correlate/compare_$$corner.txt || { tail -20 build/correlate/compare_$$corner.txt; exit 1; }; \
-	  tail -3 build/correlate/compare_$$corner.txt; \
 	done
+	python3 scripts/correlate.py $(foreach corner,$(CORNERS),build/correlate/flat_$(corner).tsv build/correlate/model_$(corner).tsv) \
+	  > build/correlate/report.txt; status=$$?; tail -5 build/correlate/report.txt; grep "^FAIL" build/correlate/report.txt | head -20; exit $$status
 
 # Flat timing of the pair, with the port budgets counted from the macros'
 # registers; the stand-in for the pair's slack in sign-off
@@ -320,7 +329,7 @@ pair-budgets: $(PAIR)/final.gds
 	  CORNER=$$corner MACRO_NETLIST=$(BUILD)/final.v MACRO_SPEF=$(BUILD)/final.spef PAIR_NETLIST=$(PAIR)/final.v \
 	    PAIR_SPEF=$(PAIR)/spef/$$corner.spef OUT_DIR=build/budgets $(PNR_RUN) scripts/pair_budgets.tcl \
 	    > build/budgets/$$corner.log 2>&1 || status=1; \
-	  echo "corner $$corner"; grep -E "^(setup|hold|FAIL|pair_budgets)" build/budgets/$$corner.log; \
+	  echo "corner $$corner"; grep -E "^(setup|hold|arrival|FAIL|pair_budgets)" build/budgets/$$corner.log; \
 	done; exit $$status
 
 # ----------------------------------------------------------------------------

@@ -173,3 +173,13 @@ beside this file under the run's name.
      - 0 markers; 848 in sign-off
      - not recorded
      - slack from the route stage; crossings, parasitics, power and ir pass (141.25 mW, drop 0.253%); electrical and routing open
+   * - timing_handoff
+     - 1c70fb1
+     - pair's slack on the routed views, budgets from the macros' registers
+     - -20.7
+     - -68.0
+     - +17.3 (FF)
+     - no new layout
+     - no new layout
+     - not recorded
+     - 35 of 36 slack items met; flat budgets -9.9 ps at SS outputs; correlation within 7.3 ps
