@@ -337,10 +337,21 @@ signoff: $(VIEWS) $(PAIR)/final.gds
 	exit $$status
 
 # ----------------------------------------------------------------------------
-# Picture of the routed layout
+# Pictures of the routed macro and the routed pair
 # ----------------------------------------------------------------------------
 
-.PHONY: picture
+.PHONY: picture pair-picture
 
+# The pair's picture draws each macro from the macro's own routed DEF
 picture: $(BUILD)/final.odb
-	DEF=$(BUILD)/final.def PICTURE=runs/layout.png QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash flow/picture.tcl
+	@mkdir -p build/pictures
+	DEF=$(BUILD)/final.def PICTURE=runs/layout.png klayout -zz -r flow/picture.py \
+	  > build/pictures/layout.log 2>&1 || (tail -20 build/pictures/layout.log; false)
+	@tail -1 build/pictures/layout.log
+
+pair-picture: $(PAIR)/final.def $(BUILD)/final.odb
+	@mkdir -p build/pictures
+	DEF=$(PAIR)/final.def BLOCK=zlbp BLOCK_DEF=$(BUILD)/final.def LEFS=$(PAIR)/zlbp_abstract.lef \
+	  PICTURE=runs/pair_layout.png klayout -zz -r flow/picture.py \
+	  > build/pictures/pair_layout.log 2>&1 || (tail -20 build/pictures/pair_layout.log; false)
+	@tail -1 build/pictures/pair_layout.log

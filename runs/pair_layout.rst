@@ -156,3 +156,15 @@ exceptions, sdc, placement, size and structure passed. Each failure stands in si
 cause. The 105 abutted nets are the ones that touch at the shared edge: sign-off's trace finds them closed, but
 extraction finds no wire on them, so they need a short wire across the edge. The end-of-line markers lie where
 the pair's wires meet the macros' edge pins, next to the abstract's obstructions.
+
+9. Picture
+==========
+
+The routed pair on the views of commit c17a10b is drawn below (``make pair-picture``), each macro from its own
+routed DEF of that commit. Cell density runs from dark (under 40%) to light (88% and over), averaged over about
+8 um, with the SRAMs in orange and the pins in yellow, drawn 2 um deep so that their bands show. Wires and the
+power grid are left out.
+
+.. image:: pair_layout.png
+   :width: 330
+   :alt: routed zlbp_pair, two abutted macros
