@@ -274,6 +274,15 @@ targets: $(VIEWS)
 	  grep -E "^insertion, latest|^skew, spread|^clock_report:" build/targets/clock_$$corner.log; \
 	done
 
+# Cells by unit in synthesis and after layout, and what layout added
+.PHONY: cell-count
+
+cell-count: $(BUILD)/final.odb
+	@mkdir -p build/cell_count
+	python3 scripts/cell_count.py --synth $(NETLIST) --routed $(BUILD)/final.v --def $(BUILD)/final.def \
+	  --detail 'g_lane[0].u_lane.u_ghost' > build/cell_count/report.txt || (tail -5 build/cell_count/report.txt; false)
+	@sed -n '3,8p' build/cell_count/report.txt
+
 # Boundary paths of the pair, flat against the macro's timing models
 correlate: $(PAIR)/final.gds
 	@mkdir -p build/correlate

@@ -660,3 +660,82 @@ M9 every 21.6 um, with ``VDD`` and ``VSS`` pins on M9. Each SRAM has M5 straps e
 4.32 um of its own, so that its current rises to the mesh where it is drawn. The static IR drop within
 the macro is held to 2% of the supply, leaving 1% for the grid of the level above. The analysis adds 3 mW for each
 ``fakeram_256x128`` and 2 mW for each other SRAM to the Liberty power.
+
+9. Cell Budget
+==============
+
+The macro is planned at the size that its function takes after synthesis and layout. The requirements estimate
+about 90,000 placed cells at ``LANES`` = 2 (Zumbrota-LBP requirements, item 9), and the plan estimated 96,000
+synthesized cells (Zumbrota-LBP architecture, section 8). ``LANES`` stays at 2, the setting nearest to the
+estimate (runs/cell_count.rst, section 4). No logic is added to reach a size and no function is left out to stay
+under one, so the planned size is the measured one below.
+
+9.1 Size by unit
+----------------
+
+The planned size of each unit of a lane is listed below beside the earlier estimate. The figures are counts of
+logic cells, without fill, decaps and taps, made by ``scripts/cell_count.py`` (``make cell-count``) on the
+synthesized netlist and the routed DEF and netlist of commit c17a10b, the layout of the fifth whole sign-off run.
+A cell that layout adds is counted with the unit whose cells it drives.
+
+===========================================  ========  ===========  ===========  ===========  ===========
+Unit                                         Estimate  Synthesized  Synthesized  Placed       Placed
+                                             per lane  lane 0       lane 1       lane 0       lane 1
+===========================================  ========  ===========  ===========  ===========  ===========
+Ingest, sample delay, calibration            2,500     3,832        3,799        4,286        4,010
+NCO, sine table, rotator, gain               7,500     6,595        6,609        6,877        6,846
+Window                                       2,000     2,450        2,418        2,533        2,509
+FFT                                          23,000    19,789       19,789       21,127       21,202
+Magnitude, spectrum buffer, peak detector    4,600     5,376        5,360        5,938        5,852
+Ghost unit, parameter queue, stitcher        6,200     13,973       13,881       15,972       16,039
+Lane level, control and clock gate           none      1,682        1,729        1,718        1,743
+Lane total                                   45,800    53,697       53,585       58,451       58,201
+===========================================  ========  ===========  ===========  ===========  ===========
+
+The shared logic, the trees that layout builds for the whole macro, and the totals are listed below.
+
+=========================================================  ===========  ===========  ===========
+Part                                                       Estimate     Synthesized  Placed
+=========================================================  ===========  ===========  ===========
+Shared logic (window table, ring, handshake, registers,    4,000        3,749        4,453
+links, resets, top level)
+Clock tree                                                 none         none         1,009
+``scan_en`` tree                                           none         none         750
+Reset pin buffers                                          none         none         2
+Macro                                                      96,000       111,031      122,866
+=========================================================  ===========  ===========  ===========
+
+9.2 Causes
+----------
+
+The macro is 15,031 synthesized cells above the plan and 32,866 placed cells above the requirements' estimate.
+Three causes, each measured by the same script on the same layout, account for most of it.
+
+Every ASAP7 flip-flop and scan flip-flop has an inverted output only. Where a reader cannot take the inverted
+value, synthesis puts an inverter right behind the register. There are 12,718 such inverters, 5,778 in lane 0,
+5,829 in lane 1 and 1,111 in the shared logic, or 11.5% of the synthesized cells. The estimate counted none.
+
+Each lane keeps the last three lists from each cross-aperture source (3.3), where the plan kept two. The third
+list is the fix of review finding S1 (doc/design_review.rst). A list holds 363 flip-flops, so the two sources of
+a lane hold 2,178 list flip-flops, 726 of them for the third lists, and take 3,754 cells in lane 0 with their
+selection logic. The ghost unit of lane 0 is listed below by part.
+
+=================================  ===========  ==========
+Part of the ghost unit, lane 0     Synthesized  Registers
+=================================  ===========  ==========
+Two cross-aperture sources         3,754        2,216
+Judge, eight candidates            3,712        711
+Floor pass, clear and table port   1,726        383
+Own lists and list output          1,077        780
+Floor table and unit level         85           11
+Total                              10,354       4,101
+=================================  ===========  ==========
+
+Layout adds 15,031 cells and removes 3,196 synthesized ones, a net growth of 11,835 cells (10.7%). The additions
+are 5,276 hold buffers and delay cells, 4,339 repair buffers and inverters, 3,114 cells of logic that repair
+rebuilt in place of removed cells, 1,009 clock buffers, 750 ``scan_en`` buffers, 542 tie cells and the 2 reset
+pin buffers. Of the hold cells, 3,755 sit on scan paths alone, where their chain of buffers ends at a scan
+flip-flop's ``SI`` pin or at ``scan_out``, 43 on both kinds, and 1,478 on functional paths alone (into 807
+register inputs, 510 SRAM inputs and 137 edge outputs, among others). A scan path joins one flip-flop's output
+straight to the next one's scan input, so wherever the next flip-flop's clock arrives later than the hold margin
+allows, the path needs delay.
