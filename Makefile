@@ -101,12 +101,16 @@ $(BUILD)/views/zlbp.gds: $(BUILD)/final.odb
 	cp $(BUILD)/final.sdc $(BUILD)/views/zlbp.sdc
 
 # Committed copies of the abstract and the timing views, which sign-off holds
-# equal to the ones just built
-.PHONY: hand-off
+# equal to the ones just built, and the datasheet's pin tables from the copy
+.PHONY: hand-off pin-tables
 
 hand-off: $(VIEWS)
 	mkdir -p views
 	cp $(BUILD)/views/zlbp.lef $(foreach corner,$(CORNERS),$(BUILD)/views/zlbp_$(corner).lib) views/
+	python3 scripts/pin_tables.py views/zlbp.lef doc/integration.rst
+
+pin-tables:
+	python3 scripts/pin_tables.py views/zlbp.lef doc/integration.rst
 
 # ----------------------------------------------------------------------------
 # Checks

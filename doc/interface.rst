@@ -47,7 +47,8 @@ Port             Dir   Width   Clock       Edge        Function
 
 The west and east pins pair straight across: ``nbre_out[i]`` with ``nbrw_in[i]``, ``nbre_in[i]`` with
 ``nbrw_out[i]`` and ``ring_out[i]`` with ``ring_in[i]`` share offset and layer, so abutted instances connect
-without routing. The supplies ``VDD`` and ``VSS`` are M9 straps, and the M8 straps continue across the abutment.
+without routing. The supplies ``VDD`` and ``VSS`` are M9 straps, which the level above joins on M9, because
+the macro's M8 mesh ends inside the outline (Zumbrota-LBP Integration Datasheet, section 8).
 
 3. Port Timing
 ==============
