@@ -118,13 +118,17 @@ $(BUILD)/views/zlbp_clock_%.tcl: $(BUILD)/final.odb scripts/clock_report.tcl scr
 	  scripts/clock_report.tcl > build/targets/clock_$*.log 2>&1 || { rm -f $@; tail -30 build/targets/clock_$*.log; exit 1; }
 
 # Committed copies of the abstract, the timing views and the register
-# arrival; sign-off holds the abstract and the views equal to the ones just
-# built
-.PHONY: hand-off
+# arrival, which sign-off holds equal to the ones just built, and the
+# datasheet's pin tables from the copy
+.PHONY: hand-off pin-tables
 
 hand-off: $(VIEWS) $(CLOCK_VIEWS)
 	mkdir -p views
 	cp $(BUILD)/views/zlbp.lef $(foreach corner,$(CORNERS),$(BUILD)/views/zlbp_$(corner).lib) $(CLOCK_VIEWS) views/
+	python3 scripts/pin_tables.py views/zlbp.lef doc/integration.rst
+
+pin-tables:
+	python3 scripts/pin_tables.py views/zlbp.lef doc/integration.rst
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -306,6 +310,15 @@ targets: $(VIEWS) $(CLOCK_VIEWS)
 edge-caps: $(VIEWS)
 	$(EDGE_CAPS)
 
+# Cells by unit in synthesis and after layout, and what layout added
+.PHONY: cell-count
+
+cell-count: $(BUILD)/final.odb
+	@mkdir -p build/cell_count
+	python3 scripts/cell_count.py --synth $(NETLIST) --routed $(BUILD)/final.v --def $(BUILD)/final.def \
+	  --detail 'g_lane[0].u_lane.u_ghost' > build/cell_count/report.txt || (tail -5 build/cell_count/report.txt; false)
+	@sed -n '3,8p' build/cell_count/report.txt
+
 # Boundary paths of the pair, flat against the macro's timing models, at
 # every corner; the report is build/correlate/report.txt
 correlate: $(PAIR)/final.gds
@@ -369,10 +382,21 @@ signoff: $(VIEWS) $(PAIR)/final.gds
 	exit $$status
 
 # ----------------------------------------------------------------------------
-# Picture of the routed layout
+# Pictures of the routed macro and the routed pair
 # ----------------------------------------------------------------------------
 
-.PHONY: picture
+.PHONY: picture pair-picture
 
+# The pair's picture draws each macro from the macro's own routed DEF
 picture: $(BUILD)/final.odb
-	DEF=$(BUILD)/final.def PICTURE=runs/layout.png QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash flow/picture.tcl
+	@mkdir -p build/pictures
+	DEF=$(BUILD)/final.def PICTURE=runs/layout.png klayout -zz -r flow/picture.py \
+	  > build/pictures/layout.log 2>&1 || (tail -20 build/pictures/layout.log; false)
+	@tail -1 build/pictures/layout.log
+
+pair-picture: $(PAIR)/final.def $(BUILD)/final.odb
+	@mkdir -p build/pictures
+	DEF=$(PAIR)/final.def BLOCK=zlbp BLOCK_DEF=$(BUILD)/final.def LEFS=$(PAIR)/zlbp_abstract.lef \
+	  PICTURE=runs/pair_layout.png klayout -zz -r flow/picture.py \
+	  > build/pictures/pair_layout.log 2>&1 || (tail -20 build/pictures/pair_layout.log; false)
+	@tail -1 build/pictures/pair_layout.log

@@ -220,3 +220,15 @@ The end-of-line markers, the slew into ``u_west/nbre_in[8]`` and the port budget
 The bridges moved no marker of sign-off's routing check, since none lies at the shared edge. On the bridged layout
 ``--only lvs,grid`` passed (LVS 7 of 7 items in 835 s, grid 7 of 7). DRC, slack, clocks and the level check were
 not run again; the route stage's own timing at SS, TT and FF is unchanged.
+
+10. Picture
+===========
+
+The routed pair on the views of commit c17a10b is drawn below (``make pair-picture``), each macro from its own
+routed DEF of that commit. Cell density runs from dark (under 40%) to light (88% and over), averaged over about
+8 um, with the SRAMs in orange and the pins in yellow, drawn 2 um deep so that their bands show. Wires and the
+power grid are left out.
+
+.. image:: pair_layout.png
+   :width: 330
+   :alt: routed zlbp_pair, two abutted macros
