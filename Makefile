@@ -120,7 +120,7 @@ $(BUILD)/views/zlbp_clock_%.tcl: $(BUILD)/final.odb scripts/clock_report.tcl scr
 # Committed copies of the abstract, the timing views and the register
 # arrival, which sign-off holds equal to the ones just built, and the
 # datasheet's pin tables from the copy
-.PHONY: hand-off pin-tables
+.PHONY: hand-off pin-tables pin-tables-check
 
 hand-off: $(VIEWS) $(CLOCK_VIEWS)
 	mkdir -p views
@@ -129,6 +129,9 @@ hand-off: $(VIEWS) $(CLOCK_VIEWS)
 
 pin-tables:
 	python3 scripts/pin_tables.py views/zlbp.lef doc/integration.rst
+
+pin-tables-check:
+	python3 scripts/pin_tables.py views/zlbp.lef doc/integration.rst --check
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -177,8 +180,8 @@ equiv: $(BUILD)/final.odb
 equiv-synth: $(NETLIST)
 	$(EQUIV_CHECK) $(NETLIST) $(BUILD)/synth/stages $(BUILD)/equiv_synth
 
-ci: model-check function pair-function xreset views check-route equiv scan-shift early check-floorplan \
-    pair pair-check pair-early
+ci: model-check function pair-function xreset views edge-caps pin-tables-check check-route equiv scan-shift early \
+    check-floorplan pair pair-check pair-early
 
 # ----------------------------------------------------------------------------
 # Pair of abutted macros: bench and cases

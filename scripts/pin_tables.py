@@ -64,14 +64,30 @@ def read_lef(path):
     return size, pins
 
 
-def edge_of(rect, size):
+def edges_touched(rect, size):
     x0, y0, x1, y1 = rect
     width, height = size
-    touches = [name for name, hit in (("west", x0 == 0), ("east", x1 == width), ("south", y0 == 0),
-                                       ("north", y1 == height)) if hit]
-    if len(touches) != 1:
-        raise Failure("pin shape %s touches %s of the outline" % (rect, " and ".join(touches) or "no edge"))
-    return touches[0]
+    return [name for name, hit in (("west", x0 == 0), ("east", x1 == width), ("south", y0 == 0),
+                                    ("north", y1 == height)) if hit]
+
+
+def edge_shapes(shapes, size):
+    """The one shape of each pin on the outline; a pin's other shapes are its own wire inside."""
+    found = {}
+    names = []
+    for pin, direction, layer, rect in shapes:
+        if pin not in found:
+            found[pin] = []
+            names.append(pin)
+        touches = edges_touched(rect, size)
+        if len(touches) > 1:
+            raise Failure("pin shape %s of %s touches %s of the outline" % (rect, pin, " and ".join(touches)))
+        if touches:
+            found[pin].append((pin, direction, layer, rect, touches[0]))
+    for pin in names:
+        if len(found[pin]) != 1:
+            raise Failure("%s has %d shapes on an edge of the outline, not one" % (pin, len(found[pin])))
+    return [found[pin][0] for pin in names]
 
 
 def split(pin):
@@ -177,8 +193,7 @@ def generate(lef):
     size, shapes = read_lef(lef)
     by_edge = {edge: [] for edge, axis in EDGES}
     depth = {}
-    for pin, direction, layer, rect in shapes:
-        edge = edge_of(rect, size)
+    for pin, direction, layer, rect, edge in edge_shapes(shapes, size):
         x0, y0, x1, y1 = rect
         along = (x0 + x1) / 2 if edge in ("south", "north") else (y0 + y1) / 2
         width = (x1 - x0) if edge in ("south", "north") else (y1 - y0)
