@@ -59,7 +59,28 @@ if {[llength $wired]} {
 # Touching pins alone give extraction nothing to annotate, so each abutted
 # net gets one segment on its pins' layer that covers both pin shapes
 # exactly. The path's ends are set in by half the width, because a routed
-# path extends that far past its end points.
+# path extends that far past its end points. A pin of the abstract also
+# holds the macro's own wire behind its box, so only the box on the shared
+# edge counts.
+proc edge_box {iterm edge side} {
+  set transform [[$iterm getInst] getTransform]
+  set found {}
+  foreach mpin [[$iterm getMTerm] getMPins] {
+    foreach box [$mpin getGeometry] {
+      set rect [odb::Rect]
+      $rect init [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+      $transform apply $rect
+      if {($side eq "west" && [$rect xMax] == $edge) || ($side eq "east" && [$rect xMin] == $edge)} {
+        lappend found $rect
+      }
+    }
+  }
+  if {[llength $found] != 1} {
+    error "pair_route: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] has [llength $found] shapes on the shared edge"
+  }
+  return [lindex $found 0]
+}
+
 foreach name $abutted {
   set net [$block findNet $name]
   set iterms [$net getITerms]
@@ -67,8 +88,9 @@ foreach name $abutted {
     error "pair_route: abutted net $name has [llength $iterms] pins"
   }
   lassign [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $iterms] west east
-  set west_box [$west getBBox]
-  set east_box [$east getBBox]
+  set edge [[[$west getInst] getBBox] xMax]
+  set west_box [edge_box $west $edge west]
+  set east_box [edge_box $east $edge east]
   set layer [[lindex [[lindex [[$west getMTerm] getMPins] 0] getGeometry] 0] getTechLayer]
   set width [$layer getWidth]
   if {[$west_box yMax] - [$west_box yMin] != $width} {
