@@ -76,27 +76,20 @@ if {abs($aspect - $target_aspect) > 0.1 * $target_aspect} {
 }
 
 set macros {}
-set cell_area 0.0
-set macro_area 0.0
 foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set box [$inst getBBox]
-  if {[$master isBlock]} {
+  if {[[$inst getMaster] isBlock]} {
     lappend macros $inst
-    set macro_area [expr {$macro_area + ([um [$box dx]] + 2 * $macro_halo) * ([um [$box dy]] + 2 * $macro_halo)}]
-  } else {
-    set cell_area [expr {$cell_area + [um [$box dx]] * [um [$box dy]]}]
   }
 }
-set free_area [expr {[um [$core dx]] * [um [$core dy]] - $macro_area}]
-set utilization [expr {$cell_area / $free_area}]
 
-# Taps, repair and the clock tree add to the floorplan's 66%. The die is too
-# large below the target, and crowded beyond ten points over it.
-if {$utilization < $target_utilization - 0.02 || $utilization > $target_utilization + 0.10} {
-  fail [format "utilization %.1f%% of the free core area, against 66%%" [expr {100 * $utilization}]]
+# Utilization and the SLVT share are counted once, by the target check, whose
+# band runs from two points under the floorplan's 66% to ten over it
+set failed [catch {exec python3 scripts/check_targets.py $env(DEF)} targets]
+puts $targets
+if {$failed} {
+  fail "the target check failed on $env(DEF)"
 }
-puts [format "outline %.2f x %.2f um (%.2f:1), utilization %.1f%%" $die_width $die_height $aspect [expr {100 * $utilization}]]
+puts [format "outline %.2f x %.2f um (%.2f:1)" $die_width $die_height $aspect]
 
 # ----------------------------------------------------------------------------
 # Macros: keep-outs, pin edges and channels

@@ -44,21 +44,23 @@ foreach port {rst_n cfg_rst_n} {
 }
 
 # ----------------------------------------------------------------------------
-# Edge input buffers
+# Input pin buffers
 # ----------------------------------------------------------------------------
 
-# Every neighbour and ring input drives one buffer placed at its pin, so that
-# the pin's capacitance in the timing views stays within the load that the
-# neighbour's outputs are timed with. Repair keeps them by dont_touch.
+# Every data input drives one buffer placed at its pin. At the west and east
+# edges that holds each pin's capacitance in the timing views within the load
+# that the neighbour's outputs are timed with, and at every input it puts the
+# register one gate from its pin, with the buffer's delay toward the input's
+# hold. Repair keeps them by dont_touch.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
-set edge_buffers 0
+set input_buffers 0
 foreach bterm [$block getBTerms] {
-  if {![regexp {^([a-z_]+)\[([0-9]+)\]$} [$bterm getName] -> group bit] || $group ni $edge_inputs} {
+  if {![regexp {^([a-z_]+)\[([0-9]+)\]$} [$bterm getName] -> group bit] || $group ni $buffered_inputs} {
     continue
   }
   set net_name [string map {[ \\[ ] \\]} [[$bterm getNet] getName]]
-  set buffer [insert_buffer -buffer_cell $edge_input_buffer -net [get_nets $net_name] \
+  set buffer [insert_buffer -buffer_cell $input_pin_buffer -net [get_nets $net_name] \
     -buffer_name ${group}_buffer_$bit -net_name ${group}_buffered_$bit]
   set_dont_touch $buffer
   set inst [sta::sta_to_db_inst $buffer]
@@ -69,9 +71,9 @@ foreach bterm [$block getBTerms] {
   set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - $height)}]
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
-  incr edge_buffers
+  incr input_buffers
 }
-puts "place: $edge_buffers edge input buffers at their pins"
+puts "place: $input_buffers input buffers at their pins"
 
 # ----------------------------------------------------------------------------
 # Repair and legalization
@@ -107,46 +109,8 @@ puts $report "setup wns [worst_slack -max]"
 puts $report "setup tns [total_negative_slack -max]"
 puts $report "hold wns [worst_slack -min]"
 
-# ----------------------------------------------------------------------------
-# Utilization and threshold voltages
-# ----------------------------------------------------------------------------
-
-# Counted as the floorplan check counts them: every standard cell, taps
-# included, over the core less the macros and their halos. SLVT is a share of
-# the logic cells, so taps are left out of the count.
-set block [ord::get_db_block]
-set dbu [$block getDefUnits]
-set cell_area 0.0
-set macro_area 0.0
-set cells 0
-set vt_cells [dict create R 0 L 0 SL 0]
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set box [$inst getBBox]
-  set width [expr {[$box dx] / double($dbu)}]
-  set height [expr {[$box dy] / double($dbu)}]
-  if {[$master isBlock]} {
-    set macro_area [expr {$macro_area + ($width + 2 * $macro_halo) * ($height + 2 * $macro_halo)}]
-    continue
-  }
-  set cell_area [expr {$cell_area + $width * $height}]
-  if {[string match TAPCELL* [$master getName]]} {
-    continue
-  }
-  incr cells
-  if {[regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] -> vt]} {
-    dict incr vt_cells $vt
-  }
-}
-set core [$block getCoreArea]
-set free_area [expr {[$core dx] * [$core dy] / double($dbu * $dbu) - $macro_area}]
-
-puts $report [format "utilization %.1f %%" [expr {100.0 * $cell_area / $free_area}]]
-puts $report "cells $cells"
-foreach vt {R L SL} {
-  set count [dict get $vt_cells $vt]
-  puts $report [format "%s cells %d %.1f %%" ${vt}VT $count [expr {100.0 * $count / $cells}]]
-}
+# Utilization and the SLVT share are counted by the project's target check
+# on the placed DEF, in the floorplan check
 close $report
 report_checks -path_delay max -group_path_count 5 > $out_dir/place_setup.txt
 report_checks -path_delay min -group_path_count 5 > $out_dir/place_hold.txt
