@@ -102,12 +102,18 @@ $(BUILD)/views/zlbp_%.lib: $(BUILD)/views/%.sum
 
 $(BUILD)/views/zlbp.lef: $(BUILD)/views/zlbp_ss.lib
 
-# The hand-off copies of the layout, netlist, parasitics and constraints
-$(BUILD)/views/zlbp.gds: $(BUILD)/final.odb
+# The hand-off copies of the layout, netlist and parasitics, and the
+# constraints of both modes. The kit has one set of extraction rules, so the
+# SPEF of every corner is the same extraction.
+$(BUILD)/views/zlbp.gds: $(BUILD)/final.odb flow/handoff_sdc.tcl
+	@mkdir -p $(@D)
 	cp $(BUILD)/final.gds $@
 	cp $(BUILD)/final.v $(BUILD)/views/zlbp.v
-	cp $(BUILD)/final.spef $(BUILD)/views/zlbp.spef
-	cp $(BUILD)/final.sdc $(BUILD)/views/zlbp.sdc
+	for corner in $(CORNERS); do cp $(BUILD)/final.spef $(BUILD)/views/zlbp_$$corner.spef; done
+	for mode in func shift; do \
+	  MODE=$$mode OUT_DIR=$(BUILD) THREADS=$(THREADS) $(PNR_RUN) flow/handoff_sdc.tcl > $(BUILD)/views/sdc_$$mode.log 2>&1 \
+	    || { rm -f $@; tail -20 $(BUILD)/views/sdc_$$mode.log; exit 1; }; \
+	done
 
 # Clock report of one corner, which also writes the register arrival that
 # the pair's constraints read beside the timing view
@@ -324,13 +330,13 @@ cell-count: $(BUILD)/final.odb
 
 # Boundary paths of the pair, flat against the macro's timing models, at
 # every corner; the report is build/correlate/report.txt
-correlate: $(PAIR)/final.gds
+correlate: $(PAIR)/final.gds $(PAIR_VIEWS)/zlbp.gds
 	@mkdir -p build/correlate
 	for corner in $(CORNERS); do \
-	  CORNER=$$corner VIEW=flat MACRO_NETLIST=$(BUILD)/final.v MACRO_SPEF=$(BUILD)/final.spef \
+	  CORNER=$$corner VIEW=flat MACRO_NETLIST=$(PAIR_VIEWS)/zlbp.v MACRO_SPEF=$(PAIR_VIEWS)/zlbp_$$corner.spef \
 	    PAIR_NETLIST=$(PAIR)/final.v PAIR_SPEF=$(PAIR)/spef/$$corner.spef OUT=build/correlate/flat_$$corner.tsv OUT_DIR=build/correlate \
 	    $(PNR_RUN) scripts/correlate.tcl > build/correlate/flat_$$corner.log 2>&1 || { tail -20 build/correlate/flat_$$corner.log; exit 1; }; \
-	  CORNER=$$corner VIEW=model MACRO_LEF=$(BUILD)/views/zlbp.lef MACRO_LIB=$(BUILD)/views/zlbp_$$corner.lib \
+	  CORNER=$$corner VIEW=model MACRO_LEF=$(PAIR_VIEWS)/zlbp.lef MACRO_LIB=$(PAIR_VIEWS)/zlbp_$$corner.lib \
 	    PAIR_NETLIST=$(PAIR)/final.v PAIR_SPEF=$(PAIR)/spef/$$corner.spef OUT=build/correlate/model_$$corner.tsv OUT_DIR=build/correlate \
 	    $(PNR_RUN) scripts/correlate.tcl > build/correlate/model_$$corner.log 2>&1 || { tail -20 build/correlate/model_$$corner.log; exit 1; }; \
 	done
@@ -339,10 +345,10 @@ correlate: $(PAIR)/final.gds
 
 # Flat timing of the pair, with the port budgets counted from the macros'
 # registers; the stand-in for the pair's slack in sign-off
-pair-budgets: $(PAIR)/final.gds
+pair-budgets: $(PAIR)/final.gds $(PAIR_VIEWS)/zlbp.gds
 	@mkdir -p build/budgets
 	status=0; for corner in $(CORNERS); do \
-	  CORNER=$$corner MACRO_NETLIST=$(BUILD)/final.v MACRO_SPEF=$(BUILD)/final.spef PAIR_NETLIST=$(PAIR)/final.v \
+	  CORNER=$$corner MACRO_NETLIST=$(PAIR_VIEWS)/zlbp.v MACRO_SPEF=$(PAIR_VIEWS)/zlbp_$$corner.spef PAIR_NETLIST=$(PAIR)/final.v \
 	    PAIR_SPEF=$(PAIR)/spef/$$corner.spef OUT_DIR=build/budgets $(PNR_RUN) scripts/pair_budgets.tcl \
 	    > build/budgets/$$corner.log 2>&1 || status=1; \
 	  echo "corner $$corner"; grep -E "^(setup|hold|arrival|FAIL|pair_budgets)" build/budgets/$$corner.log; \
