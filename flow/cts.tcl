@@ -91,10 +91,14 @@ puts "cts: $advanced SRAM clock gates moved up the tree by $sram_clock_levels le
 # Budgets at the ports count from the mean clock arrival. An input register
 # clocked at the mean misses hold by about the derate on the whole insertion
 # delay, and an output register clocked before it needs delay cells for the
-# outputs' hold, which then cost setup at the level above. Input registers
-# therefore move from their leaf to the net one level up, which passes the
-# leaf buffer by, and every run of output registers along an edge gets a
-# buffer of its own below its leaf.
+# outputs' hold, which then cost setup at the level above. Every run of input
+# registers along an edge therefore moves to a strong buffer of its own on the
+# net one level up its branch, which passes the slower leaf buffer by, and
+# every run of neighbour output registers to a buffer of its own below its
+# leaf. The point records have no hold budget past the clock, so their
+# registers stay where the tree put them. Taken straight onto the upper net,
+# the ADC registers came 38 ps ahead of the mean at SS, and the skew over all
+# registers then grew past its limit.
 proc port_flops {bterm} {
   set input [expr {[$bterm getIoType] eq "INPUT"}]
   set nets [list [$bterm getNet]]
@@ -147,13 +151,13 @@ proc leaf_nets {flops} {
   return $leaves
 }
 
-# Each run of at most port_clock_fanout output registers, in order along the
-# edge, moves to a new buffer driven by its leaf
+# Each run of at most port_clock_fanout registers, in order along the edge,
+# moves to a new buffer driven by net
 set port_branches {}
-proc hang_runs {net flops} {
-  global port_clock_buffer port_clock_fanout port_branches
+proc hang_runs {net flops buffer_cell} {
+  global port_clock_fanout port_branches
   set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster $port_clock_buffer]
+  set master [[ord::get_db] findMaster $buffer_cell]
   set flops [lsort -command {apply {{a b} {
     set pa [$a getLocation]
     set pb [$b getLocation]
@@ -191,21 +195,16 @@ dict for {leaf flops} [leaf_nets [group_flops $port_input_groups]] {
     puts "cts: port registers on $leaf stay there, since no buffer drives it"
     continue
   }
-  set upper_net [[[$buffer getInst] findITerm A] getNet]
-  foreach inst $flops {
-    set clock [$inst findITerm CLK]
-    $clock disconnect
-    $clock connect $upper_net
-  }
+  hang_runs [[[$buffer getInst] findITerm A] getNet] $flops $port_input_clock_buffer
   incr port_inputs [llength $flops]
   incr port_leaves
 }
 set port_outputs 0
 dict for {leaf flops} [leaf_nets [group_flops $port_output_groups]] {
-  hang_runs [$block findNet $leaf] $flops
+  hang_runs [$block findNet $leaf] $flops $port_output_clock_buffer
   incr port_outputs [llength $flops]
 }
-puts "cts: $port_inputs input port registers from $port_leaves leaves one level up, $port_outputs output port registers on [llength $port_branches] new buffers"
+puts "cts: $port_inputs input port registers from $port_leaves leaves one level up and $port_outputs output port registers below their leaves, on [llength $port_branches] new buffers"
 
 write_db $out_dir/cts_tree.odb
 
@@ -272,10 +271,13 @@ if {[info exists env(PNR_HOOKS)] && [file exists $env(PNR_HOOKS)/place_repair.tc
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 
-# Hold needs the platform's delay cells, which the general list leaves out
+# Hold needs the platform's delay cells, which the general list leaves out.
+# Placement's estimate of the tree misjudged port and scan paths by up to
+# 40 ps, and the cells then put in stayed through routing, so this repair
+# takes only the clear misses and the routes' estimate decides the rest.
 unset_dont_use $hold_cells
 estimate_parasitics -placement
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $cts_hold_margin
 detailed_placement
 set_dont_use $hold_cells
 check_placement

@@ -44,6 +44,7 @@ report_checks -path_delay min -group_path_count 10 -format end > $out_dir/eco_ho
 set mended 0
 if {$hold_before >= $eco_hold_margin} {
   file copy -force $out_dir/route.odb $out_dir/eco.odb
+  file mtime $out_dir/eco.odb [clock seconds]
 } else {
   remove_fillers
   set repair_setup_margin 0

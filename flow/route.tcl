@@ -42,6 +42,9 @@ if {[info exists env(PNR_HOOKS)] && [file exists $env(PNR_HOOKS)/place_repair.tc
 }
 repair_design
 repair_timing -setup -setup_margin $route_setup_margin
+# Hold on global routes takes only clear misses, as the estimate of the
+# tree still misjudges short paths, and the repair on extracted wires below
+# decides the rest
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $hold_cells

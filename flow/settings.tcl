@@ -66,8 +66,8 @@ set place_density       0.72
 set timing_derate       0.05
 set setup_margin        15
 set port_buffer         BUFx2_ASAP7_75t_R
-set edge_inputs         {nbrw_in nbre_in ring_in}
-set edge_input_buffer   BUFx4_ASAP7_75t_R
+set buffered_inputs     {adc_i adc_q adc_start adc_steer nbrw_in nbre_in ring_in}
+set input_pin_buffer    BUFx4_ASAP7_75t_R
 
 # ----------------------------------------------------------------------------
 # Clock tree
@@ -80,12 +80,14 @@ set clock_buffers       {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t
 set clock_gate_flavour  SL
 set sram_clock_levels   1
 set port_input_groups   {adc_i adc_q adc_start adc_steer nbrw_in nbre_in}
-set port_output_groups  {nbrw_out nbre_out pt_valid pt_data}
-set port_clock_buffer   BUFx4f_ASAP7_75t_SL
+set port_output_groups  {nbrw_out nbre_out}
+set port_input_clock_buffer  BUFx12f_ASAP7_75t_SL
+set port_output_clock_buffer BUFx6f_ASAP7_75t_SL
 set port_clock_fanout   12
 set clock_max_skew      40
 set clock_max_slew      60
-set hold_margin         10
+set cts_hold_margin     -10
+set hold_margin         -5
 set hold_cells          {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # ----------------------------------------------------------------------------
