@@ -11,8 +11,8 @@ SDC     = constraints/zlbp_common.sdc constraints/zlbp_flow.sdc constraints/zlbp
 NETLIST = $(BUILD)/synth/$(TOP).v
 
 FLOOR_SCRIPTS = flow/setup.tcl flow/settings.tcl flow/floorplan.tcl flow/pdn.tcl flow/pins.tcl flow/scan.tcl
-PLACE_SCRIPTS = flow/setup.tcl flow/settings.tcl flow/place.tcl flow/scan.tcl
-CTS_SCRIPTS   = flow/setup.tcl flow/settings.tcl flow/cts.tcl
+PLACE_SCRIPTS = flow/setup.tcl flow/settings.tcl flow/place.tcl flow/ports.tcl flow/scan.tcl
+CTS_SCRIPTS   = flow/setup.tcl flow/settings.tcl flow/cts.tcl flow/ports.tcl
 ROUTE_SCRIPTS = flow/setup.tcl flow/settings.tcl flow/route.tcl
 ECO_SCRIPTS   = flow/setup.tcl flow/settings.tcl flow/eco.tcl
 FINAL_SCRIPTS = flow/setup.tcl flow/settings.tcl flow/final.tcl

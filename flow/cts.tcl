@@ -4,6 +4,7 @@
 
 set flow_corners {ss ff}
 source flow/setup.tcl
+source flow/ports.tcl
 
 read_db $out_dir/place.odb
 read_sdc constraints/zlbp_flow.sdc
@@ -99,49 +100,6 @@ puts "cts: $advanced SRAM clock gates moved up the tree by $sram_clock_levels le
 # registers stay where the tree put them. Taken straight onto the upper net,
 # the ADC registers came 38 ps ahead of the mean at SS, and the skew over all
 # registers then grew past its limit.
-proc port_flops {bterm} {
-  set input [expr {[$bterm getIoType] eq "INPUT"}]
-  set nets [list [$bterm getNet]]
-  set found {}
-  for {set index 0} {$index < [llength $nets]} {incr index} {
-    set net [lindex $nets $index]
-    if {$net eq "NULL"} {
-      continue
-    }
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      set pin [[$iterm getMTerm] getName]
-      if {$input && [$iterm isInputSignal]} {
-        if {[regexp {^(SDF|DFF)} $master] && $pin eq "D"} {
-          lappend found $inst
-        } elseif {[regexp {^(BUF|INV|HB)} $master]} {
-          lappend nets [[$inst findITerm Y] getNet]
-        }
-      } elseif {!$input && [$iterm isOutputSignal]} {
-        if {[regexp {^(SDF|DFF)} $master]} {
-          lappend found $inst
-        } elseif {[regexp {^(BUF|INV|HB)} $master]} {
-          lappend nets [[$inst findITerm A] getNet]
-        }
-      }
-    }
-  }
-  return $found
-}
-
-proc group_flops {groups} {
-  set flops {}
-  foreach bterm [[ord::get_db_block] getBTerms] {
-    if {[regexp {^([a-z_]+)\[} [$bterm getName] -> group] && $group in $groups} {
-      foreach inst [port_flops $bterm] {
-        dict set flops [$inst getName] $inst
-      }
-    }
-  }
-  return [dict values $flops]
-}
-
 proc leaf_nets {flops} {
   set leaves {}
   foreach inst $flops {

@@ -3,6 +3,7 @@
 # ============================================================================
 
 source flow/setup.tcl
+source flow/ports.tcl
 
 read_db $out_dir/floorplan.odb
 read_sdc constraints/zlbp_func.sdc
@@ -55,6 +56,7 @@ foreach port {rst_n cfg_rst_n} {
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set input_buffers 0
+set pin_buffers {}
 foreach bterm [$block getBTerms] {
   if {![regexp {^([a-z_]+)\[([0-9]+)\]$} [$bterm getName] -> group bit] || $group ni $buffered_inputs} {
     continue
@@ -64,6 +66,7 @@ foreach bterm [$block getBTerms] {
     -buffer_name ${group}_buffer_$bit -net_name ${group}_buffered_$bit]
   set_dont_touch $buffer
   set inst [sta::sta_to_db_inst $buffer]
+  dict set ::pin_buffers [$inst getName] 1
   set pin [$bterm getBBox]
   set width [[$inst getMaster] getWidth]
   set height [[$inst getMaster] getHeight]
@@ -74,6 +77,40 @@ foreach bterm [$block getBTerms] {
   incr input_buffers
 }
 puts "place: $input_buffers input buffers at their pins"
+
+# ----------------------------------------------------------------------------
+# Port registers at their pins
+# ----------------------------------------------------------------------------
+
+# Global placement draws a port register toward its logic: on the routed
+# macro of commit 7d13cad the point record registers lay 71 um from their
+# pins on the median and up to 120 um, and the wire then sets the slew and
+# delay that the level above sees at the pin. Each register that serves one
+# port, with the gates between, moves to its pin, and legalization and
+# repair follow.
+set near_pins 0
+foreach bterm [$block getBTerms] {
+  if {![regexp {^([a-z_]+)\[} [$bterm getName] -> group] || $group ni $placed_port_groups} {
+    continue
+  }
+  lassign [port_cells $bterm] flops gates
+  if {[llength $flops] != 1} {
+    continue
+  }
+  set pin [$bterm getBBox]
+  foreach inst [concat $flops $gates] {
+    if {[dict exists $::pin_buffers [$inst getName]]} {
+      continue
+    }
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    set x [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - $width)}]
+    set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - $height)}]
+    $inst setLocation $x $y
+  }
+  incr near_pins
+}
+puts "place: the registers of $near_pins ports moved to their pins"
 
 # ----------------------------------------------------------------------------
 # Repair and legalization

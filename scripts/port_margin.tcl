@@ -5,9 +5,11 @@
 source flow/settings.tcl
 source scripts/read_corner.tcl
 
-# A port buffer of the level above and its edge wire took 53 to 67 ps at SS
-# in flat timing of the pair, so each group keeps this much setup slack
-set margin 75
+# The slack of each group is the margin that the macro leaves to the level
+# above for its port buffers and edge wire. Whether that margin serves is
+# judged where those are, in flat timing of the pair (pair_budgets.tcl); here
+# every group must meet its budget, and MARGIN can ask for more.
+set margin 0
 if {[info exists env(MARGIN)]} {
   set margin $env(MARGIN)
 }
@@ -24,7 +26,7 @@ set groups {
 }
 
 set failures 0
-puts "port_margin: corner $corner, $env(ODB), $env(SPEF), setup margin $margin ps"
+puts "port_margin: corner $corner, $env(ODB), $env(SPEF), setup asked $margin ps"
 puts [format "%-12s %4s %6s %12s %12s" group side ports "setup (ps)" "hold (ps)"]
 foreach {group side} $groups {
   set setup ""
@@ -49,7 +51,7 @@ foreach {group side} $groups {
     continue
   }
   set verdict ""
-  if {$corner eq "ss" && $setup < $margin} {
+  if {$setup < $margin} {
     set verdict "  FAIL setup under $margin"
     incr failures
   }
