@@ -87,7 +87,8 @@ puts "place: $input_buffers input buffers at their pins"
 # pins on the median and up to 120 um, and the wire then sets the slew and
 # delay that the level above sees at the pin. Each register that serves one
 # port, with the gates between, moves to its pin, and legalization and
-# repair follow.
+# repair follow. An output register takes a stronger flip-flop, whose
+# clock-to-output set the last 4 ps of the pair's output setup at SS.
 set near_pins 0
 foreach bterm [$block getBTerms] {
   if {![regexp {^([a-z_]+)\[} [$bterm getName] -> group] || $group ni $placed_port_groups} {
@@ -96,6 +97,9 @@ foreach bterm [$block getBTerms] {
   lassign [port_cells $bterm] flops gates
   if {[llength $flops] != 1} {
     continue
+  }
+  if {[$bterm getIoType] eq "OUTPUT" && [regexp {^SDFHx[12]_} [[[lindex $flops 0] getMaster] getName]]} {
+    [lindex $flops 0] swapMaster [[ord::get_db] findMaster $port_output_register]
   }
   set pin [$bterm getBBox]
   foreach inst [concat $flops $gates] {

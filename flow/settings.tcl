@@ -68,6 +68,7 @@ set setup_margin        15
 set port_buffer         BUFx2_ASAP7_75t_R
 set buffered_inputs     {adc_i adc_q adc_start adc_steer nbrw_in nbre_in ring_in}
 set input_pin_buffer    BUFx4_ASAP7_75t_R
+set port_output_register SDFHx3_ASAP7_75t_R
 set placed_port_groups  {adc_i adc_q adc_start adc_steer nbrw_in nbre_in nbrw_out nbre_out pt_valid pt_data ring_in ring_out}
 
 # ----------------------------------------------------------------------------
