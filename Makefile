@@ -187,7 +187,7 @@ equiv-synth: $(NETLIST)
 	$(EQUIV_CHECK) $(NETLIST) $(BUILD)/synth/stages $(BUILD)/equiv_synth
 
 ci: model-check function pair-function xreset views edge-caps pin-tables-check check-route equiv scan-shift early \
-    check-floorplan pair pair-check pair-early
+    check-floorplan pair pair-check pair-budgets pair-early
 
 # ----------------------------------------------------------------------------
 # Pair of abutted macros: bench and cases
@@ -272,14 +272,15 @@ $(PAIR)/final.gds: $(PAIR)/gds.sum
 	DEF=$(PAIR)/final.def GDS=$@ CELL_GDS="$(PAIR_GDS_CELLS)" LEFS="$(PAIR_VIEWS)/zlbp.lef" ALLOW_EMPTY="$(PAIR_ALLOW_EMPTY)" \
 	  klayout -zz -r flow/pair_gds.py > $(PAIR)/gds.log 2>&1 || (rm -f $<; tail -20 $(PAIR)/gds.log; false)
 
-# Router markers fail; negative slack fails unless signoff/pending lists it
+# Router markers fail. The pair's stages load three corners in one session,
+# where one clock latency can't serve them all, so their own report counts
+# the port budgets from the clk pin and is printed only. The pair's slack is
+# judged by flat timing from the macros' registers (pair-budgets), which
+# fails on negative slack that signoff/pending does not list.
 pair-check: $(PAIR)/final.gds
 	@cat $(PAIR)/route_timing.txt
 	@markers=$$(awk '/^router markers/ {print $$3}' $(PAIR)/route_timing.txt); \
 	  test "$$markers" = 0 || { echo "pair: '$$markers' router markers"; exit 1; }
-	@if awk '/ wns / && $$4 < 0 {late = 1} END {exit !late}' $(PAIR)/route_timing.txt; then \
-	  grep -q "^zlbp_pair:slack" signoff/pending || { echo "pair: negative slack that signoff/pending does not list"; exit 1; }; \
-	fi
 
 pair-early: $(PAIR)/place.odb
 	signoff run signoff/zlbp_pair.toml --early $(PAIR)/place.def -D zlbp_views=$(PAIR_VIEWS) --out $(PAIR)/early -j 2
@@ -352,7 +353,10 @@ pair-budgets: $(PAIR)/final.gds $(PAIR_VIEWS)/zlbp.gds
 	    PAIR_SPEF=$(PAIR)/spef/$$corner.spef OUT_DIR=build/budgets $(PNR_RUN) scripts/pair_budgets.tcl \
 	    > build/budgets/$$corner.log 2>&1 || status=1; \
 	  echo "corner $$corner"; grep -E "^(setup|hold|arrival|FAIL|pair_budgets)" build/budgets/$$corner.log; \
-	done; exit $$status
+	done; \
+	if [ $$status -ne 0 ] && grep -q "^zlbp_pair:slack" signoff/pending; then \
+	  echo "pair-budgets: the misses above are listed in signoff/pending"; status=0; \
+	fi; exit $$status
 
 # ----------------------------------------------------------------------------
 # Scan shift through every chain of the routed netlist

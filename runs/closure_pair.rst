@@ -1,0 +1,89 @@
+===============================
+Closure of the Pair zlbp_pair
+===============================
+
+.. ============================================================================
+.. closure_pair.rst : the pair's sign-off failures, class by class
+.. ============================================================================
+
+1. Runs
+=======
+
+The whole sign-off run of the pair on commit 99cbecf failed crossings, parasitics, electrical, power and routing,
+and its slack stood on a 'tool:' row. Each class was closed at its cause and checked by partial sign-off runs in
+output folders of their own. The pair's figures below come from the pair laid out on the views of commit 3a1f21e
+(committed in f17b4c5), unless a row names another commit.
+
+==================  ================================================  ================================================
+Class               Cause                                             Fix
+==================  ================================================  ================================================
+crossings           the reset pins reach both macros' reset pins,     [[crossing]] entries of the scheme ``other``,
+                    4 unlisted in each mode                           resting on the macro's own run (637ad69)
+parasitics          the 105 abutted nets touch at the shared edge     one segment on each net's layer over both pin
+                    and carry no wire                                 boxes, written by the route stage (ebcc29a)
+electrical          slew 356 ps at ``u_west/nbre_in[8]``: the         a buffer at every data input pin of the macro,
+                    neighbour's input pin loaded 15.3 fF              so each edge input loads at most 0.93 fF
+power, ir           the pair's workload ran the ring clock at 1 ns    the workload generated with the ring at 10 ns
+                                                                      (285a97c)
+routing             848 end-of-line markers: the abstract gave each   the views stage takes each pin's own wire into
+                    pin's own wire as an obstruction                  the pin (runs/abstract_pins.rst)
+slack               budgets counted from the pair's clock pin         budgets against virtual clocks that carry the
+                                                                      macros' register arrival
+                                                                      (runs/timing_handoff.rst); output setup then
+                                                                      missed by 20.7 ps, closed in the macro
+                                                                      (runs/closure_macro.rst, section 4)
+==================  ================================================  ================================================
+
+2. Slack
+========
+
+With the budgets counted from the macros' registers, sign-off's slack check of the pair missed output setup at SS,
+first by 20.7 ps at ``nbrw_out[21]`` (views of c17a10b), then by 4.0 ps at ``nbre_out[35]`` (views of 795842f):
+
+.. code-block:: text
+
+   fail output_setup/func/SS: -0.004031 ns (at least 0), u_east/nbre_out[35] to nbre_out[35];
+        1 of 437 endpoints miss, by 0.004031 ns in all
+
+With the stronger output flip-flops of commit 3a1f21e the slack and electrical checks of the pair pass:
+
+.. code-block:: text
+
+   signoff run signoff/zlbp_pair.toml --only slack,electrical -D zlbp_views=build/zlbp/views --out build/so_pair9
+   slack        36 of 37 items passed (the 37th: the pending row, under which nothing failed)
+   electrical   13 of 14 items passed (the 14th: the pending row, under which nothing failed)
+
+Both rows left signoff/pending. Flat timing of the two macros with their routed netlists and SPEF (make
+pair-budgets) is listed below, in ps.
+
+======  ============  =============  ============  ============  =============
+Corner  Setup inputs  Setup outputs  Setup across  Hold inputs   Hold outputs
+======  ============  =============  ============  ============  =============
+SS      +21.00        +8.66          +233.41       +81.75        +91.92
+TT      +119.42       +104.80        +381.11       +55.53        +51.37
+FF      +175.31       +158.11        +459.83       +34.77        +21.38
+======  ============  =============  ============  ============  =============
+
+3. The Pair from the Hand-off Views Alone
+=========================================
+
+The 14 hand-off files of the macro (LEF, Liberty and SPEF at each corner, GDS, netlist, constraints of both modes
+and the register arrival of each corner) were copied into a folder of their own, and the pair was built from
+them with a macro build folder that does not exist:
+
+.. code-block:: text
+
+   make pair pair-check pair-budgets correlate PAIR=build/pair_handoff \
+     PAIR_VIEWS=/var/cache/zlbp/handoff_only BUILD=build/no_macro_build
+
+Synthesis, floorplan, placement, tree, routing with 0 router markers, the GDS merge, the flat budgets above and
+the correlation all ran; no file of the macro's build was read. The correlation of the Liberty views against flat
+timing gave at most 7.24 ps at SS, 6.30 at TT and 4.66 at FF, on 1,928 boundary paths a corner, against 15 ps.
+
+4. Not Done or Not Checked
+==========================
+
+- The reset crossings into the macros are listed with a reason and not verified at the pair.
+- The pair's drop of 0.253% is that of its own cells, because its supply pins lie on the macros' M9 pins.
+- The pair's own route report counts the budgets from the clk pin, because its stages load three corners in one
+  session, and is printed only; ``make pair-budgets`` judges the pair's slack in CI.
