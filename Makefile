@@ -217,7 +217,8 @@ PAIR_VIEWS ?= $(BUILD)/views
 PAIR_RTL    = rtl/zlbp_pair.v
 PAIR_SDC   ?= constraints/zlbp_pair_func.sdc
 PAIR_SETUP  = flow/pair_setup.tcl flow/pair_settings.tcl
-PAIR_VIEW_FILES = $(PAIR_VIEWS)/zlbp.lef $(PAIR_VIEWS)/zlbp_ss.lib $(PAIR_VIEWS)/zlbp_tt.lib $(PAIR_VIEWS)/zlbp_ff.lib
+PAIR_VIEW_FILES = $(PAIR_VIEWS)/zlbp.lef $(PAIR_VIEWS)/zlbp_ss.lib $(PAIR_VIEWS)/zlbp_tt.lib $(PAIR_VIEWS)/zlbp_ff.lib \
+                  $(foreach corner,$(CORNERS),$(PAIR_VIEWS)/zlbp_clock_$(corner).tcl)
 PAIR_CELL_GDS   = $(wildcard $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_*_220121a.gds)
 PAIR_SRAM_LEFS  = $(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_128x64 fakeram7_256x32 fakeregfile_64x64,$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
 PAIR_GDS_CELLS  = $(PAIR_CELL_GDS) $(PAIR_VIEWS)/zlbp.gds

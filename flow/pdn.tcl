@@ -21,6 +21,10 @@ add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_connect -grid core -layers {M1 M2}
 
+# The rails of a row that ends at a macro's halo are fed only from the M5
+# straps. At a pitch of 10.8 um a rail ran up to 10 um from the nearest one,
+# and a clock buffer at that end dropped VSS by 2.75%; at 5.4 um no rail end
+# lies more than 5.4 um from a strap.
 add_pdn_stripe -grid core -layer M5 -width $strap_m5_width -pitch $strap_m5_pitch -offset 1.5
 add_pdn_stripe -grid core -layer M6 -width $strap_m6_width -pitch $strap_m6_pitch -offset 1.5
 add_pdn_connect -grid core -layers {M2 M5}

@@ -33,7 +33,7 @@ set pin_depth           0.24
 
 set rail_width          0.018
 set strap_m5_width      0.12
-set strap_m5_pitch      10.8
+set strap_m5_pitch      5.4
 set strap_m6_width      0.288
 set strap_m6_pitch      10.8
 set strap_m7_width      0.544
