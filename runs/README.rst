@@ -183,3 +183,43 @@ beside this file under the run's name.
      - no new layout
      - not recorded
      - 35 of 36 slack items met; flat budgets -9.9 ps at SS outputs; correlation within 7.3 ps
+   * - closure_macro (sections 2 to 5)
+     - 795842f
+     - routed macro, port registers at their pins and on branches of their own
+     - +22.5 (route stage)
+     - 0
+     - +10.5 (FF, route stage)
+     - none
+     - 0
+     - not recorded
+     - pair flat budgets met at SS (+23.6 / +2.3 ps); pair's sign-off slack -4.0 ps at ``nbre_out[35]``
+   * - closure_macro (section 4)
+     - 3a1f21e
+     - routed macro, stronger output flip-flops
+     - +12.7 (route stage)
+     - 0
+     - +9.6 (FF, route stage)
+     - none
+     - 0
+     - not recorded
+     - pair's sign-off slack and electrical met; flat budgets +21.0 / +8.7 ps at SS
+   * - signoff_whole (section 5)
+     - f17b4c5
+     - sixth whole sign-off of the macro
+     - +22.0
+     - 0
+     - +9.3 (FF)
+     - none
+     - 0
+     - 21,683
+     - SIGNOFF FAIL on the drop alone: VSS 2.75% at a rail end 10 um from the nearest M5 strap
+   * - signoff_whole (section 6)
+     - 5b5676c
+     - seventh whole sign-off of the macro, M5 straps at 5.4 um
+     - +22.8
+     - 0
+     - +8.4 (FF)
+     - none
+     - 0
+     - 21,677
+     - SIGNOFF PASS, 29 checks; drop 1.12% VDD, 1.49% VSS; power 70.3 mW; pair's sign-off slack -7.5 ps at SS

@@ -10,10 +10,11 @@ Closure of the Macro zlbp
 =======
 
 The fifth whole sign-off run of commit c17a10b failed one check, slack, on one hold end at FF. The layout was then
-changed in five steps, each taken through the whole flow on 4 threads and judged by the project's own reports and by
-sign-off's slack, clocks and electrical checks in output folders of their own. The figures of the final layout
-come from commit 3a1f21e, whose views were committed in f17b4c5. The layout tool's run of a whole flow took about
-five minutes.
+changed in several steps, each taken through the whole flow on 4 threads and judged by the project's own reports
+and by sign-off's slack, clocks and electrical checks in output folders of their own. The sixth whole run, on
+commit f17b4c5, passed every check but the static drop (section 6), and the grid was mended in commit 5b5676c,
+the final layout, whose own figures are given below where they differ. The layout tool's run of a whole flow took
+about five minutes.
 
 2. Hold at FF on a Scan Input
 =============================
@@ -53,7 +54,7 @@ unchanged where nothing misses.
 =======================================  ==================  ==================
 Figure                                   c17a10b             3a1f21e
 =======================================  ==================  ==================
-Hold at FF, sign-off                     -0.14 ps            see section 7
+Hold at FF, sign-off                     -0.14 ps            +9.3 ps (f17b4c5)
 Hold at FF, route stage                  +8.1 ps             +9.6 ps
 Hold at FF alone, ECO stage              not run             +9.64 ps, nothing mended
 Setup at SS, route stage                 +27.9 ps (sign-off) +12.7 ps
@@ -80,7 +81,8 @@ the same with a buffer at every data input, outputs on BUFx6f   -37.8 to -11.8  
 inputs on BUFx12f one level up                                  -19.0 to +4.2          +3.7 to +29.3          48.2 ps
 point records left on the tree                                  -18.9 to +5.8          +6.8 to +27.7          46.6 ps
 port registers moved to their pins                              -19.8 to +6.6          +2.2 to +23.4          44.3 ps
-stronger output flip-flops (final, 3a1f21e)                     -24.7 to -0.1          +2.2 to +28.5          53.2 ps
+stronger output flip-flops (3a1f21e)                            -24.7 to -0.1          +2.2 to +28.5          53.2 ps
+M5 straps at half the pitch (final, 5b5676c)                    -24.2 to +0.4          +1.8 to +29.8          54.0 ps
 ==============================================================  =====================  =====================  ========
 
 The specification allows registers on port paths 5% of the period (34.7 ps) from the mean at every corner, and
@@ -103,7 +105,7 @@ scan_in        28 (up to 4)           42 (up to 4)
 =============  =====================  =====================
 
 At FF the west and east input registers now come 2.9 ps before the earliest output register, at SS 4.3 ps before
-(own clock report, commit 3a1f21e), so the plan's rule holds. That inputs need no delay cell is not met.
+(own clock report, commit 3a1f21e; 2.4 ps at SS on 5b5676c), so the plan's rule holds. That inputs need no delay cell is not met.
 
 4. Margin for the Level Above
 =============================
@@ -114,26 +116,31 @@ every register that serves one port, with the gates between it and its pin, move
 registers had lain 71 um from their pins on the median and up to 120 um, and now lie 3.1 um away on the median
 (flow/place.tcl). Every output port register takes SDFHx3, whose clock-to-output set the last 4 ps of the pair's
 output setup on the views. The margin that each port group leaves to the level above is its setup slack at SS
-(scripts/port_margin.tcl, commit 3a1f21e):
+(scripts/port_margin.tcl, commit 5b5676c):
 
 ==============  ==========  =============  ============
 Port group      Direction   Setup at SS    Hold at SS
 ==============  ==========  =============  ============
-adc_i           in          142.4 ps       76.1 ps
-adc_q           in          142.0 ps       73.7 ps
-adc_start       in          119.3 ps       70.5 ps
-adc_steer       in          123.5 ps       72.8 ps
-nbrw_in         in          69.3 ps        61.8 ps
-nbre_in         in          79.7 ps        64.6 ps
-nbrw_out        out         47.9 ps        92.0 ps
-nbre_out        out         56.2 ps        92.4 ps
-pt_valid        out         106.7 ps       78.3 ps
-pt_data         out         53.7 ps        68.8 ps
+adc_i           in          150.6 ps       74.6 ps
+adc_q           in          148.1 ps       72.7 ps
+adc_start       in          173.7 ps       67.8 ps
+adc_steer       in          149.5 ps       71.1 ps
+nbrw_in         in          73.5 ps        59.5 ps
+nbre_in         in          83.4 ps        63.6 ps
+nbrw_out        out         38.3 ps        97.5 ps
+nbre_out        out         55.0 ps        83.8 ps
+pt_valid        out         80.1 ps        90.1 ps
+pt_data         out         39.5 ps        71.4 ps
 ==============  ==========  =============  ============
 
-The pair's port buffers and edge wire took 51 to 94 ps at SS on these paths. Flat timing of the pair now meets
-setup at SS by +21.0 ps at the inputs and +8.7 ps at the outputs, and every figure at TT and FF (make pair-budgets,
-commit 3a1f21e). The port group check was seen to fail with MARGIN=50 at nbre_out (37.8 ps on commit 795842f).
+The pair's port buffers and edge wire took 51 to 94 ps at SS on these paths. Flat timing of the pair meets setup
+at SS by +21.0 ps at the inputs and +8.7 ps at the outputs on commit 3a1f21e, and by +23.7 and +3.5 ps on commit
+5b5676c, and every figure at TT and FF (make pair-budgets). Sign-off's slack check of the pair on the views met
+every item on 3a1f21e and misses output setup at SS by 7.5 ps on 5b5676c (runs/closure_pair.rst). On that path
+the output register is SDFHx1, which repair chose in place of the SDFHx3 given at placement, and a delay cell
+of 78 ps at SS sits between its inverter and the pin, where hold at FF alone would be met by 15.5 ps without it.
+Keeping the SDFHx3 by dont_touch (lifted for the tree) was tried and made the pair miss by 56 ps, so it was
+left out. The port group check was seen to fail with MARGIN=50 at nbre_out (37.8 ps on commit 795842f).
 
 5. Edge Drive
 =============
@@ -144,7 +151,25 @@ input now drives a BUFx4 placed at its pin (flow/place.tcl). The edge inputs loa
 (scripts/check_edge_caps.py, 0 of 105 over 4 fF at SS, TT and FF), and sign-off's electrical check of the pair
 passes on the new views.
 
-6. Not Done or Not Checked
+6. Static Drop
+==============
+
+The sixth whole run (commit f17b4c5) passed 29 checks and failed the drop on VSS:
+
+.. code-block:: text
+
+   fail drop/VSS: 2.7529 % (at most 2), 19.3 mV at clkbuf_leaf_2_clk (58.806, 158.22)
+
+The eleven points over 2% lie on one VSS rail from x = 58.27 to 61.02 um, at the west end of a row that starts at
+the halo of the lane 0 spectrum buffer's SRAM. The core grid's M5 straps at 10.8 um pitch stop at the macro's
+halo, so that rail's nearest strap stood 10 um east, and a clock buffer at its end drew its current along the
+M1 and M2 rails alone. Earlier layouts had no strong cell there. The M5 pitch was halved to 5.4 um (commit
+5b5676c). The layout's own drop analysis (analyze_power_grid at TT with one input activity, which gives 6 times
+the workload's power) read 16.7% on VSS before and 8.0% after, and 9.7% on VDD after; scaled to the workload's
+power that is about 2.8% and 1.3%, in line with sign-off's 2.75% before. Sign-off's figure on 5b5676c is in the
+runs table.
+
+7. Not Done or Not Checked
 ==========================
 
 - Inputs keep two or three delay cells each (section 3).

@@ -53,8 +53,18 @@ With the stronger output flip-flops of commit 3a1f21e the slack and electrical c
    slack        36 of 37 items passed (the 37th: the pending row, under which nothing failed)
    electrical   13 of 14 items passed (the 14th: the pending row, under which nothing failed)
 
-Both rows left signoff/pending. Flat timing of the two macros with their routed netlists and SPEF (make
-pair-budgets) is listed below, in ps.
+Both rows left signoff/pending. The grid change of commit 5b5676c moved the layout, and on its views the slack
+check misses again:
+
+.. code-block:: text
+
+   fail output_setup/func/SS: -0.007499 ns (at least 0), u_west/nbrw_out[33] to nbrw_out[33];
+        3 of 437 endpoints miss, by 0.01711 ns in all
+
+The macro's side of that path is described in runs/closure_macro.rst, section 4; the row is back in
+signoff/pending with its figure. Flat timing of the two macros with their routed netlists and SPEF (make
+pair-budgets) is listed below, in ps, on the views of commit 3a1f21e, and meets setup at SS on 5b5676c by
++23.7 ps at the inputs and +3.5 ps at the outputs.
 
 ======  ============  =============  ============  ============  =============
 Corner  Setup inputs  Setup outputs  Setup across  Hold inputs   Hold outputs

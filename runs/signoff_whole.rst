@@ -154,3 +154,40 @@ The miss is the path from the scan input pin to the first flip-flop of chain 1, 
 the pin in both modes. The layout's own extraction gave every hold end +8.1 ps or more, so the two extractions
 differ by more than that on this short path. It is listed in signoff/pending; a delay cell on the input, placed
 and routed by a scripted ECO on the routed database, is the fix for the next pass.
+
+5. Sixth Run (commit f17b4c5)
+=============================
+
+The sixth run judged the layout with buffered data inputs, port registers at their pins and on clock branches of
+their own, extraction with the cuts' resistance, the hold ECO stage at FF alone and the abstract with the pins'
+own wire. Every check passed but one:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 1157 s
+   PASS  clocks       16 of 16 items passed, 2127 s
+   FAIL  ir           1 of 2 items passed, 2404 s
+           fail drop/VSS: 2.7529 % (at most 2), 19.3 mV at clkbuf_leaf_2_clk (58.806, 158.22)
+   PASS  drc          3 of 3 items passed, 3283 s
+   PASS  mutants      2 of 2 items passed, 3487 s
+   SIGNOFF FAIL zlbp (not signed off): 29 passed; failed: ir
+
+The hold miss of the fifth run is gone (hold +9.3 ps at FF). The drop's cause and fix are in the record Closure of
+the Macro zlbp, section 6.
+
+6. Seventh Run (commit 5b5676c)
+===============================
+
+With the M5 straps at 5.4 um the seventh run passed every check. It was started with ``--record``, which wrote
+its figures to runs/signoff.csv.
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed, 1217 s        (VDD 1.12%, VSS 1.49%)
+   PASS  slack        36 of 36 items passed, 625 s
+   PASS  drc          3 of 3 items passed, 2998 s
+   PASS  mutants      2 of 2 items passed, 3248 s
+   figures: ... power_mw=70.31 period_ns=0.6944 setup_slack_ns=0.022756 hold_slack_ns=0.00837 ...
+   SIGNOFF PASS zlbp: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+The run took 54 minutes with 4 cores.
