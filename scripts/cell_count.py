@@ -33,10 +33,12 @@ ADDED_KINDS = [
     (r"(clkbuf|clkload)_", "clock tree"),
     (r"scan_en_buffer_", "scan enable tree"),
     (r"(cfg_)?rst_n_buffer\d", "reset pin buffers"),
+    (r"(adc_[a-z]+|nbr[we]_in|ring_in)_buffer_\d", "input pin buffers"),
+    (r"port_clock_\d", "port clock buffers"),
 ]
 
 # Added cells that serve the whole macro rather than one unit
-SHARED_KINDS = {"clock tree", "scan enable tree", "reset pin buffers"}
+SHARED_KINDS = {"clock tree", "port clock buffers", "scan enable tree", "reset pin buffers", "input pin buffers"}
 
 REGISTER = re.compile(r"^(S?DFF|SDF|DFF|DHL|DLL)")
 INVERTER = re.compile(r"^INV")
