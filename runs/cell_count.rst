@@ -70,75 +70,115 @@ as at commit 08c7386) and place to about 58,800, 31,200 from 90,000, against 26,
 nearer to 90,000, and ``LANES`` stays at 2, the planned value, which keeps all 17 SRAMs. The count above the plan
 stays open.
 
-5. After Layout (commit c17a10b)
+5. After Layout (commit 795842f)
 ================================
 
-The routed macro of commit c17a10b, the layout of the fifth whole sign-off run, holds 122,866 placed logic cells
-against 111,031 synthesized. ``scripts/cell_count.py`` (``make cell-count``) counted both by unit from the
-synthesized netlist and the routed DEF and netlist, and traced every cell that layout added. It checks first that
-the routed netlist holds exactly the DEF's logic cells. Its summary lines were:
+The routed macro of commit 795842f holds 122,904 placed logic cells against 111,031 synthesized. Its layout
+buffers every data input at its pin, moves the port registers to their pins after global placement, hangs the input
+port registers and the neighbour output registers on clock buffers of their own, extracts with the platform's via resistance and adds a hold ECO stage at FF alone.
+``scripts/cell_count.py`` (``make cell-count``, with the kinds of commit 588bf5d) counted both by unit from
+``synth/zlbp.v``, ``final.v`` and ``final.def`` of that build, and traced every cell that layout added. It checks
+first that the routed netlist holds exactly the DEF's logic cells. Its summary lines were:
 
 .. code-block:: text
 
    synthesized logic cells       111,031
-   placed logic cells            122,866
-     kept from synthesis         107,835
-     removed in layout             3,196
-     added in layout              15,031
-     net growth                  +11,835
+   placed logic cells            122,904
+     kept from synthesis         107,393
+     removed in layout             3,638
+     added in layout              15,511
+     net growth                  +11,873
 
 An added cell is counted with the unit whose kept cells it drives, through other added cells, or with the unit
-that drives it where it drives only ports. The clock tree, the ``scan_en`` tree and the reset pin buffers are
-counted for the whole macro. Synthesis and layout of lane 0 by row of the plan are listed below, with the
-inverters that sit right behind a register output in synthesis, and the hold cells among the added ones.
+that drives it where it drives only ports. The clock tree, the port registers' clock buffers, the ``scan_en`` tree
+and the reset and input pin buffers are counted for the whole macro. Synthesis and layout of lane 0 by row of the
+plan are listed below, with the inverters that sit right behind a register output in synthesis, and the hold
+cells among the added ones.
 
 ===========================================  ===========  =========  =========  =====  =====  =======  ======
 Row, lane 0                                  Synthesized  Registers  Inverters  Added  Hold   Removed  Placed
 ===========================================  ===========  =========  =========  =====  =====  =======  ======
-Ingest, sample delay, calibration            3,832        1,358      952        556    236    102      4,286
-NCO, sine table, rotator, gain               6,595        1,150      590        517    53     235      6,877
-Window                                       2,450        534        247        144    37     61       2,533
-FFT                                          19,789       5,126      1,364      1,728  736    390      21,127
-Magnitude, spectrum buffer, peak detector    5,376        1,990      685        618    280    56       5,938
-Ghost unit, parameter queue, stitcher        13,973       5,427      881        2,647  959    648      15,972
-Lane level, control, clock gate              1,682        26         1,059      88     17     52       1,718
-Lane total                                   53,697       15,611     5,778      6,298  2,318  1,544    58,451
+Ingest, sample delay, calibration            3,832        1,358      952        558    158    170      4,220
+NCO, sine table, rotator, gain               6,595        1,150      590        519    49     248      6,866
+Window                                       2,450        534        247        164    17     104      2,510
+FFT                                          19,789       5,126      1,364      2,035  775    466      21,358
+Magnitude, spectrum buffer, peak detector    5,376        1,990      685        672    323    77       5,971
+Ghost unit, parameter queue, stitcher        13,973       5,427      881        2,563  657    766      15,770
+Lane level, control, clock gate              1,682        26         1,059      111    8      94       1,699
+Lane total                                   53,697       15,611     5,778      6,622  1,987  1,925    58,394
 ===========================================  ===========  =========  =========  =====  =====  =======  ======
 
-Lane 1 places 58,201 cells and the shared logic 4,453. The cells that layout added are listed below by kind.
+Lane 1 places 57,975 cells and the shared logic 4,584. The cells that layout added are listed below by kind.
 
 ==================================  ======  ==========================================================
 Kind                                Cells   Commonest cells
 ==================================  ======  ==========================================================
-Hold buffers and delay cells        5,275   HB1xp67 4,529, HB2xp67 424, HB3xp67 238, HB4xp67 47
-Repair buffers and inverters        4,339   INVx1 1,560, BUFx3 855, INVx2 557, BUFx2 544
-Logic rebuilt by repair             3,114   INVx1 749, AO22x1 467, AO21x1 151, AND2x2 127
-Clock tree                          1,009   BUFx4f 400, BUFx6f 390, BUFx12f 150, BUFx8 29
-``scan_en`` tree                    750     BUFx10 515, BUFx4 119, BUFx8 76, BUFx2 27
+Repair buffers and inverters        4,894   INVx1 1,583, BUFx3 850, INVx2 753, BUFx2 641
+Hold buffers and delay cells        4,387   HB1xp67 4,150, HB3xp67 135, HB2xp67 46, HB4xp67 23
+Logic rebuilt by repair             3,737   INVx1 734, AO22x1 572, AO21x1 213, AO221x1 196
+Clock tree                          984     BUFx4f 445, BUFx12f 255, BUFx6f 247, BUFx8 14
+``scan_en`` tree                    750     BUFx10 511, BUFx8 143, BUFx24 36, BUFx12 22
 Tie cells                           542     TIEHIx1 298, TIELOx1 244
+Input pin buffers                   175     BUFx4 175
+Port registers' clock buffers       40      BUFx12f 28, BUFx6f 12
 Reset pin buffers                   2       BUFx2 2
-Removed synthesized cells           -3,196  INVx1 739, AO32x1 537, AO221x1 177, INVx2 157
+Removed synthesized cells           -3,638  INVx1 717, AO32x1 635, AO221x1 253, OR3x1 165
 ==================================  ======  ==========================================================
 
-The hold cells are the 5,275 named by the hold repair (5,238 of them HB cells, 37 buffers) and one HB cell that
-another repair step named. Each was traced forward through the buffers, inverters and delay cells that layout
-added, to the pins at the end of its chain, and backward to the start of the chain. The paths are listed below.
+The hold cells are the 4,387 named by the hold repair (4,354 of them HB cells, 33 buffers) and one HB cell that
+another repair step named. The hold ECO stage found the worst hold at FF on the routed database at +10.51 ps,
+above its margin of 2 ps (``eco_timing.txt``), and added no cell. Each hold cell was traced forward through the
+buffers, inverters and delay cells that layout added, to the pins at the end of its chain, and backward to the
+start of the chain. The paths are listed below.
 
 =======================================  ======  ==================================================
 Path of the hold cell                    Cells   Ends of the chains
 =======================================  ======  ==================================================
-Scan only (``SI`` pin or ``scan_out``)   3,755   3,798 chains end at ``SI`` pins
-Scan and functional                      43
-Functional only                          1,478   807 register ``D`` pins, 510 SRAM inputs, 74 logic
-                                                 inputs, 137 edge outputs
+Scan only (``SI`` pin or ``scan_out``)   3,025   3,044 cells reach ``SI`` pins
+Scan and functional                      19
+Functional only                          1,344   729 reach SRAM inputs, 525 register ``D`` pins,
+                                                 103 edge outputs, 6 logic inputs
 =======================================  ======  ==================================================
 
-The chains start at register outputs (4,398 cells), at logic (502), at the neighbour inputs (171), at the ADC
-inputs (177) and at ``scan_in`` (28). So 71% of the hold cells serve the shift paths from one flip-flop's output
-to the next one's scan input, which have no logic between them. The count of these depends on the order of the
-chains, which are stitched by location (flow/scan.tcl) and not by the clock tree's leaves. A chain order that
-follows the tree was not tried.
+The chains start at register outputs (3,624 cells), at logic (404), at the neighbour inputs (167), at the ADC
+inputs (139), at ``scan_in`` (36) and at ``ring_in`` (18). So 69% of the hold cells serve the shift paths from one
+flip-flop's output to the next one's scan input, which have no logic between them. The chains are still stitched
+by location (flow/scan.tcl) and not by the clock tree's leaves, and a chain order that follows the tree was not
+tried.
 
-The specification's cell budget (Zumbrota-LBP Beat Processor Macro, section 9) now holds these counts as the
-planned size, with the three causes. Not checked here: whether the 4,339 repair buffers could be fewer at other
-repair settings, and the counts of a rebuilt layout, which ``make cell-count`` gives anew.
+6. Before and After the Final Layout
+====================================
+
+The counts of the layout of commit c17a10b, the fifth whole sign-off run, are listed below beside those of commit
+795842f, both by the same script. Synthesis did not change between them.
+
+==========================================  ===========  ===========  ==========
+Figure                                      c17a10b      795842f      Change
+==========================================  ===========  ===========  ==========
+Synthesized logic cells                     111,031      111,031      0
+Placed logic cells                          122,866      122,904      +38
+Added in layout                             15,031       15,511       +480
+Removed in layout                           3,196        3,638        +442
+Hold cells                                  5,276        4,388        -888
+Hold cells on scan paths only               3,755        3,025        -730
+Hold cells on both kinds of path            43           19           -24
+Hold cells on functional paths only         1,478        1,344        -134
+Repair buffers and inverters                4,339        4,894        +555
+Logic rebuilt by repair                     3,114        3,737        +623
+Clock tree and port clock buffers           1,009        1,024        +15
+Input pin buffers                           none         175          +175
+Lane 0 placed                               58,451       58,394       -57
+Lane 1 placed                               58,201       57,975       -226
+Shared logic placed                         4,453        4,584        +131
+==========================================  ===========  ===========  ==========
+
+The net growth is the same within 38 cells, but its parts moved. Layout adds 888 fewer hold cells, 730 of them
+on the scan paths, and 1,178 more repair buffers and rebuilt cells. On the functional paths the hold cells into
+register ``D`` pins fell from 807 to 525, into logic from 74 to 6 and into the edge outputs from 137 to 103, while
+those into SRAM inputs rose from 510 to 729. Several changes of the flow lie between the two layouts and no count
+was made on the layouts between them, so the share of each change in these differences was not measured.
+
+Not checked here: whether the repair buffers could be fewer at other repair settings, how many of them serve the
+port registers now placed at their pins, and the counts of a rebuilt layout, which ``make cell-count`` gives anew.
+The specification's cell budget (Zumbrota-LBP Beat Processor Macro, section 9) holds the counts of commit
+795842f.
