@@ -70,24 +70,25 @@ as at commit 08c7386) and place to about 58,800, 31,200 from 90,000, against 26,
 nearer to 90,000, and ``LANES`` stays at 2, the planned value, which keeps all 17 SRAMs. The count above the plan
 stays open.
 
-5. After Layout (commit 795842f)
+5. After Layout (commit 5b5676c)
 ================================
 
-The routed macro of commit 795842f holds 122,904 placed logic cells against 111,031 synthesized. Its layout
-buffers every data input at its pin, moves the port registers to their pins after global placement, hangs the input
-port registers and the neighbour output registers on clock buffers of their own, extracts with the platform's via resistance and adds a hold ECO stage at FF alone.
-``scripts/cell_count.py`` (``make cell-count``, with the kinds of commit 588bf5d) counted both by unit from
+The routed macro of commit 5b5676c, the final layout, holds 122,599 placed logic cells against 111,031
+synthesized. Its flow buffers every data input at its pin, moves the port registers to their pins after global
+placement and gives the output ones a stronger flip-flop, hangs the input port registers and the neighbour output
+registers on clock buffers of their own, extracts with the platform's via resistance and has a hold ECO stage at FF
+alone. ``scripts/cell_count.py`` (``make cell-count``, with the kinds of commit 2afe08e) counted both by unit from
 ``synth/zlbp.v``, ``final.v`` and ``final.def`` of that build, and traced every cell that layout added. It checks
 first that the routed netlist holds exactly the DEF's logic cells. Its summary lines were:
 
 .. code-block:: text
 
    synthesized logic cells       111,031
-   placed logic cells            122,904
-     kept from synthesis         107,393
-     removed in layout             3,638
-     added in layout              15,511
-     net growth                  +11,873
+   placed logic cells            122,599
+     kept from synthesis         109,888
+     removed in layout             1,143
+     added in layout              12,711
+     net growth                  +11,568
 
 An added cell is counted with the unit whose kept cells it drives, through other added cells, or with the unit
 that drives it where it drives only ports. The clock tree, the port registers' clock buffers, the ``scan_en`` tree
@@ -98,50 +99,49 @@ cells among the added ones.
 ===========================================  ===========  =========  =========  =====  =====  =======  ======
 Row, lane 0                                  Synthesized  Registers  Inverters  Added  Hold   Removed  Placed
 ===========================================  ===========  =========  =========  =====  =====  =======  ======
-Ingest, sample delay, calibration            3,832        1,358      952        558    158    170      4,220
-NCO, sine table, rotator, gain               6,595        1,150      590        519    49     248      6,866
-Window                                       2,450        534        247        164    17     104      2,510
-FFT                                          19,789       5,126      1,364      2,035  775    466      21,358
-Magnitude, spectrum buffer, peak detector    5,376        1,990      685        672    323    77       5,971
-Ghost unit, parameter queue, stitcher        13,973       5,427      881        2,563  657    766      15,770
-Lane level, control, clock gate              1,682        26         1,059      111    8      94       1,699
-Lane total                                   53,697       15,611     5,778      6,622  1,987  1,925    58,394
+Ingest, sample delay, calibration            3,832        1,358      952        423    192    11       4,244
+NCO, sine table, rotator, gain               6,595        1,150      590        332    37     58       6,869
+Window                                       2,450        534        247        146    53     26       2,570
+FFT                                          19,789       5,126      1,364      1,352  500    138      21,003
+Magnitude, spectrum buffer, peak detector    5,376        1,990      685        471    181    17       5,830
+Ghost unit, parameter queue, stitcher        13,973       5,427      881        1,798  734    244      15,527
+Lane level, control, clock gate              1,682        26         1,059      69     4      39       1,712
+Lane total                                   53,697       15,611     5,778      4,591  1,701  533      57,755
 ===========================================  ===========  =========  =========  =====  =====  =======  ======
 
-Lane 1 places 57,975 cells and the shared logic 4,584. The cells that layout added are listed below by kind.
+Lane 1 places 58,562 cells and the shared logic 4,536. The cells that layout added are listed below by kind.
 
 ==================================  ======  ==========================================================
 Kind                                Cells   Commonest cells
 ==================================  ======  ==========================================================
-Repair buffers and inverters        4,894   INVx1 1,583, BUFx3 850, INVx2 753, BUFx2 641
-Hold buffers and delay cells        4,387   HB1xp67 4,150, HB3xp67 135, HB2xp67 46, HB4xp67 23
-Logic rebuilt by repair             3,737   INVx1 734, AO22x1 572, AO21x1 213, AO221x1 196
-Clock tree                          984     BUFx4f 445, BUFx12f 255, BUFx6f 247, BUFx8 14
-``scan_en`` tree                    750     BUFx10 511, BUFx8 143, BUFx24 36, BUFx12 22
+Repair buffers and inverters        4,981   INVx1 1,740, INVx2 917, BUFx2 874, BUFx3 629
+Hold buffers and delay cells        4,863   HB1xp67 4,347, HB2xp67 352, HB3xp67 113, BUFx2 25
+Clock tree                          783     BUFx6f 422, BUFx12f 171, BUFx4f 154, BUFx16f 16
+``scan_en`` tree                    750     BUFx5 512, BUFx3 186, BUFx8 52
+Logic rebuilt by repair             579     INVx1 57, AND2x2 49, AO21x1 44, AO22x1 44
 Tie cells                           542     TIEHIx1 298, TIELOx1 244
 Input pin buffers                   175     BUFx4 175
-Port registers' clock buffers       40      BUFx12f 28, BUFx6f 12
+Port registers' clock buffers       36      BUFx12f 24, BUFx6f 12
 Reset pin buffers                   2       BUFx2 2
-Removed synthesized cells           -3,638  INVx1 717, AO32x1 635, AO221x1 253, OR3x1 165
+Removed synthesized cells           -1,143  INVx1 329, INVx2 116, BUFx2 94, BUFx4 70
 ==================================  ======  ==========================================================
 
-The hold cells are the 4,387 named by the hold repair (4,354 of them HB cells, 33 buffers) and one HB cell that
-another repair step named. The hold ECO stage found the worst hold at FF on the routed database at +10.51 ps,
-above its margin of 2 ps (``eco_timing.txt``), and added no cell. Each hold cell was traced forward through the
-buffers, inverters and delay cells that layout added, to the pins at the end of its chain, and backward to the
-start of the chain. The paths are listed below.
+The hold cells are the 4,863 named by the hold repair, 4,827 of them HB cells and 36 buffers. The hold ECO stage
+found the worst hold at FF on the routed database at +9.60 ps, above its margin of 2 ps (``eco_timing.txt``), and
+added no cell. Each hold cell was traced forward through the buffers, inverters and delay cells that layout added,
+to the pins at the end of its chain, and backward to the start of the chain. The paths are listed below.
 
 =======================================  ======  ==================================================
 Path of the hold cell                    Cells   Ends of the chains
 =======================================  ======  ==================================================
-Scan only (``SI`` pin or ``scan_out``)   3,025   3,044 cells reach ``SI`` pins
-Scan and functional                      19
-Functional only                          1,344   729 reach SRAM inputs, 525 register ``D`` pins,
-                                                 103 edge outputs, 6 logic inputs
+Scan only (``SI`` pin or ``scan_out``)   3,271   3,316 cells reach ``SI`` pins
+Scan and functional                      45
+Functional only                          1,547   744 reach register ``D`` pins, 728 SRAM inputs,
+                                                 96 edge outputs, 24 logic inputs
 =======================================  ======  ==================================================
 
-The chains start at register outputs (3,624 cells), at logic (404), at the neighbour inputs (167), at the ADC
-inputs (139), at ``scan_in`` (36) and at ``ring_in`` (18). So 69% of the hold cells serve the shift paths from one
+The chains start at register outputs (3,887 cells), at logic (582), at the neighbour inputs (202), at the ADC
+inputs (131), at ``scan_in`` (43) and at ``ring_in`` (18). So 67% of the hold cells serve the shift paths from one
 flip-flop's output to the next one's scan input, which have no logic between them. The chains are still stitched
 by location (flow/scan.tcl) and not by the clock tree's leaves, and a chain order that follows the tree was not
 tried.
@@ -149,36 +149,41 @@ tried.
 6. Before and After the Final Layout
 ====================================
 
-The counts of the layout of commit c17a10b, the fifth whole sign-off run, are listed below beside those of commit
-795842f, both by the same script. Synthesis did not change between them.
+The counts of the layout of commit c17a10b, the fifth whole sign-off run, are listed below beside those of the
+final layout, both by the same script. Synthesis did not change between them.
 
 ==========================================  ===========  ===========  ==========
-Figure                                      c17a10b      795842f      Change
+Figure                                      c17a10b      5b5676c      Change
 ==========================================  ===========  ===========  ==========
 Synthesized logic cells                     111,031      111,031      0
-Placed logic cells                          122,866      122,904      +38
-Added in layout                             15,031       15,511       +480
-Removed in layout                           3,196        3,638        +442
-Hold cells                                  5,276        4,388        -888
-Hold cells on scan paths only               3,755        3,025        -730
-Hold cells on both kinds of path            43           19           -24
-Hold cells on functional paths only         1,478        1,344        -134
-Repair buffers and inverters                4,339        4,894        +555
-Logic rebuilt by repair                     3,114        3,737        +623
-Clock tree and port clock buffers           1,009        1,024        +15
+Placed logic cells                          122,866      122,599      -267
+Added in layout                             15,031       12,711       -2,320
+Removed in layout                           3,196        1,143        -2,053
+Hold cells                                  5,276        4,863        -413
+Hold cells on scan paths only               3,755        3,271        -484
+Hold cells on both kinds of path            43           45           +2
+Hold cells on functional paths only         1,478        1,547        +69
+Repair buffers and inverters                4,339        4,981        +642
+Logic rebuilt by repair                     3,114        579          -2,535
+Clock tree and port clock buffers           1,009        819          -190
 Input pin buffers                           none         175          +175
-Lane 0 placed                               58,451       58,394       -57
-Lane 1 placed                               58,201       57,975       -226
-Shared logic placed                         4,453        4,584        +131
+Lane 0 placed                               58,451       57,755       -696
+Lane 1 placed                               58,201       58,562       +361
+Shared logic placed                         4,453        4,536        +83
 ==========================================  ===========  ===========  ==========
 
-The net growth is the same within 38 cells, but its parts moved. Layout adds 888 fewer hold cells, 730 of them
-on the scan paths, and 1,178 more repair buffers and rebuilt cells. On the functional paths the hold cells into
-register ``D`` pins fell from 807 to 525, into logic from 74 to 6 and into the edge outputs from 137 to 103, while
-those into SRAM inputs rose from 510 to 729. Several changes of the flow lie between the two layouts and no count
-was made on the layouts between them, so the share of each change in these differences was not measured.
+The placed count is 0.2% lower, but its parts moved. Repair rebuilt 2,535 fewer cells and removed 2,053 fewer
+synthesized ones, and layout adds 413 fewer hold cells and 642 more repair buffers and inverters. On the
+functional paths the hold cells into register ``D`` pins fell from 807 to 744, into logic from 74 to 24 and into
+the edge outputs from 137 to 96, while those into SRAM inputs rose from 510 to 728.
+
+The same script on the layout of commit 795842f, two flow changes before the final one (stronger output
+flip-flops, then the M5 strap pitch), gave 122,904 placed cells with 3,737 rebuilt and 3,638 removed, and 4,388
+hold cells. So the rebuilt, removed and hold counts move by hundreds to thousands between layouts of nearly the
+same flow, while the placed total stays within 0.3%. No count was made on the layouts in between, and the share of
+each change in these differences was not measured.
 
 Not checked here: whether the repair buffers could be fewer at other repair settings, how many of them serve the
 port registers now placed at their pins, and the counts of a rebuilt layout, which ``make cell-count`` gives anew.
 The specification's cell budget (Zumbrota-LBP Beat Processor Macro, section 9) holds the counts of commit
-795842f.
+5b5676c.
