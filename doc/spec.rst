@@ -675,21 +675,21 @@ under one, so the planned size is the measured one below.
 
 The planned size of each unit of a lane is listed below beside the earlier estimate. The figures are counts of
 logic cells, without fill, decaps and taps, made by ``scripts/cell_count.py`` (``make cell-count``, commit
-588bf5d) on the synthesized netlist and the routed DEF and netlist of the final layout, commit 795842f. A cell
+2afe08e) on the synthesized netlist and the routed DEF and netlist of the final layout, commit 5b5676c. A cell
 that layout adds is counted with the unit whose cells it drives.
 
 ===========================================  ========  ===========  ===========  ===========  ===========
 Unit                                         Estimate  Synthesized  Synthesized  Placed       Placed
                                              per lane  lane 0       lane 1       lane 0       lane 1
 ===========================================  ========  ===========  ===========  ===========  ===========
-Ingest, sample delay, calibration            2,500     3,832        3,799        4,220        4,028
-NCO, sine table, rotator, gain               7,500     6,595        6,609        6,866        6,865
-Window                                       2,000     2,450        2,418        2,510        2,521
-FFT                                          23,000    19,789       19,789       21,358       21,424
-Magnitude, spectrum buffer, peak detector    4,600     5,376        5,360        5,971        5,811
-Ghost unit, parameter queue, stitcher        6,200     13,973       13,881       15,770       15,593
-Lane level, control and clock gate           none      1,682        1,729        1,699        1,733
-Lane total                                   45,800    53,697       53,585       58,394       57,975
+Ingest, sample delay, calibration            2,500     3,832        3,799        4,244        4,054
+NCO, sine table, rotator, gain               7,500     6,595        6,609        6,869        6,880
+Window                                       2,000     2,450        2,418        2,570        2,537
+FFT                                          23,000    19,789       19,789       21,003       21,465
+Magnitude, spectrum buffer, peak detector    4,600     5,376        5,360        5,830        6,054
+Ghost unit, parameter queue, stitcher        6,200     13,973       13,881       15,527       15,814
+Lane level, control and clock gate           none      1,682        1,729        1,712        1,758
+Lane total                                   45,800    53,697       53,585       57,755       58,562
 ===========================================  ========  ===========  ===========  ===========  ===========
 
 The shared logic, the cells that layout builds for the whole macro, and the totals are listed below.
@@ -697,20 +697,20 @@ The shared logic, the cells that layout builds for the whole macro, and the tota
 =========================================================  ===========  ===========  ===========
 Part                                                       Estimate     Synthesized  Placed
 =========================================================  ===========  ===========  ===========
-Shared logic (window table, ring, handshake, registers,    4,000        3,749        4,584
+Shared logic (window table, ring, handshake, registers,    4,000        3,749        4,536
 links, resets, top level)
-Clock tree                                                 none         none         984
-Clock buffers of the port registers                        none         none         40
+Clock tree                                                 none         none         783
+Clock buffers of the port registers                        none         none         36
 ``scan_en`` tree                                           none         none         750
 Input pin buffers                                          none         none         175
 Reset pin buffers                                          none         none         2
-Macro                                                      96,000       111,031      122,904
+Macro                                                      96,000       111,031      122,599
 =========================================================  ===========  ===========  ===========
 
 9.2 Causes
 ----------
 
-The macro is 15,031 synthesized cells above the plan and 32,904 placed cells above the requirements' estimate.
+The macro is 15,031 synthesized cells above the plan and 32,599 placed cells above the requirements' estimate.
 Three causes, each measured by the same script on the same layout, account for most of it.
 
 Every ASAP7 flip-flop and scan flip-flop has an inverted output only. Where a reader cannot take the inverted
@@ -733,31 +733,30 @@ Floor table and unit level         85           11
 Total                              10,354       4,101
 =================================  ===========  ==========
 
-Layout adds 15,511 cells and removes 3,638 synthesized ones, a net growth of 11,873 cells (10.7%). The additions
+Layout adds 12,711 cells and removes 1,143 synthesized ones, a net growth of 11,568 cells (10.4%). The additions
 are listed below by kind.
 
 ====================================================  ======
 Cells added by layout                                 Cells
 ====================================================  ======
-Hold buffers and delay cells                          4,387
-Repair buffers and inverters                          4,894
-Logic rebuilt by repair in place of removed cells     3,737
-Clock tree and the port registers' clock buffers      1,024
+Hold buffers and delay cells                          4,863
+Repair buffers and inverters                          4,981
+Logic rebuilt by repair in place of removed cells     579
+Clock tree and the port registers' clock buffers      819
 ``scan_en`` tree                                      750
 Tie cells                                             542
 Input pin buffers                                     175
 Reset pin buffers                                     2
 ====================================================  ======
 
-There are 4,388 hold cells, the 4,387 above and one delay cell that another repair step named. Of these, 3,025
-sit on scan paths alone, where their chain of buffers ends at a scan flip-flop's ``SI`` pin or at ``scan_out``,
-19 on both kinds, and 1,344 on functional paths alone. By the pins at the end of their chains, 729 hold cells
-reach SRAM inputs, 525 register ``D`` pins and 103 edge outputs. A scan path joins one flip-flop's output straight to the next one's scan input, so wherever the
-next flip-flop's clock arrives later than the hold margin allows, the path needs delay. The 175 input pin
-buffers, one at every data input, and the 40 clock buffers of the port registers serve the ports and are counted
-with no unit.
+Of the 4,863 hold cells, 3,271 sit on scan paths alone, where their chain of buffers ends at a scan flip-flop's
+``SI`` pin or at ``scan_out``, 45 on both kinds, and 1,547 on functional paths alone. By the pins at the end of
+their chains, 744 hold cells reach register ``D`` pins, 728 SRAM inputs and 96 edge outputs. A scan path joins
+one flip-flop's output straight to the next one's scan input, so wherever the next flip-flop's clock arrives later
+than the hold margin allows, the path needs delay. The 175 input pin buffers, one at every data input, and the 36
+clock buffers of the port registers serve the ports and are counted with no unit.
 
 On the earlier layout of commit c17a10b the same synthesis placed to 122,866 cells, with 5,276 hold cells (3,755
-on scan paths alone) and 7,453 repair buffers and rebuilt cells, against 4,388 and 8,631 now. The final layout
-thus has 888 fewer hold cells, 1,178 more repair cells, 215 new buffers at the ports and 442 more synthesized
-cells removed, so the placed count changes by 38 only (runs/cell_count.rst, section 6).
+on scan paths alone) and 7,453 repair buffers and rebuilt cells, against 4,863 and 5,560 now. The final layout
+thus has 413 fewer hold cells, 1,893 fewer repair cells and 190 fewer clock buffers, adds 175 input pin buffers
+and removes 2,053 fewer synthesized cells, so the placed count falls by 267 (runs/cell_count.rst, section 6).
