@@ -675,7 +675,7 @@ under one, so the planned size is the measured one below.
 
 The planned size of each unit of a lane is listed below beside the earlier estimate. The figures are counts of
 logic cells, without fill, decaps and taps, made by ``scripts/cell_count.py`` (``make cell-count``, commit
-2afe08e) on the synthesized netlist and the routed DEF and netlist of the final layout, commit 5b5676c. A cell
+d358480) on the synthesized netlist and the routed DEF and netlist of the final layout, commit 5b5676c. A cell
 that layout adds is counted with the unit whose cells it drives.
 
 ===========================================  ========  ===========  ===========  ===========  ===========

@@ -77,7 +77,7 @@ The routed macro of commit 5b5676c, the final layout, holds 122,599 placed logic
 synthesized. Its flow buffers every data input at its pin, moves the port registers to their pins after global
 placement and gives the output ones a stronger flip-flop, hangs the input port registers and the neighbour output
 registers on clock buffers of their own, extracts with the platform's via resistance and has a hold ECO stage at FF
-alone. ``scripts/cell_count.py`` (``make cell-count``, with the kinds of commit 2afe08e) counted both by unit from
+alone. ``scripts/cell_count.py`` (``make cell-count``, with the kinds of commit d358480) counted both by unit from
 ``synth/zlbp.v``, ``final.v`` and ``final.def`` of that build, and traced every cell that layout added. It checks
 first that the routed netlist holds exactly the DEF's logic cells. Its summary lines were:
 
