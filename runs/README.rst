@@ -223,3 +223,13 @@ beside this file under the run's name.
      - 0
      - 21,677
      - SIGNOFF PASS, 29 checks; drop 1.12% VDD, 1.49% VSS; power 70.3 mW; pair's sign-off slack -7.5 ps at SS
+   * - signoff_whole (section 7)
+     - e619a22
+     - first whole sign-off of the pair on the views of 5b5676c
+     - -7.5
+     - -17.1
+     - +19.9 (FF)
+     - none
+     - 2 (V5 spacing)
+     - 78.6 (pair's own cells)
+     - SIGNOFF FAIL: LVS 16 shorts, DRC 2 markers, mutants 73% and 60%; 24 checks pass, levels included

@@ -191,3 +191,25 @@ its figures to runs/signoff.csv.
    SIGNOFF PASS zlbp: 29 passed; not applicable: frozen, antenna, levels, faults, record
 
 The run took 54 minutes with 4 cores.
+
+7. First Whole Run of the Pair on the Final Views (commit e619a22)
+==================================================================
+
+The pair's whole run, on the views of commit 5b5676c, the macro's seventh run present, took 32 minutes
+on 8 cores. Levels, power (140.76 mW) and drop pass; four checks fail and slack is open:
+
+.. code-block:: text
+
+   OPEN  slack        35 of 36 items passed (output setup at SS -7.5 ps at u_west/nbrw_out[33])
+   FAIL  lvs          6 of 7 items passed
+           fail shorts: 16 shorts: net217 to net394, net218 to net395, net225 to net402, net303 to net686, ...
+   FAIL  mutants      0 of 2 items passed
+           fail all: 73.333 % (at least 85), 22 of 30 caught
+           fail control: 60 % (at least 70), 12 of 20 caught
+   FAIL  drc          3 of 4 items passed
+           fail rule/V5.S.1-2-3: 2 of 'Min. spacing between V5 : 33nm' at (115.36, 315.25), (270.88, 315.25)
+   PASS  levels       1 of 1 items passed
+   SIGNOFF FAIL zlbp_pair (not signed off): 24 passed; failed: mutants, drc, lvs, record; open: slack
+
+The run was not started with ``--record``, which its record check asks for. The shorts and the spacing markers
+were not traced in this pass; each stands in signoff/pending.
