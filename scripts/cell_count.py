@@ -24,8 +24,20 @@ LANE_GROUPS = [
     ("Lane glue (lane level, control, gate)", ["", "u_control", "u_gate"]),
 ]
 
-# Cells that layout adds, by the name the layout tool gives them. A name
-# that matches none of these is reported under its own prefix.
+SETTINGS = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow", "settings.tcl")
+
+
+def settings_list(name):
+    """A list variable of the flow's settings, such as the inputs buffered at their pins."""
+    with open(SETTINGS) as handle:
+        match = re.search(r"^set\s+%s\s+\{([^}]*)\}" % name, handle.read(), re.M)
+    if not match or not match.group(1).split():
+        sys.exit("FAIL cell_count: %s sets no %s" % (SETTINGS, name))
+    return match.group(1).split()
+
+
+# Cells that layout adds, by the name the layout tool or the flow gives
+# them. A name that matches none of these is reported under its own prefix.
 ADDED_KINDS = [
     (r"hold\d", "hold buffers and delay cells"),
     (r"(rebuffer|load_slew)\d", "repair buffers and inverters"),
@@ -33,7 +45,7 @@ ADDED_KINDS = [
     (r"(clkbuf|clkload)_", "clock tree"),
     (r"scan_en_buffer_", "scan enable tree"),
     (r"(cfg_)?rst_n_buffer\d", "reset pin buffers"),
-    (r"(adc_[a-z]+|nbr[we]_in|ring_in)_buffer_\d", "input pin buffers"),
+    (r"(%s)_buffer_\d" % "|".join(settings_list("buffered_inputs")), "input pin buffers"),
     (r"port_clock_\d", "port clock buffers"),
 ]
 
