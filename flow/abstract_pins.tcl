@@ -10,6 +10,10 @@
 # all that touch those in turn, is that pin's own metal and becomes part of
 # its port. An obstruction within a supply pin is the pin itself and is left
 # out. Shapes inside the closed core (abstract_edge_detail in) stay.
+#
+# The writer gives no cut layers, so the level above could set a via next to
+# one of the macro's own within the cut spacing. Every cut of the layout
+# outside the closed core is added as an obstruction on its layer.
 
 proc lef_rect {line} {
   lrange [regexp -inline -all {[-0-9.]+} $line] 0 3
@@ -192,6 +196,88 @@ foreach line $kept next [lrange $kept 1 end] {
   lappend output_lines $line
 }
 
+# ----------------------------------------------------------------------------
+# Cuts near the edges
+# ----------------------------------------------------------------------------
+
+proc add_cuts {via x y} {
+  upvar cuts cuts edge_core edge_core
+  lassign $edge_core core_x0 core_y0 core_x1 core_y1
+  foreach box [$via getBoxes] {
+    set layer [$box getTechLayer]
+    if {[$layer getType] ne "CUT"} {
+      continue
+    }
+    set rect [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+      [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+    lassign $rect x0 y0 x1 y1
+    if {$x0 >= $core_x0 && $x1 <= $core_x1 && $y0 >= $core_y0 && $y1 <= $core_y1} {
+      continue
+    }
+    dict set cuts [$layer getName] $rect 1
+  }
+}
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set detail [expr {round($abstract_edge_detail * $dbu)}]
+set edge_core [list [expr {[$die xMin] + $detail}] [expr {[$die yMin] + $detail}] \
+  [expr {[$die xMax] - $detail}] [expr {[$die yMax] - $detail}]]
+set cuts [dict create]
+set wire_shapes [odb::dbWireShapeItr]
+set shape [odb::dbShape]
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    $wire_shapes begin $wire
+    while {[$wire_shapes next $shape]} {
+      if {![$shape isVia]} {
+        continue
+      }
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} {
+        set via [$shape getVia]
+      }
+      add_cuts $via {*}[$shape getViaXY]
+    }
+  }
+  foreach special [$net getSWires] {
+    foreach box [$special getWires] {
+      if {![$box isVia]} {
+        continue
+      }
+      set via [$box getTechVia]
+      if {$via eq "NULL"} {
+        set via [$box getBlockVia]
+      }
+      add_cuts $via {*}[$box getViaXY]
+    }
+  }
+}
+
+set cut_lines {}
+set cut_count 0
+foreach layer [lsort [dict keys $cuts]] {
+  lappend cut_lines "    LAYER $layer ;"
+  foreach rect [dict keys [dict get $cuts $layer]] {
+    set microns [lmap value $rect {format %.3f [expr {double($value) / $dbu}]}]
+    lappend cut_lines "      RECT  [join $microns] ;"
+    incr cut_count
+  }
+}
+
+# The cuts close the obstruction block, ahead of its END
+set obs_start [lsearch -regexp $output_lines {^\s*OBS\s*$}]
+if {$obs_start < 0} {
+  error "abstract_pins: the abstract has no OBS block"
+}
+set obs_end [lsearch -start $obs_start -regexp $output_lines {^\s*END\s*$}]
+if {$obs_end < 0} {
+  error "abstract_pins: the OBS block has no END"
+}
+set output_lines [linsert $output_lines $obs_end {*}$cut_lines]
+
 set output [open $lef_file w]
 puts -nonewline $output [join $output_lines \n]
 close $output
@@ -201,4 +287,5 @@ dict for {index rects} $moved {
   incr pin_added [llength $rects]
 }
 puts "abstract_pins: [expr {[dict size $owner] - $supply_dropped}] obstruction shapes taken into signal pins\
-  (as $pin_added shapes beyond the pin boxes), $supply_dropped left out over supply pins"
+  (as $pin_added shapes beyond the pin boxes), $supply_dropped left out over supply pins,\
+  $cut_count cuts near the edges added as obstructions"

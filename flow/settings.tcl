@@ -114,5 +114,5 @@ set filler_cells        {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_* DECAPx1_ASAP7_
 # Views
 # ----------------------------------------------------------------------------
 
-set abstract_bloat      1
+set abstract_bloat      0
 set abstract_edge_detail 2

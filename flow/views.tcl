@@ -27,9 +27,9 @@ write_timing_model -library_name zlbp_$view_corner -cell_name zlbp $view_dir/zlb
 # Abstract
 # ----------------------------------------------------------------------------
 
-# Shapes grow by one step only, because a wider merge covers the south pins
-# with obstructions that the level above can't route into without spacing
-# faults
+# Shapes keep their drawn size. A merge of even one step filled the gaps
+# between the wires of neighbouring edge pins, and the pins then took in the
+# metal of another net, which the level above wired to as their own.
 if {$view_corner eq "ss"} {
   write_abstract_lef -bloat_factor $abstract_bloat -edge_detail $abstract_edge_detail $view_dir/zlbp.lef
   source flow/abstract_pins.tcl
