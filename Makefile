@@ -12,9 +12,9 @@ NETLIST = $(BUILD)/synth/$(TOP).v
 
 FLOOR_SCRIPTS = flow/setup.tcl flow/settings.tcl flow/floorplan.tcl flow/pdn.tcl flow/pins.tcl flow/scan.tcl
 PLACE_SCRIPTS = flow/setup.tcl flow/settings.tcl flow/place.tcl flow/ports.tcl flow/scan.tcl
-CTS_SCRIPTS   = flow/setup.tcl flow/settings.tcl flow/cts.tcl flow/ports.tcl
-ROUTE_SCRIPTS = flow/setup.tcl flow/settings.tcl flow/route.tcl
-ECO_SCRIPTS   = flow/setup.tcl flow/settings.tcl flow/eco.tcl
+CTS_SCRIPTS   = flow/setup.tcl flow/settings.tcl flow/cts.tcl flow/ports.tcl constraints/zlbp_output_margin.sdc
+ROUTE_SCRIPTS = flow/setup.tcl flow/settings.tcl flow/route.tcl constraints/zlbp_output_margin.sdc
+ECO_SCRIPTS   = flow/setup.tcl flow/settings.tcl flow/eco.tcl constraints/zlbp_output_margin.sdc
 FINAL_SCRIPTS = flow/setup.tcl flow/settings.tcl flow/final.tcl
 VIEW_SCRIPTS  = flow/setup.tcl flow/settings.tcl flow/views.tcl flow/abstract_pins.tcl constraints/zlbp_views.sdc
 CORNERS       = ss tt ff
@@ -302,6 +302,10 @@ EDGE_CAPS = python3 scripts/check_edge_caps.py $(foreach sdc,$(EDGE_SDC),--sdc $
 # Pin match, utilization, outline, SLVT share, then insertion, skew and the
 # port registers at each corner, one session a corner, the port groups' slack,
 # and last the edge input capacitance
+# Every port group keeps the setup margin that layout repairs the outputs to,
+# for the level above's port buffer and edge wire
+PORT_SETUP_MARGIN := $(shell sed -n 's/^set output_setup_margin *//p' constraints/zlbp_output_margin.sdc)
+
 targets: $(VIEWS) $(CLOCK_VIEWS)
 	python3 scripts/check_pins.py $(BUILD)/views/zlbp.lef
 	python3 scripts/check_targets.py $(BUILD)/final.def
@@ -310,7 +314,7 @@ targets: $(VIEWS) $(CLOCK_VIEWS)
 	done
 	@mkdir -p build/targets
 	for corner in $(CORNERS); do \
-	  CORNER=$$corner ODB=$(BUILD)/final.odb SPEF=$(BUILD)/final.spef $(PNR_RUN) scripts/port_margin.tcl \
+	  CORNER=$$corner MARGIN=$(PORT_SETUP_MARGIN) ODB=$(BUILD)/final.odb SPEF=$(BUILD)/final.spef $(PNR_RUN) scripts/port_margin.tcl \
 	    > build/targets/port_margin_$$corner.log 2>&1 || { grep -E "^(FAIL|port_margin)" build/targets/port_margin_$$corner.log; exit 1; }; \
 	  sed -n '/^port_margin: corner/,$$p' build/targets/port_margin_$$corner.log; \
 	done

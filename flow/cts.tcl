@@ -8,6 +8,7 @@ source flow/ports.tcl
 
 read_db $out_dir/place.odb
 read_sdc constraints/zlbp_flow.sdc
+read_sdc constraints/zlbp_output_margin.sdc
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers
 set_thread_count $env(THREADS)
@@ -174,6 +175,7 @@ write_db $out_dir/cts_tree.odb
 # only now, so the constraints are read again.
 set ::clock_tree_built 1
 read_sdc constraints/zlbp_flow.sdc
+read_sdc constraints/zlbp_output_margin.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -214,6 +216,7 @@ close $report
 
 # The mean that the budgets count from moved with the branches
 read_sdc constraints/zlbp_flow.sdc
+read_sdc constraints/zlbp_output_margin.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

@@ -11,6 +11,7 @@ foreach {layer ohms} $cut_resistance {
 }
 set ::clock_tree_built 1
 read_sdc constraints/zlbp_flow.sdc
+read_sdc constraints/zlbp_output_margin.sdc
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer

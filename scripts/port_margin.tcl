@@ -13,6 +13,10 @@ set margin 0
 if {[info exists env(MARGIN)]} {
   set margin $env(MARGIN)
 }
+if {![string is double -strict $margin]} {
+  puts "FAIL the setup margin asked, '$margin', is no number"
+  exit 1
+}
 
 read_db $env(ODB)
 set ::clock_tree_built 1
