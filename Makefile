@@ -193,7 +193,7 @@ ci: model-check function pair-function xreset views edge-caps pin-tables-check c
 # Pair of abutted macros: bench and cases
 # ----------------------------------------------------------------------------
 
-PAIR_RUNS        = workload reset reset_lists
+PAIR_RUNS        = workload reset reset_lists registers judging floors
 PAIR_BENCH_FILES = tb/zlbp_pair_tb.sv $(sort $(wildcard rtl/*.v)) $(wildcard sim/macros/*.v) \
                    $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 

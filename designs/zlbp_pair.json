@@ -97,7 +97,10 @@
     "plusargs": [
       "+test=workload",
       "+test=reset",
-      "+test=reset_lists"
+      "+test=reset_lists",
+      "+test=registers",
+      "+test=judging",
+      "+test=floors"
     ]
   },
   "spec": "doc/spec.rst",
