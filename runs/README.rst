@@ -233,3 +233,14 @@ beside this file under the run's name.
      - 2 (V5 spacing)
      - 78.6 (pair's own cells)
      - SIGNOFF FAIL: LVS 16 shorts, DRC 2 markers, mutants 73% and 60%; 24 checks pass, levels included
+   * - pair_mutants
+     - c02f943
+     - partial sign-off of the pair: lock, design, bench, mutants
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - mutants 29 of 30 (96.7%) and 18 of 20 (90%), against 22 and 12 on b4a933a; three new runs; the check
+       passes on 80de954 once the stale pending row is dropped
