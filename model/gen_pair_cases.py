@@ -596,8 +596,8 @@ def registers():
     # lie 512 cycles either side of lane 0's header, and the earlier one must
     # be chosen for lane 0's second and third beams.
     for lane in range(pair.PAIR_LANES):
-        run.load_calibration(lane, {word: calibration_word(bins_to_frequency(3 * lane - 4.5), 0x15 * (lane - 2), 2 + word,
-                                                           16384) for word in (1, 2)})
+        run.load_calibration(lane, {word: calibration_word(bins_to_frequency(3 * lane - 4.5), 0x15 * (lane - 2),
+                                                           2 + word, 16384) for word in (1, 2)})
     starts = [run.write(WEST, model.REG_CONTROL, 3), run.write(EAST, model.REG_CONTROL, 3)]
     clearing = read_all(run, (model.REG_CONTROL, model.REG_STATUS))
     run.simulate()
@@ -776,8 +776,9 @@ def judging():
                          "accepted", "edge" if k % 2 or k == 4 else None)
         item = expect_entry(result, lead, strobes[lead][2], plan["floor"], "floor")
         beam = [b for b in result.beams(lead) if b.strobe == strobes[lead][2]][0]
-        if beam.peaks.index(item["entry"]) != 3:
-            raise model.ModelError("judging: floor tone of lane %d is entry %d" % (lead, beam.peaks.index(item["entry"])))
+        position = beam.peaks.index(item["entry"])
+        if position != 3:
+            raise model.ModelError("judging: floor tone of lane %d is entry %d" % (lead, position))
         late = [b for b in result.beams(lead) if b.strobe == strobes[lead][-1]][0]
         run.notes.append("lane %d, beam 4 lists %s, header %d" % (lead, late.lists, late.header))
     for lane, facing in ((1, lanes[3]["facing"]), (2, lanes[0]["facing"])):
