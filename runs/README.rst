@@ -244,3 +244,24 @@ beside this file under the run's name.
      - not run
      - mutants 29 of 30 (96.7%) and 18 of 20 (90%), against 22 and 12 on b4a933a; three new runs; the check
        passes on 80de954 once the stale pending row is dropped
+   * - signoff_whole (section 8)
+     - db56b7f
+     - eighth whole sign-off of the macro, outputs repaired with 60 ps of margin, abstract at drawn size
+     - +26.1
+     - 0
+     - +8.9 (FF)
+     - none
+     - 0
+     - 21,776
+     - SIGNOFF PASS, 29 checks; drop 1.12% VDD, 1.51% VSS; power 70.5 mW
+   * - closure_pair (section 4)
+     - 51873f1
+     - partial sign-off of the pair on the views of db56b7f: slack, electrical, routing, lvs, parasitics,
+       crossings; then drc alone
+     - +24.8
+     - 0
+     - +16.2
+     - none
+     - 0
+     - not recorded
+     - LVS 0 shorts (was 16), DRC 0 markers (was 2); flat budgets +26.7 / +33.7 ps at SS

@@ -90,7 +90,61 @@ Synthesis, floorplan, placement, tree, routing with 0 router markers, the GDS me
 the correlation all ran; no file of the macro's build was read. The correlation of the Liberty views against flat
 timing gave at most 7.24 ps at SS, 6.30 at TT and 4.66 at FF, on 1,928 boundary paths a corner, against 15 ps.
 
-4. Not Done or Not Checked
+4. Final Views: Shorts, Cuts and Output Setup
+=============================================
+
+The pair's first whole run on the views of commit 5b5676c (runs/signoff_whole.rst, section 7) failed LVS with
+16 shorts and DRC with 2 V5 spacing markers, and its slack missed output setup at SS by 7.5 ps.
+
+Shorts. Each short joined a pair net to a neighbouring edge pin's net inside the macro. The pair's wire to
+``nbrw_in[34]`` ended with a via on an M4 wire at y = 229.344 um (macro coordinates), which the abstract gave as
+part of that pin's port, while the macro's GDS shows it as the M4 wire of ``nbrw_out[33]``, 72 nm below the
+pin's own. Written with shapes grown by one step, the abstract had bridged that gap, and the pin metal step
+(flow/abstract_pins.tcl) then took the other net's wire into the pin; ``adc_i[9]`` had taken the M5 wire of
+``scan_out[1]`` the same way. The abstract is now written at drawn size, where touching shapes on a layer are one
+net.
+
+Cuts. The markers lay between a via that the pair's router set on a north pin and the macro's own V5 under the
+same pin, 32 nm apart. The abstract had no cut layers, so the router could not see it. The views stage now adds
+each of the 1,040 cuts outside the closed core (2 um from the edges) to the obstructions on its layer.
+
+Output setup. The pair's port buffer and wire took 46 to 53 ps at SS behind outputs that kept 38.3 ps
+(``nbrw_out``, with a hold delay cell of 78 ps that FF alone does not need) and 48.1 ps (``pt_data``) in the
+macro. Layout now repairs the core clock's outputs against a required time 60 ps earlier than their budget
+(constraints/zlbp_output_margin.sdc, read by the clock tree, route and ECO stages), and ``make targets`` asks every
+port group for that margin. Sign-off's own figures use the specification's budgets.
+
+Partial sign-off runs of the pair on the views of commit db56b7f (slack, electrical, routing, lvs, parasitics
+and crossings in one run, drc alone in another) gave:
+
+.. code-block:: text
+
+   PASS  routing      6 of 6 items passed
+   FAIL  lvs          7 of 8 items passed       (the 8th: the pending row, under which nothing failed)
+   FAIL  slack        36 of 37 items passed     (the same)
+   figures: ... setup_slack_ns=0.024804 hold_slack_ns=0.016151
+   FAIL  drc          3 of 4 items passed       (the same)
+
+The table gives each class before and after, in the same windows of the DRC deck.
+
+==================  ==============================  ==============================
+Item                Views of 5b5676c                Views of db56b7f
+==================  ==============================  ==============================
+LVS shorts          16                              0
+V5 spacing markers  2                               0
+Slack, setup at SS  -7.5 ps (3 of 437 ends)         +24.8 ps
+Slack, hold         +19.9 ps                        +16.2 ps
+Macro ``nbrw_out``  38.3 ps of setup at SS          80.9 ps
+Macro ``pt_data``   48.1 ps of setup at SS          92.6 ps
+Flat outputs, SS    +3.5 ps                         +33.7 ps
+Flat inputs, SS     +23.7 ps                        +26.7 ps
+==================  ==============================  ==============================
+
+The macro's figures are from the own port group check (``make targets``), the flat ones from ``make
+pair-budgets``. The model correlation on the new views stays within 7.64 ps at SS, 6.68 at TT and 4.53 at FF,
+on 1,928 boundary paths a corner.
+
+5. Not Done or Not Checked
 ==========================
 
 - The reset crossings into the macros are listed with a reason and not verified at the pair.

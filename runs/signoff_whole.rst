@@ -213,3 +213,24 @@ on 8 cores. Levels, power (140.76 mW) and drop pass; four checks fail and slack 
 
 The run was not started with ``--record``, which its record check asks for. The shorts and the spacing markers
 were not traced in this pass; each stands in signoff/pending.
+
+8. Eighth Run (commit db56b7f)
+==============================
+
+The eighth run judged the layout whose outputs are repaired with 60 ps of setup margin for the level above
+(constraints/zlbp_output_margin.sdc), with the abstract written at drawn size and the cuts near its edges
+(runs/closure_pair.rst, section 4). It was started with ``--record`` on 8 cores and took 42 minutes:
+
+.. code-block:: text
+
+   PASS  rebuilt      4 of 4 items passed, 2 s
+   PASS  slack        36 of 36 items passed, 554 s
+   PASS  lvs          7 of 7 items passed, 661 s
+   PASS  ir           2 of 2 items passed, 2133 s        (VDD 1.12%, VSS 1.51%)
+   PASS  drc          3 of 3 items passed, 2402 s
+   PASS  mutants      2 of 2 items passed, 2516 s        (29 of 30, 18 of 20)
+   figures: ... power_mw=70.528 period_ns=0.6944 setup_slack_ns=0.026122 hold_slack_ns=0.008941 ...
+   SIGNOFF PASS zlbp: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+Against the seventh run, setup at SS rose from +22.8 to +26.1 ps and hold at FF from +8.4 to +8.9 ps. The
+worst output setup at SS is +112.3 ps (``nbre_out[22]``), against the budget and without the layout's margin.
