@@ -255,7 +255,7 @@ beside this file under the run's name.
      - 21,776
      - SIGNOFF PASS, 29 checks; drop 1.12% VDD, 1.51% VSS; power 70.5 mW
    * - closure_pair (section 4)
-     - 51873f1
+     - db56b7f
      - partial sign-off of the pair on the views of db56b7f: slack, electrical, routing, lvs, parasitics,
        crossings; then drc alone
      - +24.8
