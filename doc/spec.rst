@@ -675,21 +675,21 @@ under one, so the planned size is the measured one below.
 
 The planned size of each unit of a lane is listed below beside the earlier estimate. The figures are counts of
 logic cells, without fill, decaps and taps, made by ``scripts/cell_count.py`` (``make cell-count``, commit
-d358480) on the synthesized netlist and the routed DEF and netlist of the final layout, commit 5b5676c. A cell
+b4a933a) on the synthesized netlist and the routed DEF and netlist of the final layout, commit db56b7f. A cell
 that layout adds is counted with the unit whose cells it drives.
 
 ===========================================  ========  ===========  ===========  ===========  ===========
 Unit                                         Estimate  Synthesized  Synthesized  Placed       Placed
                                              per lane  lane 0       lane 1       lane 0       lane 1
 ===========================================  ========  ===========  ===========  ===========  ===========
-Ingest, sample delay, calibration            2,500     3,832        3,799        4,244        4,054
-NCO, sine table, rotator, gain               7,500     6,595        6,609        6,869        6,880
-Window                                       2,000     2,450        2,418        2,570        2,537
-FFT                                          23,000    19,789       19,789       21,003       21,465
-Magnitude, spectrum buffer, peak detector    4,600     5,376        5,360        5,830        6,054
-Ghost unit, parameter queue, stitcher        6,200     13,973       13,881       15,527       15,814
-Lane level, control and clock gate           none      1,682        1,729        1,712        1,758
-Lane total                                   45,800    53,697       53,585       57,755       58,562
+Ingest, sample delay, calibration            2,500     3,832        3,799        4,283        4,080
+NCO, sine table, rotator, gain               7,500     6,595        6,609        6,851        6,868
+Window                                       2,000     2,450        2,418        2,550        2,557
+FFT                                          23,000    19,789       19,789       20,867       21,458
+Magnitude, spectrum buffer, peak detector    4,600     5,376        5,360        5,847        6,088
+Ghost unit, parameter queue, stitcher        6,200     13,973       13,881       15,507       15,875
+Lane level, control and clock gate           none      1,682        1,729        1,707        1,753
+Lane total                                   45,800    53,697       53,585       57,612       58,679
 ===========================================  ========  ===========  ===========  ===========  ===========
 
 The shared logic, the cells that layout builds for the whole macro, and the totals are listed below.
@@ -697,20 +697,20 @@ The shared logic, the cells that layout builds for the whole macro, and the tota
 =========================================================  ===========  ===========  ===========
 Part                                                       Estimate     Synthesized  Placed
 =========================================================  ===========  ===========  ===========
-Shared logic (window table, ring, handshake, registers,    4,000        3,749        4,536
+Shared logic (window table, ring, handshake, registers,    4,000        3,749        4,522
 links, resets, top level)
 Clock tree                                                 none         none         783
 Clock buffers of the port registers                        none         none         36
 ``scan_en`` tree                                           none         none         750
 Input pin buffers                                          none         none         175
 Reset pin buffers                                          none         none         2
-Macro                                                      96,000       111,031      122,599
+Macro                                                      96,000       111,031      122,559
 =========================================================  ===========  ===========  ===========
 
 9.2 Causes
 ----------
 
-The macro is 15,031 synthesized cells above the plan and 32,599 placed cells above the requirements' estimate.
+The macro is 15,031 synthesized cells above the plan and 32,559 placed cells above the requirements' estimate.
 Three causes, each measured by the same script on the same layout, account for most of it.
 
 Every ASAP7 flip-flop and scan flip-flop has an inverted output only. Where a reader cannot take the inverted
@@ -733,15 +733,15 @@ Floor table and unit level         85           11
 Total                              10,354       4,101
 =================================  ===========  ==========
 
-Layout adds 12,711 cells and removes 1,143 synthesized ones, a net growth of 11,568 cells (10.4%). The additions
+Layout adds 13,486 cells and removes 1,958 synthesized ones, a net growth of 11,528 cells (10.4%). The additions
 are listed below by kind.
 
 ====================================================  ======
 Cells added by layout                                 Cells
 ====================================================  ======
-Hold buffers and delay cells                          4,863
-Repair buffers and inverters                          4,981
-Logic rebuilt by repair in place of removed cells     579
+Hold buffers and delay cells                          5,160
+Repair buffers and inverters                          4,697
+Logic rebuilt by repair in place of removed cells     1,341
 Clock tree and the port registers' clock buffers      819
 ``scan_en`` tree                                      750
 Tie cells                                             542
@@ -749,14 +749,15 @@ Input pin buffers                                     175
 Reset pin buffers                                     2
 ====================================================  ======
 
-Of the 4,863 hold cells, 3,271 sit on scan paths alone, where their chain of buffers ends at a scan flip-flop's
-``SI`` pin or at ``scan_out``, 45 on both kinds, and 1,547 on functional paths alone. By the pins at the end of
-their chains, 744 hold cells reach register ``D`` pins, 728 SRAM inputs and 96 edge outputs. A scan path joins
+The hold cells are the 5,160 named by the hold repair and one delay cell that another repair step placed.
+Of these 5,161, 3,477 sit on scan paths alone, where their chain of buffers ends at a scan flip-flop's ``SI`` pin
+or at ``scan_out``, 40 on both kinds, and 1,644 on functional paths alone. By the pins at the end of their
+chains, 783 hold cells reach register ``D`` pins, 767 SRAM inputs and 64 edge outputs. A scan path joins
 one flip-flop's output straight to the next one's scan input, so wherever the next flip-flop's clock arrives later
 than the hold margin allows, the path needs delay. The 175 input pin buffers, one at every data input, and the 36
 clock buffers of the port registers serve the ports and are counted with no unit.
 
-On the earlier layout of commit c17a10b the same synthesis placed to 122,866 cells, with 5,276 hold cells (3,755
-on scan paths alone) and 7,453 repair buffers and rebuilt cells, against 4,863 and 5,560 now. The final layout
-thus has 413 fewer hold cells, 1,893 fewer repair cells and 190 fewer clock buffers, adds 175 input pin buffers
-and removes 2,053 fewer synthesized cells, so the placed count falls by 267 (runs/cell_count.rst, section 6).
+On the earlier layouts the same synthesis placed to 122,866 cells (commit c17a10b) and 122,599 cells (commit
+5b5676c), with 5,276 and 4,863 hold cells and 7,453 and 5,560 repair buffers and rebuilt cells, against 5,161 and
+6,038 now. The placed count stays within 0.3% across these layouts while its parts move by hundreds of cells
+(runs/cell_count.rst, sections 6 and 7).
