@@ -87,9 +87,9 @@ macro from an all-unknown state with its lanes stopped.
      - Edge port registers on one branch, inputs never later than outputs, no SLVT, output budgets with 25 ps of
        hold after the clock.
      - hold at FF at the pair level; flat timing against the Liberty models
-     - passed at the pair level (commit 5b5676c): hold across the abutment +89.2 ps at FF in flat timing of the
-       pair; views and flat timing agree within 7.4 ps (own correlation); the latest edge input register comes
-       2.4 ps before the earliest output register at SS, 2.0 at FF (own clock report; runs, Closure of the
+     - passed at the pair level (commit db56b7f): hold across the abutment +88.3 ps at FF in flat timing of the
+       pair; views and flat timing agree within 7.64 ps (own correlation); the latest edge input register comes
+       2.4 ps before the earliest output register at SS, 2.6 at FF (own clock report; runs, Closure of the
        Macro zlbp, section 3)
    * - R10
      - Seven complex twiddle multipliers brought the design to about 117,000 cells.
@@ -97,22 +97,22 @@ macro from an all-unknown state with its lanes stopped.
      - Radix-2^2 FFT with four twiddle multipliers a lane, Booth encoding.
      - first synthesis, cell count by unit (runs, cell count record)
      - open: 121,510 at first, 111,168 after the multiplier rework, above 105,000; the specification now plans
-       the measured 111,031 synthesized and 122,599 placed cells (own cell count, commit 5b5676c)
+       the measured 111,031 synthesized and 122,559 placed cells (own cell count, commit db56b7f)
    * - R11
      - The logic budget assumed SLVT flip-flops, and one stage could not hold a complex product tree.
      - high
      - Every multiplier has three stages, and the latency carries them.
      - placed timing at SS within 5% of the period; SLVT share in the placement report
-     - passed after routing: setup +22.8 ps in sign-off's slack check (seventh whole run, commit 5b5676c);
-       SLVT 8.2% (own target check, commit 5b5676c)
+     - passed after routing: setup +26.1 ps in sign-off's slack check (eighth whole run, commit db56b7f);
+       SLVT 10.3% (own target check, commit db56b7f)
    * - R12
      - The SRAM Liberty charges every clock edge, far above the assumed power, and the drop split was inverted.
      - medium
      - Every SRAM clock is gated on access. The drop is split 2% in the macro and 1% above it.
      - power and drop checks at both levels
-     - passed at the macro (seventh whole sign-off run, commit 5b5676c): power 70.3 mW, drop 1.12% on VDD and
-       1.49% on VSS. At the pair (first whole run on the final views, commit e619a22): power 140.76 mW, ir
-       passed. Earlier at the pair (partial sign-off run, commit 285a97c): power 141.25 mW with the ring clock
+     - passed at the macro (eighth whole sign-off run, commit db56b7f): power 70.5 mW, drop 1.12% on VDD and
+       1.51% on VSS, estimates on the assumed SRAM power. At the pair (first whole run on the views of commit
+       5b5676c, commit e619a22): power 140.76 mW, ir passed. Earlier at the pair (partial sign-off run, commit 285a97c): power 141.25 mW with the ring clock
        at 10 ns, drop 0.237% on VDD and 0.253% on VSS
    * - R13
      - Two stacked spectrum buffers did not fit the north half as drawn.
