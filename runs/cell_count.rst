@@ -185,5 +185,52 @@ each change in these differences was not measured.
 
 Not checked here: whether the repair buffers could be fewer at other repair settings, how many of them serve the
 port registers now placed at their pins, and the counts of a rebuilt layout, which ``make cell-count`` gives anew.
+
+7. Layout with the Output Margin (commit db56b7f)
+=================================================
+
+The final layout, commit db56b7f, repairs the core clock's outputs against 60 ps of extra setup margin from the
+clock tree on (constraints/zlbp_output_margin.sdc, runs/closure_macro.rst, section 7). Synthesis is unchanged.
+``make cell-count`` (``scripts/cell_count.py`` of commit b4a933a) on that build gave:
+
+.. code-block:: text
+
+   synthesized logic cells       111,031
+   placed logic cells            122,559
+     kept from synthesis         109,073
+     removed in layout             1,958
+     added in layout              13,486
+     net growth                  +11,528
+
+The counts are listed below beside those of commit 5b5676c, both by the same kinds.
+
+==========================================  ===========  ===========  ==========
+Figure                                      5b5676c      db56b7f      Change
+==========================================  ===========  ===========  ==========
+Placed logic cells                          122,599      122,559      -40
+Added in layout                             12,711       13,486       +775
+Removed in layout                           1,143        1,958        +815
+Hold cells                                  4,863        5,161        +298
+Hold cells on scan paths only               3,271        3,477        +206
+Hold cells on both kinds of path            45           40           -5
+Hold cells on functional paths only         1,547        1,644        +97
+Hold cells into edge outputs                96           64           -32
+Repair buffers and inverters                4,981        4,697        -284
+Logic rebuilt by repair                     579          1,341        +762
+Clock tree and port clock buffers           819          819          0
+Input pin buffers                           175          175          0
+Lane 0 placed                               57,755       57,612       -143
+Lane 1 placed                               58,562       58,679       +117
+Shared logic placed                         4,536        4,522        -14
+==========================================  ===========  ===========  ==========
+
+Of the 5,161 hold cells, 5,160 are named by the hold repair and one is a delay cell that another repair step
+placed. Their chains end at 3,517 ``SI`` pins, 783 register ``D`` pins, 767 SRAM inputs, 70 logic inputs and 64
+edge outputs (32 on ``nbrw_out``, 31 on ``nbre_out``, 1 on ``ring_out``), where a chain may reach several. The
+hold ECO stage found the worst hold at FF at +8.62 ps and added no cell (``eco_timing.txt``). With the margin,
+fewer hold cells sit before the edge outputs, and repair rebuilds more logic and removes more synthesized cells.
+The placed total moved by 40 cells, well within the spread of section 6, and the share of the margin in the other
+differences was not separated from that of a new placement.
+
 The specification's cell budget (Zumbrota-LBP Beat Processor Macro, section 9) holds the counts of commit
-5b5676c.
+db56b7f.
