@@ -12,8 +12,9 @@ Closure of the Macro zlbp
 The fifth whole sign-off run of commit c17a10b failed one check, slack, on one hold end at FF. The layout was then
 changed in several steps, each taken through the whole flow on 4 threads and judged by the project's own reports
 and by sign-off's slack, clocks and electrical checks in output folders of their own. The sixth whole run, on
-commit f17b4c5, passed every check but the static drop (section 6), and the grid was mended in commit 5b5676c,
-the final layout, whose own figures are given below where they differ. The layout tool's run of a whole flow took
+commit f17b4c5, passed every check but the static drop (section 6), and the grid was mended in commit 5b5676c.
+The outputs were then repaired with a setup margin for the level above (section 7), which gave the final layout,
+commit db56b7f. Its own figures are given below where they differ. The layout tool's run of a whole flow took
 about five minutes.
 
 2. Hold at FF on a Scan Input
@@ -51,14 +52,14 @@ A new stage between routing and the final files, flow/eco.tcl, times FF alone on
 as sign-off does, and mends what misses by the layout tool's repair on extracted wires; it passes the database on
 unchanged where nothing misses.
 
-=======================================  ==================  ==================
-Figure                                   c17a10b             3a1f21e
-=======================================  ==================  ==================
-Hold at FF, sign-off                     -0.14 ps            +9.3 ps (f17b4c5)
-Hold at FF, route stage                  +8.1 ps             +9.6 ps
-Hold at FF alone, ECO stage              not run             +9.64 ps, nothing mended
-Setup at SS, route stage                 +27.9 ps (sign-off) +12.7 ps
-=======================================  ==================  ==================
+=======================================  ====================  ========================
+Figure                                   c17a10b               3a1f21e
+=======================================  ====================  ========================
+Hold at FF, sign-off                     -0.14 ps              +9.3 ps (f17b4c5)
+Hold at FF, route stage                  +8.1 ps               +9.6 ps
+Hold at FF alone, ECO stage              not run               +9.64 ps, nothing mended
+Setup at SS, route stage                 +27.9 ps (sign-off)   +12.7 ps
+=======================================  ====================  ========================
 
 3. Port Registers and the Clock Tree
 ====================================
@@ -82,7 +83,8 @@ inputs on BUFx12f one level up                                  -19.0 to +4.2   
 point records left on the tree                                  -18.9 to +5.8          +6.8 to +27.7          46.6 ps
 port registers moved to their pins                              -19.8 to +6.6          +2.2 to +23.4          44.3 ps
 stronger output flip-flops (3a1f21e)                            -24.7 to -0.1          +2.2 to +28.5          53.2 ps
-M5 straps at half the pitch (final, 5b5676c)                    -24.2 to +0.4          +1.8 to +29.8          54.0 ps
+M5 straps at half the pitch (5b5676c)                           -24.2 to +0.4          +1.8 to +29.8          54.0 ps
+outputs repaired with 60 ps of margin (final, db56b7f)          -24.3 to +0.5          +2.1 to +30.1          54.3 ps
 ==============================================================  =====================  =====================  ========
 
 The specification allows registers on port paths 5% of the period (34.7 ps) from the mean at every corner, and
@@ -105,7 +107,8 @@ scan_in        28 (up to 4)           42 (up to 4)
 =============  =====================  =====================
 
 At FF the west and east input registers now come 2.9 ps before the earliest output register, at SS 4.3 ps before
-(own clock report, commit 3a1f21e; 2.4 ps at SS on 5b5676c), so the plan's rule holds. That inputs need no delay cell is not met.
+(own clock report, commit 3a1f21e; 2.4 ps at SS on 5b5676c and db56b7f, 2.6 ps at FF on db56b7f), so the plan's
+rule holds. That inputs need no delay cell is not met.
 
 4. Margin for the Level Above
 =============================
@@ -140,7 +143,8 @@ every item on 3a1f21e and misses output setup at SS by 7.5 ps on 5b5676c (runs/c
 the output register is SDFHx1, which repair chose in place of the SDFHx3 given at placement, and a delay cell
 of 78 ps at SS sits between its inverter and the pin, where hold at FF alone would be met by 15.5 ps without it.
 Keeping the SDFHx3 by dont_touch (lifted for the tree) was tried and made the pair miss by 56 ps, so it was
-left out. The port group check was seen to fail with MARGIN=50 at nbre_out (37.8 ps on commit 795842f).
+left out. The port group check was seen to fail with MARGIN=50 at nbre_out (37.8 ps on commit 795842f). The
+outputs were then given a margin of their own (section 7).
 
 5. Edge Drive
 =============
@@ -169,10 +173,73 @@ the workload's power) read 16.7% on VSS before and 8.0% after, and 9.7% on VDD a
 power that is about 2.8% and 1.3%, in line with sign-off's 2.75% before. Sign-off's figure on 5b5676c is in the
 runs table.
 
-7. Not Done or Not Checked
+7. Output Margin for the Level Above
+====================================
+
+The views of commit 5b5676c failed the pair's slack check at SS by 7.5 ps on 3 of 437 output ends
+(``u_west/nbrw_out[33]``), and a ``pt_data`` end missed by 5.1 ps. Behind a macro output the pair puts a
+``BUFx4_ASAP7_75t_R`` port buffer driving 10 fF and an edge wire, which took 46 to 53 ps at SS. The macro kept
+only 38.3 ps on ``nbrw_out`` and 39.5 ps on ``pt_data`` (section 4), because repair met the budget of 350 ps
+and no more. It sized output registers down and set hold delay cells before the pins wherever the budget
+allowed.
+
+The clock tree, route and ECO stages now read ``constraints/zlbp_output_margin.sdc`` after the flow constraints.
+It sets the output delay of ``nbrw_out``, ``nbre_out``, ``pt_valid`` and ``pt_data`` to the budget plus 60 ps
+(``output_setup_margin``), so repair works against a required time 60 ps earlier. Sign-off and the timing views
+keep the specification's budgets. ``make targets`` reads the same value and runs the port group check with
+``MARGIN`` = 60, so every port group must keep 60 ps of setup at SS, TT and FF.
+
+The port group check at SS (``scripts/port_margin.tcl``) and the other figures are listed below before and after.
+The flat figures are from ``make pair-budgets``, and the pair's slack check is timed on the macro's views, so its
+figures are estimates.
+
+===========================================  ==================  ==================
+Figure at SS unless named                    5b5676c             db56b7f
+===========================================  ==================  ==================
+``nbrw_out`` setup, macro                    38.3 ps             80.9 ps
+``nbre_out`` setup, macro                    55.0 ps             81.0 ps
+``pt_valid`` setup, macro                    80.1 ps             144.0 ps
+``pt_data`` setup, macro                     39.5 ps             92.6 ps
+``nbrw_in`` setup, macro                     73.5 ps             74.7 ps
+``nbre_in`` setup, macro                     83.4 ps             81.2 ps
+``adc_steer`` setup, macro                   149.5 ps            128.5 ps
+Least output hold, macro, FF                 13.5 ps             10.2 ps
+Hold cells before the edge outputs           96                  64
+Pair's outputs, flat setup                   +3.51 ps            +33.68 ps
+Pair's inputs, flat setup                    +23.68 ps           +26.66 ps
+Pair's slack check, setup                    -7.5 ps             +24.8 ps
+Macro sign-off setup                         +22.8 ps            +26.1 ps
+Macro sign-off hold, FF                      +8.4 ps             +8.9 ps
+===========================================  ==================  ==================
+
+The macro's figures of db56b7f are from ``make targets`` (build/targets/port_margin_*.log), run before the check
+asked for the margin, and the check run again on the same database with ``MARGIN`` = 60 gave the same figures and
+passed at all three corners. With ``MARGIN`` = 100 it failed at SS on five groups:
+
+.. code-block:: text
+
+   nbrw_in        in     48         74.7         57.2  FAIL setup under 100
+   nbre_in        in     48         81.2         51.6  FAIL setup under 100
+   nbrw_out      out     48         80.9         88.9  FAIL setup under 100
+   nbre_out      out     48         81.0         77.7  FAIL setup under 100
+   pt_data       out    128         92.6         67.7  FAIL setup under 100
+   port_margin: 5 failures
+
+The hold ECO stage found the worst hold at FF alone at +8.62 ps and mended nothing (``eco_timing.txt``). Repair
+still chose ``SDFHx1`` for 56 of the 96 neighbour output registers (routed netlist), and the hold cells before
+the edge outputs fell from 96 to 64 (own cell count, runs/cell_count.rst, section 7). The input groups were not
+asked for more than their budget in layout, and the ADC inputs lost up to 21 ps of setup in the new layout while
+keeping more than 60 ps.
+
+8. Not Done or Not Checked
 ==========================
 
 - Inputs keep two or three delay cells each (section 3).
 - The input hold margin of 6 ps covers the difference measured on the shortest paths of c17a10b only.
 - Estimates of the clock tree at placement differed from the routed arrivals by up to 20 ps on the new port
   branches, so the branches were judged on routed layouts only.
+- The 60 ps output margin is sized on the pair's own port buffer and wire. A level above with a weaker buffer or
+  a longer wire behind an output times it anew from the views.
+- The layout's commit and the pair's record give 48.1 ps for ``pt_data`` at SS on 5b5676c, where the port group
+  check of section 4 gave 39.5 ps for the group. No stored report of that layout was found to settle which
+  figure a bit of the pair's missing path kept, and the table above uses the group's least.
