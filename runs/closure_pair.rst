@@ -109,8 +109,8 @@ same pin, 32 nm apart. The abstract had no cut layers, so the router could not s
 each of the 1,040 cuts outside the closed core (2 um from the edges) to the obstructions on its layer.
 
 Output setup. The pair's port buffer and wire took 46 to 53 ps at SS behind outputs that kept 38.3 ps
-(``nbrw_out``, with a hold delay cell of 78 ps that FF alone does not need) and 48.1 ps (``pt_data``) in the
-macro. Layout now repairs the core clock's outputs against a required time 60 ps earlier than their budget
+(``nbrw_out[33]``, with a hold delay cell of 78 ps that FF alone does not need) and 48.1 ps
+(``pt_data[110]``) in the macro; the ``pt_data`` group's least was 39.5 ps. Layout now repairs the core clock's outputs against a required time 60 ps earlier than their budget
 (constraints/zlbp_output_margin.sdc, read by the clock tree, route and ECO stages), and ``make targets`` asks every
 port group for that margin. Sign-off's own figures use the specification's budgets.
 
@@ -135,7 +135,7 @@ V5 spacing markers  2                               0
 Slack, setup at SS  -7.5 ps (3 of 437 ends)         +24.8 ps
 Slack, hold         +19.9 ps                        +16.2 ps
 Macro ``nbrw_out``  38.3 ps of setup at SS          80.9 ps
-Macro ``pt_data``   48.1 ps of setup at SS          92.6 ps
+Macro ``pt_data``   39.5 ps of setup at SS          92.6 ps
 Flat outputs, SS    +3.5 ps                         +33.7 ps
 Flat inputs, SS     +23.7 ps                        +26.7 ps
 ==================  ==============================  ==============================
