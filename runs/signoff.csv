@@ -15,3 +15,18 @@ zlbp,setup_slack_ns,0.026122
 zlbp,synth_cells,111031
 zlbp,timed_endpoints,138496
 zlbp,wire_length_um,791293
+zlbp_pair,bench_beam_cycles,1024
+zlbp_pair,bench_latency_cycles,3245
+zlbp_pair,cell_area_um2,78.4404
+zlbp_pair,core_area_um2,105742
+zlbp_pair,die_area_um2,106376
+zlbp_pair,excepted_endpoints,16
+zlbp_pair,exceptions,8
+zlbp_pair,hold_slack_ns,0.016151
+zlbp_pair,max_delays_ns,10.6944
+zlbp_pair,period_ns,0.6944
+zlbp_pair,power_mw,141.196
+zlbp_pair,setup_slack_ns,0.024804
+zlbp_pair,synth_cells,0
+zlbp_pair,timed_endpoints,1726
+zlbp_pair,wire_length_um,7579.31
