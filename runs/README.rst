@@ -265,3 +265,13 @@ beside this file under the run's name.
      - 0
      - not recorded
      - LVS 0 shorts (was 16), DRC 0 markers (was 2); flat budgets +26.7 / +33.7 ps at SS
+   * - signoff_whole (section 9)
+     - 02db9db
+     - second whole sign-off of the pair, views of db56b7f
+     - +24.8
+     - 0
+     - +16.2
+     - none
+     - 0
+     - 78.4 (pair's own cells)
+     - 28 checks pass (LVS, DRC, mutants 29/30 and 18/20, levels); record failed on a stale pending row

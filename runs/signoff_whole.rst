@@ -234,3 +234,26 @@ The eighth run judged the layout whose outputs are repaired with 60 ps of setup 
 
 Against the seventh run, setup at SS rose from +22.8 to +26.1 ps and hold at FF from +8.4 to +8.9 ps. The
 worst output setup at SS is +112.3 ps (``nbre_out[22]``), against the budget and without the layout's margin.
+
+9. Second Whole Run of the Pair (views of db56b7f, started on commit 02db9db)
+============================================================================
+
+The pair's second whole run, on the views of commit db56b7f with the macro's eighth run present, was started
+with ``--record`` on 8 cores and took 44 minutes. Every check passed but the record check:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 12 s
+   PASS  power        4 of 4 items passed, 91 s          (each zlbp counts with the 70.53 mW of its own run)
+   PASS  ir           2 of 2 items passed, 142 s
+   PASS  mutants      2 of 2 items passed, 1184 s
+   PASS  lvs          7 of 7 items passed, 1316 s
+   PASS  drc          3 of 3 items passed, 2453 s
+   PASS  levels       1 of 1 items passed, 0 s
+   FAIL  record       0 of 1 items passed, 0 s
+           fail pending/*: nothing fails under the pending row zlbp_pair:record: remove the row
+   figures: ... power_mw=141.2 period_ns=0.6944 setup_slack_ns=0.024804 hold_slack_ns=0.016151 ...
+   SIGNOFF FAIL zlbp_pair (not signed off): 28 passed; failed: record
+
+The row was taken out of signoff/pending a minute after the run began (commit cc7cb3e), after the run had read
+the list. The run wrote its figures to runs/signoff.csv; the release run compares with them.
