@@ -275,3 +275,13 @@ beside this file under the run's name.
      - 0
      - 78.4 (pair's own cells)
      - 28 checks pass (LVS, DRC, mutants 29/30 and 18/20, levels); record failed on a stale pending row
+   * - release_1.0
+     - 36a8943 (v1.0)
+     - release sign-off of the macro and of the pair from a clean clone, and the own checks
+     - +26.1 (macro), +24.8 (pair)
+     - 0
+     - +8.9 (macro, FF), +16.2 (pair)
+     - none
+     - 0
+     - 21,776 (macro)
+     - SIGNOFF PASS at both levels with --release: 30 checks at the macro, 29 at the pair, record included
