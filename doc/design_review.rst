@@ -88,7 +88,7 @@ macro from an all-unknown state with its lanes stopped.
        hold after the clock.
      - hold at FF at the pair level; flat timing against the Liberty models
      - passed at the pair level (commit db56b7f): hold across the abutment +88.3 ps at FF in flat timing of the
-       pair; views and flat timing agree within 7.64 ps (own correlation); the latest edge input register comes
+       pair, and sign-off's slack of the pair met at every corner (release run, commit 36a8943); views and flat timing agree within 7.64 ps (own correlation); the latest edge input register comes
        2.4 ps before the earliest output register at SS, 2.6 at FF (own clock report; runs, Closure of the
        Macro zlbp, section 3)
    * - R10
@@ -111,9 +111,9 @@ macro from an all-unknown state with its lanes stopped.
      - Every SRAM clock is gated on access. The drop is split 2% in the macro and 1% above it.
      - power and drop checks at both levels
      - passed at the macro (eighth whole sign-off run, commit db56b7f): power 70.5 mW, drop 1.12% on VDD and
-       1.51% on VSS, estimates on the assumed SRAM power. At the pair (first whole run on the views of commit
-       5b5676c, commit e619a22): power 140.76 mW, ir passed. Earlier at the pair (partial sign-off run, commit 285a97c): power 141.25 mW with the ring clock
-       at 10 ns, drop 0.237% on VDD and 0.253% on VSS
+       1.51% on VSS, estimates on the assumed SRAM power. At the pair (release run, commit 36a8943, views of
+       db56b7f): power 141.2 mW with the ring clock at 10 ns, drop 0.229% on VDD and 0.246% on VSS, within the
+       1% left to the level above
    * - R13
      - Two stacked spectrum buffers did not fit the north half as drawn.
      - medium
