@@ -285,3 +285,15 @@ beside this file under the run's name.
      - 0
      - 21,776 (macro)
      - SIGNOFF PASS at both levels with --release: 30 checks at the macro, 29 at the pair, record included
+   * - output_registers
+     - 72672ac
+     - rebuild of the macro on a new machine (views equal to the committed ones); flip-flops of the output port
+       registers counted after each step
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - not run
+     - not recorded
+     - setup repair after the tree sizes SDFHx3 to SDFHx1 or SDFHx4; SDFHx3 is the slowest of the four at the port
+       buffer's load

@@ -118,8 +118,10 @@ delay cells in the macro (145 ps) and the pair's port buffer. Two more changes f
 every register that serves one port, with the gates between it and its pin, moves to its pin; the point record
 registers had lain 71 um from their pins on the median and up to 120 um, and now lie 3.1 um away on the median
 (flow/place.tcl). Every output port register takes SDFHx3, whose clock-to-output set the last 4 ps of the pair's
-output setup on the views. The margin that each port group leaves to the level above is its setup slack at SS
-(scripts/port_margin.tcl, commit 5b5676c):
+output setup on the views. The Liberty tables later showed SDFHx3 to be slower than SDFHx1 at this load
+(runs/output_registers.rst), so the flip-flop's own delay does not explain those 4 ps, which were not measured
+again. The margin that each port group leaves to the level above is its setup slack at SS (scripts/port_margin.tcl,
+commit 5b5676c):
 
 ==============  ==========  =============  ============
 Port group      Direction   Setup at SS    Hold at SS
