@@ -200,8 +200,18 @@ foreach line $kept next [lrange $kept 1 end] {
 # Cuts near the edges
 # ----------------------------------------------------------------------------
 
-proc add_cuts {via x y} {
+# A via of a signal wire or of a special wire. The two kinds give a via that
+# is not the technology's by different calls, named in block_via.
+proc add_cuts {shape block_via} {
   upvar cuts cuts edge_core edge_core
+  if {![$shape isVia]} {
+    return
+  }
+  set via [$shape getTechVia]
+  if {$via eq "NULL"} {
+    set via [$shape $block_via]
+  }
+  lassign [$shape getViaXY] x y
   lassign $edge_core core_x0 core_y0 core_x1 core_y1
   foreach box [$via getBoxes] {
     set layer [$box getTechLayer]
@@ -232,26 +242,12 @@ foreach net [$block getNets] {
   if {$wire ne "NULL"} {
     $wire_shapes begin $wire
     while {[$wire_shapes next $shape]} {
-      if {![$shape isVia]} {
-        continue
-      }
-      set via [$shape getTechVia]
-      if {$via eq "NULL"} {
-        set via [$shape getVia]
-      }
-      add_cuts $via {*}[$shape getViaXY]
+      add_cuts $shape getVia
     }
   }
   foreach special [$net getSWires] {
     foreach box [$special getWires] {
-      if {![$box isVia]} {
-        continue
-      }
-      set via [$box getTechVia]
-      if {$via eq "NULL"} {
-        set via [$box getBlockVia]
-      }
-      add_cuts $via {*}[$box getViaXY]
+      add_cuts $box getBlockVia
     }
   }
 }
