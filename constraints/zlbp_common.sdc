@@ -52,13 +52,14 @@ set_input_delay {*}$core_clock -min 0 $neighbour_inputs
 
 # The outputs hold 25 ps past the clock, so that two abutted instances keep
 # hold margin when their trees are derated apart.
+set output_budget 350
 set neighbour_outputs [get_ports {nbrw_out[*] nbre_out[*]}]
-set_output_delay {*}$core_clock -max 350 $neighbour_outputs
+set_output_delay {*}$core_clock -max $output_budget $neighbour_outputs
 set_output_delay {*}$core_clock -min -25 $neighbour_outputs
 
 # Point records
 set point_outputs [get_ports {pt_valid[*] pt_data[*]}]
-set_output_delay {*}$core_clock -max 350 $point_outputs
+set_output_delay {*}$core_clock -max $output_budget $point_outputs
 set_output_delay {*}$core_clock -min 0 $point_outputs
 
 # ----------------------------------------------------------------------------

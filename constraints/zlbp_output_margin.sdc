@@ -3,8 +3,8 @@
 # ============================================================================
 
 # Times in ps. Read by the layout stages from the clock tree on, after
-# zlbp_flow.sdc; sign-off and the timing views keep the specification's
-# budgets of zlbp_common.sdc.
+# zlbp_flow.sdc, which sets output_budget through zlbp_common.sdc. Sign-off
+# and the timing views keep that budget.
 
 # The level above puts a port buffer and an edge wire behind each output of
 # the macro. In flat and view timing of two abutted macros, a BUFx4 driving
@@ -17,5 +17,5 @@
 set output_setup_margin 60
 
 set margin_clock [at_mean_arrival clk]
-set_output_delay {*}$margin_clock -max [expr {350 + $output_setup_margin}] \
+set_output_delay {*}$margin_clock -max [expr {$output_budget + $output_setup_margin}] \
   [get_ports {nbrw_out[*] nbre_out[*] pt_valid[*] pt_data[*]}]
