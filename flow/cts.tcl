@@ -7,8 +7,7 @@ source flow/setup.tcl
 source flow/ports.tcl
 
 read_db $out_dir/place.odb
-read_sdc constraints/zlbp_flow.sdc
-read_sdc constraints/zlbp_output_margin.sdc
+read_flow_constraints
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers
 set_thread_count $env(THREADS)
@@ -174,8 +173,7 @@ write_db $out_dir/cts_tree.odb
 # Port budgets count from the mean arrival at the registers, which exists
 # only now, so the constraints are read again.
 set ::clock_tree_built 1
-read_sdc constraints/zlbp_flow.sdc
-read_sdc constraints/zlbp_output_margin.sdc
+read_flow_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -215,8 +213,7 @@ foreach group [concat $port_input_groups $port_output_groups] {
 close $report
 
 # The mean that the budgets count from moved with the branches
-read_sdc constraints/zlbp_flow.sdc
-read_sdc constraints/zlbp_output_margin.sdc
+read_flow_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

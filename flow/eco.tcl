@@ -9,14 +9,7 @@
 set flow_corners {ff}
 source flow/setup.tcl
 
-read_db $out_dir/route.odb
-foreach {layer ohms} $cut_resistance {
-  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-}
-set ::clock_tree_built 1
-read_sdc constraints/zlbp_flow.sdc
-read_sdc constraints/zlbp_output_margin.sdc
-set_propagated_clock [all_clocks]
+read_routing_db $out_dir/route.odb
 source $platform/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal $route_signal_layers -clock $route_clock_layers
@@ -48,15 +41,7 @@ if {$hold_before >= $eco_hold_margin} {
   file mtime $out_dir/eco.odb [clock seconds]
 } else {
   remove_fillers
-  set repair_setup_margin 0
-  set repair_hold_margin $eco_hold_margin
-  unset_dont_use $hold_cells
-  run_hook routed_repair
-  set_dont_use $hold_cells
-  filler_placement $filler_cells
-  global_connect
-  check_placement
-  detailed_route -check_only -output_drc $out_dir/eco_drc.rpt
+  repair_routed 0 $eco_hold_margin $out_dir/eco_drc.rpt
   if {[file size $out_dir/eco_drc.rpt] > 0} {
     error "eco: the router reports violations after the repair, see eco_drc.rpt"
   }

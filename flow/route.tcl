@@ -5,14 +5,7 @@
 set flow_corners {ss ff}
 source flow/setup.tcl
 
-read_db $out_dir/cts.odb
-foreach {layer ohms} $cut_resistance {
-  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-}
-set ::clock_tree_built 1
-read_sdc constraints/zlbp_flow.sdc
-read_sdc constraints/zlbp_output_margin.sdc
-set_propagated_clock [all_clocks]
+read_routing_db $out_dir/cts.odb
 source $platform/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 set_thread_count $env(THREADS)
@@ -61,24 +54,11 @@ detailed_route -output_drc $out_dir/route_drc.rpt -verbose 1
 write_db $out_dir/route_detail.odb
 
 # ----------------------------------------------------------------------------
-# Repair on extracted wires
+# Repair on extracted wires, fill and checks
 # ----------------------------------------------------------------------------
 
 set extract_options [list -ext_model_file $platform/rcx_patterns.rules]
-set repair_setup_margin $route_setup_margin
-set repair_hold_margin $route_hold_margin
-unset_dont_use $hold_cells
-run_hook routed_repair
-set_dont_use $hold_cells
-
-# ----------------------------------------------------------------------------
-# Fill and checks
-# ----------------------------------------------------------------------------
-
-filler_placement $filler_cells
-global_connect
-check_placement
-detailed_route -check_only -output_drc $out_dir/route_drc_final.rpt
+repair_routed $route_setup_margin $route_hold_margin $out_dir/route_drc_final.rpt
 
 # Saved ahead of extraction, which drops the router's patches
 write_db $out_dir/route.odb

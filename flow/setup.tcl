@@ -86,3 +86,41 @@ proc run_hook {name} {
   }
   uplevel #0 [list source $::env(PNR_HOOKS)/$name.tcl]
 }
+
+# ----------------------------------------------------------------------------
+# Stages from the clock tree on
+# ----------------------------------------------------------------------------
+
+# The outputs are repaired against the margin for the level above as well
+proc read_flow_constraints {} {
+  read_sdc constraints/zlbp_flow.sdc
+  read_sdc constraints/zlbp_output_margin.sdc
+}
+
+# Route and ECO give the cuts the resistance that the technology LEF lacks,
+# and time against the built tree
+proc read_routing_db {db_file} {
+  global cut_resistance
+  read_db $db_file
+  foreach {layer ohms} $cut_resistance {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  }
+  set ::clock_tree_built 1
+  read_flow_constraints
+  set_propagated_clock [all_clocks]
+}
+
+# The hook reads the margins and extract_options at global level. Fill goes
+# in after the repair, and the router then checks the result.
+proc repair_routed {setup_margin hold_margin drc_file} {
+  global hold_cells filler_cells
+  set ::repair_setup_margin $setup_margin
+  set ::repair_hold_margin $hold_margin
+  unset_dont_use $hold_cells
+  run_hook routed_repair
+  set_dont_use $hold_cells
+  filler_placement $filler_cells
+  global_connect
+  check_placement
+  detailed_route -check_only -output_drc $drc_file
+}
