@@ -10,13 +10,13 @@ RTL    ?= $(filter-out rtl/zlbp_pair.v,$(sort $(wildcard rtl/*.v)))
 SDC     = constraints/zlbp_common.sdc constraints/zlbp_flow.sdc constraints/zlbp_func.sdc constraints/zlbp_shift.sdc
 NETLIST = $(BUILD)/synth/$(TOP).v
 
-FLOOR_SCRIPTS = flow/setup.tcl flow/settings.tcl flow/floorplan.tcl flow/pdn.tcl flow/pins.tcl flow/scan.tcl
-PLACE_SCRIPTS = flow/setup.tcl flow/settings.tcl flow/place.tcl flow/ports.tcl flow/scan.tcl
-CTS_SCRIPTS   = flow/setup.tcl flow/settings.tcl flow/cts.tcl flow/ports.tcl constraints/zlbp_output_margin.sdc
-ROUTE_SCRIPTS = flow/setup.tcl flow/settings.tcl flow/route.tcl constraints/zlbp_output_margin.sdc
-ECO_SCRIPTS   = flow/setup.tcl flow/settings.tcl flow/eco.tcl constraints/zlbp_output_margin.sdc
-FINAL_SCRIPTS = flow/setup.tcl flow/settings.tcl flow/final.tcl
-VIEW_SCRIPTS  = flow/setup.tcl flow/settings.tcl flow/views.tcl flow/abstract_pins.tcl constraints/zlbp_views.sdc
+FLOOR_SCRIPTS = flow/setup.tcl flow/settings.tcl flow/common.tcl flow/floorplan.tcl flow/pdn.tcl flow/pins.tcl flow/scan.tcl
+PLACE_SCRIPTS = flow/setup.tcl flow/settings.tcl flow/common.tcl flow/place.tcl flow/ports.tcl flow/scan.tcl
+CTS_SCRIPTS   = flow/setup.tcl flow/settings.tcl flow/common.tcl flow/cts.tcl flow/ports.tcl constraints/zlbp_output_margin.sdc
+ROUTE_SCRIPTS = flow/setup.tcl flow/settings.tcl flow/common.tcl flow/route.tcl constraints/zlbp_output_margin.sdc
+ECO_SCRIPTS   = flow/setup.tcl flow/settings.tcl flow/common.tcl flow/eco.tcl constraints/zlbp_output_margin.sdc
+FINAL_SCRIPTS = flow/setup.tcl flow/settings.tcl flow/common.tcl flow/final.tcl
+VIEW_SCRIPTS  = flow/setup.tcl flow/settings.tcl flow/common.tcl flow/views.tcl flow/abstract_pins.tcl constraints/zlbp_views.sdc
 CORNERS       = ss tt ff
 VIEWS         = $(BUILD)/views/zlbp.lef $(foreach corner,$(CORNERS),$(BUILD)/views/zlbp_$(corner).lib) \
                 $(BUILD)/views/zlbp.gds
@@ -105,7 +105,7 @@ $(BUILD)/views/zlbp.lef: $(BUILD)/views/zlbp_ss.lib
 # The hand-off copies of the layout, netlist and parasitics, and the
 # constraints of both modes. The kit has one set of extraction rules, so the
 # SPEF of every corner is the same extraction.
-$(BUILD)/views/zlbp.gds: $(BUILD)/final.odb flow/handoff_sdc.tcl
+$(BUILD)/views/zlbp.gds: $(BUILD)/final.odb flow/handoff_sdc.tcl flow/setup.tcl flow/settings.tcl flow/common.tcl $(SDC)
 	@mkdir -p $(@D)
 	cp $(BUILD)/final.gds $@
 	cp $(BUILD)/final.v $(BUILD)/views/zlbp.v
@@ -118,7 +118,7 @@ $(BUILD)/views/zlbp.gds: $(BUILD)/final.odb flow/handoff_sdc.tcl
 # Clock report of one corner, which also writes the register arrival that
 # the pair's constraints read beside the timing view
 $(BUILD)/views/zlbp_clock_%.tcl: $(BUILD)/final.odb scripts/clock_report.tcl scripts/read_corner.tcl flow/setup.tcl \
-    flow/settings.tcl $(SDC)
+    flow/settings.tcl flow/common.tcl $(SDC)
 	@mkdir -p build/targets $(@D)
 	CORNER=$* ODB=$(BUILD)/final.odb SPEF=$(BUILD)/final.spef CLOCK_FILE=$@ OUT_DIR=build/targets $(PNR_RUN) \
 	  scripts/clock_report.tcl > build/targets/clock_$*.log 2>&1 || { rm -f $@; tail -30 build/targets/clock_$*.log; exit 1; }
@@ -216,7 +216,7 @@ PAIR       ?= build/pair
 PAIR_VIEWS ?= $(BUILD)/views
 PAIR_RTL    = rtl/zlbp_pair.v
 PAIR_SDC   ?= constraints/zlbp_pair_func.sdc
-PAIR_SETUP  = flow/pair_setup.tcl flow/pair_settings.tcl
+PAIR_SETUP  = flow/pair_setup.tcl flow/pair_settings.tcl flow/common.tcl
 PAIR_VIEW_FILES = $(PAIR_VIEWS)/zlbp.lef $(PAIR_VIEWS)/zlbp_ss.lib $(PAIR_VIEWS)/zlbp_tt.lib $(PAIR_VIEWS)/zlbp_ff.lib \
                   $(foreach corner,$(CORNERS),$(PAIR_VIEWS)/zlbp_clock_$(corner).tcl)
 PAIR_CELL_GDS   = $(wildcard $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_*_220121a.gds)

@@ -13,10 +13,6 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
-proc um {value} {
-  return [expr {$value / double($::dbu)}]
-}
-
 # ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------

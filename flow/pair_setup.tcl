@@ -3,6 +3,7 @@
 # ============================================================================
 
 source flow/pair_settings.tcl
+source flow/common.tcl
 
 set platform $env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform/lib/NLDM
@@ -22,29 +23,20 @@ read_lef $view_dir/zlbp.lef
 # Corners
 # ----------------------------------------------------------------------------
 
-if {![info exists flow_corners]} {
-  set flow_corners {ss}
-}
-set corner_tags {ss SS tt TT ff FF}
-if {[llength $flow_corners] > 1} {
-  define_corners {*}$flow_corners
-}
-
-foreach corner $flow_corners {
-  set tag [dict get $corner_tags $corner]
-  set corner_option {}
-  if {[llength $flow_corners] > 1} {
-    set corner_option [list -corner $corner]
-  }
-  read_liberty {*}$corner_option $lib_dir/asap7sc7p5t_SEQ_RVT_${tag}_nldm_220123.lib
+proc corner_libraries {corner tag} {
+  global lib_dir view_dir
+  set libraries [list $lib_dir/asap7sc7p5t_SEQ_RVT_${tag}_nldm_220123.lib]
   foreach vt {RVT LVT SLVT} {
-    read_liberty {*}$corner_option $lib_dir/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
+    lappend libraries $lib_dir/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
     foreach group {SIMPLE AO OA} {
-      read_liberty {*}$corner_option $lib_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_211120.lib.gz
+      lappend libraries $lib_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_211120.lib.gz
     }
   }
-  read_liberty {*}$corner_option $view_dir/zlbp_$corner.lib
+  lappend libraries $view_dir/zlbp_$corner.lib
+  return $libraries
 }
+
+read_corners
 
 set_dont_use {
   DFFHQx4_ASAP7_75t_R DFFLQx4_ASAP7_75t_R DFFASRHQNx1_ASAP7_75t_R

@@ -3,6 +3,7 @@
 # ============================================================================
 
 source flow/settings.tcl
+source flow/common.tcl
 
 set platform $env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform/lib/NLDM
@@ -25,35 +26,25 @@ foreach macro $macros {
 # Corners
 # ----------------------------------------------------------------------------
 
-# A stage sets flow_corners before sourcing this file. Placement times the
-# slow corner alone. Later stages add the fast one, where hold is repaired.
-if {![info exists flow_corners]} {
-  set flow_corners {ss}
-}
-set corner_tags {ss SS tt TT ff FF}
-if {[llength $flow_corners] > 1} {
-  define_corners {*}$flow_corners
-}
-
-foreach corner $flow_corners {
-  set tag [dict get $corner_tags $corner]
-  set corner_option {}
-  if {[llength $flow_corners] > 1} {
-    set corner_option [list -corner $corner]
-  }
+proc corner_libraries {corner tag} {
+  global lib_dir macros
+  set libraries {}
   foreach vt {RVT LVT SLVT} {
-    read_liberty {*}$corner_option $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
-    read_liberty {*}$corner_option $lib_dir/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
+    lappend libraries $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+    lappend libraries $lib_dir/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
     foreach group {SIMPLE AO OA} {
-      read_liberty {*}$corner_option $lib_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_211120.lib.gz
+      lappend libraries $lib_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_211120.lib.gz
     }
   }
 
   # The SRAMs have one typical view, read at every corner
   foreach macro $macros {
-    read_liberty {*}$corner_option $lib_dir/$macro.lib
+    lappend libraries $lib_dir/$macro.lib
   }
+  return $libraries
 }
+
+read_corners
 
 # Layout adds no flip-flop without a scan twin and no weak gate. Flip-flops
 # and latches stay RVT, and only the clock gates may take a faster flavour.
