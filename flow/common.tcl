@@ -33,3 +33,47 @@ proc read_corners {} {
     }
   }
 }
+
+# ----------------------------------------------------------------------------
+# Edge pins
+# ----------------------------------------------------------------------------
+
+# Centre of the track of a layer nearest to a coordinate across it
+proc on_track {layer_name value} {
+  global block tech dbu
+  set layer [$tech findLayer $layer_name]
+  set grid [$block findTrackGrid $layer]
+  if {[$layer getDirection] eq "HORIZONTAL"} {
+    set tracks [$grid getGridY]
+  } else {
+    set tracks [$grid getGridX]
+  }
+  set origin [lindex $tracks 0]
+  set step [expr {[lindex $tracks 1] - $origin}]
+  set target [expr {round($value * $dbu)}]
+  return [expr {($origin + round(double($target - $origin) / $step) * $step) / double($dbu)}]
+}
+
+proc place_on_edge {name edge layer_name along} {
+  global die_width die_height pin_depth tech dbu
+  set width [expr {[[$tech findLayer $layer_name] getWidth] / double($dbu)}]
+  switch $edge {
+    west {
+      set location [list [expr {$pin_depth / 2}] $along]
+      set size [list $pin_depth $width]
+    }
+    east {
+      set location [list [expr {$die_width - $pin_depth / 2}] $along]
+      set size [list $pin_depth $width]
+    }
+    south {
+      set location [list $along [expr {$pin_depth / 2}]]
+      set size [list $width $pin_depth]
+    }
+    north {
+      set location [list $along [expr {$die_height - $pin_depth / 2}]]
+      set size [list $width $pin_depth]
+    }
+  }
+  place_pin -pin_name $name -layer $layer_name -location $location -pin_size $size
+}

@@ -4,30 +4,6 @@
 
 set tech [$db getTech]
 
-proc place_on_edge {name edge layer_name along} {
-  global die_width die_height pin_depth tech dbu
-  set width [expr {[[$tech findLayer $layer_name] getWidth] / double($dbu)}]
-  switch $edge {
-    west {
-      set location [list [expr {$pin_depth / 2}] $along]
-      set size [list $pin_depth $width]
-    }
-    east {
-      set location [list [expr {$die_width - $pin_depth / 2}] $along]
-      set size [list $pin_depth $width]
-    }
-    south {
-      set location [list $along [expr {$pin_depth / 2}]]
-      set size [list $width $pin_depth]
-    }
-    north {
-      set location [list $along [expr {$die_height - $pin_depth / 2}]]
-      set size [list $width $pin_depth]
-    }
-  }
-  place_pin -pin_name $name -layer $layer_name -location $location -pin_size $size
-}
-
 # ----------------------------------------------------------------------------
 # Ports of one macro pin
 # ----------------------------------------------------------------------------
@@ -79,16 +55,9 @@ dict for {name count} $shared_ports {
   }
 }
 set centre [expr {$die_width / 2.0}]
-set m5 [$tech findLayer $shared_pin_layer]
-set grid [$block findTrackGrid $m5]
-set tracks [$grid getGridX]
-set track_origin [lindex $tracks 0]
-set track_step [expr {[lindex $tracks 1] - $track_origin}]
 set index 0
 foreach name $shared_order {
   set along [expr {$centre + ($index - ([llength $shared_order] - 1) / 2.0) * $shared_pin_step}]
-  set along_dbu [expr {round($along * $dbu)}]
-  set along_dbu [expr {$track_origin + round(double($along_dbu - $track_origin) / $track_step) * $track_step}]
-  place_on_edge $name south $shared_pin_layer [um $along_dbu]
+  place_on_edge $name south $shared_pin_layer [on_track $shared_pin_layer $along]
   incr index
 }

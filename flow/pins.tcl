@@ -4,22 +4,6 @@
 
 set tech [$db getTech]
 
-# Centre of the track of a layer nearest to a coordinate across it
-proc on_track {layer_name value} {
-  global block tech dbu
-  set layer [$tech findLayer $layer_name]
-  set grid [$block findTrackGrid $layer]
-  if {[$layer getDirection] eq "HORIZONTAL"} {
-    set tracks [$grid getGridY]
-  } else {
-    set tracks [$grid getGridX]
-  }
-  set origin [lindex $tracks 0]
-  set step [expr {[lindex $tracks 1] - $origin}]
-  set target [expr {round($value * $dbu)}]
-  return [expr {($origin + round(double($target - $origin) / $step) * $step) / double($dbu)}]
-}
-
 # Even places for count pins from one coordinate to another
 proc spread {count from to} {
   set step [expr {($to - $from) / double($count)}]
@@ -28,31 +12,6 @@ proc spread {count from to} {
     lappend places [expr {$from + ($index + 0.5) * $step}]
   }
   return $places
-}
-
-proc place_on_edge {name edge layer_name along} {
-  global die_width die_height pin_depth tech
-  set width [expr {[[$tech findLayer $layer_name] getWidth] / double($::dbu)}]
-  set along [on_track $layer_name $along]
-  switch $edge {
-    west {
-      set location [list [expr {$pin_depth / 2}] $along]
-      set size [list $pin_depth $width]
-    }
-    east {
-      set location [list [expr {$die_width - $pin_depth / 2}] $along]
-      set size [list $pin_depth $width]
-    }
-    south {
-      set location [list $along [expr {$pin_depth / 2}]]
-      set size [list $width $pin_depth]
-    }
-    north {
-      set location [list $along [expr {$die_height - $pin_depth / 2}]]
-      set size [list $width $pin_depth]
-    }
-  }
-  place_pin -pin_name $name -layer $layer_name -location $location -pin_size $size
 }
 
 # ----------------------------------------------------------------------------
@@ -77,6 +36,7 @@ set places [spread [llength $west_pins] $pin_band_south(0) $pin_band_north(0)]
 set index 0
 foreach west $west_pins east $east_pins along $places {
   set layer [lindex $side_pin_layers [expr {$index % [llength $side_pin_layers]}]]
+  set along [on_track $layer $along]
   place_on_edge $west west $layer $along
   place_on_edge $east east $layer $along
   incr index
@@ -102,7 +62,7 @@ foreach lane $lanes {
     if {$lane == 1} {
       set along [expr {$die_width - $along}]
     }
-    place_on_edge $name south $south_north_layer $along
+    place_on_edge $name south $south_north_layer [on_track $south_north_layer $along]
   }
 }
 
@@ -119,7 +79,7 @@ foreach lane $lanes {
     if {$lane == 1} {
       set along [expr {$die_width - $along}]
     }
-    place_on_edge $name north $south_north_layer $along
+    place_on_edge $name north $south_north_layer [on_track $south_north_layer $along]
   }
 }
 
@@ -138,5 +98,5 @@ for {set chain [expr {$chains / 2}]} {$chain < $chains} {incr chain} {
   lappend centre_pins "scan_in\[$chain\]" "scan_out\[$chain\]"
 }
 foreach name $centre_pins along [spread [llength $centre_pins] $centre_west $centre_east] {
-  place_on_edge $name south $south_north_layer $along
+  place_on_edge $name south $south_north_layer [on_track $south_north_layer $along]
 }
