@@ -77,3 +77,32 @@ proc place_on_edge {name edge layer_name along} {
   }
   place_pin -pin_name $name -layer $layer_name -location $location -pin_size $size
 }
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+# Worst slack, and with tns in measures the total negative slack, of setup
+# and hold at every corner of the session
+proc puts_corner_slack {channel measures} {
+  global flow_corners
+  set commands {wns worst_slack tns total_negative_slack}
+  foreach corner $flow_corners {
+    foreach {check min_max} {setup -max hold -min} {
+      foreach measure $measures {
+        puts $channel "$corner $check $measure [[dict get $commands $measure] $min_max -corner $corner]"
+      }
+    }
+  }
+}
+
+# Slack by corner, skew, and the worst setup paths at SS and hold paths at FF
+proc write_timing_reports {stage} {
+  global out_dir
+  set report [open $out_dir/${stage}_timing.txt w]
+  puts_corner_slack $report {wns tns}
+  close $report
+  report_clock_skew > $out_dir/${stage}_skew.txt
+  report_checks -path_delay max -group_path_count 5 -corner ss > $out_dir/${stage}_setup.txt
+  report_checks -path_delay min -group_path_count 5 -corner ff > $out_dir/${stage}_hold.txt
+}

@@ -62,17 +62,7 @@ check_placement
 # ----------------------------------------------------------------------------
 
 estimate_parasitics -placement
-set report [open $out_dir/cts_timing.txt w]
-foreach corner $flow_corners {
-  puts $report "$corner setup wns [worst_slack -max -corner $corner]"
-  puts $report "$corner setup tns [total_negative_slack -max -corner $corner]"
-  puts $report "$corner hold wns [worst_slack -min -corner $corner]"
-  puts $report "$corner hold tns [total_negative_slack -min -corner $corner]"
-}
-close $report
-report_clock_skew > $out_dir/cts_skew.txt
-report_checks -path_delay max -group_path_count 5 -corner ss > $out_dir/cts_setup.txt
-report_checks -path_delay min -group_path_count 5 -corner ff > $out_dir/cts_hold.txt
+write_timing_reports cts
 report_design_area
 
 write_db $out_dir/cts.odb

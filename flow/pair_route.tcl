@@ -150,10 +150,7 @@ foreach corner $flow_corners {
 }
 set report [open $out_dir/route_timing.txt w]
 puts $report "router markers $markers"
-foreach corner $flow_corners {
-  puts $report "$corner setup wns [worst_slack -max -corner $corner]"
-  puts $report "$corner hold wns [worst_slack -min -corner $corner]"
-}
+puts_corner_slack $report wns
 close $report
 report_checks -path_delay max -group_path_count 5 -corner ss > $out_dir/route_setup.txt
 report_checks -path_delay min -group_path_count 5 -corner ff > $out_dir/route_hold.txt

@@ -25,10 +25,7 @@ write_db $out_dir/route_global.odb
 
 estimate_parasitics -global_routing
 set report [open $out_dir/route_global_timing.txt w]
-foreach corner $flow_corners {
-  puts $report "$corner setup wns [worst_slack -max -corner $corner]"
-  puts $report "$corner hold wns [worst_slack -min -corner $corner]"
-}
+puts_corner_slack $report wns
 close $report
 
 if {[info exists env(PNR_HOOKS)] && [file exists $env(PNR_HOOKS)/place_repair.tcl]} {
@@ -67,15 +64,5 @@ write_db $out_dir/route.odb
 extract_parasitics {*}$extract_options
 write_spef $out_dir/route.spef
 read_spef $out_dir/route.spef
-set report [open $out_dir/route_timing.txt w]
-foreach corner $flow_corners {
-  puts $report "$corner setup wns [worst_slack -max -corner $corner]"
-  puts $report "$corner setup tns [total_negative_slack -max -corner $corner]"
-  puts $report "$corner hold wns [worst_slack -min -corner $corner]"
-  puts $report "$corner hold tns [total_negative_slack -min -corner $corner]"
-}
-close $report
-report_checks -path_delay max -group_path_count 5 -corner ss > $out_dir/route_setup.txt
-report_checks -path_delay min -group_path_count 5 -corner ff > $out_dir/route_hold.txt
-report_clock_skew > $out_dir/route_skew.txt
+write_timing_reports route
 report_design_area
