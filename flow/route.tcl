@@ -5,14 +5,7 @@
 set flow_corners {ss ff}
 source flow/setup.tcl
 
-read_db $out_dir/cts.odb
-foreach {layer ohms} $cut_resistance {
-  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-}
-set ::clock_tree_built 1
-read_sdc constraints/zlbp_flow.sdc
-read_sdc constraints/zlbp_output_margin.sdc
-set_propagated_clock [all_clocks]
+read_routing_db $out_dir/cts.odb
 source $platform/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 set_thread_count $env(THREADS)
@@ -32,10 +25,7 @@ write_db $out_dir/route_global.odb
 
 estimate_parasitics -global_routing
 set report [open $out_dir/route_global_timing.txt w]
-foreach corner $flow_corners {
-  puts $report "$corner setup wns [worst_slack -max -corner $corner]"
-  puts $report "$corner hold wns [worst_slack -min -corner $corner]"
-}
+puts_corner_slack $report wns
 close $report
 
 if {[info exists env(PNR_HOOKS)] && [file exists $env(PNR_HOOKS)/place_repair.tcl]} {
@@ -61,24 +51,11 @@ detailed_route -output_drc $out_dir/route_drc.rpt -verbose 1
 write_db $out_dir/route_detail.odb
 
 # ----------------------------------------------------------------------------
-# Repair on extracted wires
+# Repair on extracted wires, fill and checks
 # ----------------------------------------------------------------------------
 
 set extract_options [list -ext_model_file $platform/rcx_patterns.rules]
-set repair_setup_margin $route_setup_margin
-set repair_hold_margin $route_hold_margin
-unset_dont_use $hold_cells
-run_hook routed_repair
-set_dont_use $hold_cells
-
-# ----------------------------------------------------------------------------
-# Fill and checks
-# ----------------------------------------------------------------------------
-
-filler_placement $filler_cells
-global_connect
-check_placement
-detailed_route -check_only -output_drc $out_dir/route_drc_final.rpt
+repair_routed $route_setup_margin $route_hold_margin $out_dir/route_drc_final.rpt
 
 # Saved ahead of extraction, which drops the router's patches
 write_db $out_dir/route.odb
@@ -87,15 +64,5 @@ write_db $out_dir/route.odb
 extract_parasitics {*}$extract_options
 write_spef $out_dir/route.spef
 read_spef $out_dir/route.spef
-set report [open $out_dir/route_timing.txt w]
-foreach corner $flow_corners {
-  puts $report "$corner setup wns [worst_slack -max -corner $corner]"
-  puts $report "$corner setup tns [total_negative_slack -max -corner $corner]"
-  puts $report "$corner hold wns [worst_slack -min -corner $corner]"
-  puts $report "$corner hold tns [total_negative_slack -min -corner $corner]"
-}
-close $report
-report_checks -path_delay max -group_path_count 5 -corner ss > $out_dir/route_setup.txt
-report_checks -path_delay min -group_path_count 5 -corner ff > $out_dir/route_hold.txt
-report_clock_skew > $out_dir/route_skew.txt
+write_timing_reports route
 report_design_area

@@ -3,6 +3,7 @@
 # ============================================================================
 
 source flow/settings.tcl
+source flow/common.tcl
 
 set platform $env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform/lib/NLDM
@@ -25,35 +26,25 @@ foreach macro $macros {
 # Corners
 # ----------------------------------------------------------------------------
 
-# A stage sets flow_corners before sourcing this file. Placement times the
-# slow corner alone. Later stages add the fast one, where hold is repaired.
-if {![info exists flow_corners]} {
-  set flow_corners {ss}
-}
-set corner_tags {ss SS tt TT ff FF}
-if {[llength $flow_corners] > 1} {
-  define_corners {*}$flow_corners
-}
-
-foreach corner $flow_corners {
-  set tag [dict get $corner_tags $corner]
-  set corner_option {}
-  if {[llength $flow_corners] > 1} {
-    set corner_option [list -corner $corner]
-  }
+proc corner_libraries {corner tag} {
+  global lib_dir macros
+  set libraries {}
   foreach vt {RVT LVT SLVT} {
-    read_liberty {*}$corner_option $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
-    read_liberty {*}$corner_option $lib_dir/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
+    lappend libraries $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+    lappend libraries $lib_dir/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
     foreach group {SIMPLE AO OA} {
-      read_liberty {*}$corner_option $lib_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_211120.lib.gz
+      lappend libraries $lib_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_211120.lib.gz
     }
   }
 
   # The SRAMs have one typical view, read at every corner
   foreach macro $macros {
-    read_liberty {*}$corner_option $lib_dir/$macro.lib
+    lappend libraries $lib_dir/$macro.lib
   }
+  return $libraries
 }
+
+read_corners
 
 # Layout adds no flip-flop without a scan twin and no weak gate. Flip-flops
 # and latches stay RVT, and only the clock gates may take a faster flavour.
@@ -85,4 +76,42 @@ proc run_hook {name} {
     error "hook $name.tcl is missing from PNR_HOOKS"
   }
   uplevel #0 [list source $::env(PNR_HOOKS)/$name.tcl]
+}
+
+# ----------------------------------------------------------------------------
+# Stages from the clock tree on
+# ----------------------------------------------------------------------------
+
+# The outputs are repaired against the margin for the level above as well
+proc read_flow_constraints {} {
+  read_sdc constraints/zlbp_flow.sdc
+  read_sdc constraints/zlbp_output_margin.sdc
+}
+
+# Route and ECO give the cuts the resistance that the technology LEF lacks,
+# and time against the built tree
+proc read_routing_db {db_file} {
+  global cut_resistance
+  read_db $db_file
+  foreach {layer ohms} $cut_resistance {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  }
+  set ::clock_tree_built 1
+  read_flow_constraints
+  set_propagated_clock [all_clocks]
+}
+
+# The hook reads the margins and extract_options at global level. Fill goes
+# in after the repair, and the router then checks the result.
+proc repair_routed {setup_margin hold_margin drc_file} {
+  global hold_cells filler_cells
+  set ::repair_setup_margin $setup_margin
+  set ::repair_hold_margin $hold_margin
+  unset_dont_use $hold_cells
+  run_hook routed_repair
+  set_dont_use $hold_cells
+  filler_placement $filler_cells
+  global_connect
+  check_placement
+  detailed_route -check_only -output_drc $drc_file
 }
