@@ -51,7 +51,8 @@ set_input_delay {*}$core_clock -max 350 $neighbour_inputs
 set_input_delay {*}$core_clock -min 0 $neighbour_inputs
 
 # The outputs hold 25 ps past the clock, so that two abutted instances keep
-# hold margin when their trees are derated apart.
+# hold margin when their trees are derated apart. The layout's output margin
+# adds to output_budget.
 set output_budget 350
 set neighbour_outputs [get_ports {nbrw_out[*] nbre_out[*]}]
 set_output_delay {*}$core_clock -max $output_budget $neighbour_outputs

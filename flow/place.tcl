@@ -87,8 +87,9 @@ puts "place: $input_buffers input buffers at their pins"
 # pins on the median and up to 120 um, and the wire then sets the slew and
 # delay that the level above sees at the pin. Each register that serves one
 # port, with the gates between, moves to its pin, and legalization and
-# repair follow. An output register takes a stronger flip-flop, whose
-# clock-to-output set the last 4 ps of the pair's output setup at SS.
+# repair follow. An output register takes port_output_register here. Note
+# that SDFHx3 has a longer clock-to-output than SDFHx1 at the load of one
+# port buffer, so the setup repair after the tree sizes most of them again.
 set near_pins 0
 foreach bterm [$block getBTerms] {
   if {![regexp {^([a-z_]+)\[} [$bterm getName] -> group] || $group ni $placed_port_groups} {
