@@ -43,3 +43,6 @@ SIM_CHECK = $(SIM_RUN) --threads 2 --build-threads 2 --timescale 1ns/1ps --top
 
 # Equivalence of a synthesized netlist with the RTL; words: netlist, stages folder, work folder
 EQUIV_CHECK = THREADS=$(THREADS) tools/equiv.sh
+
+# Peak unit against its mutant without the candidate reset; words: work folder
+MUTANT_PEAK = THREADS=$(THREADS) tools/mutant_peak.sh
