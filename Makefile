@@ -186,7 +186,7 @@ equiv: $(BUILD)/final.odb
 equiv-synth: $(NETLIST)
 	$(EQUIV_CHECK) $(NETLIST) $(BUILD)/synth/stages $(BUILD)/equiv_synth
 
-ci: model-check function pair-function xreset views edge-caps pin-tables-check check-route equiv scan-shift early \
+ci: model-check function pair-function mutant-proofs xreset views edge-caps pin-tables-check check-route equiv scan-shift early \
     check-floorplan pair pair-check pair-budgets pair-early
 
 # ----------------------------------------------------------------------------
@@ -207,6 +207,27 @@ pair-cases:
 
 pair-function:
 	signoff run signoff/zlbp_pair.toml --only lock,design,bench --out build/signoff/pair_function -j $(THREADS)
+
+# ----------------------------------------------------------------------------
+# Pair of abutted macros: proofs for mutants that no port shows
+# ----------------------------------------------------------------------------
+
+MUTANT_PROOFS ?= build/mutant_proofs
+GHOST_RTL      = rtl/zlbp_ghost.v rtl/zlbp_ghost_own.v rtl/zlbp_ghost_judge.v rtl/zlbp_ghost_pass.v \
+                 rtl/zlbp_ghost_compare.v rtl/zlbp_ghost_decay.v rtl/zlbp_ghost_encode.v
+
+.PHONY: mutant-proofs
+
+# The late take check is included at the end of a copy of the source unit,
+# and the copy is refused if the include did not land.
+mutant-proofs:
+	rm -rf $(MUTANT_PROOFS)/formal
+	mkdir -p $(MUTANT_PROOFS)/formal
+	cp tests/mutants/*.sby tests/mutants/*.sv tests/mutants/*.vh $(GHOST_RTL) $(MUTANT_PROOFS)/formal/
+	sed '/^endmodule/i `include "late_take_assert.vh"' rtl/zlbp_ghost_source.v > $(MUTANT_PROOFS)/formal/zlbp_ghost_source.v
+	grep -q '^`include "late_take_assert.vh"' $(MUTANT_PROOFS)/formal/zlbp_ghost_source.v
+	cd $(MUTANT_PROOFS)/formal && sby -f header_spacing.sby && sby -f late_take.sby
+	$(MUTANT_PEAK) $(MUTANT_PROOFS)/peak
 
 # ----------------------------------------------------------------------------
 # Pair of abutted macros: layout on the macro's views
