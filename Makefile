@@ -219,7 +219,8 @@ GHOST_RTL      = rtl/zlbp_ghost.v rtl/zlbp_ghost_own.v rtl/zlbp_ghost_judge.v rt
 .PHONY: mutant-proofs
 
 # The late take check is included at the end of a copy of the source unit,
-# and the copy is refused if the include did not land.
+# and the open link is a copy with the mask's accept term held at 1. Each
+# copy is refused if its change did not land.
 mutant-proofs:
 	rm -rf $(MUTANT_PROOFS)/formal
 	mkdir -p $(MUTANT_PROOFS)/formal
@@ -228,6 +229,14 @@ mutant-proofs:
 	grep -q '^`include "late_take_assert.vh"' $(MUTANT_PROOFS)/formal/zlbp_ghost_source.v
 	cd $(MUTANT_PROOFS)/formal && sby -f header_spacing.sby && sby -f late_take.sby
 	$(MUTANT_PEAK) $(MUTANT_PROOFS)/peak
+	rm -rf $(MUTANT_PROOFS)/edge
+	mkdir -p $(MUTANT_PROOFS)/edge
+	cp tests/mutants/edge_mask.sby tests/mutants/edge_mask.sv rtl/zlbp_nbr_link.v rtl/zlbp_ghost_source.v $(GHOST_RTL) \
+	    $(MUTANT_PROOFS)/edge/
+	sed -e "s/^module zlbp_nbr_link #(/module zlbp_nbr_link_open #(/" -e "s/assign open = accept & ~rst;/assign open = 1'b1 \& ~rst;/" \
+	    rtl/zlbp_nbr_link.v > $(MUTANT_PROOFS)/edge/zlbp_nbr_link_open.v
+	grep -q "assign open = 1'b1 & ~rst;" $(MUTANT_PROOFS)/edge/zlbp_nbr_link_open.v
+	cd $(MUTANT_PROOFS)/edge && sby -f edge_mask.sby
 
 # ----------------------------------------------------------------------------
 # Pair of abutted macros: layout on the macro's views
