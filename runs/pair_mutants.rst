@@ -58,7 +58,7 @@ on commit c02f943.
 108   control  west macro, SOURCES_MISSING not zero at reset and clear        ``registers``
 ====  =======  =============================================================  ===============
 
-The reasons for the three left are given in tb/README.rst, section 11.
+The reasons for the three left are given in zlbp Testbench, section 11.
 
 4. Figures
 ==========
@@ -83,3 +83,74 @@ survivors were left for the proofs to try.
 Only lock, design, bench and mutants were run. A whole run of the pair, which also repeats coverage and the
 gate-level runs with the three new runs, was not made. The new runs were timed in Verilator only, not in the
 four-state simulator.
+
+6. The Last Three Survivors
+===========================
+
+6.1 Cause
+---------
+
+The check was repeated alone on commit 72672ac with the command of section 1 and ``--out build/signoff/pair_mut``.
+It left the same three survivors, now named by their place in the RTL:
+
+.. code-block:: text
+
+   survivor 32 (all): rtl/zlbp_nbr_link.v:41: u_west.u_link.accept stuck at 1
+   survivor 96 (control): rtl/zlbp_peak.v:79: u_west.u_reset_core.u_sync.second stuck at 1 in 'if (rst) begin',
+       in the logic of u_west.g_lane[0].u_lane.u_peak.candidate_peak
+   survivor 105 (control): rtl/zlbp_ghost_source.v:181: '~late_taken' stuck at 1 in 'select | ~late_taken',
+       in the logic of u_west.g_lane[0].u_lane.u_ghost.u_source_a.late_take
+
+No input that the specification allows shows any of them at the pair's ports. Mutant 96 can differ only after a core
+reset of one cycle, which is shorter than the 4-cycle minimum. Mutant 105 needs two headers from lane 1 within three
+cycles, and a lane sends them eight or more cycles apart. Mutant 32 fills a source slot in the first cycle after a
+core reset with a list that the lane's start clears before any beam can use it. The sign-off check replaces a mutant
+only when its proof shows no output change with every input free, one-cycle resets included, and it settled none of
+the three.
+
+6.2 Fix
+-------
+
+No run was added, since no stimulus can tell these mutants from the design. Instead each is proved on the units
+that hold its logic, under input rules that are proved or argued (zlbp Testbench, section 11). ``make
+mutant-proofs`` runs the proofs below, and ``make ci`` includes it.
+
+=====================================  ==========================================  =======  =======
+Proof                                  Method                                      Result   Time
+=====================================  ==========================================  =======  =======
+peak unit against mutant 96            equivalence checker, mode reset, resets of  proved   8 s
+                                       two cycles or more
+list headers of a lane eight apart     k-induction, depth 12                       proved   1 s
+late take guard never read low         k-induction, depth 12, headers four apart   proved   2 s
+sources on the open link (32)          k-induction, depth 6, two links             proved   7 min
+ghost unit against mutant 105          equivalence checker, mode reset             exit 2   633 s
+=====================================  ==========================================  =======  =======
+
+Each proof was also run on a bad input and failed (zlbp Testbench, section 11). The last row was the first attempt
+at 105, which found no relation between the registers within its budget, so the formal tools stand in for it. The
+first attempts at 32 failed in the induction step until the proof held the link registers, the slot words and the
+selection in step with the designed ones, and at depth 20 the base case had not finished after 28 minutes.
+
+6.3 Figures
+-----------
+
+The table below gives the check before the proofs and on the commit that adds the first three. The bench and the
+RTL did not change, so the draw and the verdicts are the same.
+
+===========  ======  ===============  ===============  =========  =====  ==================
+Commit       Runs    All              Control          Step time  Bench  Survivors
+===========  ======  ===============  ===============  =========  =====  ==================
+72672ac      6       29 of 30, 96.7%  18 of 20, 90%    11.6 min   24 s   32, 96, 105
+a18966c      6       29 of 30, 96.7%  18 of 20, 90%    11.4 min   25 s   32, 96, 105
+===========  ======  ===============  ===============  =========  =====  ==================
+
+The sign-off check still counts the three as survivors, because its own proof takes every input free. The bars of
+85% and 70% are met with them.
+
+6.4 Not Checked
+---------------
+
+Two links between proofs are argued and not proved: the neighbour pipeline and the lane clocks between the two
+proofs of 105, and the start that must follow a core reset before a lane's next ``peak_done`` in the proof of 32.
+The pair was not simulated with a one-cycle reset, so mutant 96 was seen to differ only at the peak unit, in the
+failing equivalence job. Only lock, design, bench and mutants were run, and no whole sign-off.
