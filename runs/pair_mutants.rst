@@ -134,14 +134,16 @@ selection in step with the designed ones, and at depth 20 the base case had not 
 6.3 Figures
 -----------
 
-The table below gives the check before the proofs and on the commit that adds the first three. The bench and the
-RTL did not change, so the draw and the verdicts are the same.
+The table below gives the check before the proofs, on the commit that adds the first three, and on commit 975f8a0,
+which has all four and their notes. The bench and the RTL did not change, so the draw and the verdicts are the
+same. Only documents changed after 975f8a0.
 
 ===========  ======  ===============  ===============  =========  =====  ==================
 Commit       Runs    All              Control          Step time  Bench  Survivors
 ===========  ======  ===============  ===============  =========  =====  ==================
 72672ac      6       29 of 30, 96.7%  18 of 20, 90%    11.6 min   24 s   32, 96, 105
 a18966c      6       29 of 30, 96.7%  18 of 20, 90%    11.4 min   25 s   32, 96, 105
+975f8a0      6       29 of 30, 96.7%  18 of 20, 90%    11.4 min   24 s   32, 96, 105
 ===========  ======  ===============  ===============  =========  =====  ==================
 
 The sign-off check still counts the three as survivors, because its own proof takes every input free. The bars of
@@ -151,6 +153,8 @@ The sign-off check still counts the three as survivors, because its own proof ta
 ---------------
 
 Two links between proofs are argued and not proved: the neighbour pipeline and the lane clocks between the two
-proofs of 105, and the start that must follow a core reset before a lane's next ``peak_done`` in the proof of 32.
-The pair was not simulated with a one-cycle reset, so mutant 96 was seen to differ only at the peak unit, in the
-failing equivalence job. Only lock, design, bench and mutants were run, and no whole sign-off.
+proofs of 105, and in the proof of 32 the start that must follow a core reset before a lane's next ``peak_done``
+and the lane clock that runs from that start.
+The outer neighbour bus is taken to keep a compliant source's lists 1,024 cycles apart. The pair was not simulated
+with a one-cycle reset, so mutant 96 was seen to differ only at the peak unit, in the failing equivalence job. Only
+lock, design, bench and mutants were run, and no whole sign-off.
