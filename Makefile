@@ -186,7 +186,7 @@ equiv: $(BUILD)/final.odb
 equiv-synth: $(NETLIST)
 	$(EQUIV_CHECK) $(NETLIST) $(BUILD)/synth/stages $(BUILD)/equiv_synth
 
-ci: model-check function pair-function xreset views edge-caps pin-tables-check check-route equiv scan-shift early \
+ci: model-check function pair-function mutant-proofs xreset views edge-caps pin-tables-check check-route equiv scan-shift early \
     check-floorplan pair pair-check pair-budgets pair-early
 
 # ----------------------------------------------------------------------------
@@ -207,6 +207,36 @@ pair-cases:
 
 pair-function:
 	signoff run signoff/zlbp_pair.toml --only lock,design,bench --out build/signoff/pair_function -j $(THREADS)
+
+# ----------------------------------------------------------------------------
+# Pair of abutted macros: proofs for mutants that no port shows
+# ----------------------------------------------------------------------------
+
+MUTANT_PROOFS ?= build/mutant_proofs
+GHOST_RTL      = rtl/zlbp_ghost.v rtl/zlbp_ghost_own.v rtl/zlbp_ghost_judge.v rtl/zlbp_ghost_pass.v \
+                 rtl/zlbp_ghost_compare.v rtl/zlbp_ghost_decay.v rtl/zlbp_ghost_encode.v
+
+.PHONY: mutant-proofs
+
+# The late take check is included at the end of a copy of the source unit,
+# and the open link is a copy with the mask's accept term held at 1. Each
+# copy is refused if its change did not land.
+mutant-proofs:
+	rm -rf $(MUTANT_PROOFS)/formal
+	mkdir -p $(MUTANT_PROOFS)/formal
+	cp tests/mutants/*.sby tests/mutants/*.sv tests/mutants/*.vh $(GHOST_RTL) $(MUTANT_PROOFS)/formal/
+	sed '/^endmodule/i `include "late_take_assert.vh"' rtl/zlbp_ghost_source.v > $(MUTANT_PROOFS)/formal/zlbp_ghost_source.v
+	grep -q '^`include "late_take_assert.vh"' $(MUTANT_PROOFS)/formal/zlbp_ghost_source.v
+	cd $(MUTANT_PROOFS)/formal && sby -f header_spacing.sby && sby -f late_take.sby
+	$(MUTANT_PEAK) $(MUTANT_PROOFS)/peak
+	rm -rf $(MUTANT_PROOFS)/edge
+	mkdir -p $(MUTANT_PROOFS)/edge
+	cp tests/mutants/edge_mask.sby tests/mutants/edge_mask.sv rtl/zlbp_nbr_link.v rtl/zlbp_ghost_source.v $(GHOST_RTL) \
+	    $(MUTANT_PROOFS)/edge/
+	sed -e "s/^module zlbp_nbr_link #(/module zlbp_nbr_link_open #(/" -e "s/assign open = accept & ~rst;/assign open = 1'b1 \& ~rst;/" \
+	    rtl/zlbp_nbr_link.v > $(MUTANT_PROOFS)/edge/zlbp_nbr_link_open.v
+	grep -q "assign open = 1'b1 & ~rst;" $(MUTANT_PROOFS)/edge/zlbp_nbr_link_open.v
+	cd $(MUTANT_PROOFS)/edge && sby -f edge_mask.sby
 
 # ----------------------------------------------------------------------------
 # Pair of abutted macros: layout on the macro's views
