@@ -297,3 +297,36 @@ beside this file under the run's name.
      - not recorded
      - setup repair after the tree sizes SDFHx3 to SDFHx1 or SDFHx4; SDFHx3 is the slowest of the four at the port
        buffer's load
+   * - pair_mutants (section 6)
+     - 975f8a0
+     - pair's mutants check alone, then proofs of the three survivors on their units (``make mutant-proofs``)
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - not run
+     - not recorded
+     - 29/30 and 18/20 as before; 96 proved by the equivalence checker, 32 and 105 by induction, with rules
+       between units argued
+   * - release_1.0 (section 3)
+     - 72672ac
+     - ``make signoff`` as one command from a clean clone on a new machine: both levels rebuilt and signed off,
+       then the own checks
+     - +26.1 (macro), +24.8 (pair)
+     - 0
+     - +8.9 (macro, FF), +16.2 (pair)
+     - none
+     - 0
+     - 21,776 (macro)
+     - SIGNOFF PASS at both levels (30 and 29 checks), own checks pass, exit 0 in 1 h 57 min; figures equal
+       to the release runs
+   * - release_1.0 (section 4)
+     - 72672ac
+     - sign-off DRC alone with other draws of windows: macro seeds 2 and 3, pair seed 2
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - 0 outside the stock rules
+     - not recorded
+     - 100 more windows of the macro's 496 in each draw, 218 more of the pair's 1,089

@@ -45,9 +45,61 @@ groups with 60 ps of setup asked at every corner, edge capacitance (at most 1.01
 A release run of the macro alone on a clean clone of commit c30ea79, the same layout, gave SIGNOFF PASS with 30
 checks and the same figures, on 4 cores in 77 minutes.
 
-3. Not Run
+3. One Command From a Clean Checkout
+====================================
+
+The machine was replaced after the release, with an empty build cache. A clean clone of commit 72672ac, which
+changes only documents after the release commit, with an empty build folder and an empty home folder, ran
+``make signoff`` as one command on the flow's fixed 4 threads. It rebuilt the macro and the pair from synthesis,
+ran the whole sign-off of each level with ``-j 4``, the macro's first, then the own checks. It took 1 hour 57
+minutes and exited with 0.
+
+.. code-block:: text
+
+   SIGNOFF PASS zlbp: 30 passed; not applicable: frozen, antenna, levels, faults
+   figures: ... power_mw=70.528 period_ns=0.6944 setup_slack_ns=0.026122 hold_slack_ns=0.008941 ...
+   SIGNOFF PASS zlbp_pair: 29 passed; not applicable: frozen, antenna, rebuilt, goals, faults
+   figures: ... power_mw=141.2 period_ns=0.6944 setup_slack_ns=0.024804 hold_slack_ns=0.016151 ...
+   check_pins: build/zlbp/views/zlbp.lef, 155.520 x 306.720 um, 488 pins (210 on west and east), mismatches: 0
+   check_targets: build/zlbp/final.def, pass
+   correlate: 3 corners, limit 15 ps, pass
+   pair_budgets: pass
+   36 passed, 0 failed
+   The run ends: pass.
+   make signoff exit 0
+
+Every figure equals that of the release runs. The macro's whole run took 62 minutes and the pair's 48, of which
+the pair's DRC took most.
+
+Later commits fold repeated flow code into procedures and change comments of the constraints and of the
+placement stage. The macro and the pair rebuilt from synthesis on commit c298410 came out byte for byte equal to
+the build of 72672ac: netlist, final DEF, LEF, Liberty at SS, TT and FF, clock views, hand-off SDC and netlist,
+and the pair's DEF and netlist. CI passed on a clean clone of c298410 in 18.5 minutes with an empty home folder.
+
+4. DRC on Other Windows
+=======================
+
+Sign-off's DRC of the macro runs the deck on 100 of the die's 496 windows of 10 um, drawn by a seed. The check
+was repeated alone with two other draws on the build of 72672ac, each with ``-j 4``, and the pair's, which runs
+on 218 of its 1,089 windows, with one other draw and ``-j 8``:
+
+=====================================================================  ====================  ==========
+Command                                                                Verdict               Time
+=====================================================================  ====================  ==========
+``signoff run signoff/zlbp.toml --only drc --seed 2``                  3 of 3 items passed   17.7 min
+``signoff run signoff/zlbp.toml --only drc --seed 3``                  3 of 3 items passed   17.1 min
+``signoff run signoff/zlbp_pair.toml --only drc --seed 2``             3 of 3 items passed   24.8 min
+=====================================================================  ====================  ==========
+
+With the default draw, three draws of 100 windows have been judged. They overlap, so some windows of the die
+were not checked in any of them. No marker was found outside the 15 rules (16 at the pair) that stock blocks
+break too.
+
+5. Not Run
 ==========
 
-``make signoff`` was not called as one command: its two whole runs were made as the release runs above, which
-run every check, and its own checks as listed. DRC ran on the deck's default draw of windows (258 rules at the
-macro; 218 of 1,089 windows at the pair), not with another ``--seed``.
+The release runs and ``make signoff`` judged the SRAMs on their typical-only timing views, as every run does.
+DRC was not run on every window of either die, only on the draws above. No whole sign-off was run on the commits
+after 72672ac. Their flow changes were shown to leave every layout output equal byte for byte (section 3), and
+their testbench and proof changes were judged by the function checks named in runs/pair_mutants.rst and the
+closing runs of those commits, not by a whole run.
