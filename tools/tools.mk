@@ -41,6 +41,9 @@ SIM_NO_TIMING = -nospecify
 # Words: testbench top, then the source files
 SIM_CHECK = $(SIM_RUN) --threads 2 --build-threads 2 --timescale 1ns/1ps --top
 
+# Prefix of an include folder, written together with the folder
+SIM_INCLUDE = +incdir+
+
 # Equivalence of a synthesized netlist with the RTL; words: netlist, stages folder, work folder
 EQUIV_CHECK = THREADS=$(THREADS) tools/equiv.sh
 
