@@ -200,7 +200,7 @@ PAIR_BENCH_FILES = tb/zlbp_pair_tb.sv $(sort $(wildcard rtl/*.v)) $(wildcard sim
 .PHONY: pair-bench pair-cases pair-function
 
 pair-bench:
-	for run in $(PAIR_RUNS); do $(SIM_CHECK) zlbp_pair_tb $(PAIR_BENCH_FILES) +test=$$run || exit 1; done
+	for run in $(PAIR_RUNS); do $(SIM_CHECK) zlbp_pair_tb $(SIM_INCLUDE)tb $(PAIR_BENCH_FILES) +test=$$run || exit 1; done
 
 pair-cases:
 	python3 model/gen_pair_cases.py --check

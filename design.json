@@ -87,7 +87,9 @@
     "files": [
       "tb/zlbp_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [
       "tests/cases"
     ],

@@ -88,7 +88,9 @@
     "files": [
       "tb/zlbp_pair_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [
       "tests/cases_pair"
     ],
