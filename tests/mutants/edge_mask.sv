@@ -79,17 +79,7 @@ module edge_mask (
   // Input rules
   // --------------------------------------------------------------------------
 
-  reg first_cycle = 1'b1;
-
-  always @(posedge clk) begin
-    first_cycle <= 1'b0;
-  end
-
-  always @(*) begin
-    if (first_cycle) begin
-      assume (rst);
-    end
-  end
+  reset_start u_start (.clk(clk), .rst(rst), .first_cycle());
 
   // A lane has no beam from a core reset until its start clears it
   reg [1:0] quiet;
@@ -151,7 +141,7 @@ module edge_mask (
   // Both links power up alike, and afterwards their registers follow the
   // same inputs
   always @(*) begin
-    if (first_cycle) begin
+    if (u_start.first_cycle) begin
       assume (u_link.west_in == u_open.west_in);
       assume (u_link.east_in == u_open.east_in);
       for (stage = 0; stage < 4; stage = stage + 1) begin
@@ -159,7 +149,7 @@ module edge_mask (
         assume (u_link.g_cross.west_bound[stage] == u_open.g_cross.west_bound[stage]);
       end
     end
-    if (!first_cycle) begin
+    if (!u_start.first_cycle) begin
       assert (u_link.west_in == u_open.west_in);
       assert (u_link.east_in == u_open.east_in);
       for (stage = 0; stage < 4; stage = stage + 1) begin
@@ -360,22 +350,5 @@ module stale_slots (
       end
     end
   end
-
-endmodule
-
-// The floor memory's read data is left free
-module zlbp_ram_256x64 (
-  input         clk,
-  input         test_en,
-  input         ce,
-  input         we,
-  input  [7:0]  addr,
-  input  [63:0] wdata,
-  output [63:0] rdata
-);
-
-  (* anyseq *) wire [63:0] free_data;
-
-  assign rdata = free_data;
 
 endmodule

@@ -19,18 +19,10 @@ module header_spacing (
   wire [47:0] list_word;
   wire        header;
   reg  [2:0]  since_header;
-  reg         first_cycle = 1'b1;
+  wire        first_cycle;
 
   // judged from a reset on, as the bench does
-  always @(posedge clk) begin
-    first_cycle <= 1'b0;
-  end
-
-  always @(*) begin
-    if (first_cycle) begin
-      assume (rst);
-    end
-  end
+  reset_start u_start (.clk(clk), .rst(rst), .first_cycle(first_cycle));
 
   zlbp_ghost_own u_own (
     .clk            (clk),

@@ -26,17 +26,7 @@ module late_take (
   // Input rules
   // --------------------------------------------------------------------------
 
-  reg first_cycle = 1'b1;
-
-  always @(posedge clk) begin
-    first_cycle <= 1'b0;
-  end
-
-  always @(*) begin
-    if (first_cycle) begin
-      assume (rst);
-    end
-  end
+  reset_start u_start (.clk(clk), .rst(rst), .first_cycle());
 
   // A header that comes within three cycles of the last one is dropped, so
   // each source sees every sequence whose headers lie four or more apart.
@@ -101,22 +91,5 @@ module spacing_filter (
       since_header <= since_header + 2'd1;
     end
   end
-
-endmodule
-
-// The floor memory's read data is left free
-module zlbp_ram_256x64 (
-  input         clk,
-  input         test_en,
-  input         ce,
-  input         we,
-  input  [7:0]  addr,
-  input  [63:0] wdata,
-  output [63:0] rdata
-);
-
-  (* anyseq *) wire [63:0] free_data;
-
-  assign rdata = free_data;
 
 endmodule
