@@ -3,8 +3,9 @@
 // ============================================================================
 
 // Included inside the testbench module, after its own LANES, MAX_CORE_CYCLES,
-// DEFAULT_CASES, RANDOM_STARTS, WORKLOAD_PERIOD, SCAN_OUT_LOW and
-// FATAL_ON_FAIL. The testbench supplies the tasks announce_case, finish_run,
+// DEFAULT_CASES, RANDOM_STARTS, WORKLOAD_PERIOD and SCAN_OUT_LOW. A failed
+// run ends in $fatal, so that both simulators exit with an error code. The
+// testbench supplies the tasks announce_case, finish_run,
 // core_reset_seen, ring_input_seen and ring_output_seen.
 
   // ==========================================================================
@@ -145,10 +146,7 @@
     errors++;
     if (errors == MAX_ERRORS) begin
       $display("BENCH FAIL: stopped after %0d errors", errors);
-      if (FATAL_ON_FAIL)
-        $fatal(1, "too many errors");
-      else
-        $finish;
+      $fatal(1, "too many errors");
     end
   endtask
 
@@ -645,8 +643,5 @@
       length_ns = 2.0 * half_cfg_ps * (ring_cycles + 1) / 1000.0 + cfg_offset_ps / 1000.0;
     #(1.1 * length_ns + 1000.0);
     $display("BENCH FAIL: watchdog, the run passed %0.0f ns", 1.1 * length_ns + 1000.0);
-    if (FATAL_ON_FAIL)
-      $fatal(1, "watchdog");
-    else
-      $finish;
+    $fatal(1, "watchdog");
   end

@@ -16,9 +16,6 @@ module zlbp_pair_tb;
   localparam bit    RANDOM_STARTS   = 1'b0;
   localparam bit    WORKLOAD_PERIOD = 1'b0;
 
-  // A failed run ends in $fatal, so that both simulators exit with an error code.
-  localparam bit    FATAL_ON_FAIL   = 1'b1;
-
   // Both macros are simulated from their RTL at this level, where the
   // chains are not stitched and the scan outputs are tied low.
   localparam bit    SCAN_OUT_LOW    = 1'b1;

@@ -17,7 +17,6 @@ module zlbp_tb;
   localparam bit    RANDOM_STARTS   = 1'b1;
   localparam bit    WORKLOAD_PERIOD = 1'b1;    // printed for workload even where the case gives none
   localparam bit    SCAN_OUT_LOW    = 1'b0;    // scan_out carries the chains once they are stitched
-  localparam bit    FATAL_ON_FAIL   = 1'b0;    // sign-off reads the last line
 
   localparam int    FETCH_WAIT      = 10;      // ring cycles from a request's last byte to a fetch
   localparam int    WRITE_LANDS     = 20;      // ring cycles within which a write surely lands
@@ -103,10 +102,11 @@ module zlbp_tb;
     judge_run();
     $display("zlbp_tb: %0d beams measured, %0d of %0d events seen, %0d answers and %0d reads checked, %0d errors",
              latency_beams, events_seen, event_count, answers_checked, reads_checked, errors);
-    if (errors == 0)
-      $display("BENCH PASS");
-    else
+    if (errors != 0) begin
       $display("BENCH FAIL: %0d errors", errors);
+      $fatal(1, "errors");
+    end
+    $display("BENCH PASS");
     $finish;
   endtask
 
