@@ -200,7 +200,7 @@ PAIR_BENCH_FILES = tb/zlbp_pair_tb.sv $(sort $(wildcard rtl/*.v)) $(wildcard sim
 .PHONY: pair-bench pair-cases pair-function
 
 pair-bench:
-	for run in $(PAIR_RUNS); do $(SIM_CHECK) zlbp_pair_tb $(PAIR_BENCH_FILES) +test=$$run || exit 1; done
+	for run in $(PAIR_RUNS); do $(SIM_CHECK) zlbp_pair_tb $(SIM_INCLUDE)tb $(PAIR_BENCH_FILES) +test=$$run || exit 1; done
 
 pair-cases:
 	python3 model/gen_pair_cases.py --check
@@ -231,8 +231,8 @@ mutant-proofs:
 	$(MUTANT_PEAK) $(MUTANT_PROOFS)/peak
 	rm -rf $(MUTANT_PROOFS)/edge
 	mkdir -p $(MUTANT_PROOFS)/edge
-	cp tests/mutants/edge_mask.sby tests/mutants/edge_mask.sv rtl/zlbp_nbr_link.v rtl/zlbp_ghost_source.v $(GHOST_RTL) \
-	    $(MUTANT_PROOFS)/edge/
+	cp tests/mutants/edge_mask.sby tests/mutants/edge_mask.sv tests/mutants/reset_start.sv tests/mutants/free_floor_ram.sv \
+	    rtl/zlbp_nbr_link.v rtl/zlbp_ghost_source.v $(GHOST_RTL) $(MUTANT_PROOFS)/edge/
 	sed -e "s/^module zlbp_nbr_link #(/module zlbp_nbr_link_open #(/" -e "s/assign open = accept & ~rst;/assign open = 1'b1 \& ~rst;/" \
 	    rtl/zlbp_nbr_link.v > $(MUTANT_PROOFS)/edge/zlbp_nbr_link_open.v
 	grep -q "assign open = 1'b1 & ~rst;" $(MUTANT_PROOFS)/edge/zlbp_nbr_link_open.v
