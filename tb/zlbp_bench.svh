@@ -596,6 +596,16 @@
     end
   endtask
 
+  // Last line of every run
+  task automatic end_with_verdict();
+    if (errors != 0) begin
+      $display("BENCH FAIL: %0d errors", errors);
+      $fatal(1, "errors");
+    end
+    $display("BENCH PASS");
+    $finish;
+  endtask
+
   // ==========================================================================
   // Main sequence and watchdog
   // ==========================================================================

@@ -48,12 +48,7 @@ module zlbp_pair_tb;
     judge_run();
     $display("zlbp_pair_tb: %0d beams measured, %0d of %0d events seen, %0d errors",
              latency_beams, events_seen, event_count, errors);
-    if (errors != 0) begin
-      $display("BENCH FAIL: %0d errors", errors);
-      $fatal(1, "errors");
-    end
-    $display("BENCH PASS");
-    $finish;
+    end_with_verdict();
   endtask
 
 endmodule

@@ -102,12 +102,7 @@ module zlbp_tb;
     judge_run();
     $display("zlbp_tb: %0d beams measured, %0d of %0d events seen, %0d answers and %0d reads checked, %0d errors",
              latency_beams, events_seen, event_count, answers_checked, reads_checked, errors);
-    if (errors != 0) begin
-      $display("BENCH FAIL: %0d errors", errors);
-      $fatal(1, "errors");
-    end
-    $display("BENCH PASS");
-    $finish;
+    end_with_verdict();
   endtask
 
   // ==========================================================================
