@@ -330,3 +330,15 @@ beside this file under the run's name.
      - 0 outside the stock rules
      - not recorded
      - 100 more windows of the macro's 496 in each draw, 218 more of the pair's 1,089
+   * - release_1.0 (section 5)
+     - b8e48c3
+     - sign-off function checks alone at both levels (lock, design, bench, coverage, mutants, gatesim) after the
+       testbenches were folded into one include
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - not run
+     - not recorded
+     - all pass at both levels with the release's figures: coverage 98.2/97.3% and 97.3/95.4%, mutants 29/30
+       and 18/20 at each level

@@ -100,6 +100,20 @@ break too.
 
 The release runs and ``make signoff`` judged the SRAMs on their typical-only timing views, as every run does.
 DRC was not run on every window of either die, only on the draws above. No whole sign-off was run on the commits
-after 72672ac. Their flow changes were shown to leave every layout output equal byte for byte (section 3), and
-their testbench and proof changes were judged by the function checks named in runs/pair_mutants.rst and the
-closing runs of those commits, not by a whole run.
+after 72672ac. Their flow changes were shown to leave every layout output equal byte for byte (section 3). Their
+testbench changes fold the code that both top-level testbenches repeated into one include and end a failed run
+of the macro's testbench in ``$fatal``. On commit b8e48c3 the sign-off function checks were repeated alone at each
+level, which gave the release's figures:
+
+.. code-block:: text
+
+   signoff run signoff/zlbp.toml --only lock,design,bench,coverage,mutants,gatesim -j 8
+   PASS  bench        15 of 15 items passed
+   PASS  coverage     3 of 3 items passed        (98.2% of lines, 97.3% of branches)
+   PASS  gatesim      22 of 22 items passed
+   PASS  mutants      2 of 2 items passed        (29 of 30, 18 of 20)
+   signoff run signoff/zlbp_pair.toml --only lock,design,bench,coverage,mutants,gatesim -j 4
+   PASS  bench        10 of 10 items passed
+   PASS  coverage     3 of 3 items passed        (97.3% of lines, 95.4% of branches)
+   PASS  gatesim      12 of 12 items passed
+   PASS  mutants      2 of 2 items passed        (29 of 30, 18 of 20)
