@@ -18,7 +18,6 @@ proc read_corners {} {
   if {![info exists flow_corners]} {
     set flow_corners {ss}
   }
-  set corner_tags {ss SS tt TT ff FF}
   if {[llength $flow_corners] > 1} {
     define_corners {*}$flow_corners
   }
@@ -28,7 +27,7 @@ proc read_corners {} {
     if {[llength $flow_corners] > 1} {
       set corner_option [list -corner $corner]
     }
-    foreach library [corner_libraries $corner [dict get $corner_tags $corner]] {
+    foreach library [corner_libraries $corner [string toupper $corner]] {
       read_liberty {*}$corner_option $library
     }
   }
