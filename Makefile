@@ -231,8 +231,8 @@ mutant-proofs:
 	$(MUTANT_PEAK) $(MUTANT_PROOFS)/peak
 	rm -rf $(MUTANT_PROOFS)/edge
 	mkdir -p $(MUTANT_PROOFS)/edge
-	cp tests/mutants/edge_mask.sby tests/mutants/edge_mask.sv tests/mutants/reset_start.sv tests/mutants/free_floor_ram.sv \
-	    rtl/zlbp_nbr_link.v rtl/zlbp_ghost_source.v $(GHOST_RTL) $(MUTANT_PROOFS)/edge/
+	cp tests/mutants/edge_mask.sby tests/mutants/edge_mask.sv tests/mutants/header_age.sv tests/mutants/reset_start.sv \
+	    tests/mutants/free_floor_ram.sv rtl/zlbp_nbr_link.v rtl/zlbp_ghost_source.v $(GHOST_RTL) $(MUTANT_PROOFS)/edge/
 	sed -e "s/^module zlbp_nbr_link #(/module zlbp_nbr_link_open #(/" -e "s/assign open = accept & ~rst;/assign open = 1'b1 \& ~rst;/" \
 	    rtl/zlbp_nbr_link.v > $(MUTANT_PROOFS)/edge/zlbp_nbr_link_open.v
 	grep -q "assign open = 1'b1 & ~rst;" $(MUTANT_PROOFS)/edge/zlbp_nbr_link_open.v

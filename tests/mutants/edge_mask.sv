@@ -8,8 +8,8 @@
 // Source outputs, read as the judge reads them, and the state behind them
 `define SOURCE_CHECKS(DESIGNED, OPEN, STALE, GAP, OPEN_GAP) \
   always @(*) begin \
-    if (checked && DESIGNED.writing) assert (GAP.since_header == DESIGNED.write_index); \
-    if (checked && OPEN.writing) assert (OPEN_GAP.since_header == OPEN.write_index); \
+    if (checked && DESIGNED.writing) assert (GAP.u_age.since_header == DESIGNED.write_index); \
+    if (checked && OPEN.writing) assert (OPEN_GAP.u_age.since_header == OPEN.write_index); \
     if (checked) begin \
       assert (OPEN.peak_valid == DESIGNED.peak_valid); \
       assert (OPEN.missing == DESIGNED.missing); \
@@ -309,21 +309,13 @@ module header_gap (
   input [47:0] word
 );
 
-  reg  [2:0] since_header = 3'd7;
-  wire       header;
+  wire header;
+  wire spaced;
 
-  assign header = word[47] & word[46];
-
-  always @(posedge clk) begin
-    if (header) begin
-      since_header <= 3'd0;
-    end else if (since_header != 3'd7) begin
-      since_header <= since_header + 3'd1;
-    end
-  end
+  header_age #(.SETTLED(1'b1)) u_age (.clk(clk), .word(word), .header(header), .spaced(spaced));
 
   always @(*) begin
-    assume (!(header && since_header != 3'd7));
+    assume (!(header && !spaced));
   end
 
 endmodule

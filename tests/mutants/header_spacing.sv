@@ -18,7 +18,7 @@ module header_spacing (
 
   wire [47:0] list_word;
   wire        header;
-  reg  [2:0]  since_header;
+  wire        spaced;
   wire        first_cycle;
 
   // judged from a reset on, as the bench does
@@ -53,19 +53,11 @@ module header_spacing (
     .judged_mag     ()
   );
 
-  assign header = list_word[47] & list_word[46];
-
-  always @(posedge clk) begin
-    if (header) begin
-      since_header <= 3'd0;
-    end else if (since_header != 3'd7) begin
-      since_header <= since_header + 3'd1;
-    end
-  end
+  header_age u_age (.clk(clk), .word(list_word), .header(header), .spaced(spaced));
 
   always @(*) begin
     if (header && !first_cycle) begin
-      assert (since_header == 3'd7);
+      assert (spaced);
     end
   end
 

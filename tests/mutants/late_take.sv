@@ -78,18 +78,12 @@ module spacing_filter (
   output [47:0] word_out
 );
 
-  reg  [1:0] since_header;
-  wire       early;
+  wire spaced;
+  wire early;
 
-  assign early    = word_in[47] & word_in[46] & (since_header != 2'd3);
+  header_age #(.GAP(4)) u_age (.clk(clk), .word(word_out), .header(), .spaced(spaced));
+
+  assign early    = word_in[47] & word_in[46] & !spaced;
   assign word_out = early ? 48'd0 : word_in;
-
-  always @(posedge clk) begin
-    if (word_out[47] & word_out[46]) begin
-      since_header <= 2'd0;
-    end else if (since_header != 2'd3) begin
-      since_header <= since_header + 2'd1;
-    end
-  end
 
 endmodule
