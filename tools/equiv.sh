@@ -26,23 +26,11 @@ fi
 cp -r "$stages" "$work/in/stages"
 
 # Libraries
-lib_dir=$FLOW_HOME/platforms/asap7/lib/NLDM
+source "$root/tools/libraries.sh"
 macros="fakeram_256x128 fakeram_256x64 fakeram7_128x64 fakeregfile_64x64 fakeram7_256x32"
-ref_libs="--lib $lib_dir/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib"
-job_libs="'$lib_dir/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib'"
-for vt in LVT SLVT; do
-  job_libs="$job_libs, '$lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib'"
-done
-for vt in RVT LVT SLVT; do
-  job_libs="$job_libs, '$lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz'"
-  for group in SIMPLE AO OA; do
-    job_libs="$job_libs, '$lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_211120.lib.gz'"
-  done
-done
-for macro in $macros; do
-  ref_libs="$ref_libs --lib $lib_dir/$macro.lib"
-  job_libs="$job_libs, '$lib_dir/$macro.lib'"
-done
+macro_libs=$(for macro in $macros; do echo "$lib_dir/$macro.lib"; done)
+ref_libs=$(printf -- '--lib %s ' "$lib_dir/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib" $macro_libs)
+job_libs=$(job_list $(ss_cell_libraries RVT LVT SLVT) $macro_libs)
 
 # Reference
 ref_options=""

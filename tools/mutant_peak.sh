@@ -29,11 +29,8 @@ cat "$root/tests/mutants/peak_reset.v" "$root/rtl/zlbp_peak.v" > "$work/in/golde
 cat "$root/tests/mutants/peak_reset.v" "$work/in/mutant_peak.v" > "$work/in/candidate.v"
 
 # Libraries
-lib_dir=$FLOW_HOME/platforms/asap7/lib/NLDM
-libs="$lib_dir/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib $lib_dir/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz"
-for group in SIMPLE AO OA; do
-  libs="$libs $lib_dir/asap7sc7p5t_${group}_RVT_SS_nldm_211120.lib.gz"
-done
+source "$root/tools/libraries.sh"
+libs=$(ss_cell_libraries RVT)
 
 # Reference and mutant netlist
 cd "$work"
@@ -50,7 +47,7 @@ input_paths:
   - ['in/net.v', 'in/ref.v.boxes']
 verilog_design1_top: 'peak_reset'
 verilog_design2_top: 'peak_reset'
-liberty_files: [$(printf "'%s', " $libs | sed 's/, $//')]
+liberty_files: [$(job_list $libs)]
 mode: reset
 reset: {reset_request: 1}
 reset_cycles: 2
