@@ -75,6 +75,8 @@ Later commits fold repeated flow code into procedures and change comments of the
 placement stage. The macro and the pair rebuilt from synthesis on commit c298410 came out byte for byte equal to
 the build of 72672ac: netlist, final DEF, LEF, Liberty at SS, TT and FF, clock views, hand-off SDC and netlist,
 and the pair's DEF and netlist. CI passed on a clean clone of c298410 in 18.5 minutes with an empty home folder.
+The same fourteen files, built by CI on a clean clone of commit e28ae10 after two more such changes (the corner
+tag and the output margin's clock), were again equal byte for byte, and that CI run passed in 27.1 minutes.
 
 4. DRC on Other Windows
 =======================
