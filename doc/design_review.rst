@@ -143,3 +143,65 @@ macro from an all-unknown state with its lanes stopped.
        request falls (spec 5.2).
      - ``reset_core`` (reset in each cycle of a table read)
      - passed on the RTL
+
+2. Release 1.1 Findings
+=======================
+
+The plan of release 1.1, the ``FLOOR_MIN`` change made as an ECO on release 1.0's routed database, was reviewed in the
+same way. Each finding below gives the failing case, its severity, the fix, and the run that covers it.
+
+.. list-table:: Release 1.1 review findings
+   :header-rows: 1
+   :widths: 5 35 7 30 13 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - E1
+     - Synthesis gives the load enable of ``FLOOR_MIN`` a clock gate of its own, outside the copied data cones.
+       Hung on an existing gate, the register loads on the wrong enable. A copied gate without its test enable stays
+       closed in shift, so its flip-flops hold and break their chains.
+     - high
+     - The gate is copied with its test enable on the ``scan_en`` tree and listed as a new cell in the ECO's frozen
+       exceptions, or the register loads through a hold multiplexer on an ungated leaf. The queue and judge entries
+       share the gates of the ``RATIO`` entries, which carry the same enables.
+     - ``floor_min`` and ``tables`` on the ECO's netlists; scan shift through every chain of the ECO's netlist
+     - open
+   * - E2
+     - The scan swap runs at the floorplan, so flip-flops copied from a fresh synthesis arrive unscanned, and the
+       scan shift check reads release 1.0's chain list.
+     - high
+     - The new flip-flops are swapped to scan flip-flops, their scan enables join the ``scan_en`` tree, and they are
+       stitched into the 36 chains without reordering release 1.0's. The ECO writes its own chain list.
+     - scan shift through all 36 chains of the ECO's routed netlist
+     - open
+   * - E3
+     - The router moves neighbouring wires and clock trunks, and a whole-design repair can put a delay cell on a port
+       path or resize an output register, which moves an arc by more than 2 ps.
+     - medium
+     - Port registers, port buffers and their clock branches are held, and only the new cones' endpoints are
+       repaired. The port arcs are measured after the ECO's route, against a bound of 5 ps, as is the mean core
+       clock arrival.
+     - the ECO's port arc measurement after routing; the view comparison with release 1.0
+     - open
+   * - E4
+     - A fresh synthesis of the patched RTL can map units that did not change (the Booth multipliers, say) in
+       another way, and an undecided point fails the equivalence check.
+     - medium
+     - The two syntheses are compared unit by unit. Where more than the changed units differ, the reference netlist
+       is release 1.0's synthesis with the same cone patch, and the RTL comparison uses the patched RTL.
+     - the unit comparison of the two syntheses; ``equiv`` and ``rtl`` of the ECO's sign-off; the own equivalence run
+     - open
+   * - E5
+     - The macro's ``tables`` run and the pair's ``registers`` run expect offset ``0x014`` to be refused, so the
+       patched model's case generators stop there. A pair laid out again repairs its own ports and hides a change that
+       the row would see.
+     - high
+     - Both generators are patched, and the pair gets a design description on the patched RTL. The drop-in proof is
+       release 1.0's routed pair, unchanged, on release 1.1's views: its whole sign-off, the correlation and the
+       pair's flat budgets.
+     - the pair's 1.1 sign-off on release 1.0's routed pair; correlation and flat budgets on release 1.1's views
+     - open

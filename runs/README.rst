@@ -276,7 +276,7 @@ beside this file under the run's name.
      - 78.4 (pair's own cells)
      - 28 checks pass (LVS, DRC, mutants 29/30 and 18/20, levels); record failed on a stale pending row
    * - release_1.0
-     - 36a8943 (v1.0)
+     - 36a8943
      - release sign-off of the macro and of the pair from a clean clone, and the own checks
      - +26.1 (macro), +24.8 (pair)
      - 0

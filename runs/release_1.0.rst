@@ -3,13 +3,13 @@ Release 1.0
 ===========
 
 .. ============================================================================
-.. release_1.0.rst : release runs of zlbp and zlbp_pair at tag v1.0
+.. release_1.0.rst : release runs of zlbp and zlbp_pair at release 1.0
 .. ============================================================================
 
 1. Runs
 =======
 
-Release 1.0 is commit 36a8943, tagged ``v1.0``. A clean clone of that commit, with an empty build folder, built
+Release 1.0 is commit 36a8943. A clean clone of that commit, with an empty build folder, built
 the macro and the pair with ``make views pair`` and ran the release sign-off of each level on 8 cores, the
 macro's first, since the pair's levels check reads it. The own checks ran in the same clone with ``make targets
 correlate pair-budgets scan-shift check-route``. The layout, views and pair DEF came out byte for byte equal to
