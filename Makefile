@@ -434,6 +434,7 @@ signoff: $(VIEWS) $(PAIR)/final.gds
 # ----------------------------------------------------------------------------
 
 include eco/eco.mk
+include eco/cases.mk
 
 # ----------------------------------------------------------------------------
 # Pictures of the routed macro and the routed pair
