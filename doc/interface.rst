@@ -13,7 +13,8 @@ The ``zlbp`` macro has five interfaces: the ADC lanes on the south edge, the poi
 neighbour-list buses on the west and east edges, the configuration ring from west to east, and the clock, reset and
 test pins at the south centre. Vectors are packed per lane with lane 0 in the low bits. The figures below are for
 ``LANES`` = 2. The formats, rounding and cycle counts behind these ports are in the specification, Zumbrota-LBP Beat
-Processor Macro, sections 2 to 7.
+Processor Macro, sections 2 to 7. Release 1.1 adds the register ``FLOOR_MIN`` (section 8) and leaves the ports as
+they are in release 1.0.
 
 2. Ports
 ========
@@ -124,7 +125,7 @@ The sequence to configure one instance n (counting from 0 at the west end of the
 
 1. Write the window table (space 5) and each lane's calibration table (spaces 1 and 2) with hops = n while the
    lanes are idle.
-2. Write ``RATIO`` and ``DECAY`` of each lane.
+2. Write ``RATIO`` and ``DECAY`` of each lane, and in release 1.1 ``FLOOR_MIN``.
 3. Write ``CONTROL`` with the run bits. The start clears the floor table in 256 cycles.
 4. Send strobes and samples.
 
@@ -144,6 +145,8 @@ Register               Behaviour seen at the ring
 ``CONTROL``            run bits; a start while not idle is refused and the bit stays 0
 ``STATUS``             idle and clearing per lane, sticky refused bit cleared by writing 1
 ``RATIO``, ``DECAY``   apply to beams whose strobe is in the cycle of the write edge or later
+``FLOOR_MIN``          minimum floor code of every bin, applied to beams as ``RATIO`` is and kept through a start.
+                       New in release 1.1. Release 1.0 refuses offsets 0x014 and 0x024.
 ``STROBES_IGNORED``    counts early strobes and strobes during the clear, saturating, cleared by a write
 ``SOURCES_MISSING``    counts missing cross-aperture sources per decision, saturating, cleared by a write
 =====================  ==============================================================================
@@ -153,6 +156,7 @@ Register               Behaviour seen at the ring
 
 Every case in which two requests can meet on one address or resource has a fixed outcome, given in the
 specification, section 6.4. No case is left to the order of arrival except through the cycle rules stated there.
+A ``FLOOR_MIN`` write meets a strobe as a ``RATIO`` write does.
 
 10. Resets
 ==========

@@ -31,6 +31,13 @@ clock of the port concerned. A signal is "in cycle c" when it is sampled by the 
 An output "in cycle c" is the value that the output register holds between the edge that starts cycle c and the
 edge that ends it.
 
+1.2 Releases
+------------
+
+This document describes releases 1.0 and 1.1. Release 1.1 adds one register per lane, ``FLOOR_MIN``, which sets a
+minimum for the floor of every bin (sections 3.4 and 5.3), and changes nothing else. With ``FLOOR_MIN`` at zero, its
+reset value, a release 1.1 macro behaves exactly as release 1.0. Release 1.0 refuses the offsets of ``FLOOR_MIN``.
+
 2. Data Path of One Lane
 ========================
 
@@ -277,11 +284,17 @@ decision.
 Beam k is judged in cycle D = H + 1,072 (1,024 + G + 16 after its own header), so the next beam's list, due by
 H + 1,056, is in. Each entry e of the beam's list (bin b, magnitude m) is accepted unless
 
-* m is below the floor of bin b (3.5), or
+* m is below the floor of bin b, or
 * some peak of a neighbour list with bin b' where ``|b' - b| <= 1`` and magnitude M gives
   ``m < (R * M) >> 16``, where R is the beam's sidelobe ratio (unsigned 16-bit fraction).
 
-The floor used for beam k is the table after the floor passes of every earlier beam of the lane.
+The floor of bin b is the larger code (3.5) of the table's floor of bin b and the beam's floor minimum, the value of
+``FLOOR_MIN`` captured with the beam's parameters (6.2). The table used for beam k is the table after the floor
+passes of every earlier beam of the lane. Release 1.0 has no floor minimum and takes the table's floor alone.
+
+A start clears the table to zero (6.1), so until the floors build up, every local maximum that no neighbour list
+rejects is reported, noise included. In a quiet scene the decayed floors let noise peaks through again. The floor
+minimum bounds the floor from below in both cases.
 
 3.5 Floor
 ---------
@@ -303,6 +316,8 @@ Once a beam, after its decision, one read-modify-write pass over all 256 words u
    E = 0 with F = M' when E = 1, and becomes E - 1 with significand 2M' when E > 1 (s = 0 gives M' = 0 and code 0).
    So every step removes at least one unit and every floor reaches zero.
 2. Raise each accepted bin to the larger code of its decayed floor and ``encode((R * m) >> 16)``.
+
+The floor minimum never enters the table, and a bin is raised only by an accepted entry.
 
 The pass makes 512 accesses on the single port and ends by S + 4,800. A start clears the table to zero in 256
 cycles (section 7).
@@ -488,7 +503,11 @@ Offset         Name                  Access  Reset        Content
 0x011 + L*16   ``DECAY``             RW      0            [3:0] decay shift s
 0x012 + L*16   ``STROBES_IGNORED``   R, W    0            [15:0] count, saturating; a write clears it
 0x013 + L*16   ``SOURCES_MISSING``   R, W    0            [15:0] count, saturating; a write clears it
+0x014 + L*16   ``FLOOR_MIN``         RW      0            [15:0] floor minimum, a floor code (3.5)
 =============  ====================  ======  ===========  ==============================================
+
+``FLOOR_MIN`` is new in release 1.1. In release 1.0 the offsets 0x014 and 0x024 are unused, so an access to them
+is refused.
 
 An access to an unused offset (table words 256 to 4,095, spaces 6 to 15, a write to ``ID``), to lane 1's registers
 or tables with ``LANES`` = 1, or to a table outside its access condition is refused. It is acknowledged with the
@@ -503,8 +522,9 @@ error bit and sets the sticky refused bit, and a refused write changes nothing. 
 
 A lane is started by writing its run bit to 1 while the lane is idle. The start clears the floor table to zero in
 the 256 cycles that follow the write, and the lane accepts strobes from the 257th cycle on. A strobe during the
-clear is ignored and counted. A ``CONTROL`` write that would start a lane that is not idle is refused as a whole. Writing 1 to a running lane
-leaves it running.
+clear is ignored and counted. ``RATIO``, ``DECAY`` and ``FLOOR_MIN`` keep their values, so the floor minimum holds
+from the first beam after the start. A ``CONTROL`` write that would start a lane that is not idle is refused as a
+whole. Writing 1 to a running lane leaves it running.
 
 A lane is stopped by writing its run bit to 0. The lane then accepts no further strobe and finishes the beams in
 flight. It reports idle from cycle S + 4,800 on, S being its last accepted strobe, by which time the beam's last record
@@ -513,11 +533,11 @@ has left and its floor pass has ended. After a reset every lane is stopped and i
 6.2 Per-beam parameters
 -----------------------
 
-The sidelobe ratio and the decay shift of a beam are the values that ``RATIO`` and ``DECAY`` hold in the cycle after
-the beam's strobe. They are captured into a queue of five entries per lane, one entry for each beam in flight (a
-beam lives 4,800 cycles, under five beam periods), together with the steering code and the beam sequence count.
-So a write performed by the edge that ends cycle w lands in every beam whose strobe is in cycle w or later, and no
-beam already in flight sees it.
+The sidelobe ratio, the decay shift and the floor minimum of a beam are the values that ``RATIO``, ``DECAY`` and
+``FLOOR_MIN`` hold in the cycle after the beam's strobe. They are captured into a queue of five entries per lane,
+one entry for each beam in flight (a beam lives 4,800 cycles, under five beam periods), together with the steering
+code and the beam sequence count. So a write performed by the edge that ends cycle w lands in every beam whose
+strobe is in cycle w or later, and no beam already in flight sees it.
 
 6.3 Error counters
 ------------------
@@ -531,7 +551,7 @@ write clears a counter, and an increment in the same cycle as the write is lost.
 
 Where two requests meet on one register, table or port, the outcome is fixed as follows.
 
-* A ``RATIO`` or ``DECAY`` write and a strobe: the rule of 6.2 decides by cycle.
+* A ``RATIO``, ``DECAY`` or ``FLOOR_MIN`` write and a strobe: the rule of 6.2 decides by cycle.
 * A ``CONTROL`` write that starts a lane and a strobe: a strobe in the cycle whose ending edge performs the write
   finds the lane stopped and is ignored without a count, a strobe in the 256 cycles after it is ignored and counted,
   and the lane accepts strobes from the 257th cycle on.
