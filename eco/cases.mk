@@ -7,11 +7,13 @@ ECO_MODEL_PATCHES = eco/model.patch eco/gen_cases.patch eco/gen_pair_cases.patch
 ECO_CASES        ?= tests/cases/eco
 ECO_PAIR_CASES   ?= tests/cases/eco_pair
 
-# Runs whose cases 1.1 leaves as they were in release 1.0
+# Runs whose cases 1.1 leaves as they were in release 1.0, and the new ones
 ECO_OLD_RUNS      = workload ghost_floor offsets_near offsets_far params gaps reset_core reset_ring ring_race corners
 ECO_OLD_PAIR_RUNS = workload reset reset_lists judging floors
+ECO_RUNS          = $(ECO_OLD_RUNS) tables floor_min
+ECO_PAIR_RUNS     = $(ECO_OLD_PAIR_RUNS) registers floor_min
 
-.PHONY: eco-model eco-cases eco-cases-check eco-model-check
+.PHONY: eco-model eco-cases eco-cases-check eco-model-check eco-bench eco-pair-bench
 
 eco-model: $(ECO_MODEL)/zlbp_model.py
 
@@ -55,3 +57,21 @@ eco-model-check: $(ECO_MODEL)/zlbp_model.py
 	python3 $(ECO_MODEL)/check_cases.py --cases $(ECO_CASES)
 
 ci: eco-model-check eco-cases-check
+
+# ----------------------------------------------------------------------------
+# Both testbenches on the patched RTL in the four-state simulator
+# ----------------------------------------------------------------------------
+
+ECO_CELL_MODELS      = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+ECO_BENCH_FILES      = tb/zlbp_tb.sv $(ECO_RTL) $(wildcard sim/macros/*.v) $(ECO_CELL_MODELS)
+ECO_PAIR_BENCH_FILES = tb/zlbp_pair_tb.sv $(ECO_RTL) rtl/zlbp_pair.v $(wildcard sim/macros/*.v) $(ECO_CELL_MODELS)
+
+eco-bench: $(ECO)/rtl/zlbp.v
+	for run in $(ECO_RUNS); do \
+	  $(SIM_CHECK) zlbp_tb $(SIM_INCLUDE)tb $(ECO_BENCH_FILES) +test=$$run +cases=$(ECO_CASES) || exit 1; \
+	done
+
+eco-pair-bench: $(ECO)/rtl/zlbp.v
+	for run in $(ECO_PAIR_RUNS); do \
+	  $(SIM_CHECK) zlbp_pair_tb $(SIM_INCLUDE)tb $(ECO_PAIR_BENCH_FILES) +test=$$run +cases=$(ECO_PAIR_CASES) || exit 1; \
+	done
