@@ -6,7 +6,7 @@ diff -ru a/model/gen_cases.py b/model/gen_cases.py
                 run.send(model.OP_FETCH, 0, 0, hops=3),
                 run.send(model.OP_NOP, 0x10, 0x5555)]
 -    unused = [run.read_and_fetch(address) for address in (0x005, 0x7000, 0x014)]
-+    unused = [run.read_and_fetch(address) for address in (0x005, 0x7000, 0x015)]
++    unused = [run.read_and_fetch(address) for address in (0x005, 0x7000, 0x015, 0x01C)]
 +    floor_minimum = [run.read_and_fetch(address) for address in (0x014, 0x024)]
 +    run.write(0x014, 0xFFFF8421)
 +    floor_minimum.append(run.read_and_fetch(0x014))
@@ -24,7 +24,7 @@ diff -ru a/model/gen_cases.py b/model/gen_cases.py
      busy_fetch = run.fetched(busy)
      if busy_fetch["status"] != 0x84 or busy_fetch["data"] != 0x0123456789ABCDEF:
          raise model.ModelError("tables: busy fetch gave %s" % busy_fetch)
-@@ -1437,11 +1444,227 @@
+@@ -1437,11 +1444,270 @@
  
  
  # -----------------------------------------------------------------------------
@@ -36,6 +36,23 @@ diff -ru a/model/gen_cases.py b/model/gen_cases.py
 +        if model.floor_encode((ratio * magnitude) >> 16) == code:
 +            return ratio
 +    raise model.ModelError("no ratio gives floor code 0x%04x from %d" % (code, magnitude))
++
++
++def tone_with_code(run, lane, cycle, steer, position, code):
++    # the magnitude grows with the amplitude, so bisect for the least amplitude that reaches the code
++    low, high = 500.0, 2000.0
++    for _ in range(40):
++        middle = (low + high) / 2
++        run.beam(lane, cycle, steer, [(position, middle, 0.5)], noise=0)
++        if model.floor_encode(entry_at(run.peaks_of(lane, cycle), position)[1]) < code:
++            low = middle
++        else:
++            high = middle
++    run.beam(lane, cycle, steer, [(position, high, 0.5)], noise=0)
++    magnitude = entry_at(run.peaks_of(lane, cycle), position)[1]
++    if model.floor_encode(magnitude) != code:
++        raise model.ModelError("%s: no amplitude gives code 0x%04x in lane %d" % (run.name, code, lane))
++    return magnitude
 +
 +
 +def floor_min():
@@ -108,6 +125,32 @@ diff -ru a/model/gen_cases.py b/model/gen_cases.py
 +            plan.append({"relation": relation, "strobe": cycles[k], "bin": bins[k], "magnitude": magnitude,
 +                         "table": table, "minimum": minimum, "wanted": wanted,
 +                         "ratio": ratio_for_code(setter, table)})
++
++        # Three tones on a clear table, with amplitudes found for their codes. The minimum lies one code
++        # above the first two (0x87FF and 0x7401) and on the third (0x8000), so that every bit of the
++        # minimum decides once at 1 and once at 0.
++        for index, (code, step) in enumerate(((0x87FE, 1), (0x7400, 1), (0x8000, 0))):
++            strobe = cycles[-1] + 1100
++            position = 720 + 30 * index + 9 * lane
++            magnitude = tone_with_code(run, lane, strobe, steers[lane], position, code)
++            cycles.append(strobe)
++            plan.append({"relation": "bits", "strobe": strobe, "bin": position, "magnitude": magnitude,
++                         "table": 0, "minimum": code + step, "wanted": "floor" if step else "accepted",
++                         "ratio": 16384})
++
++        # Three beams back to back with the minimum above, under and above their tones. Each beam is
++        # judged after the next one's list has come, so it must keep its own minimum.
++        for index in range(3):
++            strobe = cycles[-1] + (1100 if index == 0 else model.FRAME)
++            position = 850 + 40 * index + 9 * lane
++            run.beam(lane, strobe, steers[lane], [(position, 150)], noise=2)
++            magnitude = entry_at(run.peaks_of(lane, strobe), position)[1]
++            code = model.floor_encode(magnitude)
++            minimum = code - 0x200 if index == 1 else code + 0x200
++            cycles.append(strobe)
++            plan.append({"relation": "back_to_back", "strobe": strobe, "bin": position, "magnitude": magnitude,
++                         "table": 0, "minimum": minimum, "wanted": "accepted" if index == 1 else "floor",
++                         "ratio": 16384})
 +        trials[lane] = (cycles, plan)
 +        cycle[lane] = cycles[-1]
 +

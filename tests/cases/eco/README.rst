@@ -18,14 +18,17 @@ its folder in ``tests/cases`` byte for byte, which ``make eco-cases-check`` conf
 ==============  =======  ========  ===========================================================================
 Run             Cycles   HALF_CFG  Content
 ==============  =======  ========  ===========================================================================
-tables          23,478   400       as in release 1.0, with offset 0x015 in place of 0x014 among the refused
-                                   addresses, and ``FLOOR_MIN`` of both lanes read at reset, then lane 0's
-                                   written with 0xFFFF8421, read back as 0x8421 and cleared
-floor_min       36,671   1000      a start with lane 0's minimum above the noise and lane 1's at zero, a
+tables          23,537   400       as in release 1.0, with offsets 0x015 and 0x01C in place of 0x014 among
+                                   the refused addresses, and ``FLOOR_MIN`` of both lanes read at reset, then
+                                   lane 0's written with 0xFFFF8421, read back as 0x8421 and cleared
+floor_min       43,121   1000      a start with lane 0's minimum above the noise and lane 1's at zero, a
                                    minimum of 0xFFFF that rejects every peak, eight chained trials in each
                                    lane with the minimum one code above, on and below the table's code and
-                                   the tone's, and two where the larger code wins by its exponent against a
-                                   larger mantissa, ``FLOOR_MIN`` written one cycle before, at and one cycle
-                                   after a strobe in both lanes, floor words read back, and a restart with
-                                   the minimums kept, which reject noise and a weak tone on a cleared table
+                                   the tone's, two where the larger code wins by its exponent against a
+                                   larger mantissa, three tones whose minimums (0x87FF, 0x7401, 0x8000) set
+                                   every bit of the minimum once at 1 and once at 0 where it decides, three
+                                   beams back to back with alternating minimums, ``FLOOR_MIN`` written one
+                                   cycle before, at and one cycle after a strobe in both lanes, floor words
+                                   read back, and a restart with the minimums kept, which reject noise and
+                                   a weak tone on a cleared table
 ==============  =======  ========  ===========================================================================
