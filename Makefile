@@ -18,9 +18,12 @@ ECO_SCRIPTS   = flow/setup.tcl flow/settings.tcl flow/common.tcl flow/eco.tcl co
 FINAL_SCRIPTS = flow/setup.tcl flow/settings.tcl flow/common.tcl flow/final.tcl
 VIEW_SCRIPTS  = flow/setup.tcl flow/settings.tcl flow/common.tcl flow/views.tcl flow/abstract_pins.tcl constraints/zlbp_views.sdc
 CORNERS       = ss tt ff
-VIEWS         = $(BUILD)/views/zlbp.lef $(foreach corner,$(CORNERS),$(BUILD)/views/zlbp_$(corner).lib) \
-                $(BUILD)/views/zlbp.gds
-CLOCK_VIEWS   = $(foreach corner,$(CORNERS),$(BUILD)/views/zlbp_clock_$(corner).tcl)
+
+# Views and clock files of the routed layout in the folder given
+view_files    = $(1)/views/zlbp.lef $(foreach corner,$(CORNERS),$(1)/views/zlbp_$(corner).lib) $(1)/views/zlbp.gds
+clock_files   = $(foreach corner,$(CORNERS),$(1)/views/zlbp_clock_$(corner).tcl)
+VIEWS         = $(call view_files,$(BUILD))
+CLOCK_VIEWS   = $(call clock_files,$(BUILD))
 
 .PHONY: synth floorplan place cts route eco final views early check-floorplan check-route FORCE
 
@@ -40,10 +43,14 @@ views: $(VIEWS)
 # A sum file changes only when the content of its inputs does, so a stage is
 # redone for a changed input and never for a newer date alone. A stage that
 # fails removes its sum, so that the next call runs it again.
+define content_sum
+@mkdir -p $(@D)
+@sha256sum $(filter-out FORCE,$^) > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
 $(BUILD)/%.sum: FORCE
-	@mkdir -p $(@D)
-	@sha256sum $(filter-out FORCE,$^) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	$(content_sum)
 
 FORCE:
 
@@ -89,48 +96,74 @@ $(BUILD)/final.sum: $(BUILD)/eco.odb $(SDC) $(FINAL_SCRIPTS) tools/tools.mk $(PN
 $(BUILD)/final.odb: $(BUILD)/final.sum
 	OUT_DIR=$(BUILD) THREADS=$(THREADS) $(PNR_RUN) flow/final.tcl > $(BUILD)/final.log 2>&1 || (rm -f $<; tail -20 $(BUILD)/final.log; false)
 
-# One session a corner; the abstract comes with the slow corner's session
-$(BUILD)/views/%.sum: $(BUILD)/final.odb $(SDC) $(VIEW_SCRIPTS) tools/tools.mk FORCE
-	@mkdir -p $(@D)
-	@sha256sum $(filter-out FORCE,$^) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
 
-# The views go to the level above without the writer's header line
-$(BUILD)/views/zlbp_%.lib: $(BUILD)/views/%.sum
-	VIEW_CORNER=$* OUT_DIR=$(BUILD) THREADS=$(THREADS) $(PNR_RUN) flow/views.tcl > $(BUILD)/views/$*.log 2>&1 || (rm -f $<; tail -20 $(BUILD)/views/$*.log; false)
-	sed -i '1{/generated-by/d}' $@ $(if $(filter ss,$*),$(BUILD)/views/zlbp.lef)
+# The recipes below take the folder of a routed layout, so that release 1.1
+# writes its views from the ECO's layout by the same steps (eco/release.mk)
+VIEW_INPUTS    = $(SDC) $(VIEW_SCRIPTS) tools/tools.mk
+HANDOFF_INPUTS = flow/handoff_sdc.tcl flow/setup.tcl flow/settings.tcl flow/common.tcl $(SDC)
+CLOCK_INPUTS   = scripts/clock_report.tcl scripts/read_corner.tcl flow/setup.tcl flow/settings.tcl flow/common.tcl $(SDC)
 
-$(BUILD)/views/zlbp.lef: $(BUILD)/views/zlbp_ss.lib
+# One session a corner; the abstract comes with the slow corner's session.
+# The views go to the level above without the writer's header line. Words:
+# layout folder, corner.
+define write_view
+VIEW_CORNER=$(2) OUT_DIR=$(1) THREADS=$(THREADS) $(PNR_RUN) flow/views.tcl > $(1)/views/$(2).log 2>&1 || (rm -f $<; tail -20 $(1)/views/$(2).log; false)
+sed -i '1{/generated-by/d}' $@ $(if $(filter ss,$(2)),$(1)/views/zlbp.lef)
+endef
 
 # The hand-off copies of the layout, netlist and parasitics, and the
 # constraints of both modes. The kit has one set of extraction rules, so the
-# SPEF of every corner is the same extraction.
-$(BUILD)/views/zlbp.gds: $(BUILD)/final.odb flow/handoff_sdc.tcl flow/setup.tcl flow/settings.tcl flow/common.tcl $(SDC)
-	@mkdir -p $(@D)
-	cp $(BUILD)/final.gds $@
-	cp $(BUILD)/final.v $(BUILD)/views/zlbp.v
-	for corner in $(CORNERS); do cp $(BUILD)/final.spef $(BUILD)/views/zlbp_$$corner.spef; done
-	for mode in func shift; do \
-	  MODE=$$mode OUT_DIR=$(BUILD) THREADS=$(THREADS) $(PNR_RUN) flow/handoff_sdc.tcl > $(BUILD)/views/sdc_$$mode.log 2>&1 \
-	    || { rm -f $@; tail -20 $(BUILD)/views/sdc_$$mode.log; exit 1; }; \
-	done
+# SPEF of every corner is the same extraction. Words: layout folder.
+define write_handoff
+@mkdir -p $(@D)
+cp $(1)/final.gds $@
+cp $(1)/final.v $(1)/views/zlbp.v
+for corner in $(CORNERS); do cp $(1)/final.spef $(1)/views/zlbp_$$corner.spef; done
+for mode in func shift; do \
+  MODE=$$mode OUT_DIR=$(1) THREADS=$(THREADS) $(PNR_RUN) flow/handoff_sdc.tcl > $(1)/views/sdc_$$mode.log 2>&1 \
+    || { rm -f $@; tail -20 $(1)/views/sdc_$$mode.log; exit 1; }; \
+done
+endef
 
 # Clock report of one corner, which also writes the register arrival that
-# the pair's constraints read beside the timing view
-$(BUILD)/views/zlbp_clock_%.tcl: $(BUILD)/final.odb scripts/clock_report.tcl scripts/read_corner.tcl flow/setup.tcl \
-    flow/settings.tcl flow/common.tcl $(SDC)
-	@mkdir -p build/targets $(@D)
-	CORNER=$* ODB=$(BUILD)/final.odb SPEF=$(BUILD)/final.spef CLOCK_FILE=$@ OUT_DIR=build/targets $(PNR_RUN) \
-	  scripts/clock_report.tcl > build/targets/clock_$*.log 2>&1 || { rm -f $@; tail -30 build/targets/clock_$*.log; exit 1; }
+# the pair's constraints read beside the timing view. Words: layout folder,
+# report folder.
+define write_clock_view
+@mkdir -p $(2) $(@D)
+CORNER=$* ODB=$(1)/final.odb SPEF=$(1)/final.spef CLOCK_FILE=$@ OUT_DIR=$(2) $(PNR_RUN) \
+  scripts/clock_report.tcl > $(2)/clock_$*.log 2>&1 || { rm -f $@; tail -30 $(2)/clock_$*.log; exit 1; }
+endef
+
+$(BUILD)/views/%.sum: $(BUILD)/final.odb $(VIEW_INPUTS) FORCE
+	$(content_sum)
+
+$(BUILD)/views/zlbp_%.lib: $(BUILD)/views/%.sum
+	$(call write_view,$(BUILD),$*)
+
+$(BUILD)/views/zlbp.lef: $(BUILD)/views/zlbp_ss.lib
+
+$(BUILD)/views/zlbp.gds: $(BUILD)/final.odb $(HANDOFF_INPUTS)
+	$(call write_handoff,$(BUILD))
+
+$(BUILD)/views/zlbp_clock_%.tcl: $(BUILD)/final.odb $(CLOCK_INPUTS)
+	$(call write_clock_view,$(BUILD),build/targets)
 
 # Committed copies of the abstract, the timing views and the register
 # arrival, which sign-off holds equal to the ones just built, and the
 # datasheet's pin tables from the copy
 .PHONY: hand-off pin-tables pin-tables-check
 
+# Words: layout folder, folder of the copies
+define hand_off
+mkdir -p $(2)
+cp $(1)/views/zlbp.lef $(foreach corner,$(CORNERS),$(1)/views/zlbp_$(corner).lib) $(call clock_files,$(1)) $(2)/
+endef
+
 hand-off: $(VIEWS) $(CLOCK_VIEWS)
-	mkdir -p views
-	cp $(BUILD)/views/zlbp.lef $(foreach corner,$(CORNERS),$(BUILD)/views/zlbp_$(corner).lib) $(CLOCK_VIEWS) views/
+	$(call hand_off,$(BUILD),views)
 	python3 scripts/pin_tables.py views/zlbp.lef doc/integration.rst
 
 pin-tables:
@@ -149,10 +182,15 @@ early: $(BUILD)/place.odb
 check-floorplan: $(BUILD)/place.odb
 	DEF=$(BUILD)/place.def $(PNR_RUN) flow/check_floorplan.tcl
 
+# Words: layout folder
+define check_route
+CHECK_DB=$(1)/final.odb CHECK_SPEF=$(1)/final.spef $(PNR_CHECK) $(1)/check_route.json \
+  flow/check_route.tcl > $(1)/check_route.log 2>&1 || (grep -E "^Check|run ends" $(1)/check_route.log; false)
+@grep -E "^Check|run ends" $(1)/check_route.log
+endef
+
 check-route: $(BUILD)/final.odb
-	CHECK_DB=$(BUILD)/final.odb CHECK_SPEF=$(BUILD)/final.spef $(PNR_CHECK) $(BUILD)/check_route.json \
-	  flow/check_route.tcl > $(BUILD)/check_route.log 2>&1 || (grep -E "^Check|run ends" $(BUILD)/check_route.log; false)
-	@grep -E "^Check|run ends" $(BUILD)/check_route.log
+	$(call check_route,$(BUILD))
 
 # ----------------------------------------------------------------------------
 # Reset check
@@ -266,9 +304,7 @@ pair-route: $(PAIR)/final.def
 pair-gds: $(PAIR)/final.gds
 
 $(PAIR)/%.sum: FORCE
-	@mkdir -p $(@D)
-	@sha256sum $(filter-out FORCE,$^) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	$(content_sum)
 
 $(PAIR)/synth.sum: $(PAIR_RTL) $(PAIR_VIEWS)/zlbp_ss.lib tools/synth_pair.tcl tools/tools.mk
 
@@ -296,12 +332,17 @@ $(PAIR)/route.sum: $(PAIR)/cts.odb $(PAIR_SDC) $(PAIR_SETUP) flow/pair_route.tcl
 $(PAIR)/final.def: $(PAIR)/route.sum
 	$(PAIR_ENV) $(PNR_RUN) flow/pair_route.tcl > $(PAIR)/route.log 2>&1 || (rm -f $<; tail -20 $(PAIR)/route.log; false)
 
-# The GDS merge runs in KLayout; the SRAMs inside the macro have no layout
+# The GDS merge runs in KLayout; the SRAMs inside the macro have no layout.
+# Words: the pair's DEF, folder of the macro's views.
+define merge_pair_gds
+DEF=$(1) GDS=$@ CELL_GDS="$(PAIR_CELL_GDS) $(2)/zlbp.gds" LEFS="$(2)/zlbp.lef" ALLOW_EMPTY="$(PAIR_ALLOW_EMPTY)" \
+  klayout -zz -r flow/pair_gds.py > $(@D)/gds.log 2>&1 || (rm -f $<; tail -20 $(@D)/gds.log; false)
+endef
+
 $(PAIR)/gds.sum: $(PAIR)/final.def $(PAIR_GDS_CELLS) $(PAIR_VIEWS)/zlbp.lef flow/pair_gds.py
 
 $(PAIR)/final.gds: $(PAIR)/gds.sum
-	DEF=$(PAIR)/final.def GDS=$@ CELL_GDS="$(PAIR_GDS_CELLS)" LEFS="$(PAIR_VIEWS)/zlbp.lef" ALLOW_EMPTY="$(PAIR_ALLOW_EMPTY)" \
-	  klayout -zz -r flow/pair_gds.py > $(PAIR)/gds.log 2>&1 || (rm -f $<; tail -20 $(PAIR)/gds.log; false)
+	$(call merge_pair_gds,$(PAIR)/final.def,$(PAIR_VIEWS))
 
 # Router markers fail. The pair's stages load three corners in one session,
 # where one clock latency can't serve them all, so their own report counts
@@ -326,29 +367,35 @@ pair-timing: $(PAIR)/final.gds
 .PHONY: targets edge-caps correlate pair-budgets
 
 EDGE_SDC  = constraints/zlbp_func.sdc constraints/zlbp_shift.sdc
-EDGE_CAPS = python3 scripts/check_edge_caps.py $(foreach sdc,$(EDGE_SDC),--sdc $(sdc)) \
-            $(foreach corner,$(CORNERS),$(BUILD)/views/zlbp_$(corner).lib)
+edge_caps = python3 scripts/check_edge_caps.py $(foreach sdc,$(EDGE_SDC),--sdc $(sdc)) \
+            $(foreach corner,$(CORNERS),$(1)/views/zlbp_$(corner).lib)
+EDGE_CAPS = $(call edge_caps,$(BUILD))
 
-# Pin match, utilization, outline, SLVT share, then insertion, skew and the
-# port registers at each corner, one session a corner, the port groups' slack,
-# and last the edge input capacitance
 # Every port group keeps the setup margin that layout repairs the outputs to,
 # for the level above's port buffer and edge wire
 PORT_SETUP_MARGIN := $(shell sed -n 's/^set output_setup_margin *//p' constraints/zlbp_output_margin.sdc)
 
+# Pin match, utilization, outline, SLVT share, then insertion, skew and the
+# port registers at each corner, one session a corner, the port groups' slack,
+# and last the edge input capacitance. Words: layout folder, report folder of
+# its clock files.
+define target_checks
+python3 scripts/check_pins.py $(1)/views/zlbp.lef
+python3 scripts/check_targets.py $(1)/final.def
+@for corner in $(CORNERS); do \
+  echo "corner $$corner"; grep -E "^clk (insertion|skew, spread)|^clock_report:" $(2)/clock_$$corner.log; \
+done
+@mkdir -p $(2)
+for corner in $(CORNERS); do \
+  CORNER=$$corner MARGIN=$(PORT_SETUP_MARGIN) ODB=$(1)/final.odb SPEF=$(1)/final.spef $(PNR_RUN) scripts/port_margin.tcl \
+    > $(2)/port_margin_$$corner.log 2>&1 || { grep -E "^(FAIL|port_margin)" $(2)/port_margin_$$corner.log; exit 1; }; \
+  sed -n '/^port_margin: corner/,$$p' $(2)/port_margin_$$corner.log; \
+done
+$(call edge_caps,$(1))
+endef
+
 targets: $(VIEWS) $(CLOCK_VIEWS)
-	python3 scripts/check_pins.py $(BUILD)/views/zlbp.lef
-	python3 scripts/check_targets.py $(BUILD)/final.def
-	@for corner in $(CORNERS); do \
-	  echo "corner $$corner"; grep -E "^clk (insertion|skew, spread)|^clock_report:" build/targets/clock_$$corner.log; \
-	done
-	@mkdir -p build/targets
-	for corner in $(CORNERS); do \
-	  CORNER=$$corner MARGIN=$(PORT_SETUP_MARGIN) ODB=$(BUILD)/final.odb SPEF=$(BUILD)/final.spef $(PNR_RUN) scripts/port_margin.tcl \
-	    > build/targets/port_margin_$$corner.log 2>&1 || { grep -E "^(FAIL|port_margin)" build/targets/port_margin_$$corner.log; exit 1; }; \
-	  sed -n '/^port_margin: corner/,$$p' build/targets/port_margin_$$corner.log; \
-	done
-	$(EDGE_CAPS)
+	$(call target_checks,$(BUILD),build/targets)
 
 # Each edge input's capacitance at every corner against the load that the
 # neighbour's output facing it is constrained with, in each mode
@@ -365,33 +412,44 @@ cell-count: $(BUILD)/final.odb
 	@sed -n '3,8p' build/cell_count/report.txt
 
 # Boundary paths of the pair, flat against the macro's timing models, at
-# every corner; the report is build/correlate/report.txt
+# every corner; the report is report.txt in the output folder. Words: folder
+# of the macro's views, output folder.
+define correlate_pair
+@mkdir -p $(2)
+for corner in $(CORNERS); do \
+  CORNER=$$corner VIEW=flat MACRO_NETLIST=$(1)/zlbp.v MACRO_SPEF=$(1)/zlbp_$$corner.spef \
+    PAIR_NETLIST=$(PAIR)/final.v PAIR_SPEF=$(PAIR)/spef/$$corner.spef OUT=$(2)/flat_$$corner.tsv OUT_DIR=$(2) \
+    $(PNR_RUN) scripts/correlate.tcl > $(2)/flat_$$corner.log 2>&1 || { tail -20 $(2)/flat_$$corner.log; exit 1; }; \
+  CORNER=$$corner VIEW=model MACRO_LEF=$(1)/zlbp.lef MACRO_LIB=$(1)/zlbp_$$corner.lib \
+    PAIR_NETLIST=$(PAIR)/final.v PAIR_SPEF=$(PAIR)/spef/$$corner.spef OUT=$(2)/model_$$corner.tsv OUT_DIR=$(2) \
+    $(PNR_RUN) scripts/correlate.tcl > $(2)/model_$$corner.log 2>&1 || { tail -20 $(2)/model_$$corner.log; exit 1; }; \
+done
+python3 scripts/correlate.py $(foreach corner,$(CORNERS),$(2)/flat_$(corner).tsv $(2)/model_$(corner).tsv) \
+  > $(2)/report.txt; status=$$?; tail -5 $(2)/report.txt; grep "^FAIL" $(2)/report.txt | head -20; exit $$status
+endef
+
 correlate: $(PAIR)/final.gds $(PAIR_VIEWS)/zlbp.gds
-	@mkdir -p build/correlate
-	for corner in $(CORNERS); do \
-	  CORNER=$$corner VIEW=flat MACRO_NETLIST=$(PAIR_VIEWS)/zlbp.v MACRO_SPEF=$(PAIR_VIEWS)/zlbp_$$corner.spef \
-	    PAIR_NETLIST=$(PAIR)/final.v PAIR_SPEF=$(PAIR)/spef/$$corner.spef OUT=build/correlate/flat_$$corner.tsv OUT_DIR=build/correlate \
-	    $(PNR_RUN) scripts/correlate.tcl > build/correlate/flat_$$corner.log 2>&1 || { tail -20 build/correlate/flat_$$corner.log; exit 1; }; \
-	  CORNER=$$corner VIEW=model MACRO_LEF=$(PAIR_VIEWS)/zlbp.lef MACRO_LIB=$(PAIR_VIEWS)/zlbp_$$corner.lib \
-	    PAIR_NETLIST=$(PAIR)/final.v PAIR_SPEF=$(PAIR)/spef/$$corner.spef OUT=build/correlate/model_$$corner.tsv OUT_DIR=build/correlate \
-	    $(PNR_RUN) scripts/correlate.tcl > build/correlate/model_$$corner.log 2>&1 || { tail -20 build/correlate/model_$$corner.log; exit 1; }; \
-	done
-	python3 scripts/correlate.py $(foreach corner,$(CORNERS),build/correlate/flat_$(corner).tsv build/correlate/model_$(corner).tsv) \
-	  > build/correlate/report.txt; status=$$?; tail -5 build/correlate/report.txt; grep "^FAIL" build/correlate/report.txt | head -20; exit $$status
+	$(call correlate_pair,$(PAIR_VIEWS),build/correlate)
 
 # Flat timing of the pair, with the port budgets counted from the macros'
-# registers; the stand-in for the pair's slack in sign-off
+# registers; the stand-in for the pair's slack in sign-off. Words: folder of
+# the macro's views, output folder, name of the pair's configuration in
+# signoff/pending.
+define pair_budgets
+@mkdir -p $(2)
+status=0; for corner in $(CORNERS); do \
+  CORNER=$$corner MACRO_NETLIST=$(1)/zlbp.v MACRO_SPEF=$(1)/zlbp_$$corner.spef PAIR_NETLIST=$(PAIR)/final.v \
+    PAIR_SPEF=$(PAIR)/spef/$$corner.spef OUT_DIR=$(2) $(PNR_RUN) scripts/pair_budgets.tcl \
+    > $(2)/$$corner.log 2>&1 || status=1; \
+  echo "corner $$corner"; grep -E "^(setup|hold|arrival|FAIL|pair_budgets)" $(2)/$$corner.log; \
+done; \
+if [ $$status -ne 0 ] && grep -q "^$(3):slack" signoff/pending; then \
+  echo "pair-budgets: the misses above are listed in signoff/pending"; status=0; \
+fi; exit $$status
+endef
+
 pair-budgets: $(PAIR)/final.gds $(PAIR_VIEWS)/zlbp.gds
-	@mkdir -p build/budgets
-	status=0; for corner in $(CORNERS); do \
-	  CORNER=$$corner MACRO_NETLIST=$(PAIR_VIEWS)/zlbp.v MACRO_SPEF=$(PAIR_VIEWS)/zlbp_$$corner.spef PAIR_NETLIST=$(PAIR)/final.v \
-	    PAIR_SPEF=$(PAIR)/spef/$$corner.spef OUT_DIR=build/budgets $(PNR_RUN) scripts/pair_budgets.tcl \
-	    > build/budgets/$$corner.log 2>&1 || status=1; \
-	  echo "corner $$corner"; grep -E "^(setup|hold|arrival|FAIL|pair_budgets)" build/budgets/$$corner.log; \
-	done; \
-	if [ $$status -ne 0 ] && grep -q "^zlbp_pair:slack" signoff/pending; then \
-	  echo "pair-budgets: the misses above are listed in signoff/pending"; status=0; \
-	fi; exit $$status
+	$(call pair_budgets,$(PAIR_VIEWS),build/budgets,zlbp_pair)
 
 # ----------------------------------------------------------------------------
 # Scan shift through every chain of the routed netlist
@@ -402,8 +460,9 @@ SCAN_CHAINS  ?= $(BUILD)/scan_chains.txt
 SCAN_DIR      = build/scan_sim
 CELL_MODELS   = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 RVT_MODELS    = $(wildcard $(CELL_MODELS)/asap7sc7p5t_*_RVT_TT_*.v)
-SCAN_FILES    = tests/scan/zlbp_scan_tb.sv $(SCAN_NETLIST) $(wildcard sim/macros/*.v) \
+scan_files    = tests/scan/zlbp_scan_tb.sv $(1) $(wildcard sim/macros/*.v) \
                 $(RVT_MODELS) $(CELL_MODELS)/empty.v $(SCAN_DIR)/vt_models.v
+SCAN_FILES    = $(call scan_files,$(SCAN_NETLIST))
 
 .PHONY: scan-shift
 
@@ -411,8 +470,11 @@ $(SCAN_DIR)/vt_models.v: tests/scan/vt_models.py $(RVT_MODELS)
 	@mkdir -p $(@D)
 	python3 tests/scan/vt_models.py $@ $(RVT_MODELS)
 
+# Words: routed netlist, chain list
+scan_shift = $(SIM_CHECK) zlbp_scan_tb $(SIM_NO_TIMING) +chains=$(2) $(call scan_files,$(1))
+
 scan-shift: $(SCAN_DIR)/vt_models.v $(SCAN_NETLIST) $(SCAN_CHAINS)
-	$(SIM_CHECK) zlbp_scan_tb $(SIM_NO_TIMING) +chains=$(SCAN_CHAINS) $(SCAN_FILES)
+	$(call scan_shift,$(SCAN_NETLIST),$(SCAN_CHAINS))
 
 # ----------------------------------------------------------------------------
 # Whole sign-off of both levels and the own checks, outside CI
