@@ -496,6 +496,7 @@ signoff: $(VIEWS) $(PAIR)/final.gds
 # ----------------------------------------------------------------------------
 
 include eco/eco.mk
+include eco/release.mk
 
 # ----------------------------------------------------------------------------
 # Pictures of the routed macro and the routed pair

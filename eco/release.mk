@@ -1,0 +1,82 @@
+# ============================================================================
+# release.mk : views, own checks and sign-off of release 1.1
+# ============================================================================
+
+# The ECO's layout in $(ECO) is handed off as release 1.0's is, by the
+# Makefile's recipes with the ECO's folders
+PAIR_ECO        ?= build/pair_eco
+ECO_REPORTS      = $(ECO)/targets
+ECO_VIEWS        = $(call view_files,$(ECO))
+ECO_CLOCK_VIEWS  = $(call clock_files,$(ECO))
+ECO_HAND_OFF     = views/1.1
+
+.PHONY: eco-views eco-hand-off eco-view-compare eco-targets eco-edge-caps eco-check-route eco-scan-shift \
+        eco-pair eco-correlate eco-pair-budgets
+
+eco-views: $(ECO_VIEWS) $(ECO_CLOCK_VIEWS)
+
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+
+$(ECO)/views/%.sum: $(ECO)/final.odb $(VIEW_INPUTS) FORCE
+	$(content_sum)
+
+$(ECO)/views/zlbp_%.lib: $(ECO)/views/%.sum
+	$(call write_view,$(ECO),$*)
+
+$(ECO)/views/zlbp.lef: $(ECO)/views/zlbp_ss.lib
+
+$(ECO)/views/zlbp.gds: $(ECO)/final.odb $(HANDOFF_INPUTS)
+	$(call write_handoff,$(ECO))
+
+$(ECO)/views/zlbp_clock_%.tcl: $(ECO)/final.odb $(CLOCK_INPUTS)
+	$(call write_clock_view,$(ECO),$(ECO_REPORTS))
+
+# Committed copies beside release 1.0's. The datasheet's pin tables must
+# still hold for the new abstract.
+eco-hand-off: $(ECO_VIEWS) $(ECO_CLOCK_VIEWS)
+	$(call hand_off,$(ECO),$(ECO_HAND_OFF))
+	python3 scripts/pin_tables.py $(ECO_HAND_OFF)/zlbp.lef doc/integration.rst --check
+
+# ----------------------------------------------------------------------------
+# Own checks of the macro
+# ----------------------------------------------------------------------------
+
+# Drop-in bounds against release 1.0's committed views
+eco-view-compare: $(ECO_VIEWS) $(ECO_CLOCK_VIEWS)
+	python3 scripts/compare_views.py --reference views --views $(ECO)/views --clock-reports $(ECO_REPORTS)
+
+eco-targets: $(ECO_VIEWS) $(ECO_CLOCK_VIEWS)
+	$(call target_checks,$(ECO),$(ECO_REPORTS))
+
+eco-edge-caps: $(ECO_VIEWS)
+	$(call edge_caps,$(ECO))
+
+eco-check-route: $(ECO)/final.odb
+	$(call check_route,$(ECO))
+
+eco-scan-shift: $(SCAN_DIR)/vt_models.v $(ECO)/final.v $(ECO)/scan_chains.txt
+	$(call scan_shift,$(ECO)/final.v,$(ECO)/scan_chains.txt)
+
+# ----------------------------------------------------------------------------
+# Pair on the ECO's views
+# ----------------------------------------------------------------------------
+
+# Release 1.0's routed pair stays as it is. Only its GDS is merged again,
+# with the ECO's macro layout and abstract.
+$(PAIR_ECO)/%.sum: FORCE
+	$(content_sum)
+
+$(PAIR_ECO)/gds.sum: $(PAIR)/final.def $(PAIR_CELL_GDS) $(ECO)/views/zlbp.gds $(ECO)/views/zlbp.lef flow/pair_gds.py
+
+$(PAIR_ECO)/final.gds: $(PAIR_ECO)/gds.sum
+	$(call merge_pair_gds,$(PAIR)/final.def,$(ECO)/views)
+
+eco-pair: $(PAIR_ECO)/final.gds
+
+eco-correlate: $(PAIR_ECO)/final.gds $(ECO)/views/zlbp.gds
+	$(call correlate_pair,$(ECO)/views,$(ECO)/correlate)
+
+eco-pair-budgets: $(PAIR_ECO)/final.gds $(ECO)/views/zlbp.gds
+	$(call pair_budgets,$(ECO)/views,$(ECO)/budgets,zlbp_pair_eco)
