@@ -480,11 +480,12 @@ scan-shift: $(SCAN_DIR)/vt_models.v $(SCAN_NETLIST) $(SCAN_CHAINS)
 # Whole sign-off of both levels and the own checks, outside CI
 # ----------------------------------------------------------------------------
 
-.PHONY: signoff
+.PHONY: signoff-1.0
 
-# The macro's whole run comes first, since the pair's levels check reads it.
-# Every step runs even after a failure, and the target fails if any did.
-signoff: $(VIEWS) $(PAIR)/final.gds
+# Release 1.0. The macro's whole run comes first, since the pair's levels
+# check reads it. Every step runs even after a failure, and the target fails
+# if any did. make signoff signs off release 1.1 (eco/release.mk).
+signoff-1.0: $(VIEWS) $(PAIR)/final.gds
 	status=0; \
 	signoff run signoff/$(TOP).toml -j $(THREADS) || status=1; \
 	signoff run signoff/zlbp_pair.toml -j $(THREADS) || status=1; \

@@ -11,7 +11,7 @@ ECO_CLOCK_VIEWS  = $(call clock_files,$(ECO))
 ECO_HAND_OFF     = views/1.1
 
 .PHONY: eco-views eco-hand-off eco-view-compare eco-targets eco-edge-caps eco-check-route eco-scan-shift \
-        eco-pair eco-correlate eco-pair-budgets
+        eco-pair eco-correlate eco-pair-budgets signoff
 
 eco-views: $(ECO_VIEWS) $(ECO_CLOCK_VIEWS)
 
@@ -80,3 +80,18 @@ eco-correlate: $(PAIR_ECO)/final.gds $(ECO)/views/zlbp.gds
 
 eco-pair-budgets: $(PAIR_ECO)/final.gds $(ECO)/views/zlbp.gds
 	$(call pair_budgets,$(ECO)/views,$(ECO)/budgets,zlbp_pair_eco)
+
+# ----------------------------------------------------------------------------
+# Whole sign-off of release 1.1
+# ----------------------------------------------------------------------------
+
+# Release 1.0's database is built first, since the ECO starts from it and
+# the pair's DEF is laid out on its views. The macro's run comes before the
+# pair's, whose levels check reads it. Every step runs even after a
+# failure, and the target fails if any did.
+signoff: $(BUILD)/final.odb $(ECO_VIEWS) $(ECO_CLOCK_VIEWS) $(PAIR_ECO)/final.gds
+	status=0; \
+	signoff run signoff/zlbp_eco.toml -j $(THREADS) || status=1; \
+	signoff run signoff/zlbp_pair_eco.toml -j $(THREADS) || status=1; \
+	$(MAKE) -k eco-targets eco-correlate eco-pair-budgets eco-scan-shift eco-check-route eco-view-compare || status=1; \
+	exit $$status
