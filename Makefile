@@ -512,9 +512,9 @@ picture: $(BUILD)/final.odb
 	  > build/pictures/layout.log 2>&1 || (tail -20 build/pictures/layout.log; false)
 	@tail -1 build/pictures/layout.log
 
-pair-picture: $(PAIR)/final.def $(BUILD)/final.odb
+pair-picture: $(PAIR)/final.def $(PAIR_VIEWS)/zlbp.lef $(BUILD)/final.odb
 	@mkdir -p build/pictures
-	DEF=$(PAIR)/final.def BLOCK=zlbp BLOCK_DEF=$(BUILD)/final.def LEFS=$(PAIR)/zlbp_abstract.lef \
+	DEF=$(PAIR)/final.def BLOCK=zlbp BLOCK_DEF=$(BUILD)/final.def LEFS=$(PAIR_VIEWS)/zlbp.lef \
 	  PICTURE=runs/pair_layout.png klayout -zz -r flow/picture.py \
 	  > build/pictures/pair_layout.log 2>&1 || (tail -20 build/pictures/pair_layout.log; false)
 	@tail -1 build/pictures/pair_layout.log

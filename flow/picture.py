@@ -142,7 +142,13 @@ def add_layer(view, source, fill, frame, pattern=0):
 
 
 def main():
-    lefs = [os.path.join(KIT_LEF_DIR, name) for name in KIT_LEFS] + os.environ.get("LEFS", "").split()
+    # KLayout finds a relative LEF from the DEF's folder and draws a macro
+    # whose LEF it can't find as an empty box, with only a warning
+    lefs = [os.path.join(KIT_LEF_DIR, name) for name in KIT_LEFS]
+    lefs += [os.path.abspath(name) for name in os.environ.get("LEFS", "").split()]
+    missing = [name for name in lefs if not os.path.isfile(name)]
+    if missing:
+        raise RuntimeError("LEF not found: %s" % ", ".join(missing))
     layout = read_def(os.environ["DEF"], lefs)
 
     block_name = os.environ.get("BLOCK", "")
