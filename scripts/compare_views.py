@@ -171,7 +171,7 @@ def parse_group(items, position, path):
 def read_liberty(path):
     with open(path) as handle:
         items = tokens(handle.read())
-    if len(items) < 4 or items[0] != "library" or items[4] != "{":
+    if len(items) < 5 or items[0] != "library" or items[4] != "{":
         raise Problem("%s does not begin with a library group" % path)
     attributes, groups, position = parse_group(items, 5, path)
     if position != len(items):
