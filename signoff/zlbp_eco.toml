@@ -1,14 +1,14 @@
 # ============================================================================
-# zlbp_eco.toml : sign-off configuration of the zlbp macro, release 1.1
+# zlbp_eco.toml : sign-off configuration of release 1.1, the FLOOR_MIN ECO
 # ============================================================================
 
 include = "signoff/zlbp.limits.toml"
 design  = "designs/zlbp_eco.json"
 
 [files]
-synth = "build/eco/zlbp/synth/zlbp.v"
-def   = "build/eco/zlbp/final.def"
-gds   = "build/eco/zlbp/final.gds"
+synth = "build/eco/synth/zlbp.v"
+def   = "build/eco/final.def"
+gds   = "build/eco/final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -23,16 +23,49 @@ name = "shift"
 sdc  = ["constraints/zlbp_shift.sdc"]
 
 # ----------------------------------------------------------------------------
-# Committed views, equal to the ones just built
+# Release 1.0's layout, which the ECO starts from
+# ----------------------------------------------------------------------------
+
+# The ECO adds cells and moves none of release 1.0's. The cells of the
+# changed cones that the new logic leaves without a load are removed.
+[frozen]
+start  = "build/zlbp/final.def"
+keep   = ["ports", "pins", "pin_order", "outline", "placement"]
+except = []
+reason = "gates of the judge's floor compare and of the register decode and read data that the ECO's cones replace, and the FLOOR_MIN flip-flops of the registers, the parameter queues and the judges, which are new clock sinks"
+
+# ----------------------------------------------------------------------------
+# Targets of the ECO
+# ----------------------------------------------------------------------------
+
+[[goal]]
+figure = "cells_added"
+max    = 1500
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+
+[[goal]]
+figure = "cells_resized"
+
+[[goal]]
+figure = "nets_rerouted"
+
+# ----------------------------------------------------------------------------
+# Committed views of release 1.1, equal to the ones just built
 # ----------------------------------------------------------------------------
 
 [[rebuilt]]
-committed = "views/zlbp.lef"
-built     = "build/eco/zlbp/views/zlbp.lef"
+committed = "views/1.1/zlbp.lef"
+built     = "build/eco/views/zlbp.lef"
 
 [[rebuilt]]
-committed = "views/zlbp_*.lib"
-built     = "build/eco/zlbp/views/zlbp_*.lib"
+committed = "views/1.1/zlbp_*.lib"
+built     = "build/eco/views/zlbp_*.lib"
 
 # ----------------------------------------------------------------------------
 # Macros with simulation models of the project

@@ -1,5 +1,5 @@
 # ============================================================================
-# zlbp_pair_eco.toml : sign-off configuration of the abutted pair, release 1.1
+# zlbp_pair_eco.toml : sign-off configuration of the pair on release 1.1
 # ============================================================================
 
 include = "signoff/zlbp_pair.limits.toml"
@@ -89,16 +89,17 @@ reason = "reset pins into the macros in shift, where each synchronizer's first s
 # Layout
 # ----------------------------------------------------------------------------
 
-# The pair is laid out on the routed macro's views, read as they are handed
-# off.
+# Release 1.1 drops into the row closed on release 1.0's views. The pair's
+# routed DEF is release 1.0's, unchanged, and only its GDS is merged again
+# with the ECO's macro layout. The macro is read as release 1.1 hands it off.
 
 [vars]
-zlbp_views = "build/eco/zlbp/views"
+zlbp_views = "build/eco/views"
 
 [files]
-synth = "build/eco/pair/synth/zlbp_pair.v"
-def   = "build/eco/pair/final.def"
-gds   = "build/eco/pair/final.gds"
+synth = "build/pair/synth/zlbp_pair.v"
+def   = "build/pair/final.def"
+gds   = "build/pair_eco/final.gds"
 
 [[macro]]
 name = "zlbp"
