@@ -4,9 +4,11 @@
 # ============================================================================
 # Usage: tools/equiv.sh NETLIST STAGES_DIR WORK_DIR [scan]
 # With "scan", the netlist has its chains stitched: scan_en and test_mode are
-# held low, and scan_out is taken off both sides.
+# held low, and scan_out is taken off both sides. RTL_DIR names another copy
+# of the RTL, such as a patched one.
 set -euo pipefail
 scan=${4:-}
+rtl_dir=$(realpath "${RTL_DIR:-rtl}")
 
 netlist=$(realpath "$1")
 stages=$(realpath "$2")
@@ -40,7 +42,7 @@ if [ "$scan" = scan ]; then
   job_constants="constants: {scan_en: 0, test_mode: 0}"
 fi
 gatesyn ref --top zlbp $ref_libs $ref_options -o "$work/in/ref.v" --findings "$work/in/findings.txt" \
-  $(ls "$root"/rtl/*.v | grep -v zlbp_pair.v) > "$work/ref.log" 2>&1
+  $(ls "$rtl_dir"/*.v | grep -v zlbp_pair.v) > "$work/ref.log" 2>&1
 
 # Job
 cat > "$work/job.yaml" <<EOF
