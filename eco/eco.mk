@@ -26,3 +26,97 @@ $(ECO)/rtl/zlbp.v: $(ECO)/rtl.sum
 	cp -r rtl $(ECO)/rtl
 	patch -d $(ECO) -p1 --no-backup-if-mismatch --quiet < eco/rtl.patch || { rm -f $<; exit 1; }
 	touch $@
+
+# ----------------------------------------------------------------------------
+# Synthesis of the patched RTL
+# ----------------------------------------------------------------------------
+
+.PHONY: eco-synth
+
+eco-synth: $(ECO)/synth/zlbp.v
+
+$(filter-out $(ECO)/rtl/zlbp.v,$(ECO_RTL)): $(ECO)/rtl/zlbp.v ;
+
+$(ECO)/synth.sum: $(ECO_RTL) $(SDC) tools/synth.tcl tools/tools.mk
+
+$(ECO)/synth/zlbp.v: $(ECO)/synth.sum
+	$(SYNTH_RUN) $(ECO)/synth $(TOP) $(ECO_RTL) > $(ECO)/synth.log 2>&1 || (rm -f $<; tail -20 $(ECO)/synth.log; false)
+
+# ----------------------------------------------------------------------------
+# Cone patch
+# ----------------------------------------------------------------------------
+
+# Registers whose cones the plan changes without a new register in them. A
+# change there shows for one address alone, which random states seldom hit.
+ECO_CHANGED = u_regs.refused_flag* u_core_handshake.acknowledge_data* u_core_handshake.acknowledge_error*
+
+ECO_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+ECO_LIBS    = $(foreach group,SEQ INVBUF SIMPLE AO OA,$(foreach vt,RVT LVT SLVT,$(wildcard $(ECO_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*))) \
+              $(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_128x64 fakeram7_256x32 fakeregfile_64x64,$(ECO_LIB_DIR)/$(macro).lib)
+
+.PHONY: eco-patch
+
+eco-patch: $(ECO)/patch/cone_patch.tcl
+
+# The units table is E4's comparison; the patched netlist of release 1.0's
+# synthesis is files.synth
+$(ECO)/patch.sum: $(NETLIST) $(ECO)/synth/zlbp.v $(BUILD)/final.v eco/cone_patch.py eco/netlist.py
+
+$(ECO)/patch/cone_patch.tcl: $(ECO)/patch.sum
+	@mkdir -p $(@D)
+	python3 eco/cone_patch.py --base $(NETLIST) --fresh $(ECO)/synth/zlbp.v --routed $(BUILD)/final.v \
+	  $(foreach lib,$(ECO_LIBS),--lib $(lib)) $(foreach name,$(ECO_CHANGED),--changed '$(name)') \
+	  --units $(ECO)/synth/units.txt --patch $@ --netlist $(ECO)/patch/zlbp.v --report $(ECO)/patch/report.txt \
+	  > $(ECO)/patch.log 2>&1 || (rm -f $<; tail -20 $(ECO)/patch.log; false)
+
+# ----------------------------------------------------------------------------
+# Layout of the patch on release 1.0's routed database
+# ----------------------------------------------------------------------------
+
+ECO_PATCH_SCRIPTS  = flow/setup.tcl flow/settings.tcl flow/common.tcl flow/scan.tcl flow/eco_patch.tcl
+ECO_REPAIR_SCRIPTS = flow/setup.tcl flow/settings.tcl flow/common.tcl flow/eco_repair.tcl constraints/zlbp_output_margin.sdc
+ECO_ENV            = OUT_DIR=$(ECO) THREADS=$(THREADS) START_DB=$(BUILD)/final.odb START_DEF=$(BUILD)/final.def
+
+.PHONY: eco-layout eco-repair eco-final
+
+eco-layout: $(ECO)/patch_routed.odb
+eco-repair: $(ECO)/eco.odb
+eco-final: $(ECO)/final.odb
+
+# Cone patch, scan, placement in the fill, incremental global and detailed route
+$(ECO)/layout.sum: $(BUILD)/final.odb $(ECO)/patch/cone_patch.tcl $(SDC) $(ECO_PATCH_SCRIPTS) tools/tools.mk $(PNR_HOOK_FILES)
+
+$(ECO)/patch_routed.odb: $(ECO)/layout.sum
+	PATCH=$(ECO)/patch/cone_patch.tcl $(ECO_ENV) $(PNR_RUN) flow/eco_patch.tcl > $(ECO)/patch_layout.log 2>&1 \
+	  || (rm -f $<; tail -20 $(ECO)/patch_layout.log; false)
+
+$(ECO)/scan_chains.txt: $(ECO)/patch_routed.odb
+
+# Repair of the new cones' ends, on extracted wires, with fill
+$(ECO)/repair.sum: $(ECO)/patch_routed.odb $(SDC) $(ECO_REPAIR_SCRIPTS) tools/tools.mk $(PNR_HOOK_FILES)
+
+$(ECO)/eco.odb: $(ECO)/repair.sum
+	$(ECO_ENV) $(PNR_RUN) flow/eco_repair.tcl > $(ECO)/repair.log 2>&1 || (rm -f $<; tail -20 $(ECO)/repair.log; false)
+
+# Netlist, DEF, SPEF and GDS by release 1.0's final stage
+$(ECO)/final.sum: $(ECO)/eco.odb $(SDC) $(FINAL_SCRIPTS) tools/tools.mk $(PNR_HOOK_FILES)
+
+$(ECO)/final.odb: $(ECO)/final.sum
+	OUT_DIR=$(ECO) THREADS=$(THREADS) $(PNR_RUN) flow/final.tcl > $(ECO)/final.log 2>&1 || (rm -f $<; tail -20 $(ECO)/final.log; false)
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+.PHONY: eco-equiv eco-equiv-synth eco-scan-shift
+
+# Release 1.0's synthesis with the cone patch, and the routed ECO, each against
+# the patched RTL
+eco-equiv-synth: $(ECO)/patch/cone_patch.tcl
+	RTL_DIR=$(ECO)/rtl $(EQUIV_CHECK) $(ECO)/patch/zlbp.v $(ECO)/synth/stages $(ECO)/equiv_synth
+
+eco-equiv: $(ECO)/final.odb
+	RTL_DIR=$(ECO)/rtl $(EQUIV_CHECK) $(ECO)/final.v $(ECO)/synth/stages $(ECO)/equiv scan
+
+eco-scan-shift: $(ECO)/final.odb
+	$(MAKE) scan-shift SCAN_NETLIST=$(ECO)/final.v SCAN_CHAINS=$(ECO)/scan_chains.txt
