@@ -120,3 +120,29 @@ eco-equiv: $(ECO)/final.odb
 
 eco-scan-shift: $(ECO)/final.odb
 	$(MAKE) scan-shift SCAN_NETLIST=$(ECO)/final.v SCAN_CHAINS=$(ECO)/scan_chains.txt
+
+# The [frozen] table of the ECO's sign-off: removed cells and new sinks, each
+# under except, from the difference of the two DEFs
+.PHONY: eco-frozen eco-compare
+
+eco-frozen: signoff/zlbp_eco_frozen.toml
+
+signoff/zlbp_eco_frozen.toml: $(ECO)/final.odb eco/frozen_except.py
+	python3 eco/frozen_except.py --start $(BUILD)/final.def --final $(ECO)/final.def --out $@ --report $(ECO)/frozen.txt
+
+# Port groups and clock of the routed ECO against release 1.0, at each corner.
+# The scripts' own verdicts are left to the comparison, which reads their
+# tables.
+eco-compare: $(ECO)/final.odb
+	@mkdir -p $(ECO)/measure/base $(ECO)/measure/eco
+	for side in base eco; do \
+	  db=$(ECO); if [ $$side = base ]; then db=$(BUILD); fi; \
+	  for corner in $(CORNERS); do \
+	    CORNER=$$corner MARGIN=0 ODB=$$db/final.odb SPEF=$$db/final.spef $(PNR_RUN) scripts/port_margin.tcl \
+	      > $(ECO)/measure/$$side/port_margin_$$corner.log 2>&1; \
+	    CORNER=$$corner ODB=$$db/final.odb SPEF=$$db/final.spef CLOCK_FILE=$(ECO)/measure/$$side/clock_$$corner.tcl \
+	      OUT_DIR=$(ECO)/measure/$$side $(PNR_RUN) scripts/clock_report.tcl > $(ECO)/measure/$$side/clock_$$corner.log 2>&1; \
+	  done; \
+	done
+	python3 eco/compare_ports.py --base $(ECO)/measure/base --eco $(ECO)/measure/eco > $(ECO)/measure/compare.txt; \
+	  status=$$?; cat $(ECO)/measure/compare.txt; exit $$status

@@ -1,0 +1,555 @@
+# ============================================================================
+# eco_patch.tcl : FLOOR_MIN cones into the routed database, placed and routed
+# ============================================================================
+
+set flow_corners {ss}
+source flow/setup.tcl
+source flow/scan.tcl
+
+read_routing_db $env(START_DB)
+source $platform/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+set_thread_count $env(THREADS)
+source $env(PATCH)
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
+proc eco_log {text} {
+  global eco_report
+  puts "eco: $text"
+  puts $eco_report $text
+}
+set eco_report [open $out_dir/patch_report.txt w]
+
+# ----------------------------------------------------------------------------
+# Start state
+# ----------------------------------------------------------------------------
+
+set start_cells [dict create]
+foreach inst [$block getInsts] {
+  dict set start_cells [$inst getName] [$inst getLocation]
+}
+
+set_routing_layers -signal $route_signal_layers -clock $route_clock_layers
+set_global_routing_layer_adjustment $route_signal_layers $route_adjustment
+global_route -start_incremental
+
+# ----------------------------------------------------------------------------
+# Netlist patch
+# ----------------------------------------------------------------------------
+
+# An input of the patch reaches its net through a new net, an existing pin or
+# a port. A port's own buffer takes the load instead of the port, whose
+# input arcs must stay as they were.
+proc source_net {source} {
+  global block
+  lassign $source kind name pin
+  switch $kind {
+    net {
+      set net [$block findNet $name]
+    }
+    pin {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        error "eco: cell $name of the patch is not in the database"
+      }
+      set iterm [$inst findITerm $pin]
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "${name}_${pin}_eco"]
+        $iterm connect $net
+      }
+    }
+    port {
+      set net [[$block findBTerm $name] getNet]
+      set loads [$net getITerms]
+      if {[llength $loads] == 1 && [[[lindex $loads 0] getInst] isDoNotTouch]} {
+        set net [[[lindex $loads 0] getInst] findITerm Y] getNet]
+      }
+    }
+  }
+  if {$net eq "NULL"} {
+    error "eco: no net for $source"
+  }
+  return $net
+}
+
+# Nets go by name, since a handle outlives the net that it named
+set touched_nets [dict create]
+proc touch {net} {
+  global touched_nets
+  dict set touched_nets [$net getName] 1
+}
+
+foreach name $eco_nets {
+  odb::dbNet_create $block $name
+}
+
+# Inputs on nets of release 1.0 wait, so that a net that would take many of
+# them can have them behind a buffer of their own
+set split_fanout 4
+set split_buffer BUFx4_ASAP7_75t_R
+set waiting [dict create]
+set new_cells {}
+foreach cell $eco_cells {
+  lassign $cell name master_name connections
+  set inst [odb::dbInst_create $block [$db findMaster $master_name] $name]
+  foreach connection $connections {
+    lassign $connection pin kind
+    set net [source_net [lrange $connection 1 end]]
+    if {$kind eq "net"} {
+      [$inst findITerm $pin] connect $net
+    } else {
+      dict lappend waiting [$net getName] [$inst findITerm $pin]
+    }
+    touch $net
+  }
+  lappend new_cells $inst
+}
+
+# New registers join their sibling's clock leaf and scan_en branch
+set new_registers {}
+foreach register $eco_registers {
+  lassign $register name master_name sibling_name data output
+  set sibling [$block findInst $sibling_name]
+  set inst [odb::dbInst_create $block [$db findMaster $master_name] $name]
+  foreach {pin net} [list CLK [[$sibling findITerm CLK] getNet] SE [[$sibling findITerm SE] getNet] \
+                         D [source_net [lrange $data 1 end]] QN [source_net [lrange $output 1 end]]] {
+    [$inst findITerm $pin] connect $net
+    touch $net
+  }
+  lappend new_cells $inst
+  lappend new_registers [list $inst $sibling]
+}
+
+# Changed registers take their new data; the old cones are swept below
+set old_nets {}
+foreach change $eco_data {
+  lassign $change name kind source pin
+  set data [[$block findInst $name] findITerm D]
+  lappend old_nets [$data getNet]
+  touch [$data getNet]
+  $data disconnect
+  set net [source_net [list $kind $source $pin]]
+  $data connect $net
+  touch $net
+}
+set splits 0
+dict for {name iterms} $waiting {
+  set net [$block findNet $name]
+  if {[llength $iterms] >= $split_fanout} {
+    set buffer [odb::dbInst_create $block [$db findMaster $split_buffer] "eco_split_$splits"]
+    set output [odb::dbNet_create $block "eco_split_${splits}_out"]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    touch $output
+    lappend new_cells $buffer
+    set net $output
+    incr splits
+  }
+  foreach iterm $iterms {
+    $iterm connect $net
+  }
+}
+eco_log "cells added [llength $new_cells] ([llength $new_registers] registers, $splits buffers that split\
+  new loads from nets of release 1.0), registers reconnected [llength $eco_data]"
+
+# ----------------------------------------------------------------------------
+# Dead gates
+# ----------------------------------------------------------------------------
+
+proc output_loads {inst} {
+  set loads 0
+  set outputs 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] ne "SIGNAL" || [$iterm getIoType] ne "OUTPUT"} {
+      continue
+    }
+    incr outputs
+    set net [$iterm getNet]
+    if {$net ne "NULL"} {
+      incr loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+    }
+  }
+  return [expr {$outputs ? $loads : -1}]
+}
+
+set removed {}
+set holes {}
+set stack $old_nets
+while {[llength $stack]} {
+  set net [lindex $stack end]
+  set stack [lrange $stack 0 end-1]
+  if {[llength [$net getBTerms]]} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "OUTPUT"} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(SDF|DFF|ICG|fake|TAP|FILLER|DECAP)} $master] || [output_loads $inst] != 0} {
+      continue
+    }
+    foreach other [$inst getITerms] {
+      set other_net [$other getNet]
+      if {$other_net eq "NULL" || [$other getSigType] ni {SIGNAL}} {
+        continue
+      }
+      $other disconnect
+      touch $other_net
+      lappend stack $other_net
+    }
+    lappend removed [$inst getName]
+    lappend holes [concat [$inst getLocation] [[$inst getMaster] getWidth] [$inst getOrient]]
+    odb::dbInst_destroy $inst
+  }
+}
+foreach name [dict keys $touched_nets] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+    dict unset touched_nets $name
+    odb::dbNet_destroy $net
+  }
+}
+eco_log "gates swept [llength $removed]"
+foreach name $removed {
+  puts $eco_report "removed $name"
+}
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+# A new flip-flop goes into its sibling's chain right behind the sibling, or
+# right ahead of it where the sibling ends the chain at scan_out. Hold
+# buffers and inverter pairs of release 1.0 may stand between two flip-flops
+# of a chain: the successor's SI is searched through them, and the new
+# flip-flop takes the net at that SI, so that the chain keeps its parity.
+proc scan_successor {net} {
+  set nets [list $net]
+  set seen [dict create]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        return $iterm
+      }
+      if {[regexp {^(BUF|HB|INV)} $master]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL" && [llength [$output getBTerms]] == 0} {
+          lappend nets $output
+        }
+      }
+    }
+  }
+  return ""
+}
+
+foreach pair $new_registers {
+  lassign $pair inst sibling
+  set sibling_out [[$sibling findITerm QN] getNet]
+  set next [scan_successor $sibling_out]
+  set output [[$inst findITerm QN] getNet]
+  if {$next ne ""} {
+    set between [$next getNet]
+    [$inst findITerm SI] connect $between
+    $next disconnect
+    $next connect $output
+    touch $between
+  } else {
+    set sibling_in [$sibling findITerm SI]
+    set previous [$sibling_in getNet]
+    [$inst findITerm SI] connect $previous
+    $sibling_in disconnect
+    $sibling_in connect $output
+    touch $previous
+  }
+  touch $sibling_out
+  touch $output
+}
+
+# A chain's last net reaches scan_out, maybe through buffers
+proc reaches {net port_net} {
+  set nets [list $net]
+  for {set depth 0} {$depth < 200 && [llength $nets]} {incr depth} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {[$net getName] eq [$port_net getName]} {
+      return 1
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "INPUT" && [regexp {^(BUF|HB|INV)} [[[$iterm getInst] getMaster] getName]]} {
+        lappend nets [[[$iterm getInst] findITerm Y] getNet]
+      }
+    }
+  }
+  return 0
+}
+
+# Chain list in the form of release 1.0's, traced through the database
+set chains [llength [get_ports {scan_in[*]}]]
+set chain_file [open $out_dir/scan_chains.txt w]
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set length 0
+  set clock ""
+  while {1} {
+    set next [scan_successor $net]
+    if {$next eq ""} {
+      break
+    }
+    set flop [$next getInst]
+    if {$clock eq ""} {
+      set clock [clock_port [[$flop findITerm CLK] getNet]]
+    }
+    incr length
+    set net [[$flop findITerm QN] getNet]
+    if {$length > 100000} {
+      error "eco: chain $chain loops"
+    }
+  }
+  set port_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+  if {![reaches $net $port_net]} {
+    error "eco: chain $chain does not end at scan_out\[$chain\]"
+  }
+  puts $chain_file [format "%-4d %-8s %6d" $chain $clock $length]
+}
+close $chain_file
+
+# ----------------------------------------------------------------------------
+# Placement in the fill
+# ----------------------------------------------------------------------------
+
+# Every new cell wants the centre of the start cells that it connects to;
+# cells that connect only to new ones take their neighbours' wish after.
+set wish [dict create]
+foreach pass {1 2 3 4} {
+  foreach inst $new_cells {
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$iterm getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 40} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set other_inst [$other getInst]
+        if {$other_inst eq $inst} {
+          continue
+        }
+        if {[dict exists $start_cells [$other_inst getName]]} {
+          lassign [$other_inst getLocation] x y
+        } elseif {[dict exists $wish $other_inst]} {
+          lassign [dict get $wish $other_inst] x y
+        } else {
+          continue
+        }
+        incr sum_x $x
+        incr sum_y $y
+        incr count
+      }
+    }
+    if {$count} {
+      dict set wish $inst [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+    }
+  }
+}
+foreach pair $new_registers {
+  lassign $pair inst sibling
+  dict set wish $inst [$sibling getLocation]
+}
+
+# Runs of abutting fill cells in each row, binned by place
+set fill_pattern {^(FILLER|DECAP)}
+set runs {}
+set row_fill [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp $fill_pattern [[$inst getMaster] getName]]} {
+    lassign [$inst getLocation] x y
+    dict lappend row_fill $y [list $x [[$inst getMaster] getWidth] $inst]
+  }
+}
+set bin_size [expr {10 * $dbu}]
+set bins [dict create]
+set run_cells [dict create]
+set run_index 0
+dict for {y cells} $row_fill {
+  set run {}
+  set run_end ""
+  foreach cell [lsort -integer -index 0 $cells] {
+    lassign $cell x width inst
+    if {$run ne "" && $x != $run_end} {
+      dict set bins [expr {[lindex $run 0 0] / $bin_size}],[expr {$y / $bin_size}] $run_index 1
+      dict set run_cells $run_index [list $y $run]
+      incr run_index
+      set run {}
+    }
+    lappend run [list $x $width $inst]
+    set run_end [expr {$x + $width}]
+  }
+  if {$run ne ""} {
+    dict set bins [expr {[lindex $run 0 0] / $bin_size}],[expr {$y / $bin_size}] $run_index 1
+    dict set run_cells $run_index [list $y $run]
+    incr run_index
+  }
+}
+
+# The places of swept gates are runs too, with nothing to remove
+foreach hole $holes {
+  lassign $hole x y width orient
+  dict set bins [expr {$x / $bin_size}],[expr {$y / $bin_size}] $run_index 1
+  dict set run_cells $run_index [list $y [list [list $x $width "" $orient]]]
+  incr run_index
+}
+
+# Each new cell takes the start of the nearest run wide enough, and the fill
+# cells under it go. A run that the cell fills exactly wins over one up to
+# 5 um nearer, so that few gaps are left for new fill cells.
+set fill_removed {}
+foreach inst [lsort -command {apply {{a b} {expr {[[$b getMaster] getWidth] - [[$a getMaster] getWidth]}}}} $new_cells] {
+  set width [[$inst getMaster] getWidth]
+  if {[dict exists $wish $inst]} {
+    lassign [dict get $wish $inst] want_x want_y
+  } else {
+    set core [$block getCoreArea]
+    set want_x [expr {([$core xMin] + [$core xMax]) / 2}]
+    set want_y [expr {([$core yMin] + [$core yMax]) / 2}]
+  }
+  set best ""
+  set best_distance ""
+  set found_ring 40
+  for {set ring 0} {$ring < 40 && $ring <= $found_ring + 1} {incr ring} {
+    set bin_x [expr {$want_x / $bin_size}]
+    set bin_y [expr {$want_y / $bin_size}]
+    for {set dx -$ring} {$dx <= $ring} {incr dx} {
+      for {set dy -$ring} {$dy <= $ring} {incr dy} {
+        if {max(abs($dx), abs($dy)) != $ring || ![dict exists $bins [expr {$bin_x + $dx}],[expr {$bin_y + $dy}]]} {
+          continue
+        }
+        foreach index [dict keys [dict get $bins [expr {$bin_x + $dx}],[expr {$bin_y + $dy}]]] {
+          lassign [dict get $run_cells $index] y run
+          if {![llength $run]} {
+            continue
+          }
+          set run_width [expr {[lindex $run end 0] + [lindex $run end 1] - [lindex $run 0 0]}]
+          if {$run_width < $width} {
+            continue
+          }
+          set covered 0
+          foreach item $run {
+            incr covered [lindex $item 1]
+            if {$covered >= $width} {
+              break
+            }
+          }
+          set distance [expr {abs([lindex $run 0 0] - $want_x) + abs($y - $want_y)}]
+          if {$covered != $width} {
+            incr distance [expr {5 * $dbu}]
+          }
+          if {$best_distance eq "" || $distance < $best_distance} {
+            set best_distance $distance
+            set best $index
+            set found_ring [expr {min($found_ring, $ring)}]
+          }
+        }
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "eco: no room in the fill for [$inst getName]"
+  }
+  lassign [dict get $run_cells $best] y run
+  set x [lindex $run 0 0]
+  set covered 0
+  set first [lindex $run 0]
+  set orient [expr {[lindex $first 2] eq "" ? [lindex $first 3] : [[lindex $first 2] getOrient]}]
+  while {$covered < $width} {
+    lassign [lindex $run 0] fill_x fill_width fill_inst
+    if {$fill_inst ne ""} {
+      lappend fill_removed [$fill_inst getName]
+      odb::dbInst_destroy $fill_inst
+    }
+    incr covered $fill_width
+    set run [lrange $run 1 end]
+  }
+  dict set run_cells $best [list $y $run]
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+eco_log "fill cells removed [llength $fill_removed]"
+foreach name $fill_removed {
+  puts $eco_report "fill $name"
+}
+
+# Start cells stay where they are: only new cells may move in legalization
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $start_cells [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+filler_placement $filler_cells
+global_connect
+check_placement
+
+set moved 0
+dict for {name location} $start_cells {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" && [$inst getLocation] ne $location} {
+    incr moved
+  }
+}
+eco_log "start cells moved $moved"
+if {$moved} {
+  error "eco: $moved start cells moved in placement"
+}
+write_db $out_dir/patch_placed.odb
+
+# ----------------------------------------------------------------------------
+# Routing of the changed nets
+# ----------------------------------------------------------------------------
+
+# Nets whose pins changed or moved lose their wires and are routed anew
+set rerouted {}
+foreach name [dict keys $touched_nets] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  lappend rerouted $name
+}
+eco_log "nets rerouted [llength $rerouted]"
+foreach name $rerouted {
+  puts $eco_report "rerouted $name"
+}
+global_route -end_incremental -congestion_report_file $out_dir/patch_congestion.rpt
+write_db $out_dir/patch_global.odb
+
+detailed_route -output_drc $out_dir/patch_drc.rpt -verbose 1
+write_db $out_dir/patch_routed.odb
+close $eco_report
