@@ -146,3 +146,19 @@ eco-compare: $(ECO)/final.odb
 	done
 	python3 eco/compare_ports.py --base $(ECO)/measure/base --eco $(ECO)/measure/eco > $(ECO)/measure/compare.txt; \
 	  status=$$?; cat $(ECO)/measure/compare.txt; exit $$status
+
+# Timing views of the ECO, one session a corner as for release 1.0, and their
+# arcs against release 1.0's port group by port group
+ECO_VIEWS = $(foreach corner,$(CORNERS),$(ECO)/views/zlbp_$(corner).lib)
+
+.PHONY: eco-arcs
+
+$(ECO)/views/zlbp_%.lib: $(ECO)/final.odb $(SDC) $(VIEW_SCRIPTS) tools/tools.mk
+	@mkdir -p $(@D)
+	VIEW_CORNER=$* OUT_DIR=$(ECO) THREADS=$(THREADS) $(PNR_RUN) flow/views.tcl > $(ECO)/views/$*.log 2>&1 \
+	  || (rm -f $@; tail -20 $(ECO)/views/$*.log; false)
+	sed -i '1{/generated-by/d}' $@ $(if $(filter ss,$*),$(ECO)/views/zlbp.lef)
+
+eco-arcs: $(ECO_VIEWS)
+	python3 eco/compare_arcs.py --base $(BUILD)/views --eco $(ECO)/views > $(ECO)/views/arcs.txt; \
+	  status=$$?; cat $(ECO)/views/arcs.txt; exit $$status

@@ -109,13 +109,45 @@ foreach cell $eco_cells {
   lappend new_cells $inst
 }
 
-# New registers join their sibling's clock leaf and scan_en branch
+# New registers join their sibling's clock and scan_en branch. Where the
+# sibling hangs straight on a clock gate, the new ones get a copy of that
+# gate, with the same enable, test enable and clock: the gates drive their
+# registers without a tree, and twice the load made them 14 ps later, which
+# took the skew over its limit.
+proc gate_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT" && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+set gate_copies [dict create]
 set new_registers {}
 foreach register $eco_registers {
   lassign $register name master_name sibling_name data output
   set sibling [$block findInst $sibling_name]
+  set clock_net [[$sibling findITerm CLK] getNet]
+  set gate [gate_of $clock_net]
+  if {$gate ne ""} {
+    set gate_name [$gate getName]
+    if {![dict exists $gate_copies $gate_name]} {
+      set copy [odb::dbInst_create $block [$gate getMaster] "${gate_name}_eco"]
+      foreach pin {CLK ENA SE} {
+        [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+        touch [[$gate findITerm $pin] getNet]
+      }
+      set copy_net [odb::dbNet_create $block "${gate_name}_eco_gclk"]
+      [$copy findITerm GCLK] connect $copy_net
+      touch $copy_net
+      lappend new_cells $copy
+      dict set gate_copies $gate_name $copy_net
+    }
+    set clock_net [dict get $gate_copies $gate_name]
+  }
   set inst [odb::dbInst_create $block [$db findMaster $master_name] $name]
-  foreach {pin net} [list CLK [[$sibling findITerm CLK] getNet] SE [[$sibling findITerm SE] getNet] \
+  foreach {pin net} [list CLK $clock_net SE [[$sibling findITerm SE] getNet] \
                          D [source_net [lrange $data 1 end]] QN [source_net [lrange $output 1 end]]] {
     [$inst findITerm $pin] connect $net
     touch $net
@@ -153,8 +185,8 @@ dict for {name iterms} $waiting {
     $iterm connect $net
   }
 }
-eco_log "cells added [llength $new_cells] ([llength $new_registers] registers, $splits buffers that split\
-  new loads from nets of release 1.0), registers reconnected [llength $eco_data]"
+eco_log "cells added [llength $new_cells] ([llength $new_registers] registers, [dict size $gate_copies] clock gates,\
+  $splits buffers that split new loads from nets of release 1.0), registers reconnected [llength $eco_data]"
 
 # ----------------------------------------------------------------------------
 # Dead gates
@@ -509,7 +541,7 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
-filler_placement $filler_cells
+filler_placement -prefix ECO_FILL_ $filler_cells
 global_connect
 check_placement
 

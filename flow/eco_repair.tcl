@@ -138,9 +138,9 @@ puts "eco: [llength $ends] ends of the new cones"
 set repair_setup_margin $route_setup_margin
 set repair_hold_margin $route_hold_margin
 unset_dont_use $hold_cells
-run_hook eco_repair
+run_hook eco/repair
 set_dont_use $hold_cells
-filler_placement $filler_cells
+filler_placement -prefix ECO_FILL_ $filler_cells
 global_connect
 check_placement
 detailed_route -check_only -output_drc $out_dir/repair_drc.rpt
