@@ -113,7 +113,9 @@ foreach cell $eco_cells {
 # sibling hangs straight on a clock gate, the new ones get a copy of that
 # gate, with the same enable, test enable and clock: the gates drive their
 # registers without a tree, and twice the load made them 14 ps later, which
-# took the skew over its limit.
+# took the skew over its limit. A copy is one drive stronger than its gate
+# and stands among its registers, since it sits in the fill further from
+# them than the gate does from its own.
 proc gate_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm getIoType] eq "OUTPUT" && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
@@ -121,6 +123,76 @@ proc gate_of {net} {
     }
   }
   return ""
+}
+
+# A new register without a gate takes the leaf of its sibling's tree, as
+# deep below the same gate or port and driving registers alone, that is least
+# loaded within reach of the sibling, so that no leaf takes many new sinks:
+# 16 new registers on one leaf of u_regs made it 24 ps later, and scan_out
+# with it.
+proc clock_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc tree_place {net} {
+  set depth 0
+  while {1} {
+    set driver [clock_driver $net]
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return [list [$net getName] $depth]
+    }
+    set net [[$driver findITerm A] getNet]
+    incr depth
+  }
+}
+
+proc drives_registers {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT" && ![regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+set leaf_reach [expr {25 * $dbu}]
+set leaf_added [dict create]
+set leaves [dict create]
+foreach net [$block getNets] {
+  set driver [clock_driver $net]
+  if {$driver ne "" && [string match clkbuf_leaf* [$driver getName]] && [drives_registers $net]} {
+    dict lappend leaves [tree_place $net] $net
+  }
+}
+
+proc leaf_for {net location} {
+  global leaves leaf_added leaf_reach
+  set place [tree_place $net]
+  if {![dict exists $leaves $place]} {
+    return $net
+  }
+  lassign $location want_x want_y
+  set best $net
+  set best_load ""
+  foreach leaf [dict get $leaves $place] {
+    lassign [[clock_driver $leaf] getLocation] x y
+    if {abs($x - $want_x) + abs($y - $want_y) > $leaf_reach} {
+      continue
+    }
+    set added [expr {[dict exists $leaf_added [$leaf getName]] ? [dict get $leaf_added [$leaf getName]] : 0}]
+    set load [expr {[llength [$leaf getITerms]] + 3 * $added}]
+    if {$best_load eq "" || $load < $best_load} {
+      set best $leaf
+      set best_load $load
+    }
+  }
+  dict incr leaf_added [$best getName]
+  return $best
 }
 
 set gate_copies [dict create]
@@ -133,7 +205,14 @@ foreach register $eco_registers {
   if {$gate ne ""} {
     set gate_name [$gate getName]
     if {![dict exists $gate_copies $gate_name]} {
-      set copy [odb::dbInst_create $block [$gate getMaster] "${gate_name}_eco"]
+      set copy_master [$gate getMaster]
+      if {[regexp {^ICGx(\d+)_ASAP7_75t_(\w+)$} [$copy_master getName] -> drive vt]} {
+        set stronger [$db findMaster ICGx[expr {$drive + 1}]_ASAP7_75t_$vt]
+        if {$stronger ne "NULL"} {
+          set copy_master $stronger
+        }
+      }
+      set copy [odb::dbInst_create $block $copy_master "${gate_name}_eco"]
       foreach pin {CLK ENA SE} {
         [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
         touch [[$gate findITerm $pin] getNet]
@@ -145,6 +224,8 @@ foreach register $eco_registers {
       dict set gate_copies $gate_name $copy_net
     }
     set clock_net [dict get $gate_copies $gate_name]
+  } else {
+    set clock_net [leaf_for $clock_net [$sibling getLocation]]
   }
   set inst [odb::dbInst_create $block [$db findMaster $master_name] $name]
   foreach {pin net} [list CLK $clock_net SE [[$sibling findITerm SE] getNet] \
@@ -404,6 +485,23 @@ foreach pass {1 2 3 4} {
 foreach pair $new_registers {
   lassign $pair inst sibling
   dict set wish $inst [$sibling getLocation]
+}
+dict for {gate_name copy_net} $gate_copies {
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  set copy ""
+  foreach iterm [$copy_net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      set copy [$iterm getInst]
+      continue
+    }
+    lassign [dict get $wish [$iterm getInst]] x y
+    incr sum_x $x
+    incr sum_y $y
+    incr count
+  }
+  dict set wish $copy [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
 }
 
 # Runs of abutting fill cells in each row, binned by place
