@@ -113,9 +113,9 @@ foreach cell $eco_cells {
 # sibling hangs straight on a clock gate, the new ones get a copy of that
 # gate, with the same enable, test enable and clock: the gates drive their
 # registers without a tree, and twice the load made them 14 ps later, which
-# took the skew over its limit. A copy is one drive stronger than its gate
-# and stands among its registers, since it sits in the fill further from
-# them than the gate does from its own.
+# took the skew over its limit. A copy is two drives stronger than its gate,
+# in the clock gates' flavour, and stands between the gate and its registers, since it sits in the fill
+# further from them than the gate does from its own.
 proc gate_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm getIoType] eq "OUTPUT" && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
@@ -207,7 +207,7 @@ foreach register $eco_registers {
     if {![dict exists $gate_copies $gate_name]} {
       set copy_master [$gate getMaster]
       if {[regexp {^ICGx(\d+)_ASAP7_75t_(\w+)$} [$copy_master getName] -> drive vt]} {
-        set stronger [$db findMaster ICGx[expr {$drive + 1}]_ASAP7_75t_$vt]
+        set stronger [$db findMaster ICGx[expr {$drive + 2}]_ASAP7_75t_$clock_gate_flavour]
         if {$stronger ne "NULL"} {
           set copy_master $stronger
         }
@@ -501,7 +501,8 @@ dict for {gate_name copy_net} $gate_copies {
     incr sum_y $y
     incr count
   }
-  dict set wish $copy [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+  lassign [[$block findInst $gate_name] getLocation] gate_x gate_y
+  dict set wish $copy [list [expr {($gate_x + $sum_x / $count) / 2}] [expr {($gate_y + $sum_y / $count) / 2}]]
 }
 
 # Runs of abutting fill cells in each row, binned by place
