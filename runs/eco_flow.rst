@@ -1,0 +1,85 @@
+=====================================
+Release 1.1: the FLOOR_MIN ECO Layout
+=====================================
+
+.. ============================================================================
+.. eco_flow.rst : the ECO on release 1.0's routed database
+.. ============================================================================
+
+1. Flow
+=======
+
+The ECO is made on release 1.0's routed database (``build/zlbp/final.odb``), whose scripts and results are left as
+they are. The make targets below run in order, each from the results of the one before, with 4 layout threads.
+
+=====================  ===================================================================  ==================
+Target                 Step                                                                 Run time
+=====================  ===================================================================  ==================
+``eco-synth``          synthesis of the patched RTL with the project's script               26 s
+``eco-patch``          unit table, and the cone patch for the database and the netlist      3 min 10 s
+``eco-layout``         patch, scan stitch, placement in the fill, incremental routing       about 20 s
+``eco-repair``         repair of the new cones' ends on extracted wires, fill               about 70 s
+``eco-final``          netlist, DEF, SPEF and GDS by release 1.0's final stage              11 s
+``eco-compare``        port groups and clock against release 1.0 at SS, TT and FF           50 s
+``eco-arcs``           timing views of the ECO and their arcs against release 1.0's         35 s
+``eco-frozen``         the [frozen] table of ``signoff/zlbp_eco.toml`` from the two DEFs    5 s
+=====================  ===================================================================  ==================
+
+A fresh synthesis maps 33 units differently from release 1.0, of which only 6 hold a changed or new register
+(``build/eco/synth/units.txt``), so the ECO's synthesized netlist is release 1.0's with the same cone patch.
+``eco/cone_patch.py`` finds the changed registers by simulating both netlists in 16,384 random states and again
+with each bus at the cone ends counted through its low 12 bits. That found the 16 judge registers
+``candidate[*].floor_q``. The 66 registers of the read data, the acknowledge error and the refused flag change
+only for the FLOOR_MIN offsets, which the simulation did not hit, and are named in ``eco/eco.mk`` from the plan.
+The cones of the 224 new and 82 changed registers are copied from the fresh netlist, reusing 187 nets of release
+1.0's gates with the same function on the same nets, and the old data cones are swept.
+
+The FLOOR_MIN registers load through the hold multiplexer that synthesis gave them, on ungated leaves, as the
+RATIO registers beside them do, so no clock gate was added for them. Each new queue and judge register takes a
+copy of its RATIO sibling's clock gate, with the same enable, the test enable on the same scan_en branch and the
+same clock leaf. Sharing the gates themselves, which drive their registers without a tree, made those
+registers 14 ps later and the skew at SS 68.6 ps. The new flip-flops are ``SDFHx1``, each stitched behind its
+sibling in the sibling's chain.
+
+2. Results
+==========
+
+The figures below are from the ECO run of commit ca16904 (``build/eco``), with release 1.0's from its own
+final database.
+
+=========================================  ==================  ==================
+Figure                                     Release 1.0         ECO
+=========================================  ==================  ==================
+setup at SS, worst / total (ps)            +16.2 / 0           +5.5 / 0
+hold at SS, TT, FF, worst (ps)             +24.2, --, +8.3     +23.9, +14.9, +2.0
+new cones' ends: setup SS, hold FF (ps)    --                  +6.4, +13.6
+clk mean arrival SS / TT / FF (ps)         273.8 / 213.5 /     274.3 / 213.8 /
+                                           182.7               182.9
+clk insertion, latest late, SS (ps)        324.9               329.3
+clk skew, spread of registers, SS (ps)     54.3                55.0
+cells added, fill aside                    --                  1,072
+cells removed (gates, fill)                --                  331, 1,517
+start cells moved                          --                  0
+nets rerouted by the patch                 --                  1,928
+router violations                          0                   0
+scan shift, 36 chains                      pass                pass, longest 1,022
+=========================================  ==================  ==================
+
+Release 1.0's slack is its route stage's report; the ECO's is the repair stage's, in one session of the
+three corners on extracted wires. The Liberty arcs of every functional port group (adc, nbr, pt, ring and both
+resets) are within 1.0 ps of release 1.0's at each corner. The slack of the output groups in
+``scripts/port_margin.tcl`` moves further, by up to 6.3 ps on ``pt_data`` at SS and 6.0 ps on ``pt_valid``
+hold at FF, because the output budget is counted from the register at the mean arrival, which moved by
+0.5 ps to another register with another common clock path. The data paths are the same to 0.2 ps.
+
+3. Misses and Open Items
+========================
+
+- The arcs of ``scan_in[18]`` and ``scan_out[17]`` move by 19.8 and 22.3 ps at SS. The last register of chain 17
+  is a RATIO register of ``u_regs``, whose leaf now drives FLOOR_MIN registers too and whose output feeds the
+  copied read multiplexer. The first register of chain 18 is a queue RATIO register whose leaf also clocks the
+  gate's copy. The minimum periods of ``clk`` and ``cfg_clk`` in the views rise by 10.8 and 11.9 ps.
+- Hold at FF is +2.0 ps, under release 1.0's route margin of 5 ps and over its ECO stage's 2 ps. The worst
+  end is a scan input of a RATIO register of release 1.0, whose cells and nets the repair holds.
+- Chain 17 is 1,022 flip-flops long and chain 18 1,011, over the 1,000 that release 1.0 aimed at.
+- 994 new fill cells fill the gaps that the swept gates and the new cells left; with them 2,066 cells are added.
