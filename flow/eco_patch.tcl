@@ -88,7 +88,8 @@ foreach name $eco_nets {
 }
 
 # Inputs on nets of release 1.0 wait, so that a net that would take many of
-# them can have them behind a buffer of their own
+# them, or one that a port register drives, can have them behind a buffer of
+# their own
 set split_fanout 4
 set split_buffer BUFx4_ASAP7_75t_R
 set waiting [dict create]
@@ -126,10 +127,11 @@ proc gate_of {net} {
 }
 
 # A new register without a gate takes the leaf of its sibling's tree, as
-# deep below the same gate or port and driving registers alone, that is least
-# loaded within reach of the sibling, so that no leaf takes many new sinks:
-# 16 new registers on one leaf of u_regs made it 24 ps later, and scan_out
-# with it.
+# deep below the same gate or port and driving registers and gates alone,
+# that is least loaded within reach of the sibling, so that no leaf takes
+# many new sinks: 16 new registers on one leaf of u_regs made it 24 ps later,
+# and scan_out with it. A copy of a gate does so too where its gate's leaf
+# clocks a port register.
 proc clock_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm getIoType] eq "OUTPUT"} {
@@ -151,13 +153,67 @@ proc tree_place {net} {
   }
 }
 
-proc drives_registers {net} {
+proc drives_sinks {net} {
   foreach iterm [$net getITerms] {
-    if {[$iterm getIoType] eq "INPUT" && ![regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+    if {[$iterm getIoType] eq "INPUT" && ![regexp {^(SDF|DFF|ICG)} [[[$iterm getInst] getMaster] getName]]} {
       return 0
     }
   }
   return 1
+}
+
+# Registers at the ports, scan ports too, reached through buffers and
+# inverters. Their clock leaves and output nets take no new load.
+proc buffer_cell {inst} {
+  return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
+}
+
+set port_registers [dict create]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set nets [list $net]
+  for {set step 0} {$step < 8 && [llength $nets]} {incr step} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set pin [[$iterm getMTerm] getName]
+        if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+          if {($pin in {D SI} && [$bterm getIoType] eq "INPUT") || ($pin eq "QN" && [$bterm getIoType] eq "OUTPUT")} {
+            dict set port_registers [$inst getName] 1
+          }
+        } elseif {[buffer_cell $inst]} {
+          if {[$bterm getIoType] eq "INPUT" && [$iterm getIoType] eq "INPUT"} {
+            lappend next [[$inst findITerm Y] getNet]
+          } elseif {[$bterm getIoType] eq "OUTPUT" && [$iterm getIoType] eq "OUTPUT"} {
+            lappend next [[$inst findITerm A] getNet]
+          }
+        }
+      }
+    }
+    set nets [lsearch -all -inline -not -exact $next NULL]
+  }
+}
+
+proc port_leaf {net} {
+  global port_registers
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[dict exists $port_registers [$inst getName]]} {
+      return 1
+    }
+    if {[string match ICG* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+      foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[dict exists $port_registers [[$load getInst] getName]]} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
 }
 
 set leaf_reach [expr {25 * $dbu}]
@@ -165,7 +221,7 @@ set leaf_added [dict create]
 set leaves [dict create]
 foreach net [$block getNets] {
   set driver [clock_driver $net]
-  if {$driver ne "" && [string match clkbuf_leaf* [$driver getName]] && [drives_registers $net]} {
+  if {$driver ne "" && [string match clkbuf_leaf* [$driver getName]] && [drives_sinks $net]} {
     dict lappend leaves [tree_place $net] $net
   }
 }
@@ -181,7 +237,7 @@ proc leaf_for {net location} {
   set best_load ""
   foreach leaf [dict get $leaves $place] {
     lassign [[clock_driver $leaf] getLocation] x y
-    if {abs($x - $want_x) + abs($y - $want_y) > $leaf_reach} {
+    if {abs($x - $want_x) + abs($y - $want_y) > $leaf_reach || [port_leaf $leaf]} {
       continue
     }
     set added [expr {[dict exists $leaf_added [$leaf getName]] ? [dict get $leaf_added [$leaf getName]] : 0}]
@@ -213,10 +269,16 @@ foreach register $eco_registers {
         }
       }
       set copy [odb::dbInst_create $block $copy_master "${gate_name}_eco"]
-      foreach pin {CLK ENA SE} {
+      foreach pin {ENA SE} {
         [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
         touch [[$gate findITerm $pin] getNet]
       }
+      set leaf [[$gate findITerm CLK] getNet]
+      if {[port_leaf $leaf]} {
+        set leaf [leaf_for $leaf [$gate getLocation]]
+      }
+      [$copy findITerm CLK] connect $leaf
+      touch $leaf
       set copy_net [odb::dbNet_create $block "${gate_name}_eco_gclk"]
       [$copy findITerm GCLK] connect $copy_net
       touch $copy_net
@@ -252,7 +314,8 @@ foreach change $eco_data {
 set splits 0
 dict for {name iterms} $waiting {
   set net [$block findNet $name]
-  if {[llength $iterms] >= $split_fanout} {
+  set driver [clock_driver $net]
+  if {[llength $iterms] >= $split_fanout || ($driver ne "" && [dict exists $port_registers [$driver getName]])} {
     set buffer [odb::dbInst_create $block [$db findMaster $split_buffer] "eco_split_$splits"]
     set output [odb::dbNet_create $block "eco_split_${splits}_out"]
     [$buffer findITerm A] connect $net
