@@ -1,5 +1,5 @@
 # ============================================================================
-# eco_repair.tcl : layout tool's repair of the ECO's cones
+# repair.tcl : layout tool's repair of the ECO's cones
 # ============================================================================
 
 # Called by the ECO's repair stage with repair_setup_margin,
