@@ -343,14 +343,14 @@ beside this file under the run's name.
      - all pass at both levels with the release's figures: coverage 98.2/97.3% and 97.3/95.4%, mutants 29/30
        and 18/20 at each level
    * - eco_flow
-     - ca16904
+     - fa9df10
      - release 1.1's FLOOR_MIN ECO on release 1.0's routed database: patch, incremental route, repair of the
        new cones, final outputs
-     - +5.5
+     - +11.8
      - 0
-     - +2.0 (FF)
+     - +2.5 (FF)
      - none left after incremental global route
      - 0 router violations
      - not recorded
-     - 1,072 cells added without fill, 331 gates and 1,517 fill cells removed, no start cell moved; skew 55.0 ps;
-       functional port arcs within 1.0 ps; scan arcs of chains 17 and 18 move by up to 22 ps
+     - 1,081 cells added without fill, 331 gates and 1,522 fill cells removed, no start cell moved; skew 54.9 ps;
+       functional port arcs within 2.3 ps; scan arcs of chains 17 and 18 move by up to 18.1 ps

@@ -37,49 +37,51 @@ The cones of the 224 new and 82 changed registers are copied from the fresh netl
 The FLOOR_MIN registers load through the hold multiplexer that synthesis gave them, on ungated leaves, as the
 RATIO registers beside them do, so no clock gate was added for them. Each new queue and judge register takes a
 copy of its RATIO sibling's clock gate, with the same enable, the test enable on the same scan_en branch and the
-same clock leaf. Sharing the gates themselves, which drive their registers without a tree, made those
-registers 14 ps later and the skew at SS 68.6 ps. The new flip-flops are ``SDFHx1``, each stitched behind its
-sibling in the sibling's chain.
+same clock leaf, two drives stronger in SLVT. Sharing the gates themselves, which drive their registers without a
+tree, made those registers 14 ps later and the skew at SS 68.6 ps. The FLOOR_MIN registers spread over the least
+loaded leaves near their siblings, and no new sink goes on a leaf that clocks a port register, scan ports
+included. The new flip-flops are ``SDFHx1``, each stitched behind its sibling in the sibling's chain.
 
 2. Results
 ==========
 
-The figures below are from the ECO run of commit ca16904 (``build/eco``), with release 1.0's from its own
+The figures below are from the ECO run of commit fa9df10 (``build/eco``), with release 1.0's from its own
 final database.
 
 =========================================  ==================  ==================
 Figure                                     Release 1.0         ECO
 =========================================  ==================  ==================
-setup at SS, worst / total (ps)            +16.2 / 0           +5.5 / 0
-hold at SS, TT, FF, worst (ps)             +24.2, --, +8.3     +23.9, +14.9, +2.0
-new cones' ends: setup SS, hold FF (ps)    --                  +6.4, +13.6
+setup at SS, worst / total (ps)            +16.2 / 0           +11.8 / 0
+hold at SS, TT, FF, worst (ps)             +24.2, --, +8.3     +23.8, +15.1, +2.5
+new cones' ends: setup SS, hold FF (ps)    --                  +12.8, +13.7
 clk mean arrival SS / TT / FF (ps)         273.8 / 213.5 /     274.3 / 213.8 /
-                                           182.7               182.9
-clk insertion, latest late, SS (ps)        324.9               329.3
-clk skew, spread of registers, SS (ps)     54.3                55.0
-cells added, fill aside                    --                  1,072
-cells removed (gates, fill)                --                  331, 1,517
-start cells moved                          --                  0
-nets rerouted by the patch                 --                  1,928
+                                           182.7               183.0
+clk insertion, latest late, SS (ps)        324.9               326.8
+clk skew, spread of registers, SS (ps)     54.3                54.9
+cells added, fill aside                    --                  1,081
+cells removed (gates, fill)                --                  331, 1,522
+cells resized (all fill), moved            --                  38, 0
+nets rerouted by the patch                 --                  1,932
 router violations                          0                   0
-scan shift, 36 chains                      pass                pass, longest 1,022
 =========================================  ==================  ==================
 
 Release 1.0's slack is its route stage's report; the ECO's is the repair stage's, in one session of the
-three corners on extracted wires. The Liberty arcs of every functional port group (adc, nbr, pt, ring and both
-resets) are within 1.0 ps of release 1.0's at each corner. The slack of the output groups in
-``scripts/port_margin.tcl`` moves further, by up to 6.3 ps on ``pt_data`` at SS and 6.0 ps on ``pt_valid``
-hold at FF, because the output budget is counted from the register at the mean arrival, which moved by
-0.5 ps to another register with another common clock path. The data paths are the same to 0.2 ps.
+three corners on extracted wires. Before the repair the copied cones missed setup at SS by 146.1 ps and hold at
+FF by 4.2 ps. The Liberty arcs of every functional port group (adc, nbr, pt, ring and both resets) are within
+2.3 ps of release 1.0's at each corner, the largest on ``nbrw_out`` at SS. The slack of the port groups in
+``scripts/port_margin.tcl`` moves further, by up to 7.0 ps on ``pt_valid`` hold at TT, because the output
+budget is counted from the register at the mean arrival, which moved by 0.5 ps to another register with another
+common clock path. The data paths are the same to 0.2 ps.
 
 3. Misses and Open Items
 ========================
 
-- The arcs of ``scan_in[18]`` and ``scan_out[17]`` move by 19.8 and 22.3 ps at SS. The last register of chain 17
-  is a RATIO register of ``u_regs``, whose leaf now drives FLOOR_MIN registers too and whose output feeds the
-  copied read multiplexer. The first register of chain 18 is a queue RATIO register whose leaf also clocks the
-  gate's copy. The minimum periods of ``clk`` and ``cfg_clk`` in the views rise by 10.8 and 11.9 ps.
-- Hold at FF is +2.0 ps, under release 1.0's route margin of 5 ps and over its ECO stage's 2 ps. The worst
+- The arcs of ``scan_in[18]`` and ``scan_out[17]`` move by 18.1 and 9.6 ps at SS. The first register of chain 18
+  is a queue RATIO register, whose leaf runs 14.6 ps later with the new loads of its neighbourhood, and the
+  last of chain 17 a RATIO register of ``u_regs``. The minimum period of ``cfg_clk`` in the SS view rises by
+  11.4 ps.
+- Hold at FF is +2.5 ps, under release 1.0's route margin of 5 ps and over its ECO stage's 2 ps. The worst
   end is a scan input of a RATIO register of release 1.0, whose cells and nets the repair holds.
 - Chain 17 is 1,022 flip-flops long and chain 18 1,011, over the 1,000 that release 1.0 aimed at.
-- 994 new fill cells fill the gaps that the swept gates and the new cells left; with them 2,066 cells are added.
+- 1,004 new fill cells fill the gaps that the swept gates and the new cells left; with them 2,085 cells are
+  added.
