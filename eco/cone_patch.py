@@ -30,10 +30,8 @@ args = parser.parse_args()
 functions, outputs = read_library(args.lib)
 base = Netlist(args.base, outputs)
 fresh = Netlist(args.fresh, outputs)
-routed = {}
-with open(args.routed) as handle:
-    for match in re.finditer(r"^ (\w+) (\\\S+ |\S+) \(", handle.read(), re.M):
-        routed[match.group(2).strip().lstrip("\\")] = match.group(1)
+routed_netlist = Netlist(args.routed, outputs)
+routed = {name: master for name, (master, pins) in routed_netlist.insts.items()}
 
 report = open(args.report, "w")
 
@@ -284,9 +282,33 @@ def source_net(netlist, source):
     return netlist.insts[source[1]][1].get(source[2])
 
 
+# Layout rebuilt some gates under their old names, so a gate serves only where
+# its output in the routed netlist still has the value that synthesis gave it
+routed_sim = Simulation(routed_netlist, functions, args.width, "eco")
+kept = set(base.insts)
+for round_number in range(2):
+    held_low = {"port:scan_en": 0, "port:test_mode": 0}
+    base_sim.seed = routed_sim.seed = f"gates{round_number}"
+    base_sim.forced = routed_sim.forced = held_low
+    base_sim.run()
+    routed_sim.run()
+    for name in list(kept):
+        master, pins = base.insts[name]
+        if master not in functions or name not in routed:
+            kept.discard(name)
+            continue
+        routed_pins = routed_netlist.insts[name][1]
+        for pin, net in pins.items():
+            if base.is_output(master, pin) and (pin not in routed_pins or
+                                                base_sim.values.get(net) != routed_sim.values.get(routed_pins[pin])):
+                kept.discard(name)
+                break
+base_sim.forced = {}
+say(f"cone_patch: {len(kept)} gates of release 1.0 keep their function in the routed netlist")
+
 base_gates = {}
 for name, (master, pins) in base.insts.items():
-    if master not in functions or name not in routed or base_function(routed[name]) != base_function(master):
+    if name not in kept or base_function(routed[name]) != base_function(master):
         continue
     inputs = tuple(sorted((pin, net) for pin, net in pins.items() if not base.is_output(master, pin)))
     base_gates[(base_function(master), inputs)] = name

@@ -88,13 +88,13 @@ class Netlist:
         body = text[header_end:]
         self.ports = {}
         self.port_order = []
-        for match in re.finditer(r"^  (input|output)\s+(?:\[(\d+):(\d+)\]\s+)?(\S+);", body, re.M):
+        for match in re.finditer(r"^\s+(input|output)\s+(?:\[(\d+):(\d+)\]\s+)?(\S+);", body, re.M):
             direction, high, low, name = match.groups()
             width = (int(high), int(low)) if high is not None else None
             self.ports[name] = (direction, width)
             self.port_order.append(name)
         self.insts = {}
-        for match in re.finditer(r"^  (\w+) (\\\S+ |\S+) \((.*?)\);", body, re.M | re.S):
+        for match in re.finditer(r"^\s+(\w+) (\\\S+ |\S+) \((.*?)\);", body, re.M | re.S):
             master = match.group(1)
             if master in ("wire", "input", "output", "assign"):
                 continue
