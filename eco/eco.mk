@@ -162,3 +162,10 @@ $(ECO)/views/zlbp_%.lib: $(ECO)/final.odb $(SDC) $(VIEW_SCRIPTS) tools/tools.mk
 eco-arcs: $(ECO_VIEWS)
 	python3 eco/compare_arcs.py --base $(BUILD)/views --eco $(ECO)/views > $(ECO)/views/arcs.txt; \
 	  status=$$?; cat $(ECO)/views/arcs.txt; exit $$status
+
+# The routed ECO netlist against files.synth, register by register in random
+# states with scan held off: a quick look ahead of the equivalence run
+.PHONY: eco-sim-compare
+
+eco-sim-compare: $(ECO)/final.odb $(ECO)/patch/cone_patch.tcl
+	python3 eco/compare_netlists.py --golden $(ECO)/patch/zlbp.v --revised $(ECO)/final.v $(foreach lib,$(ECO_LIBS),--lib $(lib))
