@@ -343,14 +343,14 @@ beside this file under the run's name.
      - all pass at both levels with the release's figures: coverage 98.2/97.3% and 97.3/95.4%, mutants 29/30
        and 18/20 at each level
    * - eco_flow
-     - fa9df10
+     - 57ade55
      - release 1.1's FLOOR_MIN ECO on release 1.0's routed database: patch, incremental route, repair of the
        new cones, final outputs
-     - +11.8
+     - +10.9
      - 0
-     - +2.5 (FF)
+     - +3.1 (FF)
      - none left after incremental global route
      - 0 router violations
      - not recorded
-     - 1,081 cells added without fill, 331 gates and 1,522 fill cells removed, no start cell moved; skew 54.9 ps;
-       functional port arcs within 2.3 ps; scan arcs of chains 17 and 18 move by up to 18.1 ps
+     - 1,088 cells added without fill, 331 gates and 1,534 fill cells removed, no start cell moved; skew 55.3 ps;
+       functional port arcs within 1.6 ps; scan arcs of chain 18 move by up to 17.0 ps
