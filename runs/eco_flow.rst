@@ -75,10 +75,13 @@ FF by 3.8 ps. The Liberty arcs of every functional port group (adc, nbr, pt, rin
 the mean arrival, which moved by 0.5 ps to another register with another common clock path. The data paths
 are the same to 0.2 ps.
 
-The patched synthesized netlist (files.synth) is proved equal to the patched RTL by the equivalence script.
-``make eco-sim-compare`` finds no register of the routed ECO netlist that takes another next state than in
-files.synth in 16,384 random states. It failed on the netlist of an earlier patch, which had reused 8 nets of
-gates that layout had rebuilt under their names, and three judge registers of lane 1 took other data there.
+The equivalence script proves both the patched synthesized netlist (files.synth, ``make eco-equiv-synth``, 49 s)
+and the routed ECO netlist with its chains stitched (``make eco-equiv``, 40 s) equal to the patched RTL, on
+4 threads with the fresh synthesis' stages as hints. ``make eco-sim-compare`` finds no register of the routed
+netlist that takes another next state than in files.synth in 16,384 random states. Both checks failed on the
+netlists of an earlier patch, which had reused 8 nets of gates that layout had rebuilt under their names, so
+that three judge registers of lane 1 took other data: the equivalence ended undecided (exit 2) after
+17 minutes, with paired registers that differed in its runs, and the comparison named one of the three.
 
 3. Misses and Open Items
 ========================
@@ -91,5 +94,3 @@ gates that layout had rebuilt under their names, and three judge registers of la
 - Chain 17 is 1,022 flip-flops long and chain 18 1,011, over the 1,000 that release 1.0 aimed at.
 - 1,012 new fill cells fill the gaps that the swept gates and the new cells left; with them 2,100 cells are
   added.
-- The equivalence of the routed ECO netlist with the patched RTL ended undecided (exit 2) on the netlists of
-  two earlier layouts, both of the faulty patch, after 17 minutes each.
