@@ -90,7 +90,8 @@ that three judge registers of lane 1 took other data: the equivalence ended unde
   11.1 ps. The first register of chain 18 is a queue RATIO register, whose leaf runs later with the new loads of
   its neighbourhood. The minimum period of ``cfg_clk`` in the SS view rises by 11.0 ps.
 - Hold at FF is +3.1 ps, under release 1.0's route margin of 5 ps and over its ECO stage's 2 ps. The worst
-  end is a scan input of a RATIO register of release 1.0, whose cells and nets the repair holds.
+  end is ``steer_entry[3][0]`` of lane 0's queue, from ``seq_entry[2][2]``, both registers of release 1.0 near
+  the new queue registers, whose cells and nets the repair holds.
 - Chain 17 is 1,022 flip-flops long and chain 18 1,011, over the 1,000 that release 1.0 aimed at.
 - 1,012 new fill cells fill the gaps that the swept gates and the new cells left; with them 2,100 cells are
   added.
