@@ -83,13 +83,26 @@ netlists of an earlier patch, which had reused 8 nets of gates that layout had r
 that three judge registers of lane 1 took other data: the equivalence ended undecided (exit 2) after
 17 minutes, with paired registers that differed in its runs, and the comparison named one of the three.
 
+``signoff run signoff/zlbp_eco.toml --only timing,frozen`` passed all nine checks it ran on this layout
+(21.5 minutes, 4 jobs). Its figures are given below, slack in ps in the functional mode.
+
+=====================  ==========  ==========  ==========
+Figure                 SS          TT          FF
+=====================  ==========  ==========  ==========
+setup slack            +23.1       +158.4      +201.4
+hold slack             +20.3       +13.3       +2.1
+=====================  ==========  ==========  ==========
+
+It counts 1,088 cells added, 331 removed, none resized or moved and 2,562 nets rerouted, fill left out.
+
 3. Misses and Open Items
 ========================
 
 - The arcs of ``scan_in[18]`` move by 17.0 ps at SS and those of ``scan_out[18]``, ``[22]`` and ``[24]`` by up to
   11.1 ps. The first register of chain 18 is a queue RATIO register, whose leaf runs later with the new loads of
   its neighbourhood. The minimum period of ``cfg_clk`` in the SS view rises by 11.0 ps.
-- Hold at FF is +3.1 ps, under release 1.0's route margin of 5 ps and over its ECO stage's 2 ps. The worst
+- Hold at FF is +3.1 ps in the repair stage and +2.1 ps in sign-off, under release 1.0's route margin of
+  5 ps and over its ECO stage's 2 ps. The worst
   end is ``steer_entry[3][0]`` of lane 0's queue, from ``seq_entry[2][2]``, both registers of release 1.0 near
   the new queue registers, whose cells and nets the repair holds.
 - Chain 17 is 1,022 flip-flops long and chain 18 1,011, over the 1,000 that release 1.0 aimed at.
