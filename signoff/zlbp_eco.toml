@@ -2,11 +2,11 @@
 # zlbp_eco.toml : sign-off configuration of release 1.1, the FLOOR_MIN ECO
 # ============================================================================
 
-include = "signoff/zlbp.limits.toml"
+include = ["signoff/zlbp.limits.toml", "signoff/zlbp_eco_frozen.toml"]
 design  = "designs/zlbp_eco.json"
 
 [files]
-synth = "build/eco/synth/zlbp.v"
+synth = "build/eco/patch/zlbp.v"
 def   = "build/eco/final.def"
 gds   = "build/eco/final.gds"
 
@@ -28,11 +28,8 @@ sdc  = ["constraints/zlbp_shift.sdc"]
 
 # The ECO adds cells and moves none of release 1.0's. The cells of the
 # changed cones that the new logic leaves without a load are removed.
-[frozen]
-start  = "build/zlbp/final.def"
-keep   = ["ports", "pins", "pin_order", "outline", "placement"]
-except = []
-reason = "gates of the judge's floor compare and of the register decode and read data that the ECO's cones replace, and the FLOOR_MIN flip-flops of the registers, the parameter queues and the judges, which are new clock sinks"
+# Its [frozen] table, with the swept gates listed by name, is written by
+# eco/frozen_except.py into signoff/zlbp_eco_frozen.toml
 
 # ----------------------------------------------------------------------------
 # Targets of the ECO
