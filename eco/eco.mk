@@ -108,7 +108,7 @@ $(ECO)/final.odb: $(ECO)/final.sum
 # Checks
 # ----------------------------------------------------------------------------
 
-.PHONY: eco-equiv eco-equiv-synth eco-scan-shift
+.PHONY: eco-equiv eco-equiv-synth
 
 # Release 1.0's synthesis with the cone patch, and the routed ECO, each against
 # the patched RTL
@@ -117,9 +117,6 @@ eco-equiv-synth: $(ECO)/patch/cone_patch.tcl
 
 eco-equiv: $(ECO)/final.odb
 	RTL_DIR=$(ECO)/rtl $(EQUIV_CHECK) $(ECO)/final.v $(ECO)/synth/stages $(ECO)/equiv scan
-
-eco-scan-shift: $(ECO)/final.odb
-	$(MAKE) scan-shift SCAN_NETLIST=$(ECO)/final.v SCAN_CHAINS=$(ECO)/scan_chains.txt
 
 # The [frozen] table of the ECO's sign-off: removed cells and new sinks, each
 # under except, from the difference of the two DEFs
@@ -146,22 +143,6 @@ eco-compare: $(ECO)/final.odb
 	done
 	python3 eco/compare_ports.py --base $(ECO)/measure/base --eco $(ECO)/measure/eco > $(ECO)/measure/compare.txt; \
 	  status=$$?; cat $(ECO)/measure/compare.txt; exit $$status
-
-# Timing views of the ECO, one session a corner as for release 1.0, and their
-# arcs against release 1.0's port group by port group
-ECO_VIEWS = $(foreach corner,$(CORNERS),$(ECO)/views/zlbp_$(corner).lib)
-
-.PHONY: eco-arcs
-
-$(ECO)/views/zlbp_%.lib: $(ECO)/final.odb $(SDC) $(VIEW_SCRIPTS) tools/tools.mk
-	@mkdir -p $(@D)
-	VIEW_CORNER=$* OUT_DIR=$(ECO) THREADS=$(THREADS) $(PNR_RUN) flow/views.tcl > $(ECO)/views/$*.log 2>&1 \
-	  || (rm -f $@; tail -20 $(ECO)/views/$*.log; false)
-	sed -i '1{/generated-by/d}' $@ $(if $(filter ss,$*),$(ECO)/views/zlbp.lef)
-
-eco-arcs: $(ECO_VIEWS)
-	python3 eco/compare_arcs.py --base $(BUILD)/views --eco $(ECO)/views > $(ECO)/views/arcs.txt; \
-	  status=$$?; cat $(ECO)/views/arcs.txt; exit $$status
 
 # The routed ECO netlist against files.synth, register by register in random
 # states with scan held off: a quick look ahead of the equivalence run

@@ -21,7 +21,7 @@ Target                 Step                                                     
 ``eco-repair``         repair of the new cones' ends on extracted wires, fill               about 70 s
 ``eco-final``          netlist, DEF, SPEF and GDS by release 1.0's final stage              11 s
 ``eco-compare``        port groups and clock against release 1.0 at SS, TT and FF           50 s
-``eco-arcs``           timing views of the ECO and their arcs against release 1.0's         35 s
+``eco-view-compare``   timing views of the ECO and their arcs against release 1.0's         35 s
 ``eco-frozen``         the [frozen] table of ``signoff/zlbp_eco.toml`` from the two DEFs    5 s
 =====================  ===================================================================  ==================
 
