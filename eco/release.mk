@@ -95,3 +95,21 @@ signoff: $(BUILD)/final.odb $(ECO_VIEWS) $(ECO_CLOCK_VIEWS) $(PAIR_ECO)/final.gd
 	signoff run signoff/zlbp_pair_eco.toml -j $(THREADS) || status=1; \
 	$(MAKE) -k eco-targets eco-correlate eco-pair-budgets eco-scan-shift eco-check-route eco-view-compare || status=1; \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# Integration run of release 1.1
+# ----------------------------------------------------------------------------
+
+.PHONY: eco-function eco-pair-function
+
+# Function checks on the patched RTL, with the 1.1 cases
+eco-function: $(ECO)/rtl/zlbp.v $(ECO_MODEL)/zlbp_model.py
+	signoff run signoff/zlbp_eco.toml --only lock,design,bench,mutants,coverage --out build/signoff/eco_function -j $(THREADS)
+
+eco-pair-function: $(ECO)/rtl/zlbp.v $(ECO_MODEL)/zlbp_model.py
+	signoff run signoff/zlbp_pair_eco.toml --only lock,design,bench --out build/signoff/eco_pair_function -j $(THREADS)
+
+# The ECO on release 1.0's routed database through detailed routing, its
+# equivalence with the patched RTL, its chains, its views against release
+# 1.0's, and the pair's GDS merged with its layout
+ci: eco-function eco-pair-function eco-equiv eco-scan-shift eco-view-compare eco-pair
