@@ -39,12 +39,21 @@ The FLOOR_MIN registers load through the hold multiplexer that synthesis gave th
 RATIO registers beside them do, so no clock gate was added for them. Each new queue and judge register takes a
 copy of its RATIO sibling's clock gate, with the same enable, the test enable on the same scan_en branch and the
 same clock leaf, two drives stronger in SLVT. Sharing the gates themselves, which drive their registers without a
-tree, made those registers 14 ps later and the skew at SS 68.6 ps. The FLOOR_MIN registers spread over the least
-loaded leaves near their siblings, and no new sink goes on a leaf that clocks a port register, scan ports
-included. The new flip-flops are ``SDFHx1``, each stitched behind its sibling in the sibling's chain.
+tree, made those registers 14 ps later and the skew at SS 68.6 ps. The new flip-flops are ``SDFHx1``, each
+stitched behind its sibling in the sibling's chain.
 
-2. Results
-==========
+No new sink goes on a clock net whose subtree reaches a port register, scan ports included. Where the gate's
+own leaf is such a net, its copy and the FLOOR_MIN registers take the least loaded leaf for its drive at the
+same depth below the same gate, within a reach that widens from 25 um to 200 um, with 3 new sinks per leaf at
+most. New loads on a port register's output or on a net between it and its port go behind a split buffer.
+
+New cells are placed in the fill. Each ends on the right edge of a fill cell or of a swept gate's place, and a
+fill cell under its left edge takes the narrower master of the width left, at the same origin. After the repair
+every gap that new fill closes is filled again, and a fill cell of release 1.0 on its left is widened at its
+origin where that closes the gap.
+
+2. Results of the First Round
+=============================
 
 The figures below are from the ECO run of commit 57ade55 (``build/eco``), with release 1.0's from its own
 final database.
@@ -95,16 +104,94 @@ hold slack             +20.3       +13.3       +2.1
 
 It counts 1,088 cells added, 331 removed, none resized or moved and 2,562 nets rerouted, fill left out.
 
-3. Misses and Open Items
+3. Second Round
+===============
+
+3.1 Causes
+----------
+
+The first round missed two targets. Its new fill cells were 1,012, which the sign-off goal does not count
+(``signoff`` 1.6d counts 1,088 cells added, fill left out) but which would take the ECO to 2,100 cells if fill
+were counted. The scan ports' Liberty arcs moved by up to 17.0 ps at SS.
+
+The fill came from the placement. A new cell took the start of a run of fill cells and removed every fill cell
+that it touched, so the part of the last one that it did not cover was left as a gap, and so was the place of
+every swept gate that no new cell filled exactly. The filler placement then closed 959 gaps in the patch
+stage, and the repair added more.
+
+The arc of ``scan_in[18]`` moved because its first register, ``g_lane[1].u_lane.u_queue.ratio_entry[2][13]``,
+hangs on ``clockgate$_24``, whose leaf ``clkbuf_leaf_24_g_lane_1__u_lane__2832_`` took 15 gate copies: the leaf
+search admitted no other leaf within 25 um and then kept the gate's own leaf. The leaf's load went from 17 pins
+and 37.0 fF to 32 pins and 75.0 fF, and the register's clock from 302.4 ps to 324.9 ps at SS. The arcs of
+``scan_out[18]`` moved by 3.6 ps through four new sinks on ``clkbuf_leaf_112_g_lane_0__u_lane__2832_``, which
+drives the leaf of the chain's last register, a net that the first round's check did not see since it looked at
+the leaf alone. The rest of ``scan_out[18]`` and all of ``scan_out[22]`` and ``scan_out[24]`` came from wires of
+release 1.0 on the scan paths that the ECO left as they were, whose capacitance rose by up to 2.3 fF from new
+cells and wires beside them (``report_checks -format full_clock_expanded``, SS, on both final databases):
+
+::
+
+    release 1.0:  4   13.3   47.9  516.6 ^ rebuffer10745/Y (INVx2_ASAP7_75t_SL)
+    first round:  4   15.6   52.4  521.4 ^ rebuffer10745/Y (INVx2_ASAP7_75t_SL)
+
+3.2 Fix
+-------
+
+The leaf search and the fill placement of section 1 are the fix. The scan arcs were measured by ``make
+eco-view-compare`` after ``make eco-final`` of commit 07ed6de. The slack is the repair stage's, on extracted
+wires. Cell counts come from ``signoff run signoff/zlbp_eco.toml --only frozen,goals --out
+build/signoff/eco2_frozen`` and, for fill, from a comparison of the two DEFs.
+
+=========================================  ==================  ==================  ==================
+Figure                                     Release 1.0         First round         Second round
+=========================================  ==================  ==================  ==================
+cells_added (sign-off, fill left out)      --                  1,088               1,144
+cells_removed, cells_resized, cells_moved  --                  331, 0, 0           331, 0, 0
+nets_rerouted (sign-off)                   --                  2,562               2,559
+hold buffers of the repair                 --                  73                  129
+new fill cells                             --                  1,012               333
+fill cells removed, resized                --                  1,534, 39           983, 452
+setup at SS, worst (ps)                    +16.2               +10.9               +5.7
+hold at SS, TT, FF, worst (ps)             +24.2, --, +8.3     +23.5, +13.8, +3.1  +23.9, +13.6, +2.1
+clk mean arrival SS / TT / FF (ps)         273.8 / 213.5 /     274.3 / 213.8 /     274.4 / 213.9 /
+                                           182.7               183.0               183.0
+clk insertion, latest late, SS (ps)        324.9               326.6               328.7
+clk skew, spread of registers, SS (ps)     54.3                55.3                54.7
+largest scan_in arc change, SS (ps)        --                  17.0                9.8
+largest scan_out arc change, SS (ps)       --                  11.1                9.9
+clk clock tree arc change, SS (ps)         --                  1.7                 3.7
+router violations                          0                   0                   0
+=========================================  ==================  ==================  ==================
+
+The arcs of every functional port group are within 2.4 ps of release 1.0's at each corner, the largest on
+``nbrw_out`` at SS. ``make eco-equiv`` proved the routed netlist of this layout equal to the patched RTL (exit 0).
+``scan_in[18]``'s first register is now clocked at 305.1 ps at SS, 2.7 ps after release 1.0. The leaf of its
+gate keeps its 17 pins, and ``scan_out[18]``, ``[22]`` and ``[24]`` are within 5 ps at every corner. Logic cells
+and fill cells added are 1,477 together, under 1,500 also with fill counted.
+
+Two further steps were tried and not kept. Pricing a place within 1 um of the wires of port paths and of port
+registers' clock nets at 20 um more distance brought the largest ``scan_in`` change to 8.2 ps, but the copies moved and the
+``clk`` clock tree arc changed by 11.1 ps, with ``scan_out[19]`` at 10.6 ps. Placing each copy halfway from its
+leaf's buffer instead of its gate made the latest register 332.6 ps and hold at FF +0.7 ps.
+
+4. Misses and Open Items
 ========================
 
-- The arcs of ``scan_in[18]`` move by 17.0 ps at SS and those of ``scan_out[18]``, ``[22]`` and ``[24]`` by up to
-  11.1 ps. The first register of chain 18 is a queue RATIO register, whose leaf runs later with the new loads of
-  its neighbourhood. The minimum period of ``cfg_clk`` in the SS view rises by 11.0 ps.
-- Hold at FF is +3.1 ps in the repair stage and +2.1 ps in sign-off, under release 1.0's route margin of
-  5 ps and over its ECO stage's 2 ps. The worst
-  end is ``steer_entry[3][0]`` of lane 0's queue, from ``seq_entry[2][2]``, both registers of release 1.0 near
-  the new queue registers, whose cells and nets the repair holds.
+- The arcs of ``scan_in[18]`` and ``scan_in[21]`` still move by up to 9.8 ps at SS, and those of
+  ``scan_out[16]``, ``[17]`` and ``[19]`` by up to 9.9 ps. The wires on those paths are the ones of release 1.0,
+  and their capacitance still rises by up to 1.3 fF from new wires and cells beside them, ground capacitance
+  included (``net6380`` of ``scan_in[21]``: 5.6 fF to 6.2 fF to ground, 6.2 fF to 6.6 fF coupled). The new
+  loads of ``scan_out[16]``'s last register ``g_lane[0].u_lane.u_ingest.block_count[4]`` go behind a split
+  buffer, since no buffer of release 1.0 off the port path carries that signal. The buffer raises the
+  register's output net from 2.2 fF to 2.9 fF and its clock-to-output delay from 102.1 ps to 107.7 ps at SS. The committed views in ``views/1.1`` are still the first round's.
+- ``make eco-compare`` finds the slack of ``pt_data`` at SS 6.2 ps lower and that of ``pt_valid`` 5.3 ps (hold,
+  TT) and 5.2 ps (setup, FF) off, over its 5 ps bound, while the Liberty arcs of both groups are within 0.22 ps.
+  The output budget of ``scripts/port_margin.tcl`` is counted from the register at the mean arrival, which is
+  another register after the ECO, as in the first round.
+- Hold at FF is +2.1 ps in the repair stage, under release 1.0's route margin of 5 ps. The repair inserted 129
+  hold buffers, against 73 in the first round.
+- The minimum period in the SS view rises by 10.0 ps for ``cfg_clk`` and by 10.5 ps for ``clk``, which the
+  view comparison reports without a bound.
 - Chain 17 is 1,022 flip-flops long and chain 18 1,011, over the 1,000 that release 1.0 aimed at.
-- 1,012 new fill cells fill the gaps that the swept gates and the new cells left; with them 2,100 cells are
-  added.
+- Not run on this layout: the sign-off's timing checks, the scan shift check, ``make eco-sim-compare``,
+  ``make eco-targets`` and the pair.
