@@ -164,7 +164,9 @@ router violations                          0                   0                
 =========================================  ==================  ==================  ==================
 
 The arcs of every functional port group are within 2.4 ps of release 1.0's at each corner, the largest on
-``nbrw_out`` at SS. ``make eco-equiv`` proved the routed netlist of this layout equal to the patched RTL (exit 0).
+``nbrw_out`` at SS. ``make eco-equiv`` proved the routed netlist of this layout equal to the patched RTL (exit 0),
+``make eco-sim-compare`` found no register that differs from files.synth in 16,384 random states, and ``make
+eco-scan-shift`` passed all 36 chains.
 ``scan_in[18]``'s first register is now clocked at 305.1 ps at SS, 2.7 ps after release 1.0. The leaf of its
 gate keeps its 17 pins, and ``scan_out[18]``, ``[22]`` and ``[24]`` are within 5 ps at every corner. Logic cells
 and fill cells added are 1,477 together, under 1,500 also with fill counted.
@@ -193,5 +195,5 @@ leaf's buffer instead of its gate made the latest register 332.6 ps and hold at 
 - The minimum period in the SS view rises by 10.0 ps for ``cfg_clk`` and by 10.5 ps for ``clk``, which the
   view comparison reports without a bound.
 - Chain 17 is 1,022 flip-flops long and chain 18 1,011, over the 1,000 that release 1.0 aimed at.
-- Not run on this layout: the sign-off's timing checks, the scan shift check, ``make eco-sim-compare``,
-  ``make eco-targets`` and the pair.
+- Not run on this layout: the sign-off's timing checks (the slack above is the repair stage's), ``make
+  eco-targets``, ``make eco-hand-off`` and the pair.
