@@ -182,7 +182,11 @@ leaf's buffer instead of its gate made the latest register 332.6 ps and hold at 
 - The arcs of ``scan_in[18]`` and ``scan_in[21]`` still move by up to 9.8 ps at SS, and those of
   ``scan_out[16]``, ``[17]`` and ``[19]`` by up to 9.9 ps. The wires on those paths are the ones of release 1.0,
   and their capacitance still rises by up to 1.3 fF from new wires and cells beside them, ground capacitance
-  included (``net6380`` of ``scan_in[21]``: 5.6 fF to 6.2 fF to ground, 6.2 fF to 6.6 fF coupled). The new
+  included (``net6380`` of ``scan_in[21]``: 5.6 fF to 6.2 fF to ground, 6.2 fF to 6.6 fF coupled). The same
+  holds for clock nets that took no new pin: ``clkbuf_leaf_3_clk`` and ``clkbuf_leaf_15_clk`` above
+  ``scan_out[17]``'s last register rose by 1.6 fF and 1.0 fF, and that register is clocked 3.0 ps later. Keeping
+  new wires off the tracks and layers beside these wires needs routing blockages in the incremental route,
+  which were not tried. The new
   loads of ``scan_out[16]``'s last register ``g_lane[0].u_lane.u_ingest.block_count[4]`` go behind a split
   buffer, since no buffer of release 1.0 off the port path carries that signal. The buffer raises the
   register's output net from 2.2 fF to 2.9 fF and its clock-to-output delay from 102.1 ps to 107.7 ps at SS. The committed views in ``views/1.1`` are still the first round's.
