@@ -176,7 +176,63 @@ registers' clock nets at 20 um more distance brought the largest ``scan_in`` cha
 ``clk`` clock tree arc changed by 11.1 ps, with ``scan_out[19]`` at 10.6 ps. Placing each copy halfway from its
 leaf's buffer instead of its gate made the latest register 332.6 ps and hold at FF +0.7 ps.
 
-4. Misses and Open Items
+4. Third Round
+==============
+
+The third round tried two changes to the patch stage on commit 5a6f3af, each laid out in a build folder of its
+own (``build/eco3``, ``eco3b``, ``eco3c`` and ``eco3d``, in the order of the table below), from release 1.0's
+final database through the views, with 4 threads. The committed layout, views and scripts are still the second
+round's, because no layout of the third round was better on the scan arcs without being worse elsewhere. The
+tried scripts are not committed.
+
+The first change leaves out a copied gate that repeats a gate of release 1.0, the same symmetric function (AND,
+OR, NAND, NOR, XOR, XNOR) on the same nets, and gives its loads that gate's net. The copy ``eco2228`` (AND4 of
+``block_count[4]`` to ``[7]`` of lane 0) repeats ``_2099_`` with its inputs in another order, and it was the one
+new load on ``scan_out[16]``'s last register that needed the split buffer. Eighteen copies repeat a gate in this
+way, and reusing all of them made the setup repair insert about 110 buffers more, because the held gates of
+release 1.0 cannot be sized. The last layout of the table reuses only the one on a port path.
+
+The second change lowers the global router's capacity by 0.8 on M2 to M5 over the box of every wire of a scan
+port path or a scan port register's clock net shorter than 40 um (97 of 313 nets), to keep new wires off them.
+Incremental routing then left an overflow of 374, and the global router rerouted the nets around the congestion
+with the new ones. A version by wire segment, at 0.5 on the segment's layer and the ones next to it, left an
+overflow of 2,664. The wire of ``scan_in[18]`` from ``rebuffer6377`` to its first register runs 45 um on M5 to
+M7, so the box version left it out. Its load rose from 5.98 fF to 7.18 fF, and the register's SI from 194.6 ps
+to 203.1 ps at SS.
+
+The table below gives the largest change at SS of each scan port over 5 ps, in ps, from
+``scripts/compare_views.py`` against release 1.0's views. A port not named stays within 5 ps. Setup and hold are
+the repair stage's, on extracted wires. Cells are counted from the two final DEFs.
+
+=========================  ==============  ==============  ==============  ==============  ==============
+Figure                     Round 2         Reuse all,      Reuse all,      Reuse all,      Reuse on port
+                                           box guard       segment guard   no guard        path, box guard
+=========================  ==============  ==============  ==============  ==============  ==============
+scan_in[18]                9.44            9.82            7.63            5.87            8.51
+scan_in[21]                9.78            5.97            9.53            5.94            7.88
+scan_out[16]               9.93            --              --              --              --
+scan_out[17]               6.71            5.71            7.85            --              5.11
+scan_out[19]               5.32            --              5.10            7.89            --
+other scan ports           --              --              [15], [28]      [18], [22]      --
+view comparison failures   32              17              32              15              16
+largest functional arc     2.44            2.56            2.38            2.55            2.30
+setup at SS, worst         +5.7            +10.9           +14.0           +12.8           +7.3
+hold at FF, worst          +2.1            +2.4            +2.2            +2.4            +1.8
+hold at TT, worst          +13.6           +13.7           +13.6           +13.7           +13.1
+logic cells added          1,144           1,232           1,287           1,261           1,143
+new fill cells             333             422             493             488             337
+clk mean arrival SS        274.4           274.5           274.4           274.5           274.4
+clk skew / insertion SS    54.7 / 328.7    55.0 / 328.8    54.6 / 329.0    55.0 / 328.6    54.8 / 328.8
+=========================  ==============  ==============  ==============  ==============  ==============
+
+The last column removes the misses of ``scan_out[16]`` and ``scan_out[19]`` and halves the failures, but hold at
+FF falls from +2.1 ps to +1.8 ps and the cells added with fill rise from 1,477 to 1,480, so it was not kept. The
+two layouts with all gates reused differ only in the guard, and the guard moved the misses from ``scan_out[19]``
+to ``scan_in[18]`` and ``scan_out[17]`` rather than lowering them, so it is no fix as it stands. Equivalence,
+the random-state comparison, the scan shift and the sign-off were not run on any of these layouts. A run of the
+reuse on port paths alone, without the guard, was not made.
+
+5. Misses and Open Items
 ========================
 
 - The arcs of ``scan_in[18]`` and ``scan_in[21]`` still move by up to 9.8 ps at SS, and those of
