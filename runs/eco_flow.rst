@@ -229,8 +229,10 @@ The last column removes the misses of ``scan_out[16]`` and ``scan_out[19]`` and 
 FF falls from +2.1 ps to +1.8 ps and the cells added with fill rise from 1,477 to 1,480, so it was not kept. The
 two layouts with all gates reused differ only in the guard, and the guard moved the misses from ``scan_out[19]``
 to ``scan_in[18]`` and ``scan_out[17]`` rather than lowering them, so it is no fix as it stands. Equivalence,
-the random-state comparison, the scan shift and the sign-off were not run on any of these layouts. A run of the
-reuse on port paths alone, without the guard, was not made.
+the random-state comparison, the scan shift and the sign-off were not run on any of these layouts. The reuse on
+port paths alone, without the guard (``build/eco3f``), moved ``scan_in[21]`` by 10.33 ps, ``scan_in[18]`` by
+8.07 ps, ``scan_out[24]`` by 7.05 ps and ``scan_out[17]`` by 6.02 ps at SS, with 25 failures, setup +6.8 ps at
+SS and hold +2.2 ps at FF, so it was not kept either.
 
 5. Misses and Open Items
 ========================
