@@ -354,3 +354,16 @@ beside this file under the run's name.
      - not recorded
      - 1,088 cells added without fill, 331 gates and 1,534 fill cells removed, no start cell moved; skew 55.3 ps;
        functional port arcs within 1.6 ps; scan arcs of chain 18 move by up to 17.0 ps
+   * - eco_flow, second round
+     - 07ed6de
+     - the same, with new sinks kept off every clock net that reaches a port register, and new cells ending on
+       fill edges
+     - +5.7
+     - 0
+     - +2.1 (FF)
+     - none left after incremental global route
+     - 0 router violations
+     - not recorded
+     - 1,144 cells added without fill and 333 fill cells, 331 gates removed, no start cell moved; skew 54.7 ps;
+       functional port arcs within 2.4 ps; scan arcs of five chains move by up to 9.9 ps; its whole sign-off
+       failed clock slew at TT (87.2 ps against 60 ps, 190 pins), so release 1.1 is the first round's layout

@@ -181,8 +181,8 @@ leaf's buffer instead of its gate made the latest register 332.6 ps and hold at 
 
 The third round tried two changes to the patch stage on commit 5a6f3af, each laid out in a build folder of its
 own (``build/eco3``, ``eco3b``, ``eco3c`` and ``eco3d``, in the order of the table below), from release 1.0's
-final database through the views, with 4 threads. The committed layout, views and scripts are still the second
-round's, because no layout of the third round was better on the scan arcs without being worse elsewhere. The
+final database through the views, with 4 threads. No layout of the third round was better on the scan arcs than the
+second round's without being worse elsewhere, so none was kept. The
 tried scripts are not committed.
 
 The first change leaves out a copied gate that repeats a gate of release 1.0, the same symmetric function (AND,
@@ -234,28 +234,46 @@ port paths alone, without the guard (``build/eco3f``), moved ``scan_in[21]`` by 
 8.07 ps, ``scan_out[24]`` by 7.05 ps and ``scan_out[17]`` by 6.02 ps at SS, with 25 failures, setup +6.8 ps at
 SS and hold +2.2 ps at FF, so it was not kept either.
 
-5. Misses and Open Items
+5. The Released Layout
+======================
+
+The whole sign-off of the second round's layout (commit 5a6f3af, ``signoff run signoff/zlbp_eco.toml``) failed
+its clocks check at TT, where the first round's had passed:
+
+::
+
+    FAIL  clocks       14 of 16 items passed, 1854 s
+            fail slew/func/TT: 87.239 ps (at most 60), u_regs.floor_min_value[0][4]$_DFFE_PP_/CLK; 190 of 32808 pins over
+
+The second round's leaf search let a new register take a leaf whose buffer lies up to 200 um from its sibling,
+and with at most 3 new sinks on a leaf, lane 0's FLOOR_MIN registers went to eight leaves of the ungated tree.
+They were then placed in the fill near their cones, 74 to 107 um from those leaves' buffers, and the long new
+branches slowed the edges of every register on the leaves. Moving each new sink, once placed, to the nearest leaf
+within 30 um that reaches no port register found none for lane 0's registers and pushed gate copies to leaves
+that clocked their registers later: the skew at SS rose to 66.9 ps against 60 ps. With too little time left for
+a fourth round and its whole sign-off, release 1.1 is the first round's layout. Its scripts, those of commit
+57ade55, are committed again (51ffea9) and rebuild its final DEF byte for byte, and its views are committed in
+``views/1.1``. Its figures are those of section 2. ``make eco-equiv`` proved its routed netlist equal to the patched
+RTL again (EQUIVALENT, 50 s), and ``make eco-scan-shift`` passed all 36 chains.
+
+6. Misses and Open Items
 ========================
 
-- The arcs of ``scan_in[18]`` and ``scan_in[21]`` still move by up to 9.8 ps at SS, and those of
-  ``scan_out[16]``, ``[17]`` and ``[19]`` by up to 9.9 ps. The wires on those paths are the ones of release 1.0,
-  and their capacitance still rises by up to 1.3 fF from new wires and cells beside them, ground capacitance
-  included (``net6380`` of ``scan_in[21]``: 5.6 fF to 6.2 fF to ground, 6.2 fF to 6.6 fF coupled). The same
-  holds for clock nets that took no new pin: ``clkbuf_leaf_3_clk`` and ``clkbuf_leaf_15_clk`` above
-  ``scan_out[17]``'s last register rose by 1.6 fF and 1.0 fF, and that register is clocked 3.0 ps later. Keeping
-  new wires off the tracks and layers beside these wires needs routing blockages in the incremental route,
-  which were not tried. The new
-  loads of ``scan_out[16]``'s last register ``g_lane[0].u_lane.u_ingest.block_count[4]`` go behind a split
-  buffer, since no buffer of release 1.0 off the port path carries that signal. The buffer raises the
-  register's output net from 2.2 fF to 2.9 fF and its clock-to-output delay from 102.1 ps to 107.7 ps at SS. The committed views in ``views/1.1`` are still the first round's.
-- ``make eco-compare`` finds the slack of ``pt_data`` at SS 6.2 ps lower and that of ``pt_valid`` 5.3 ps (hold,
-  TT) and 5.2 ps (setup, FF) off, over its 5 ps bound, while the Liberty arcs of both groups are within 0.22 ps.
-  The output budget of ``scripts/port_margin.tcl`` is counted from the register at the mean arrival, which is
-  another register after the ECO, as in the first round.
-- Hold at FF is +2.1 ps in the repair stage, under release 1.0's route margin of 5 ps. The repair inserted 129
-  hold buffers, against 73 in the first round.
-- The minimum period in the SS view rises by 10.0 ps for ``cfg_clk`` and by 10.5 ps for ``clk``, which the
-  view comparison reports without a bound.
+- The arcs of ten scan ports move by more than 5 ps at SS against release 1.0's views: ``scan_in[18]`` by
+  17.0 ps, ``scan_out[18]`` by 11.1 ps, and ``scan_in[19]``, ``[21]``, ``[32]`` and ``scan_out[16]``, ``[17]``,
+  ``[19]``, ``[22]``, ``[24]`` by less (``make eco-view-compare``, 62 failures over the three corners). The
+  causes are those of section 3.1. The second round brought the largest to 9.9 ps and the third round's best try
+  to 8.5 ps, but both broke another target or were not run through sign-off. The miss stands in
+  signoff/pending. A fourth round would keep the second round's fill placement and leaf rules for gate copies,
+  give lane 0's FLOOR_MIN registers leaves near the place where they end, or place them near their leaves,
+  and hold clock slew at TT by an own check ahead of the sign-off.
+- ``make eco-compare`` finds the slack of ``pt_data`` at SS 5.5 ps lower, over its 5 ps bound, while the
+  Liberty arcs of the group are within 0.2 ps. The output budget of ``scripts/port_margin.tcl`` is counted from
+  the register at the mean arrival, which is another register after the ECO. The bound of the ECO is held on the
+  Liberty arcs, by ``make eco-view-compare``.
+- Hold at FF is +3.1 ps in the repair stage and +2.1 ps in sign-off, under release 1.0's route margin of 5 ps.
+- The minimum period in the SS view rises by 5.3 ps for ``clk`` and 11.0 ps for ``cfg_clk``, which the view
+  comparison reports without a bound.
 - Chain 17 is 1,022 flip-flops long and chain 18 1,011, over the 1,000 that release 1.0 aimed at.
-- Not run on this layout: the sign-off's timing checks (the slack above is the repair stage's), ``make
-  eco-targets``, ``make eco-hand-off`` and the pair.
+- The queue and judge registers take copies of their siblings' clock gates (38 gates), not the gates themselves:
+  sharing them made the skew at SS 68.6 ps.
