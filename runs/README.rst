@@ -367,3 +367,25 @@ beside this file under the run's name.
      - 1,144 cells added without fill and 333 fill cells, 331 gates removed, no start cell moved; skew 54.7 ps;
        functional port arcs within 2.4 ps; scan arcs of five chains move by up to 9.9 ps; its whole sign-off
        failed clock slew at TT (87.2 ps against 60 ps, 190 pins), so release 1.1 is the first round's layout
+   * - release_1.1, macro
+     - 51ffea9
+     - whole sign-off of zlbp_eco on the ECO's first round, ``--record``
+     - +23.1
+     - 0
+     - +2.1 (FF)
+     - none
+     - 0
+     - 21,913
+     - SIGNOFF PASS, 30 checks; 1,088 cells added, 331 removed, none moved; drop 1.52%; 70.7 mW
+   * - release_1.1, pair
+     - 51ffea9
+     - whole sign-off of zlbp_pair_eco on release 1.0's routed pair DEF with release 1.1's views, stopped at 26
+       minutes
+     - not reached
+     - --
+     - --
+     - none
+     - not reached
+     - not recorded
+     - 25 checks passed, none failed (LVS, slack, gatesim, drop among them); DRC, mutants, levels and record
+       not reached
