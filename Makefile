@@ -137,19 +137,24 @@ CORNER=$* ODB=$(1)/final.odb SPEF=$(1)/final.spef CLOCK_FILE=$@ OUT_DIR=$(2) $(P
   scripts/clock_report.tcl > $(2)/clock_$*.log 2>&1 || { rm -f $@; tail -30 $(2)/clock_$*.log; exit 1; }
 endef
 
-$(BUILD)/views/%.sum: $(BUILD)/final.odb $(VIEW_INPUTS) FORCE
-	$(content_sum)
+# The view rules of one layout folder. Words: layout folder, report folder.
+define view_rules
+$(1)/views/%.sum: $(1)/final.odb $$(VIEW_INPUTS) FORCE
+	$$(content_sum)
 
-$(BUILD)/views/zlbp_%.lib: $(BUILD)/views/%.sum
-	$(call write_view,$(BUILD),$*)
+$(1)/views/zlbp_%.lib: $(1)/views/%.sum
+	$$(call write_view,$(1),$$*)
 
-$(BUILD)/views/zlbp.lef: $(BUILD)/views/zlbp_ss.lib
+$(1)/views/zlbp.lef: $(1)/views/zlbp_ss.lib
 
-$(BUILD)/views/zlbp.gds: $(BUILD)/final.odb $(HANDOFF_INPUTS)
-	$(call write_handoff,$(BUILD))
+$(1)/views/zlbp.gds: $(1)/final.odb $$(HANDOFF_INPUTS)
+	$$(call write_handoff,$(1))
 
-$(BUILD)/views/zlbp_clock_%.tcl: $(BUILD)/final.odb $(CLOCK_INPUTS)
-	$(call write_clock_view,$(BUILD),build/targets)
+$(1)/views/zlbp_clock_%.tcl: $(1)/final.odb $$(CLOCK_INPUTS)
+	$$(call write_clock_view,$(1),$(2))
+endef
+
+$(eval $(call view_rules,$(BUILD),build/targets))
 
 # Committed copies of the abstract, the timing views and the register
 # arrival, which sign-off holds equal to the ones just built, and the

@@ -19,19 +19,7 @@ eco-views: $(ECO_VIEWS) $(ECO_CLOCK_VIEWS)
 # Views
 # ----------------------------------------------------------------------------
 
-$(ECO)/views/%.sum: $(ECO)/final.odb $(VIEW_INPUTS) FORCE
-	$(content_sum)
-
-$(ECO)/views/zlbp_%.lib: $(ECO)/views/%.sum
-	$(call write_view,$(ECO),$*)
-
-$(ECO)/views/zlbp.lef: $(ECO)/views/zlbp_ss.lib
-
-$(ECO)/views/zlbp.gds: $(ECO)/final.odb $(HANDOFF_INPUTS)
-	$(call write_handoff,$(ECO))
-
-$(ECO)/views/zlbp_clock_%.tcl: $(ECO)/final.odb $(CLOCK_INPUTS)
-	$(call write_clock_view,$(ECO),$(ECO_REPORTS))
+$(eval $(call view_rules,$(ECO),$(ECO_REPORTS)))
 
 # Committed copies beside release 1.0's. The datasheet's pin tables must
 # still hold for the new abstract.
