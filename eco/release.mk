@@ -107,3 +107,15 @@ eco-pair-function: $(ECO)/rtl/zlbp.v $(ECO_MODEL)/zlbp_model.py
 # equivalence with the patched RTL, its chains, its views against release
 # 1.0's, and the pair's GDS merged with its layout
 ci: eco-function eco-pair-function eco-equiv eco-scan-shift eco-view-compare eco-pair
+
+# ----------------------------------------------------------------------------
+# Picture of the ECO's routed macro
+# ----------------------------------------------------------------------------
+
+.PHONY: eco-picture
+
+eco-picture: $(ECO)/final.odb
+	@mkdir -p build/pictures
+	DEF=$(ECO)/final.def PICTURE=runs/layout_1.1.png klayout -zz -r flow/picture.py \
+	  > build/pictures/layout_1.1.log 2>&1 || (tail -20 build/pictures/layout_1.1.log; false)
+	@tail -1 build/pictures/layout_1.1.log

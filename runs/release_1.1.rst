@@ -18,7 +18,8 @@ both case generators and the case check are patched the same way (``eco/*.patch`
 lie in ``tests/cases/eco`` and ``tests/cases/eco_pair``.
 
 The ECO is laid on release 1.0's routed database by ``make eco-final``. Its scripts, its three rounds and the
-choice of the first round's layout are recorded in runs/eco_flow.rst. The frozen check of the whole run below
+choice of the first round's layout are recorded in runs/eco_flow.rst, and runs/layout_1.1.png (``make
+eco-picture``) shows the routed result. The frozen check of the whole run below
 gives:
 
 ::
