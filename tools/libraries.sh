@@ -1,5 +1,5 @@
 # ============================================================================
-# libraries.sh : ASAP7 Liberty files at SS for the checker scripts
+# libraries.sh : ASAP7 Liberty files at SS by flavour
 # ============================================================================
 
 lib_dir=$FLOW_HOME/platforms/asap7/lib/NLDM
