@@ -51,7 +51,7 @@ $(ECO)/synth/zlbp.v: $(ECO)/synth.sum
 ECO_CHANGED = u_regs.refused_flag* u_core_handshake.acknowledge_data* u_core_handshake.acknowledge_error*
 
 ECO_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
-ECO_LIBS    = $(foreach group,SEQ INVBUF SIMPLE AO OA,$(foreach vt,RVT LVT SLVT,$(wildcard $(ECO_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*))) \
+ECO_LIBS    = $(shell . tools/libraries.sh && ss_cell_libraries RVT LVT SLVT) \
               $(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_128x64 fakeram7_256x32 fakeregfile_64x64,$(ECO_LIB_DIR)/$(macro).lib)
 
 .PHONY: eco-patch
