@@ -46,3 +46,18 @@ zlbp_pair,setup_slack_ns,0.024804
 zlbp_pair,synth_cells,0
 zlbp_pair,timed_endpoints,1726
 zlbp_pair,wire_length_um,7579.31
+zlbp_pair_eco,bench_beam_cycles,1024
+zlbp_pair_eco,bench_latency_cycles,3245
+zlbp_pair_eco,cell_area_um2,78.4404
+zlbp_pair_eco,core_area_um2,105742
+zlbp_pair_eco,die_area_um2,106376
+zlbp_pair_eco,excepted_endpoints,16
+zlbp_pair_eco,exceptions,8
+zlbp_pair_eco,hold_slack_ns,0.016226
+zlbp_pair_eco,max_delays_ns,10.6944
+zlbp_pair_eco,period_ns,0.6944
+zlbp_pair_eco,power_mw,141.451
+zlbp_pair_eco,setup_slack_ns,0.024049
+zlbp_pair_eco,synth_cells,0
+zlbp_pair_eco,timed_endpoints,1726
+zlbp_pair_eco,wire_length_um,7579.31
