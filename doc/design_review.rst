@@ -208,6 +208,5 @@ same way. Each finding below gives the failing case, its severity, the fix, and 
        release 1.0's routed pair, unchanged, on release 1.1's views: its whole sign-off, the correlation and the
        pair's flat budgets.
      - the pair's 1.1 sign-off on release 1.0's routed pair; correlation and flat budgets on release 1.1's views
-     - open: both generators are patched and the pair's bench passed on the patched RTL; correlation (7.64 ps)
-       and the flat budgets passed; the pair's whole sign-off passed 25 checks and was stopped before DRC,
-       mutants, levels and record
+     - passed: both generators are patched and the pair's bench passed on the patched RTL; correlation (7.64 ps)
+       and the flat budgets passed; the pair's whole sign-off gave SIGNOFF PASS with 28 checks on commit d15e2b1

@@ -389,3 +389,13 @@ beside this file under the run's name.
      - not recorded
      - 25 checks passed, none failed (LVS, slack, gatesim, drop among them); DRC, mutants, levels and record
        not reached
+   * - release_1.1, pair
+     - d15e2b1
+     - whole sign-off of zlbp_pair_eco on the same DEF and views, ``--record``
+     - +24.0
+     - 0
+     - +16.2 (FF)
+     - none
+     - 0
+     - 78 (pair's own cells)
+     - SIGNOFF PASS, 28 checks; drop 0.25%; 141.5 mW; mutants 29/30, 18/20

@@ -83,15 +83,41 @@ SRAMs' assumed power and are estimates.
 3. Whole Sign-off of the Pair
 =============================
 
-``signoff run signoff/zlbp_pair_eco.toml -j 4 --record`` ran on commit 51ffea9, on release 1.0's routed pair DEF
-(``build/pair/final.def``, unchanged) with release 1.1's views and a GDS merged anew with release 1.1's macro
-(``build/pair_eco/final.gds``). It was stopped after 26 minutes, at the end of the session, while its DRC and
-mutants checks ran. By then 25 checks had passed and none had failed, among them lock, rebuilt, frozen, equiv,
-rtl, structure, crossings, placement, macros, grid, routing, parasitics, slack, electrical, corners, clocks,
-constrained, exceptions, sdc, design, bench (11 items), gatesim (14 items), coverage, power, ir and lvs. DRC,
-mutants, levels, goals and the record were not reached, so the pair of release 1.1 is not signed off, and
-runs/signoff.csv holds no ``zlbp_pair_eco`` row yet. The pair's function checks on the patched RTL passed
-separately in the integration run (lock, design and bench).
+``signoff run signoff/zlbp_pair_eco.toml -j 4 --record`` ran on commit d15e2b1 (54 minutes), on release 1.0's
+routed pair DEF (``build/pair/final.def``, unchanged) with release 1.1's views and a GDS merged anew with release
+1.1's macro (``build/pair_eco/final.gds``). Its levels check read the macro's whole run of section 2. It wrote
+the 15 recorded figures of ``zlbp_pair_eco`` to runs/signoff.csv (commit 7e2a905):
+
+::
+
+    PASS  slack        36 of 36 items passed, 21 s
+    PASS  lvs          7 of 7 items passed, 974 s
+    PASS  mutants      2 of 2 items passed, 1904 s
+    PASS  drc          3 of 3 items passed, 3212 s
+    PASS  levels       1 of 1 items passed, 0 s
+            pass zlbp | build/signoff/zlbp_eco/report.json says PASS
+    SIGNOFF PASS zlbp_pair_eco: 28 passed; not applicable: frozen, antenna, rebuilt, goals, faults, record
+
+The table below sets its figures beside those of release 1.0's pair in runs/signoff.csv. Slack is in ps, in the
+functional mode.
+
+=========================================  ==================  ==================
+Figure                                     Release 1.0         Release 1.1
+=========================================  ==================  ==================
+setup, worst of SS / TT / FF               +24.8 (SS)          +24.0 / +123.0 / +173.2
+hold, worst of SS / TT / FF                +16.2 (FF)          +79.2 / +44.9 / +16.2
+static drop, VDD / VSS                     --                  0.23% / 0.25%
+power, workload at TT (mW)                 141.2               141.5
+bench runs, bit-exact                      6                   7, on RTL, synthesized and routed netlist
+coverage, lines / branches                 97.3% / 95.4%       97.3% / 95.4%
+mutants                                    29 of 30, 18 of 20  29 of 30, 18 of 20
+DRC violations, LVS shorts and opens       0, 0, 0             0, 0, 0
+=========================================  ==================  ==================
+
+The worst setup path is ``u_west/nbrw_out[31]`` to the pair's port at SS and the worst hold path
+``u_east/nbre_out[46]`` to its port at FF, both across release 1.1's views. The row closed on release 1.0's
+views therefore closes on release 1.1's with the pair's DEF unchanged. The drop is the pair's own share, with
+each macro's supply pins taken as ideal.
 
 4. Own Checks and the Integration Run
 =====================================
@@ -125,6 +151,7 @@ commit 72672ac that release 1.0's ``make signoff`` judged, and its ECO's final D
 5. Not Run
 ==========
 
-The pair's whole sign-off did not finish (section 3). ``make signoff`` was not run as one command from a clean checkout for release 1.1; its parts were run in the
-build folder as listed above. The whole sign-off of release 1.0 (``make signoff-1.0``) was not run again; the
-integration run rebuilt release 1.0's layout, views and pair byte for byte from a clean clone (section 4).
+``make signoff`` was not run as one command from a clean checkout for release 1.1 when the runs above were made;
+their parts were run in the build folder as listed above. The whole sign-off of release 1.0 (``make
+signoff-1.0``) was not run again; the integration run rebuilt release 1.0's layout, views and pair byte for
+byte from a clean clone (section 4).
