@@ -58,6 +58,10 @@ ECO_LIBS    = $(shell . tools/libraries.sh && ss_cell_libraries RVT LVT SLVT) \
 
 eco-patch: $(ECO)/patch/cone_patch.tcl
 
+# The final stage writes the netlist beside its database. Named as its
+# output, so that one make call sees the file that the stage wrote.
+$(BUILD)/final.v: $(BUILD)/final.odb ;
+
 # The units table is E4's comparison; the patched netlist of release 1.0's
 # synthesis is files.synth
 $(ECO)/patch.sum: $(NETLIST) $(ECO)/synth/zlbp.v $(BUILD)/final.v eco/cone_patch.py eco/netlist.py
@@ -103,6 +107,8 @@ $(ECO)/final.sum: $(ECO)/eco.odb $(SDC) $(FINAL_SCRIPTS) tools/tools.mk $(PNR_HO
 
 $(ECO)/final.odb: $(ECO)/final.sum
 	OUT_DIR=$(ECO) THREADS=$(THREADS) $(PNR_RUN) flow/final.tcl > $(ECO)/final.log 2>&1 || (rm -f $<; tail -20 $(ECO)/final.log; false)
+
+$(ECO)/final.v: $(ECO)/final.odb ;
 
 # ----------------------------------------------------------------------------
 # Checks
