@@ -80,10 +80,11 @@ eco-pair-budgets: $(PAIR_ECO)/final.gds $(ECO)/views/zlbp.gds
 # ----------------------------------------------------------------------------
 
 # Release 1.0's database is built first, since the ECO starts from it and
-# the pair's DEF is laid out on its views. The macro's run comes before the
-# pair's, whose levels check reads it. Every step runs even after a
-# failure, and the target fails if any did.
-signoff: $(BUILD)/final.odb $(ECO_VIEWS) $(ECO_CLOCK_VIEWS) $(PAIR_ECO)/final.gds
+# the pair's DEF is laid out on its views. The design descriptions name the
+# patched model. The macro's run comes before the pair's, whose levels check
+# reads it. Every step runs even after a failure, and the target fails if
+# any did.
+signoff: $(BUILD)/final.odb $(ECO_VIEWS) $(ECO_CLOCK_VIEWS) $(PAIR_ECO)/final.gds $(ECO_MODEL)/zlbp_model.py
 	status=0; \
 	signoff run signoff/zlbp_eco.toml -j $(THREADS) || status=1; \
 	signoff run signoff/zlbp_pair_eco.toml -j $(THREADS) || status=1; \
