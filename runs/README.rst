@@ -399,3 +399,15 @@ beside this file under the run's name.
      - 0
      - 78 (pair's own cells)
      - SIGNOFF PASS, 28 checks; drop 0.25%; 141.5 mW; mutants 29/30, 18/20
+   * - release_1.1 (section 5)
+     - f2ace48
+     - ``make signoff`` as one command from a clean clone on a new machine: release 1.0 and the ECO rebuilt,
+       both levels signed off, then the own checks
+     - +23.1 (macro), +24.0 (pair)
+     - 0
+     - +2.1 (macro, FF), +16.2 (pair)
+     - none
+     - 0
+     - 21,913 (macro)
+     - SIGNOFF PASS at both levels (31 and 29 checks), figures equal to the recorded runs; own checks pass but
+       the view comparison (62 scan-port misses, listed in signoff/pending); exit 0 in 2 h 16 min

@@ -148,10 +148,28 @@ its equivalence, scan shift and view comparison, and the pair's GDS merge. Its s
 views, hand-off files and pair DEF and netlist of release 1.0 equal, byte for byte, the 14 files of the build of
 commit 72672ac that release 1.0's ``make signoff`` judged, and its ECO's final DEF equals the one signed off above.
 
-5. Not Run
+5. Release Run from a Clean Checkout
+====================================
+
+``make signoff`` ran as one command on a clean clone of commit f2ace48 on a new machine, with an empty home
+folder and an empty build folder, and exited 0 after 2 h 16 min. It synthesized and laid out release 1.0, made
+the ECO on it, wrote the views, merged the pair's GDS, ran both whole sign-offs at 4 cores and then the own
+checks. The views of both releases came out equal, byte for byte, to those committed in ``views/`` and
+``views/1.1``, and the ECO's final DEF and GDS equal those signed off in sections 2 and 3. The last lines of the
+two runs read as follows.
+
+::
+
+    SIGNOFF PASS zlbp_eco: 31 passed; not applicable: antenna, levels, faults
+    SIGNOFF PASS zlbp_pair_eco: 29 passed; not applicable: frozen, antenna, rebuilt, goals, faults
+
+Their figures equal those of the recorded runs: setup +23.1 ps and hold +2.1 ps on the macro with 70.7 mW, and
+setup +24.0 ps and hold +16.2 ps on the pair with 141.5 mW. Each own check passed (targets, clock reports, port
+margins, correlation, the pair's budgets, scan shift through 36 chains, route check) except the view
+comparison, whose 62 failures are the scan-port misses listed in signoff/pending.
+
+6. Not Run
 ==========
 
-``make signoff`` was not run as one command from a clean checkout for release 1.1 when the runs above were made;
-their parts were run in the build folder as listed above. The whole sign-off of release 1.0 (``make
-signoff-1.0``) was not run again; the integration run rebuilt release 1.0's layout, views and pair byte for
-byte from a clean clone (section 4).
+The whole sign-off of release 1.0 (``make signoff-1.0``) was not run again. The release run of section 5
+rebuilt release 1.0's layout and views byte for byte from a clean clone.
