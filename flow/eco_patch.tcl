@@ -102,10 +102,10 @@ foreach cell $eco_cells {
     set net [source_net [lrange $connection 1 end]]
     if {$kind eq "net"} {
       [$inst findITerm $pin] connect $net
+      touch $net
     } else {
       dict lappend waiting [$net getName] [$inst findITerm $pin]
     }
-    touch $net
   }
   lappend new_cells $inst
 }
@@ -163,12 +163,14 @@ proc drives_sinks {net} {
 }
 
 # Registers at the ports, scan ports too, reached through buffers and
-# inverters. Their clock leaves and output nets take no new load.
+# inverters. Their clock nets, the nets between them and their ports and
+# their output nets take no new load.
 proc buffer_cell {inst} {
   return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
 }
 
 set port_registers [dict create]
+set port_nets [dict create]
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL"} {
@@ -178,6 +180,7 @@ foreach bterm [$block getBTerms] {
   for {set step 0} {$step < 8 && [llength $nets]} {incr step} {
     set next {}
     foreach net $nets {
+      dict set port_nets [$net getName] 1
       foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
         set pin [[$iterm getMTerm] getName]
@@ -198,26 +201,43 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-proc port_leaf {net} {
-  global port_registers
+# A clock net reaches a port register through buffers, inverters and gates
+# anywhere below it. A new load on a net above a port register's leaf moved
+# scan_out[18] by 3.6 ps at SS, so the whole subtree counts.
+set reach_memo [dict create]
+proc reaches_port {net} {
+  global port_registers reach_memo
+  set name [$net getName]
+  if {[dict exists $reach_memo $name]} {
+    return [dict get $reach_memo $name]
+  }
+  dict set reach_memo $name 0
+  set found 0
   foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[dict exists $port_registers [$inst getName]]} {
-      return 1
+    if {[$iterm getIoType] ne "INPUT"} {
+      continue
     }
-    if {[string match ICG* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
-      foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
-        if {[dict exists $port_registers [[$load getInst] getName]]} {
-          return 1
-        }
-      }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set below ""
+    if {[dict exists $port_registers [$inst getName]]} {
+      set found 1
+    } elseif {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+      set below [[$inst findITerm GCLK] getNet]
+    } elseif {[regexp {^(BUF|INV)} $master]} {
+      set below [[$inst findITerm Y] getNet]
+    }
+    if {$below ne "" && $below ne "NULL" && [reaches_port $below]} {
+      set found 1
+    }
+    if {$found} {
+      break
     }
   }
-  return 0
+  dict set reach_memo $name $found
+  return $found
 }
 
-set leaf_reach [expr {25 * $dbu}]
-set leaf_added [dict create]
 set leaves [dict create]
 foreach net [$block getNets] {
   set driver [clock_driver $net]
@@ -226,26 +246,65 @@ foreach net [$block getNets] {
   }
 }
 
+# The least loaded leaf for its drive that reaches no port register, as deep
+# below the same gate or port as the first choice, within a reach that
+# widens until one is found, and at any depth below it only where none is.
+# The first round let a copy keep its gate's leaf where no other leaf was
+# within 25 um: 15 copies then went on the leaf of chain 18's first
+# register, which ran 22 ps later. A leaf one level deeper made its new
+# registers 70 ps later than the mean, and 9 copies on one leaf made the
+# latest register 10 ps later than release 1.0's, so a leaf takes 3 at most.
+set leaf_added [dict create]
+set leaf_most 3
 proc leaf_for {net location} {
-  global leaves leaf_added leaf_reach
+  global leaves leaf_added leaf_most dbu
   set place [tree_place $net]
-  if {![dict exists $leaves $place]} {
-    return $net
-  }
   lassign $location want_x want_y
-  set best $net
-  set best_load ""
-  foreach leaf [dict get $leaves $place] {
-    lassign [[clock_driver $leaf] getLocation] x y
-    if {abs($x - $want_x) + abs($y - $want_y) > $leaf_reach || [port_leaf $leaf]} {
-      continue
+  set groups [list]
+  if {[dict exists $leaves $place]} {
+    lappend groups [dict get $leaves $place]
+  }
+  set same_root {}
+  dict for {other nets} $leaves {
+    if {[lindex $other 0] eq [lindex $place 0] && $other ne $place} {
+      lappend same_root {*}$nets
     }
-    set added [expr {[dict exists $leaf_added [$leaf getName]] ? [dict get $leaf_added [$leaf getName]] : 0}]
-    set load [expr {[llength [$leaf getITerms]] + 3 * $added}]
-    if {$best_load eq "" || $load < $best_load} {
-      set best $leaf
-      set best_load $load
+  }
+  lappend groups $same_root
+  set best ""
+  foreach group $groups {
+    foreach reach {25 50 100 200} {
+      set best_load ""
+      foreach leaf $group {
+        lassign [[clock_driver $leaf] getLocation] x y
+        if {abs($x - $want_x) + abs($y - $want_y) > $reach * $dbu || [reaches_port $leaf]} {
+          continue
+        }
+        set drive 1
+        regexp {x(\d+)} [[[clock_driver $leaf] getMaster] getName] -> drive
+        set added [expr {[dict exists $leaf_added [$leaf getName]] ? [dict get $leaf_added [$leaf getName]] : 0}]
+        if {$added >= $leaf_most} {
+          continue
+        }
+        set load [expr {([llength [$leaf getITerms]] + 4.0 * $added) / $drive}]
+        if {$best_load eq "" || $load < $best_load} {
+          set best $leaf
+          set best_load $load
+        }
+      }
+      if {$best ne ""} {
+        break
+      }
     }
+    if {$best ne ""} {
+      break
+    }
+  }
+  if {$best eq ""} {
+    if {[reaches_port $net]} {
+      error "eco: no leaf for a new sink near [$net getName] reaches no port register"
+    }
+    set best $net
   }
   dict incr leaf_added [$best getName]
   return $best
@@ -274,10 +333,11 @@ foreach register $eco_registers {
         touch [[$gate findITerm $pin] getNet]
       }
       set leaf [[$gate findITerm CLK] getNet]
-      if {[port_leaf $leaf]} {
+      if {[reaches_port $leaf]} {
         set leaf [leaf_for $leaf [$gate getLocation]]
       }
       [$copy findITerm CLK] connect $leaf
+      puts $eco_report "leaf $gate_name [$leaf getName]"
       touch $leaf
       set copy_net [odb::dbNet_create $block "${gate_name}_eco_gclk"]
       [$copy findITerm GCLK] connect $copy_net
@@ -311,11 +371,40 @@ foreach change $eco_data {
   $data connect $net
   touch $net
 }
+# A net on a port's path keeps its wire and load where a buffer of release
+# 1.0 on it, off every port path, gives the same signal: the split buffer
+# on the port register of scan_out[16] moved that arc by 5.4 ps at SS.
+proc quiet_copy {net} {
+  global port_nets
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm getIoType] ne "INPUT" || ![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    if {$output ne "NULL" && ![dict exists $port_nets [$output getName]] && ![llength [$output getBTerms]]} {
+      return $output
+    }
+  }
+  return ""
+}
+
 set splits 0
+set copies 0
 dict for {name iterms} $waiting {
   set net [$block findNet $name]
   set driver [clock_driver $net]
-  if {[llength $iterms] >= $split_fanout || ($driver ne "" && [dict exists $port_registers [$driver getName]])} {
+  set port_path [expr {[dict exists $port_nets $name] || ($driver ne "" && [dict exists $port_registers [$driver getName]])}]
+  if {$port_path} {
+    set copy [quiet_copy $net]
+    if {$copy ne ""} {
+      set net $copy
+      set port_path 0
+      incr copies
+    }
+  }
+  touch $net
+  if {[llength $iterms] >= $split_fanout || $port_path} {
     set buffer [odb::dbInst_create $block [$db findMaster $split_buffer] "eco_split_$splits"]
     set output [odb::dbNet_create $block "eco_split_${splits}_out"]
     [$buffer findITerm A] connect $net
@@ -330,7 +419,8 @@ dict for {name iterms} $waiting {
   }
 }
 eco_log "cells added [llength $new_cells] ([llength $new_registers] registers, [dict size $gate_copies] clock gates,\
-  $splits buffers that split new loads from nets of release 1.0), registers reconnected [llength $eco_data]"
+  $splits buffers that split new loads from nets of release 1.0), registers reconnected [llength $eco_data],\
+  nets of port paths replaced by a buffer beside them $copies"
 
 # ----------------------------------------------------------------------------
 # Dead gates
@@ -611,10 +701,71 @@ foreach hole $holes {
   incr run_index
 }
 
-# Each new cell takes the start of the nearest run wide enough, and the fill
-# cells under it go. A run that the cell fills exactly wins over one up to
-# 5 um nearer, so that few gaps are left for new fill cells.
+# Each new cell ends on the right edge of a fill cell or hole, so that no gap
+# is left on its right. Its left edge falls on an edge too, or inside a fill
+# cell that then takes the narrower master of the width left, at the same
+# origin. A place that leaves a gap to fill costs 5 um of distance, and one
+# that fills the place of a swept gate gains as much, since such a place
+# has no fill around it to resize.
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set fill_masters [dict create]
+foreach lib [$db getLibs] {
+  foreach master [$lib getMasters] {
+    foreach pattern $filler_cells {
+      if {[string match $pattern [$master getName]]
+          && [regexp {_ASAP7_75t_(\w+)$} [$master getName] -> flavour]} {
+        dict set fill_masters $flavour [$master getWidth] $master
+      }
+    }
+  }
+}
+
+proc narrower_master {inst width} {
+  global fill_masters
+  if {$inst eq "" || ![regexp {_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> flavour]
+      || ![dict exists $fill_masters $flavour $width]} {
+    return ""
+  }
+  return [dict get $fill_masters $flavour $width]
+}
+
+# Best place in a run for a cell of the width: index of the first item
+# touched, of the last, the left edge and its cost in distance
+proc run_place {run y width want_x want_y} {
+  global dbu
+  set best ""
+  set run_start [lindex $run 0 0]
+  set first 0
+  for {set last 0} {$last < [llength $run]} {incr last} {
+    lassign [lindex $run $last] item_x item_width
+    set right [expr {$item_x + $item_width}]
+    set left [expr {$right - $width}]
+    if {$left < $run_start} {
+      continue
+    }
+    while {[lindex $run $first 0] + [lindex $run $first 1] <= $left} {
+      incr first
+    }
+    lassign [lindex $run $first] first_x - first_inst
+    set distance [expr {abs($left - $want_x) + abs($y - $want_y)}]
+    if {$left != $first_x && [narrower_master $first_inst [expr {$left - $first_x}]] eq ""} {
+      incr distance [expr {5 * $dbu}]
+    }
+    foreach item [lrange $run $first $last] {
+      if {[lindex $item 2] eq "" && [lindex $item 0] >= $left} {
+        incr distance [expr {-5 * $dbu}]
+        break
+      }
+    }
+    if {$best eq "" || $distance < [lindex $best 3]} {
+      set best [list $first $last $left $distance]
+    }
+  }
+  return $best
+}
+
 set fill_removed {}
+set fill_resized {}
 foreach inst [lsort -command {apply {{a b} {expr {[[$b getMaster] getWidth] - [[$a getMaster] getWidth]}}}} $new_cells] {
   set width [[$inst getMaster] getWidth]
   if {[dict exists $wish $inst]} {
@@ -644,20 +795,10 @@ foreach inst [lsort -command {apply {{a b} {expr {[[$b getMaster] getWidth] - [[
           if {$run_width < $width} {
             continue
           }
-          set covered 0
-          foreach item $run {
-            incr covered [lindex $item 1]
-            if {$covered >= $width} {
-              break
-            }
-          }
-          set distance [expr {abs([lindex $run 0 0] - $want_x) + abs($y - $want_y)}]
-          if {$covered != $width} {
-            incr distance [expr {5 * $dbu}]
-          }
-          if {$best_distance eq "" || $distance < $best_distance} {
-            set best_distance $distance
-            set best $index
+          set place [run_place $run $y $width $want_x $want_y]
+          if {$place ne "" && ($best_distance eq "" || [lindex $place 3] < $best_distance)} {
+            set best_distance [lindex $place 3]
+            set best [concat $index $place]
             set found_ring [expr {min($found_ring, $ring)}]
           }
         }
@@ -667,24 +808,44 @@ foreach inst [lsort -command {apply {{a b} {expr {[[$b getMaster] getWidth] - [[
   if {$best eq ""} {
     error "eco: no room in the fill for [$inst getName]"
   }
-  lassign [dict get $run_cells $best] y run
-  set x [lindex $run 0 0]
-  set covered 0
-  set first [lindex $run 0]
-  set orient [expr {[lindex $first 2] eq "" ? [lindex $first 3] : [[lindex $first 2] getOrient]}]
-  while {$covered < $width} {
-    lassign [lindex $run 0] fill_x fill_width fill_inst
-    if {$fill_inst ne ""} {
-      lappend fill_removed [$fill_inst getName]
-      odb::dbInst_destroy $fill_inst
+  lassign $best index first last x
+  lassign [dict get $run_cells $index] y run
+  set first_item [lindex $run $first]
+  set orient [expr {[lindex $first_item 2] eq "" ? [lindex $first_item 3] : [[lindex $first_item 2] getOrient]}]
+  set kept [lrange $run 0 [expr {$first - 1}]]
+  for {set item $first} {$item <= $last} {incr item} {
+    lassign [lindex $run $item] item_x item_width item_inst item_orient
+    if {$item == $first && $item_x < $x} {
+      set narrower [narrower_master $item_inst [expr {$x - $item_x}]]
+      if {$narrower ne ""} {
+        $item_inst swapMaster $narrower
+        lappend fill_resized [$item_inst getName]
+      } elseif {$item_inst ne ""} {
+        set item_orient [$item_inst getOrient]
+        lappend fill_removed [$item_inst getName]
+        odb::dbInst_destroy $item_inst
+        set item_inst ""
+      }
+      lappend kept [list $item_x [expr {$x - $item_x}] $item_inst $item_orient]
+    } elseif {$item_inst ne ""} {
+      lappend fill_removed [$item_inst getName]
+      odb::dbInst_destroy $item_inst
     }
-    incr covered $fill_width
-    set run [lrange $run 1 end]
   }
-  dict set run_cells $best [list $y $run]
+  dict set run_cells $index [list $y $kept]
+  set rest [lrange $run [expr {$last + 1}] end]
+  if {[llength $rest]} {
+    dict set bins [expr {[lindex $rest 0 0] / $bin_size}],[expr {$y / $bin_size}] $run_index 1
+    dict set run_cells $run_index [list $y $rest]
+    incr run_index
+  }
   $inst setOrient $orient
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
+}
+eco_log "fill cells resized [llength $fill_resized]"
+foreach name $fill_resized {
+  puts $eco_report "resized $name"
 }
 eco_log "fill cells removed [llength $fill_removed]"
 foreach name $fill_removed {

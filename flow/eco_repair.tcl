@@ -141,6 +141,124 @@ unset_dont_use $hold_cells
 run_hook eco/repair
 set_dont_use $hold_cells
 filler_placement -prefix ECO_FILL_ $filler_cells
+
+# ----------------------------------------------------------------------------
+# Fill of the gaps
+# ----------------------------------------------------------------------------
+
+# Each gap that new fill closes is filled anew: the fill cell of release 1.0
+# on its left takes a wider master at the same origin where that closes the
+# gap, and the rest takes the fewest new fill cells. A fill cell resized so
+# counts as neither moved nor added.
+set db [ord::get_db]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set fill_masters [dict create]
+foreach lib [$db getLibs] {
+  foreach master [$lib getMasters] {
+    foreach pattern $filler_cells {
+      if {[string match $pattern [$master getName]]
+          && [regexp {_ASAP7_75t_(\w+)$} [$master getName] -> flavour]} {
+        dict set fill_masters $flavour [expr {[$master getWidth] / $site_width}] $master
+      }
+    }
+  }
+}
+
+proc fewest_cells {sites widths} {
+  set best [list {}]
+  for {set total 1} {$total <= $sites} {incr total} {
+    set pick ""
+    foreach width $widths {
+      if {$width <= $total && [lindex $best [expr {$total - $width}]] ne "x"} {
+        set cells [concat [lindex $best [expr {$total - $width}]] $width]
+        if {$pick eq "" || [llength $cells] < [llength $pick]} {
+          set pick $cells
+        }
+      }
+    }
+    lappend best [expr {$pick eq "" ? "x" : $pick}]
+  }
+  return [lindex $best $sites]
+}
+
+set new_fill [dict create]
+set start_fill_ends [dict create]
+foreach inst [$block getInsts] {
+  if {![regexp $fill_pattern [[$inst getMaster] getName]]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  if {[start_cell $inst]} {
+    dict set start_fill_ends $y,[expr {$x + [[$inst getMaster] getWidth]}] $inst
+  } else {
+    dict lappend new_fill $y [list $x [[$inst getMaster] getWidth] $inst]
+  }
+}
+
+set fill_before 0
+set fill_after 0
+set fill_resized 0
+set refill_index 0
+dict for {y cells} $new_fill {
+  set gaps {}
+  foreach cell [lsort -integer -index 0 $cells] {
+    lassign $cell x width inst
+    if {[llength $gaps] && [lindex $gaps end 1] == $x} {
+      lset gaps end 1 [expr {$x + $width}]
+    } else {
+      regexp {_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> flavour
+      lappend gaps [list $x [expr {$x + $width}] [$inst getOrient] $flavour]
+    }
+    incr fill_before
+    odb::dbInst_destroy $inst
+  }
+  foreach gap $gaps {
+    lassign $gap start end orient flavour
+    set sites [expr {($end - $start) / $site_width}]
+    set left ""
+    if {[dict exists $start_fill_ends $y,$start]} {
+      set left [dict get $start_fill_ends $y,$start]
+    }
+    set widths [lsort -integer [dict keys [dict get $fill_masters $flavour]]]
+    set cells [fewest_cells $sites $widths]
+    if {$left ne ""} {
+      regexp {_ASAP7_75t_(\w+)$} [[$left getMaster] getName] -> left_flavour
+      set left_sites [expr {[[$left getMaster] getWidth] / $site_width}]
+      foreach width [dict keys [dict get $fill_masters $left_flavour]] {
+        set rest [expr {$left_sites + $sites - $width}]
+        if {$width <= $left_sites || $rest < 0} {
+          continue
+        }
+        set rest_cells [fewest_cells $rest $widths]
+        if {$rest_cells ne "x" && [llength $rest_cells] < [llength $cells]} {
+          set cells $rest_cells
+          set grow $width
+        }
+      }
+      if {[info exists grow]} {
+        $left swapMaster [dict get $fill_masters $left_flavour $grow]
+        dict unset start_fill_ends $y,$start
+        set start [expr {$start + ($grow - $left_sites) * $site_width}]
+        incr fill_resized
+        unset grow
+      }
+    }
+    if {$cells eq "x"} {
+      error "eco: no fill fits the gap of $sites sites at $start $y"
+    }
+    foreach width [lsort -integer -decreasing $cells] {
+      set inst [odb::dbInst_create $block [dict get $fill_masters $flavour $width] ECO_REFILL_$refill_index]
+      $inst setOrient $orient
+      $inst setLocation $start $y
+      $inst setPlacementStatus PLACED
+      incr start [expr {$width * $site_width}]
+      incr refill_index
+      incr fill_after
+    }
+  }
+}
+puts "eco: new fill cells $fill_before before the refill, $fill_after after, with $fill_resized fill cells of release 1.0 resized"
+
 global_connect
 check_placement
 detailed_route -check_only -output_drc $out_dir/repair_drc.rpt
