@@ -11,7 +11,7 @@ ECO_CLOCK_VIEWS  = $(call clock_files,$(ECO))
 ECO_HAND_OFF     = views/1.1
 
 .PHONY: eco-views eco-hand-off eco-view-compare eco-targets eco-edge-caps eco-check-route eco-scan-shift \
-        eco-pair eco-correlate eco-pair-budgets signoff
+        eco-clock-slew eco-pair eco-correlate eco-pair-budgets signoff
 
 eco-views: $(ECO_VIEWS) $(ECO_CLOCK_VIEWS)
 
@@ -53,6 +53,21 @@ eco-check-route: $(ECO)/final.odb
 eco-scan-shift: $(SCAN_DIR)/vt_models.v $(ECO)/final.v $(ECO)/scan_chains.txt
 	$(call scan_shift,$(ECO)/final.v,$(ECO)/scan_chains.txt)
 
+# Clock pin slew, skew and insertion on the final database, one corner a
+# session. Sign-off bounds the slew at TT alone. The SS and FF bounds scale
+# that 60 ps by release 1.0's worst clock pin slew at the corner against
+# TT's (72.0, 52.2 and 42.4 ps).
+ECO_SLEW_LIMITS = ss:82.8 tt:60 ff:48.7
+
+eco-clock-slew: $(ECO)/final.odb
+	@mkdir -p $(ECO_REPORTS)
+	@status=0; for entry in $(ECO_SLEW_LIMITS); do \
+	  corner=$${entry%%:*}; \
+	  CORNER=$$corner SLEW_LIMIT=$${entry#*:} ODB=$(ECO)/final.odb SPEF=$(ECO)/final.spef $(PNR_RUN) scripts/clock_slew.tcl \
+	    > $(ECO_REPORTS)/clock_slew_$$corner.log 2>&1 || status=1; \
+	  echo "corner $$corner"; sed -n '/^clock_slew: corner/,$$p' $(ECO_REPORTS)/clock_slew_$$corner.log | grep -v "^    "; \
+	done; exit $$status
+
 # ----------------------------------------------------------------------------
 # Pair on the ECO's views
 # ----------------------------------------------------------------------------
@@ -87,7 +102,7 @@ signoff: $(BUILD)/final.odb $(ECO_VIEWS) $(ECO_CLOCK_VIEWS) $(PAIR_ECO)/final.gd
 	status=0; \
 	signoff run signoff/zlbp_eco.toml -j $(THREADS) || status=1; \
 	signoff run signoff/zlbp_pair_eco.toml -j $(THREADS) || status=1; \
-	$(MAKE) -k eco-targets eco-correlate eco-pair-budgets eco-scan-shift eco-check-route eco-view-compare || status=1; \
+	$(MAKE) -k eco-targets eco-correlate eco-pair-budgets eco-scan-shift eco-check-route eco-view-compare eco-clock-slew || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
