@@ -310,6 +310,50 @@ proc leaf_for {net location} {
   return $best
 }
 
+# New registers without a gate, bus by bus, get a leaf buffer of their own
+# below the least loaded leaf near their siblings, and are placed beside the
+# siblings. Sharing the siblings' leaves took lane 0's FLOOR_MIN registers
+# to leaves up to 107 um away, and their clock pins to 87 ps of slew at TT.
+# Even 3 new sinks within 20 um of a leaf raised its slew at TT from 36.9 to
+# 49.8 ps, while one buffer pin leaves the leaf's registers as they were.
+set bus_leaf_buffer BUFx12f_ASAP7_75t_SL
+set bus_leaves [dict create]
+set bus_places [dict create]
+foreach register $eco_registers {
+  lassign $register name - sibling_name
+  set sibling [$block findInst $sibling_name]
+  set clock_net [[$sibling findITerm CLK] getNet]
+  if {[gate_of $clock_net] eq ""} {
+    regsub {\\?\[\d+\\?\][^\]]*$} $name {} bus
+    dict lappend bus_places $bus [$sibling getLocation]
+    dict set bus_leaves $bus $clock_net
+  }
+}
+set bus_index 0
+dict for {bus places} $bus_places {
+  set sum_x 0
+  set sum_y 0
+  foreach place $places {
+    incr sum_x [lindex $place 0]
+    incr sum_y [lindex $place 1]
+  }
+  set centre [list [expr {$sum_x / [llength $places]}] [expr {$sum_y / [llength $places]}]]
+  set leaf [leaf_for [dict get $bus_leaves $bus] $centre]
+  set buffer [odb::dbInst_create $block [$db findMaster $bus_leaf_buffer] "eco_leaf_$bus_index"]
+  set bus_net [odb::dbNet_create $block "eco_leaf_${bus_index}_clk"]
+  $bus_net setSigType CLOCK
+  [$buffer findITerm A] connect $leaf
+  [$buffer findITerm Y] connect $bus_net
+  touch $leaf
+  touch $bus_net
+  lappend new_cells $buffer
+  lassign [[clock_driver $leaf] getLocation] leaf_x leaf_y
+  set spot [list [expr {$leaf_x + ([lindex $centre 0] - $leaf_x) / 4}] [expr {$leaf_y + ([lindex $centre 1] - $leaf_y) / 4}]]
+  dict set bus_leaves $bus [list $bus_net $buffer $spot]
+  puts $eco_report "leaf $bus [$leaf getName] [llength $places] registers"
+  incr bus_index
+}
+
 set gate_copies [dict create]
 set new_registers {}
 foreach register $eco_registers {
@@ -347,7 +391,8 @@ foreach register $eco_registers {
     }
     set clock_net [dict get $gate_copies $gate_name]
   } else {
-    set clock_net [leaf_for $clock_net [$sibling getLocation]]
+    regsub {\\?\[\d+\\?\][^\]]*$} $name {} bus
+    set clock_net [lindex [dict get $bus_leaves $bus] 0]
   }
   set inst [odb::dbInst_create $block [$db findMaster $master_name] $name]
   foreach {pin net} [list CLK $clock_net SE [[$sibling findITerm SE] getNet] \
@@ -656,6 +701,11 @@ dict for {gate_name copy_net} $gate_copies {
   }
   lassign [[$block findInst $gate_name] getLocation] gate_x gate_y
   dict set wish $copy [list [expr {($gate_x + $sum_x / $count) / 2}] [expr {($gate_y + $sum_y / $count) / 2}]]
+}
+
+dict for {bus entry} $bus_leaves {
+  lassign $entry - buffer spot
+  dict set wish $buffer $spot
 }
 
 # Runs of abutting fill cells in each row, binned by place
