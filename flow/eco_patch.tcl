@@ -434,6 +434,103 @@ proc quiet_copy {net} {
   return ""
 }
 
+# A copied gate that repeats a gate of release 1.0 on a port register's
+# output, the same symmetric function on the same nets, is left out and its
+# loads take that gate's net. The copy of the AND4 of block_count[7:4] was
+# the one new load on scan_out[16]'s register, and its split buffer moved
+# that arc by up to 9.9 ps at SS.
+proc gate_function {inst} {
+  if {[regexp {^(AND|OR|NAND|NOR|XOR|XNOR)(\d)x} [[$inst getMaster] getName] -> kind inputs]} {
+    return $kind$inputs
+  }
+  return ""
+}
+
+proc input_nets {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getIoType] eq "INPUT" && [$iterm getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL"} {
+      lappend nets [[$iterm getNet] getName]
+    }
+  }
+  return [lsort $nets]
+}
+
+set waiting_net [dict create]
+dict for {name iterms} $waiting {
+  foreach iterm $iterms {
+    dict set waiting_net $iterm $name
+  }
+}
+set reused 0
+foreach inst $new_cells {
+  set function [gate_function $inst]
+  if {$function eq "" || [dict exists $start_cells [$inst getName]]} {
+    continue
+  }
+  set sources {}
+  set on_port_path 0
+  set inputs 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getIoType] ne "INPUT" || [$iterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    incr inputs
+    if {![dict exists $waiting_net $iterm]} {
+      break
+    }
+    set name [dict get $waiting_net $iterm]
+    lappend sources $name
+    set driver [clock_driver [$block findNet $name]]
+    if {[dict exists $port_nets $name] || ($driver ne "" && [dict exists $port_registers [$driver getName]])} {
+      set on_port_path 1
+    }
+  }
+  if {!$on_port_path || [llength $sources] != $inputs} {
+    continue
+  }
+  set sources [lsort $sources]
+  set twin ""
+  foreach iterm [[$block findNet [lindex $sources 0]] getITerms] {
+    set other [$iterm getInst]
+    if {[$iterm getIoType] eq "INPUT" && [dict exists $start_cells [$other getName]]
+        && [gate_function $other] eq $function && [input_nets $other] eq $sources} {
+      set twin $other
+      break
+    }
+  }
+  if {$twin eq ""} {
+    continue
+  }
+  set output [[$inst findITerm Y] getNet]
+  set twin_output [[$twin findITerm Y] getNet]
+  if {[dict exists $port_nets [$twin_output getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[dict exists $waiting_net $iterm]} {
+      set name [dict get $waiting_net $iterm]
+      dict set waiting $name [lsearch -all -inline -not -exact [dict get $waiting $name] $iterm]
+      if {![llength [dict get $waiting $name]]} {
+        dict unset waiting $name
+      }
+    }
+  }
+  [$inst findITerm Y] disconnect
+  foreach iterm [$output getITerms] {
+    $iterm disconnect
+    $iterm connect $twin_output
+  }
+  touch $twin_output
+  puts $eco_report "reused [$twin getName] for [$inst getName]"
+  set new_cells [lsearch -all -inline -not -exact $new_cells $inst]
+  odb::dbInst_destroy $inst
+  dict unset touched_nets [$output getName]
+  odb::dbNet_destroy $output
+  incr reused
+}
+eco_log "copied gates that repeat a gate on a port register's output, left out $reused"
+
 set splits 0
 set copies 0
 dict for {name iterms} $waiting {
