@@ -126,12 +126,11 @@ proc gate_of {net} {
   return ""
 }
 
-# A new register without a gate takes the leaf of its sibling's tree, as
-# deep below the same gate or port and driving registers and gates alone,
-# that is least loaded within reach of the sibling, so that no leaf takes
-# many new sinks: 16 new registers on one leaf of u_regs made it 24 ps later,
-# and scan_out with it. A copy of a gate does so too where its gate's leaf
-# clocks a port register.
+# A copy of a gate whose leaf clocks a port register, and the leaf buffer of
+# new registers without a gate, take a leaf of the same tree, as deep below
+# the same gate or port and driving registers and gates alone, that is least
+# loaded within reach, so that no leaf takes many new sinks: 16 new
+# registers on one leaf of u_regs made it 24 ps later, and scan_out with it.
 proc clock_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm getIoType] eq "OUTPUT"} {
