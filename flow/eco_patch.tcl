@@ -285,7 +285,8 @@ proc leaf_for {net location} {
         if {$added >= $leaf_most} {
           continue
         }
-        set load [expr {([llength [$leaf getITerms]] + 4.0 * $added) / $drive}]
+        set load [expr {([llength [$leaf getITerms]] + 4.0 * $added) / $drive
+                        + double(abs($x - $want_x) + abs($y - $want_y)) / (10 * $dbu)}]
         if {$best_load eq "" || $load < $best_load} {
           set best $leaf
           set best_load $load
