@@ -253,6 +253,9 @@ foreach net [$block getNets] {
 # register, which ran 22 ps later. A leaf one level deeper made its new
 # registers 70 ps later than the mean, and 9 copies on one leaf made the
 # latest register 10 ps later than release 1.0's, so a leaf takes 3 at most.
+# Every 10 um from the new sink counts as one unit of load. By load alone,
+# lane 1's queue gate copies took leaves up to 98 um away, and one of those
+# branches ran beside scan_in[21]'s path.
 set leaf_added [dict create]
 set leaf_most 3
 proc leaf_for {net location} {
