@@ -252,7 +252,7 @@ from 36.9 ps to 49.8 ps and its registers' clock by 6 ps.
 ----------
 
 The fourth round starts from the second round's scripts (fill placement, leaf rules for the gate copies, refill)
-and changes two things in the patch stage.
+and changes three things in the patch stage.
 
 The new registers without a clock gate, which are the FLOOR_MIN registers, get one leaf buffer a bus
 (``eco_leaf_0`` and ``eco_leaf_1``, ``BUFx12f_ASAP7_75t_SL``). Its leaf is found by the leaf search of section 1 from
@@ -270,6 +270,14 @@ the same nets, is left out and its loads take that gate's net. This is the third
 (section 4). It leaves out one copy, ``eco2228``, whose split buffer on ``block_count[4]`` moved ``scan_out[16]``
 by 9.9 ps.
 
+The leaf search prices a leaf's distance from the new sink at one load unit per 10 um. Lane 1's queue gate copies
+must leave their gates' leaf, which clocks ``scan_in[18]``'s first register, and the leaves near the gates also
+drive buffers, so they are no candidates. With the load alone, 10 of the 15 copies took leaves whose buffers lay
+65 to 98 um away, and the leaf of the copy of ``u_queue.clockgate$_29`` (``clknet_leaf_82_g_lane_1__u_lane__2832_``,
+90 um) ran beside ``scan_in[21]``'s ``net6381`` (0.6 fF). With the distance priced, the farthest copy lies 71 um
+from its leaf's buffer, and ``net6381`` gains 0.2 fF in all. Letting a leaf within 25 um take 6 new sinks instead of 3
+changed none of these copies, since no candidate lies that near.
+
 ``make eco-clock-slew`` (``scripts/clock_slew.tcl``) is the new own check. It reads the final database and its
 SPEF in the layout tool, one corner a session, and bounds the worst slew at any register's or clock gate's clock
 pin, the skew (spread of the midway arrival) and the insertion (latest late arrival) of clk. Sign-off bounds the
@@ -279,79 +287,95 @@ from commit 6edfe14 byte for byte, the check failed at every corner, with 85.3 p
 ``u_regs.floor_min_value[0][4]`` and 190 of 32,808 pins over, the pin and count of the sign-off run, 1.9 ps under
 its figure. On the first round's layout, rebuilt from commit d15e2b1's scripts (``build/eco4r1``, the released
 DEF byte for byte), it passed with 59.1 ps at TT on ``floor_min_value[1][14]`` and ``[0][8]``, where sign-off found
-56.99 ps on the first of them, so its figures lie within about 2 ps of sign-off's either way.
+56.99 ps on the first of them. On the fourth round's layouts it read 52.2 ps, where sign-off found 50.3 ps, so
+its figures lie within about 2 ps of sign-off's either way.
 
 5.3 Results
 -----------
 
-Three layouts were made from release 1.0's final database through the views, each in a build folder of its own
-(``build/eco4b``, ``eco4c`` and ``eco4d``), with 4 threads. The first has the leaf buffers at the registers' centre
-in ``BUFx6f``. The second adds the gate reuse and the ``BUFx12f``. The third places the buffers near the leaf and
-is the kept layout, commit b19aa58. The second round's layout was rebuilt in ``build/eco4a`` and the first round's
-in ``build/eco4r1``, for the clock check. The table below holds them against the first and second rounds. Scan arcs
-are the largest change at SS of each scan port over 5 ps, from ``make eco-view-compare``, with a port not named
-within 5 ps. Slack is the repair stage's on extracted wires. Clock figures are from ``make eco-clock-slew``, and
-cells from ``eco/frozen_except.py`` on the two final DEFs. First round figures are those of sections 2 and 7 (its
-other four ports are ``scan_in[32]``, ``scan_out[18]`` at 11.1 ps, ``[22]`` and ``[24]``), with its clock figures
-from the rebuilt layout.
+Five layouts were made from release 1.0's final database through the views, each in a build folder of its own
+(``build/eco4b`` to ``eco4f``), with 4 threads, one after the other as the changes above were added. The first
+(``eco4b``) had the leaf buffers at the registers' centre in ``BUFx6f``. The second (``eco4c``) added the gate
+reuse and the ``BUFx12f``, and the third (``eco4d``, commit b19aa58) placed the buffers near the leaf. The fourth
+(``eco4e``) tried 6 new sinks on a near leaf, and the fifth (``eco4f``, commit 8de11f5) priced the distance and is
+the kept layout. The second round's layout was rebuilt in ``build/eco4a`` and the first round's in
+``build/eco4r1``, for the clock check. The table below holds three of them against the first and second rounds.
+Scan arcs are the largest change at SS of each scan port over 5 ps, from ``make eco-view-compare``, with a port not
+named within 5 ps. Slack is the repair stage's on extracted wires. Clock figures are from ``make eco-clock-slew``,
+and cells from ``eco/frozen_except.py`` on the two final DEFs. First round figures are those of sections 2 and 7
+(its other four ports are ``scan_in[32]``, ``scan_out[18]`` at 11.1 ps, ``[22]`` and ``[24]``), with its clock
+figures from the rebuilt layout.
 
 =============================  ==============  ==============  ==============  ==============  ==============
-Figure                         Round 1         Round 2         Leaf buffer,    Reuse,          Kept: buffer
-                                                               BUFx6f          BUFx12f         near the leaf
+Figure                         Round 1         Round 2         Reuse,          Buffer near     Kept: distance
+                                                               BUFx12f         the leaf        priced
 =============================  ==============  ==============  ==============  ==============  ==============
-scan_in[18]                    17.0            9.44            5.07            5.91            --
-scan_in[19]                    over 5          --              5.81            --              --
-scan_in[21]                    over 5          9.78            6.91            8.75            7.98
-scan_out[15]                   --              --              6.51            6.66            --
-scan_out[16]                   over 5          9.93            9.73            --              --
-scan_out[17]                   over 5          6.71            6.82            6.82            5.69
-scan_out[19]                   over 5          5.32            --              --              --
+scan_in[18]                    17.0            9.44            5.91            --              --
+scan_in[19]                    over 5          --              --              --              --
+scan_in[21]                    over 5          9.78            8.75            7.98            5.21
+scan_out[15]                   --              --              6.66            --              --
+scan_out[16]                   over 5          9.93            --              --              --
+scan_out[17]                   over 5          6.71            6.82            5.69            5.71
+scan_out[19]                   over 5          5.32            --              --              5.80
 other scan ports               four more       --              --              --              --
-view comparison failures       62              32              25              18              12
-clk clock tree arc, SS         1.7             3.7             6.8             5.4             3.7
-largest functional arc         1.6             2.44            2.22            2.44            2.28
-setup at SS, worst             +10.9           +5.7            +8.5            +5.8            +10.1
-hold at SS, TT, FF, worst      +23.5, +13.8,   +23.9, +13.6,   +23.9, +13.9,   +23.7, +14.3,   +23.8, +12.9,
-                               +3.1            +2.1            +2.3            +2.8            +1.6
+view comparison failures       62              32              18              12              7
+clk clock tree arc, SS         1.7             3.7             5.4             3.7             3.3
+largest functional arc         1.6             2.44            2.44            2.28            2.13
+setup at SS, worst             +10.9           +5.7            +5.8            +10.1           +10.9
+hold at SS, TT, FF, worst      +23.5, +13.8,   +23.9, +13.6,   +23.7, +14.3,   +23.8, +12.9,   +23.9, +14.1,
+                               +3.1            +2.1            +2.8            +1.6            +2.5
 clock pin slew SS / TT / FF    82.1 / 59.1 /   109.1 / 85.3 /  72.0 / 52.2 /   72.0 / 52.2 /   72.0 / 52.2 /
                                47.6            74.0            42.4            42.4            42.4
-clk skew SS / TT / FF          55.3 / 34.8 /   54.7 / 36.3 /   57.2 / 36.7 /   55.9 / 36.8 /   54.7 / 34.8 /
-                               32.9            32.9            33.0            32.9            32.9
-clk insertion SS               326.6           328.7           332.0           330.5           328.7
-clk mean arrival SS / TT / FF  274.3 / 213.8   274.4 / 213.9   274.3 / 213.8   274.3 / 213.9   274.3 / 213.9
-                               / 183.0         / 183.0         / 183.0         / 183.0         / 183.0
-logic cells added              1,088           1,144           1,155           1,152           1,151
-new fill cells                 1,012           333             343             341             347
+clk skew SS / TT / FF          55.3 / 34.8 /   54.7 / 36.3 /   55.9 / 36.8 /   54.7 / 34.8 /   54.7 / 34.8 /
+                               32.9            32.9            32.9            32.9            32.9
+clk insertion SS               326.6           328.7           330.5           328.7           328.3
+clk mean arrival SS / TT / FF  274.3 / 213.8   274.4 / 213.9   274.3 / 213.9   274.3 / 213.9   274.2 / 213.8
+                               / 183.0         / 183.0         / 183.0         / 183.0         / 182.9
+logic cells added              1,088           1,144           1,152           1,151           1,136
+new fill cells                 1,012           333             341             347             342
 =============================  ==============  ==============  ==============  ==============  ==============
 
+The first try (``eco4b``) left six scan ports over 5 ps, ``scan_out[16]`` at 9.73 ps the largest, with a skew at
+SS of 57.2 ps. The fourth (``eco4e``) moved no gate copy but other routes, and left five ports over 5 ps
+(``scan_out[19]`` at 8.59 ps, 21 failures) with hold at FF +3.3 ps, so it was not kept.
+
 The kept layout holds the slew of every clock pin at release 1.0's figures, with the FLOOR_MIN registers no longer
-among the worst, and brings the scan ports over 5 ps from five to two: ``scan_in[21]`` (7.98 ps at SS, 5.88 ps at
-TT) and ``scan_out[17]`` (5.69 ps at SS). Its insertion at TT and FF is 252.8 and 220.7 ps. Logic and new fill
-cells are 1,498 together. Hold at FF is +1.6 ps, under the first round's +3.1 ps in the same stage, but at 0 or
-better as the target asks.
+among the worst, and leaves three scan ports over 5 ps, all at SS alone: ``scan_out[19]`` by 5.80 ps,
+``scan_out[17]`` by 5.71 ps and ``scan_in[21]`` by 5.21 ps. Its insertion at TT and FF is 252.7 and 220.6 ps.
+Logic and new fill cells are 1,478 together.
 
-The two ports left miss through wires that the ECO did not route. In the kept layout the wires of ``scan_in[21]``'s
-path (``net6380``, ``net6381``) and of ``scan_out[17]``'s (``net6517``) are those of release 1.0, shape for shape,
-but their capacitance rose by 0.4 to 0.8 fF. The clock leaf ``clknet_leaf_82_g_lane_1__u_lane__2832_``, rerouted
-for the copy of ``u_queue.clockgate$_29``, now runs beside ``net6381`` (0.6 fF), and the router moved
-neighbours beside ``net6380`` (``_0990_`` left with 0.8 fF, and four nets of release 1.0 and one new net came
-with 1.4 fF together). The
-clock of ``scan_out[17]``'s register, ``u_regs.ratio_value[1][0]``, hangs on ``clknet_leaf_15_clk``, which no new
-sink loads but whose wire the router changed (4.9 fF to 5.8 fF).
+The ports left miss through wires that the ECO did not route. Their paths' wires are those of release 1.0, shape for
+shape, but new or moved neighbours raised their capacitance. ``net6380`` of ``scan_in[21]`` lost ``_0990_`` and
+``_0989_`` (1.1 fF) and gained ``eco_split_8_out`` and three nets of release 1.0 (1.4 fF), and ``load_slew6268``'s
+output on ``scan_out[19]``'s path rose from 12.1 fF to 13.4 fF, 0.6 fF of it from ``u_regs._0114_``. The clock of
+``scan_out[17]``'s register, ``u_regs.ratio_value[1][0]``, hangs on ``clknet_leaf_15_clk``, which no new sink loads
+but whose wire the router changed (4.9 fF to 6.1 fF).
 
-``make eco-equiv`` proved the kept layout's routed netlist equal to the patched RTL (EQUIVALENT, exit 0, 46 s),
-``make eco-scan-shift`` passed all 36 chains, and the router left no violation. ``make eco-compare`` reports the
-same three port margin misses as the second round (``pt_data`` setup at SS 7.8 ps lower, ``pt_valid`` hold at TT
-and FF by 6.1 and 7.6 ps) for the reason given in section 7, while the Liberty arcs of both groups are within
-0.22 ps.
+``make eco-equiv`` proved the routed netlists of the layouts of commits b19aa58 and 8de11f5 equal to the patched
+RTL (EQUIVALENT, exit 0, about 45 s each), ``make eco-scan-shift`` passed all 36 chains on both, and the router left
+no violation. ``make eco-compare`` on the kept layout reports two port margin misses, one fewer than the second
+round (``pt_data`` setup at SS 5.4 ps higher, ``pt_valid`` hold at TT 5.6 ps lower), for the reason given in
+section 7, while the Liberty arcs of both groups are within 0.22 ps.
 
-``signoff run signoff/zlbp_eco.toml --only clocks,frozen,goals --out build/signoff/eco4_d -j 4`` ran on the kept
-layout (24 minutes). Its clocks check passed all 16 items, with a clock slew at TT of 50.3 ps (own check 52.2 ps),
-a skew of 56.7 ps and a port skew at SS of 33.1 ps against 34.7 ps. The frozen check passed all 6 items, and the
-goals ``cells_added`` (1,151 of at most 1,500) and ``cells_moved`` (0) passed. The goals check still ended in
-error, since four goals of the shared configuration (``bench_beam_cycles``, ``bench_max_latency_cycles``,
-``latency_spread_cycles`` and ``die_area_um2``) take figures from checks that this run left out. It counts 331 cells
-removed, none resized and 2,545 nets rerouted.
+``signoff run signoff/zlbp_eco.toml --only clocks,frozen,goals -j 4`` ran on the layouts of commits b19aa58
+(``--out build/signoff/eco4_d``, 24 minutes) and 8de11f5 (``build/signoff/eco4_f``, 19 minutes), each as
+``build/eco``. The figures below are from the second run. Its clocks check passed all 16 items, and its frozen
+check all 6. The goals ``cells_added`` and ``cells_moved`` passed, but the goals check ended in error, because four
+goals of the shared configuration (``bench_beam_cycles``, ``bench_max_latency_cycles``, ``latency_spread_cycles``
+and ``die_area_um2``) take figures from checks that these runs left out. The first run gave the same verdicts.
+
+=========================================  ==================  ==================
+Figure                                     Sign-off            Own check
+=========================================  ==================  ==================
+clock pin slew at TT (ps)                  50.3                52.2
+clk skew (ps)                              56.6                54.7 at SS
+port skew at SS (ps, at most 34.7)         33.0                --
+cells added, removed, resized, moved       1,136, 331, 0, 0    1,136, 331, --, 0
+nets rerouted                              2,540               --
+=========================================  ==================  ==================
+
+The own check counts the skew from the midway arrival, without the derates that sign-off's figure holds, and
+``eco/frozen_except.py`` counts 449 fill cells resized, which sign-off leaves out.
 
 Not run on the fourth round: the whole sign-off, ``make eco-sim-compare``, the pair (``make eco-pair``,
 ``eco-correlate``, ``eco-pair-budgets``) and the hand-off of its views. Release 1.1 stays the first round's layout,
@@ -387,8 +411,8 @@ RTL again (EQUIVALENT, 50 s), and ``make eco-scan-shift`` passed all 36 chains.
   ``[19]``, ``[22]``, ``[24]`` by less (``make eco-view-compare``, 62 failures over the three corners). The
   causes are those of section 3.1. The second round brought the largest to 9.9 ps and the third round's best try
   to 8.5 ps, but both broke another target or were not run through sign-off. The miss stands in
-  signoff/pending. The fourth round (section 5) leaves two ports over 5 ps, ``scan_in[21]`` at 7.98 ps and
-  ``scan_out[17]`` at 5.69 ps, with clock slew at release 1.0's figures, but its layout is not handed off.
+  signoff/pending. The fourth round (section 5) leaves three ports over 5 ps, at SS alone and by 5.80 ps at
+  most, with clock slew at release 1.0's figures, but its layout is not handed off.
 - ``make eco-compare`` finds the slack of ``pt_data`` at SS 5.5 ps lower, over its 5 ps bound, while the
   Liberty arcs of the group are within 0.2 ps. The output budget of ``scripts/port_margin.tcl`` is counted from
   the register at the mean arrival, which is another register after the ECO. The bound of the ECO is held on the
