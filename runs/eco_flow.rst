@@ -374,8 +374,9 @@ cells added, removed, resized, moved       1,136, 331, 0, 0    1,136, 331, --, 0
 nets rerouted                              2,540               --
 =========================================  ==================  ==================
 
-The own check counts the skew from the midway arrival, without the derates that sign-off's figure holds, and
-``eco/frozen_except.py`` counts 449 fill cells resized, which sign-off leaves out.
+The own check takes the skew as the spread of the midway arrival, as ``scripts/clock_report.tcl`` does, which lies
+1.9 ps under sign-off's figure here. ``eco/frozen_except.py`` also counts 445 fill cells resized, which sign-off
+leaves out.
 
 Not run on the fourth round: the whole sign-off, ``make eco-sim-compare``, the pair (``make eco-pair``,
 ``eco-correlate``, ``eco-pair-budgets``) and the hand-off of its views. Release 1.1 stays the first round's layout,
