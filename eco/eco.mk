@@ -51,12 +51,16 @@ $(ECO)/synth/zlbp.v: $(ECO)/synth.sum
 ECO_CHANGED = u_regs.refused_flag* u_core_handshake.acknowledge_data* u_core_handshake.acknowledge_error*
 
 ECO_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
-ECO_LIBS    = $(foreach group,SEQ INVBUF SIMPLE AO OA,$(foreach vt,RVT LVT SLVT,$(wildcard $(ECO_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*))) \
+ECO_LIBS    = $(shell . tools/libraries.sh && ss_cell_libraries RVT LVT SLVT) \
               $(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_128x64 fakeram7_256x32 fakeregfile_64x64,$(ECO_LIB_DIR)/$(macro).lib)
 
 .PHONY: eco-patch
 
 eco-patch: $(ECO)/patch/cone_patch.tcl
+
+# The final stage writes the netlist beside its database. Named as its
+# output, so that one make call sees the file that the stage wrote.
+$(BUILD)/final.v: $(BUILD)/final.odb ;
 
 # The units table is E4's comparison; the patched netlist of release 1.0's
 # synthesis is files.synth
@@ -103,6 +107,8 @@ $(ECO)/final.sum: $(ECO)/eco.odb $(SDC) $(FINAL_SCRIPTS) tools/tools.mk $(PNR_HO
 
 $(ECO)/final.odb: $(ECO)/final.sum
 	OUT_DIR=$(ECO) THREADS=$(THREADS) $(PNR_RUN) flow/final.tcl > $(ECO)/final.log 2>&1 || (rm -f $<; tail -20 $(ECO)/final.log; false)
+
+$(ECO)/final.v: $(ECO)/final.odb ;
 
 # ----------------------------------------------------------------------------
 # Checks
