@@ -79,6 +79,7 @@ $(ECO)/patch/cone_patch.tcl: $(ECO)/patch.sum
 
 ECO_PATCH_SCRIPTS  = flow/setup.tcl flow/settings.tcl flow/common.tcl flow/scan.tcl flow/eco_patch.tcl
 ECO_REPAIR_SCRIPTS = flow/setup.tcl flow/settings.tcl flow/common.tcl flow/eco_repair.tcl constraints/zlbp_output_margin.sdc
+ECO_HOOK_FILES     = $(wildcard $(PNR_HOOKS)/eco/*.tcl)
 ECO_ENV            = OUT_DIR=$(ECO) THREADS=$(THREADS) START_DB=$(BUILD)/final.odb START_DEF=$(BUILD)/final.def
 
 .PHONY: eco-layout eco-repair eco-final
@@ -88,7 +89,8 @@ eco-repair: $(ECO)/eco.odb
 eco-final: $(ECO)/final.odb
 
 # Cone patch, scan, placement in the fill, incremental global and detailed route
-$(ECO)/layout.sum: $(BUILD)/final.odb $(ECO)/patch/cone_patch.tcl $(SDC) $(ECO_PATCH_SCRIPTS) tools/tools.mk $(PNR_HOOK_FILES)
+$(ECO)/layout.sum: $(BUILD)/final.odb $(ECO)/patch/cone_patch.tcl $(SDC) $(ECO_PATCH_SCRIPTS) tools/tools.mk $(PNR_HOOK_FILES) \
+                   $(ECO_HOOK_FILES)
 
 $(ECO)/patch_routed.odb: $(ECO)/layout.sum
 	PATCH=$(ECO)/patch/cone_patch.tcl $(ECO_ENV) $(PNR_RUN) flow/eco_patch.tcl > $(ECO)/patch_layout.log 2>&1 \
@@ -97,7 +99,7 @@ $(ECO)/patch_routed.odb: $(ECO)/layout.sum
 $(ECO)/scan_chains.txt: $(ECO)/patch_routed.odb
 
 # Repair of the new cones' ends, on extracted wires, with fill
-$(ECO)/repair.sum: $(ECO)/patch_routed.odb $(SDC) $(ECO_REPAIR_SCRIPTS) tools/tools.mk $(PNR_HOOK_FILES)
+$(ECO)/repair.sum: $(ECO)/patch_routed.odb $(SDC) $(ECO_REPAIR_SCRIPTS) tools/tools.mk $(PNR_HOOK_FILES) $(ECO_HOOK_FILES)
 
 $(ECO)/eco.odb: $(ECO)/repair.sum
 	$(ECO_ENV) $(PNR_RUN) flow/eco_repair.tcl > $(ECO)/repair.log 2>&1 || (rm -f $<; tail -20 $(ECO)/repair.log; false)
