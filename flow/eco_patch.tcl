@@ -31,6 +31,10 @@ set start_cells [dict create]
 foreach inst [$block getInsts] {
   dict set start_cells [$inst getName] [$inst getLocation]
 }
+set start_nets [dict create]
+foreach net [$block getNets] {
+  dict set start_nets [$net getName] 1
+}
 
 set_routing_layers -signal $route_signal_layers -clock $route_clock_layers
 set_global_routing_layer_adjustment $route_signal_layers $route_adjustment
@@ -741,6 +745,22 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 }
 close $chain_file
 
+# Clock nets and port path nets of release 1.0 that the patch leaves as they
+# are are routed first and give way last. The router otherwise moved
+# clknet_leaf_15_clk to make way, and laid new and rerouted nets beside the
+# unchanged wires of scan_in[21] and scan_out[19] (up to 1.3 fF more).
+set held_nets {}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[dict exists $touched_nets $name] || ![dict exists $start_nets $name]} {
+    continue
+  }
+  if {[$net getSigType] eq "CLOCK" || [dict exists $port_nets $name]} {
+    lappend held_nets $name
+  }
+}
+eco_log "nets held in routing [llength $held_nets]"
+
 # ----------------------------------------------------------------------------
 # Placement in the fill
 # ----------------------------------------------------------------------------
@@ -1035,18 +1055,16 @@ write_db $out_dir/patch_placed.odb
 # Routing of the changed nets
 # ----------------------------------------------------------------------------
 
-# Nets whose pins changed or moved lose their wires and are routed anew
+# Nets whose pins changed are routed again. Those of release 1.0 keep their
+# wires, which the router trims to the pins left and extends to the new
+# ones. Destroyed and routed anew, these 521 nets took other tracks, and the
+# unchanged scan wires beside them lost or gained up to 1.2 fF (scan_out[23]
+# 5.3 ps faster at SS).
 set rerouted {}
 foreach name [dict keys $touched_nets] {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    continue
+  if {[$block findNet $name] ne "NULL"} {
+    lappend rerouted $name
   }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-  lappend rerouted $name
 }
 eco_log "nets rerouted [llength $rerouted]"
 foreach name $rerouted {
@@ -1055,6 +1073,10 @@ foreach name $rerouted {
 global_route -end_incremental -congestion_report_file $out_dir/patch_congestion.rpt
 write_db $out_dir/patch_global.odb
 
-detailed_route -output_drc $out_dir/patch_drc.rpt -verbose 1
+set held_file [open $out_dir/held_nets.txt w]
+puts $held_file [join $held_nets \n]
+close $held_file
+set route_drc_file $out_dir/patch_drc.rpt
+run_hook eco/route
 write_db $out_dir/patch_routed.odb
 close $eco_report

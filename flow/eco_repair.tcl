@@ -135,6 +135,16 @@ puts "eco: [llength $ends] ends of the new cones"
 # Repair, fill and checks
 # ----------------------------------------------------------------------------
 
+# The patch stage's held nets go first in the repair's routing too
+set held_nets {}
+set held_file [open $out_dir/held_nets.txt]
+foreach name [split [string trim [read $held_file]] \n] {
+  if {[$block findNet $name] ne "NULL"} {
+    lappend held_nets $name
+  }
+}
+close $held_file
+
 set repair_setup_margin $route_setup_margin
 set repair_hold_margin $route_hold_margin
 unset_dont_use $hold_cells
