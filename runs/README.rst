@@ -367,6 +367,17 @@ beside this file under the run's name.
      - 1,144 cells added without fill and 333 fill cells, 331 gates removed, no start cell moved; skew 54.7 ps;
        functional port arcs within 2.4 ps; scan arcs of five chains move by up to 9.9 ps; its whole sign-off
        failed clock slew at TT (87.2 ps against 60 ps, 190 pins), so release 1.1 is the first round's layout
+   * - eco_flow, fifth round
+     - 5dcc78a
+     - the same, with release 1.0's clock and port path nets routed first and the wires of reconnected nets kept
+     - +6.3
+     - 0
+     - +2.1 (FF)
+     - none left after incremental global route
+     - 0 router violations; sign-off drc pass
+     - not recorded
+     - 1,134 cells added without fill and 340 fill cells, 331 gates removed, no start cell moved; every port
+       group's arcs within 5 ps (scan_out[17] 4.56 ps at SS); sign-off clocks, frozen and drc pass; not handed off
    * - release_1.1, macro
      - 51ffea9
      - whole sign-off of zlbp_eco on the ECO's first round, ``--record``

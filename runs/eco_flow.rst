@@ -302,7 +302,7 @@ the kept layout. The second round's layout was rebuilt in ``build/eco4a`` and th
 ``build/eco4r1``, for the clock check. The table below holds three of them against the first and second rounds.
 Scan arcs are the largest change at SS of each scan port over 5 ps, from ``make eco-view-compare``, with a port not
 named within 5 ps. Slack is the repair stage's on extracted wires. Clock figures are from ``make eco-clock-slew``,
-and cells from ``eco/frozen_except.py`` on the two final DEFs. First round figures are those of sections 2 and 7
+and cells from ``eco/frozen_except.py`` on the two final DEFs. First round figures are those of sections 2 and 8
 (its other four ports are ``scan_in[32]``, ``scan_out[18]`` at 11.1 ps, ``[22]`` and ``[24]``), with its clock
 figures from the rebuilt layout.
 
@@ -355,7 +355,7 @@ but whose wire the router changed (4.9 fF to 6.1 fF).
 RTL (EQUIVALENT, exit 0, about 45 s each), ``make eco-scan-shift`` passed all 36 chains on both, and the router left
 no violation. ``make eco-compare`` on the kept layout reports two port margin misses, one fewer than the second
 round (``pt_data`` setup at SS 5.4 ps higher, ``pt_valid`` hold at TT 5.6 ps lower), for the reason given in
-section 7, while the Liberty arcs of both groups are within 0.22 ps.
+section 8, while the Liberty arcs of both groups are within 0.22 ps.
 
 ``signoff run signoff/zlbp_eco.toml --only clocks,frozen,goals -j 4`` ran on the layouts of commits b19aa58
 (``--out build/signoff/eco4_d``, 24 minutes) and 8de11f5 (``build/signoff/eco4_f``, 19 minutes), each as
@@ -382,7 +382,165 @@ Not run on the fourth round: the whole sign-off, ``make eco-sim-compare``, the p
 ``eco-correlate``, ``eco-pair-budgets``) and the hand-off of its views. Release 1.1 stays the first round's layout,
 and ``views/1.1`` its views, so a rebuild from this branch's scripts does not give the committed views.
 
-6. The Released Layout
+6. The Fifth Round
+==================
+
+6.1 Cause
+---------
+
+The fourth round's kept layout was rebuilt from commit 8de11f5's scripts in ``build/eco4``, on release 1.0's
+final database rebuilt in the same session, and gave the view comparison of section 5.3 to the hundredth of a
+ps. Its three misses were traced at SS with ``scripts/port_paths.tcl`` on both final databases, and the loads of
+the nets on their paths with ``eco/net_coupling.py`` on the two SPEF files. The table below gives the nets whose
+load moved, in fF at SS, with the neighbours that made the change.
+
+======================  ================  ===========  ==========  ==============================================
+Net                     Path              Release 1.0  Round 4     Neighbours gained (+) and lost (-), fF
+======================  ================  ===========  ==========  ==============================================
+``net6380``             ``scan_in[21]``   11.77        12.33       ``eco_split_8_out`` +0.64, ``_0026_`` +0.33,
+                                                                   ``net6208`` +0.31, ``_0990_`` -0.79,
+                                                                   ``_0989_`` -0.30
+``net7301``             ``scan_out[19]``  12.11        13.37       ``u_regs._0114_`` +0.56, ``_0021_`` +0.34,
+                                                                   ``eco1631`` +0.33, ``net5034`` +0.28
+``clknet_leaf_15_clk``  ``scan_out[17]``  4.90         6.12        ``u_regs._0107_`` +0.15, ``u_regs._0111_``
+                                                                   +0.14, ``eco1890`` +0.13, wire moved
+``net6517``             ``scan_out[17]``  10.22        10.76       ``u_regs._0110_`` +0.31
+======================  ================  ===========  ==========  ==============================================
+
+Every neighbour named is a new net or one of the 521 nets of release 1.0 whose pins the patch changed. The patch
+destroyed the wires of those nets, and the router laid them anew, so the unchanged wires of the scan paths found
+other neighbours. On ``scan_out[19]``'s path the stage after ``load_slew6268`` shows the change:
+
+::
+
+    release 1.0:   1   12.70  104.18   94.79  514.26 ^ load_slew6268/Y (BUFx2_ASAP7_75t_R)
+    fourth round:  1   13.95  113.79   98.59  517.94 ^ load_slew6268/Y (BUFx2_ASAP7_75t_R)
+
+``eco/wire_changes.py`` compares the wires of every net with the same pins in both final DEFs. It found 189 nets
+of release 1.0 whose wires the router had moved to make way, 179 of them in the patch's detailed route and 10 in
+the repair, and 4 of them clock nets. ``clknet_leaf_15_clk`` lost parts of its M3 and M4 wire between
+x = 77 and 79 um and y = 163 and 168 um, where the patch had placed new cells of ``u_regs`` in the fill
+(``eco2504`` lies under its M3 at x = 77.12 um). Its load rose from 17.13 to 18.35 fF at SS, and the clock of
+``u_regs.ratio_value[1][0]`` from 283.6 to 286.2 ps.
+
+6.2 Fix
+-------
+
+The fifth round changes the routing of the patch stage in two ways.
+
+Clock nets and port path nets of release 1.0 that the patch leaves unchanged (5,645 nets) are held. The patch's
+detailed route takes them first, so that they give way last, and runs without timing, so that the router keeps
+other wires off them. The repair's routing takes them first as well. The new cones are timed and repaired in the
+repair stage as before. The router's own options stand in a hook (Zumbrota-LBP Tools, section 5).
+
+A net of release 1.0 whose pins the patch changes keeps its wire. The router trims it to the pins left and
+extends it to the new ones. Of the 17,871 wire segments of the 521 such nets, 11,158 stay where they were,
+against 4,755 in the fourth round, and ``check_wiring`` finds no open or dead end. The wires of 145 unchanged nets
+of release 1.0 still move, 2 of them held (``clknet_leaf_9_clk`` and ``scan_en_buffer_0_678_out``), and
+``clknet_leaf_15_clk`` keeps its wire.
+
+Holding the nets alone (``build/eco5a``) brought ``scan_in[21]`` and ``scan_out[19]`` to about 1 ps. It left
+``scan_out[17]`` at 5.02 ps, since ``clknet_leaf_15_clk`` still gave way, and made ``scan_out[23]`` 5.26 ps
+faster, because ``net10212`` on its path lost ``_0987_`` and ``_0988_`` (1.58 fF), two reconnected nets of
+release 1.0 that the router then kept away. Taking the held nets first in the repair as well (``eco5d``) changed
+no arc. Two further tries were not kept:
+
+- A placement cost of 10 um for a new cell under a held wire on M1 to M3 (``eco5b``) brought ``scan_out[17]`` to
+  4.47 ps, but moved other new routes. ``u_regs.eco0537`` then ran beside ``net6149`` of ``scan_in[19]`` with
+  1.64 fF (6.06 ps), the clk clock tree arc moved by 5.13 ps, hold at FF fell to +1.5 ps, and the new fill rose to
+  426 cells, 1,568 cells added in all.
+- A routing blockage on the free track each side of the held scan wires on M4 to M7, cut back from every wire
+  there by the layer's spacing (``eco5c``), took the router to 3,165 violations in its first pass, mostly metal
+  spacing on M4 and M5. It moved the wires of 2,102 unchanged nets, held ones among them, and the view
+  comparison failed 98 times, up to 14.5 ps on ``scan_out[0]`` at FF.
+
+6.3 Results
+-----------
+
+Each layout was made from release 1.0's final database through the views, in a build folder of its own, with 4
+threads. The kept one is ``build/eco5e``, made with the scripts of commit 5dcc78a before their comments were
+settled, and rebuilt from that commit in ``build/eco``, whose DEF, netlist, SPEF and three timing views are
+byte-identical to it. Scan arcs are the largest change at SS of each port, from the view tables as ``make
+eco-view-compare`` reads them, slack is the repair stage's on extracted wires, clock figures are from ``make
+eco-clock-slew`` and cells from ``eco/frozen_except.py`` on the two final DEFs.
+
+=============================  ==============  ==============  ==================  ==================
+Figure                         Round 4, kept   Held nets       Held nets,          Kept: held nets,
+                               (``eco4``)      (``eco5a``)     placement cost      kept wires
+                                                               (``eco5b``)         (``eco5e``)
+=============================  ==============  ==============  ==================  ==================
+scan_in[19]                    4.15            0.67            6.06                0.92
+scan_in[21]                    5.21            1.04            1.24                0.67
+scan_out[17]                   5.71            5.02            4.47                4.56
+scan_out[19]                   5.80            1.02            0.75                3.87
+scan_out[23]                   3.37            5.26            5.00                0.96
+largest scan_in, scan_out      5.21, 5.80      2.47, 5.26      6.06, 5.00          2.53, 4.56
+view comparison failures       7               3               3                   0
+clk clock tree arc, SS         3.27            3.61            5.13                2.96
+largest functional arc         2.13            1.31            1.78                1.57
+moved wires, same pins         189             180             190                 145
+setup at SS, worst             +10.9           +6.6            +6.7                +6.3
+hold at SS, TT, FF, worst      +23.9, +14.1,   +23.9, +14.0,   +23.8, +13.0, +1.5  +24.0, +13.7, +2.1
+                               +2.5            +2.5
+logic cells added              1,136           1,136           1,142               1,134
+new fill cells                 342             336             426                 340
+router violations              0               0               0                   0
+=============================  ==============  ==============  ==================  ==================
+
+The kept layout holds every port group's arcs within 5 ps of release 1.0's at each corner, and ``make
+eco-view-compare`` passes without the pending list:
+
+::
+
+    scan_in      arc          144     2.53     2.26     2.03  scan_in[27] setup_rising fall_constraint
+    scan_out     arc          144     4.56     3.16     2.27  scan_out[17] rising_edge cell_rise
+    compare_views: pass
+
+Its clock pin slew stays at release 1.0's figures, 72.0, 52.2 and 42.4 ps at SS, TT and FF, with a skew of
+54.6, 34.8 and 32.9 ps and an insertion of 328.0, 252.7 and 220.6 ps. The mean clk arrival moves by 0.4 ps at
+most. No start cell moved, and logic and new fill cells are 1,474 together. Setup at SS falls from +10.9 to
++6.3 ps, as it did with the held nets alone, since the patch is now routed without timing. The repair closes the
+new cones' ends on release 1.0's margin as before. Hold at FF is +2.1 ps, under release 1.0's route margin of 5 ps as in every round. On
+``build/eco5e``, ``make eco-equiv`` proved the routed netlist equal to the patched RTL (EQUIVALENT, exit 0),
+``make eco-scan-shift`` passed all 36 chains, and ``make eco-check-route`` passed (no open, no router
+violation, setup and hold met at SS and FF). The [frozen] table that ``eco/frozen_except.py`` writes for this
+layout equals the committed one.
+
+6.4 Sign-off
+------------
+
+``signoff run signoff/zlbp_eco.toml --only clocks,frozen,drc --out build/signoff/eco5 -j 4`` ran on the kept
+layout as ``build/eco`` (commit 5dcc78a), in 32 minutes, beside another project's sign-off on the same machine.
+All three checks passed, and the run ended SIGNOFF PARTIAL for the checks that it left out:
+
+::
+
+    PASS  frozen       6 of 6 items passed, 269 s
+    PASS  clocks       16 of 16 items passed, 1494 s
+    PASS  drc          3 of 3 items passed, 1918 s
+            note: the deck ran on 100 of the die's 496 windows; --seed draws others
+
+Its figures are given below against the fourth round's sign-off run (section 5.3).
+
+=========================================  ==================  ==================
+Figure                                     Round 4             Round 5
+=========================================  ==================  ==================
+clock pin slew at TT (ps)                  50.3                50.3
+clk skew (ps)                              56.6                56.5
+port skew at SS (ps, at most 34.7)         33.0                32.9
+cells added, removed, resized, moved       1,136, 331, 0, 0    1,134, 331, 0, 0
+nets rerouted                              2,540               2,494
+DRC violations                             not run             0
+=========================================  ==================  ==================
+
+The DRC deck judged 100 of the die's 496 windows, and 62,358 markers in 15 rules that stock blocks break too
+were not judged.
+
+Not run on the fifth round: the whole sign-off, the goals check, ``make eco-sim-compare``, ``make eco-compare``,
+the pair (``make eco-pair``, ``eco-correlate``, ``eco-pair-budgets``) and the hand-off of its views. Release 1.1
+stays the first round's layout with its views in ``views/1.1``.
+
+7. The Released Layout
 ======================
 
 The whole sign-off of the second round's layout (commit 5a6f3af, ``signoff run signoff/zlbp_eco.toml``) failed
@@ -404,7 +562,7 @@ a fourth round and its whole sign-off, release 1.1 is the first round's layout. 
 ``views/1.1``. Its figures are those of section 2. ``make eco-equiv`` proved its routed netlist equal to the patched
 RTL again (EQUIVALENT, 50 s), and ``make eco-scan-shift`` passed all 36 chains.
 
-7. Misses and Open Items
+8. Misses and Open Items
 ========================
 
 - The arcs of ten scan ports move by more than 5 ps at SS against release 1.0's views: ``scan_in[18]`` by
@@ -413,7 +571,8 @@ RTL again (EQUIVALENT, 50 s), and ``make eco-scan-shift`` passed all 36 chains.
   causes are those of section 3.1. The second round brought the largest to 9.9 ps and the third round's best try
   to 8.5 ps, but both broke another target or were not run through sign-off. The miss stands in
   signoff/pending. The fourth round (section 5) leaves three ports over 5 ps, at SS alone and by 5.80 ps at
-  most, with clock slew at release 1.0's figures, but its layout is not handed off.
+  most, with clock slew at release 1.0's figures. The fifth round (section 6) holds every arc within 5 ps, the
+  largest 4.56 ps on ``scan_out[17]`` at SS, but neither layout is handed off.
 - ``make eco-compare`` finds the slack of ``pt_data`` at SS 5.5 ps lower, over its 5 ps bound, while the
   Liberty arcs of the group are within 0.2 ps. The output budget of ``scripts/port_margin.tcl`` is counted from
   the register at the mean arrival, which is another register after the ECO. The bound of the ECO is held on the
