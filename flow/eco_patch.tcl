@@ -31,6 +31,10 @@ set start_cells [dict create]
 foreach inst [$block getInsts] {
   dict set start_cells [$inst getName] [$inst getLocation]
 }
+set start_nets [dict create]
+foreach net [$block getNets] {
+  dict set start_nets [$net getName] 1
+}
 
 set_routing_layers -signal $route_signal_layers -clock $route_clock_layers
 set_global_routing_layer_adjustment $route_signal_layers $route_adjustment
@@ -102,10 +106,10 @@ foreach cell $eco_cells {
     set net [source_net [lrange $connection 1 end]]
     if {$kind eq "net"} {
       [$inst findITerm $pin] connect $net
+      touch $net
     } else {
       dict lappend waiting [$net getName] [$inst findITerm $pin]
     }
-    touch $net
   }
   lappend new_cells $inst
 }
@@ -126,12 +130,11 @@ proc gate_of {net} {
   return ""
 }
 
-# A new register without a gate takes the leaf of its sibling's tree, as
-# deep below the same gate or port and driving registers and gates alone,
-# that is least loaded within reach of the sibling, so that no leaf takes
-# many new sinks: 16 new registers on one leaf of u_regs made it 24 ps later,
-# and scan_out with it. A copy of a gate does so too where its gate's leaf
-# clocks a port register.
+# A copy of a gate whose leaf clocks a port register, and the leaf buffer of
+# new registers without a gate, take a leaf of the same tree, as deep below
+# the same gate or port and driving registers and gates alone, that is least
+# loaded within reach, so that no leaf takes many new sinks: 16 new
+# registers on one leaf of u_regs made it 24 ps later, and scan_out with it.
 proc clock_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm getIoType] eq "OUTPUT"} {
@@ -163,12 +166,14 @@ proc drives_sinks {net} {
 }
 
 # Registers at the ports, scan ports too, reached through buffers and
-# inverters. Their clock leaves and output nets take no new load.
+# inverters. Their clock nets, the nets between them and their ports and
+# their output nets take no new load.
 proc buffer_cell {inst} {
   return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
 }
 
 set port_registers [dict create]
+set port_nets [dict create]
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL"} {
@@ -178,6 +183,7 @@ foreach bterm [$block getBTerms] {
   for {set step 0} {$step < 8 && [llength $nets]} {incr step} {
     set next {}
     foreach net $nets {
+      dict set port_nets [$net getName] 1
       foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
         set pin [[$iterm getMTerm] getName]
@@ -198,26 +204,43 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-proc port_leaf {net} {
-  global port_registers
+# A clock net reaches a port register through buffers, inverters and gates
+# anywhere below it. A new load on a net above a port register's leaf moved
+# scan_out[18] by 3.6 ps at SS, so the whole subtree counts.
+set reach_memo [dict create]
+proc reaches_port {net} {
+  global port_registers reach_memo
+  set name [$net getName]
+  if {[dict exists $reach_memo $name]} {
+    return [dict get $reach_memo $name]
+  }
+  dict set reach_memo $name 0
+  set found 0
   foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[dict exists $port_registers [$inst getName]]} {
-      return 1
+    if {[$iterm getIoType] ne "INPUT"} {
+      continue
     }
-    if {[string match ICG* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
-      foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
-        if {[dict exists $port_registers [[$load getInst] getName]]} {
-          return 1
-        }
-      }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set below ""
+    if {[dict exists $port_registers [$inst getName]]} {
+      set found 1
+    } elseif {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+      set below [[$inst findITerm GCLK] getNet]
+    } elseif {[regexp {^(BUF|INV)} $master]} {
+      set below [[$inst findITerm Y] getNet]
+    }
+    if {$below ne "" && $below ne "NULL" && [reaches_port $below]} {
+      set found 1
+    }
+    if {$found} {
+      break
     }
   }
-  return 0
+  dict set reach_memo $name $found
+  return $found
 }
 
-set leaf_reach [expr {25 * $dbu}]
-set leaf_added [dict create]
 set leaves [dict create]
 foreach net [$block getNets] {
   set driver [clock_driver $net]
@@ -226,29 +249,116 @@ foreach net [$block getNets] {
   }
 }
 
+# The least loaded leaf for its drive that reaches no port register, as deep
+# below the same gate or port as the first choice, within a reach that
+# widens until one is found, and at any depth below it only where none is.
+# The first round let a copy keep its gate's leaf where no other leaf was
+# within 25 um: 15 copies then went on the leaf of chain 18's first
+# register, which ran 22 ps later. A leaf one level deeper made its new
+# registers 70 ps later than the mean, and 9 copies on one leaf made the
+# latest register 10 ps later than release 1.0's, so a leaf takes 3 at most.
+# Every 10 um from the new sink counts as one unit of load. By load alone,
+# lane 1's queue gate copies took leaves up to 98 um away, and one of those
+# branches ran beside scan_in[21]'s path.
+set leaf_added [dict create]
+set leaf_most 3
 proc leaf_for {net location} {
-  global leaves leaf_added leaf_reach
+  global leaves leaf_added leaf_most dbu
   set place [tree_place $net]
-  if {![dict exists $leaves $place]} {
-    return $net
-  }
   lassign $location want_x want_y
-  set best $net
-  set best_load ""
-  foreach leaf [dict get $leaves $place] {
-    lassign [[clock_driver $leaf] getLocation] x y
-    if {abs($x - $want_x) + abs($y - $want_y) > $leaf_reach || [port_leaf $leaf]} {
-      continue
+  set groups [list]
+  if {[dict exists $leaves $place]} {
+    lappend groups [dict get $leaves $place]
+  }
+  set same_root {}
+  dict for {other nets} $leaves {
+    if {[lindex $other 0] eq [lindex $place 0] && $other ne $place} {
+      lappend same_root {*}$nets
     }
-    set added [expr {[dict exists $leaf_added [$leaf getName]] ? [dict get $leaf_added [$leaf getName]] : 0}]
-    set load [expr {[llength [$leaf getITerms]] + 3 * $added}]
-    if {$best_load eq "" || $load < $best_load} {
-      set best $leaf
-      set best_load $load
+  }
+  lappend groups $same_root
+  set best ""
+  foreach group $groups {
+    foreach reach {25 50 100 200} {
+      set best_load ""
+      foreach leaf $group {
+        lassign [[clock_driver $leaf] getLocation] x y
+        if {abs($x - $want_x) + abs($y - $want_y) > $reach * $dbu || [reaches_port $leaf]} {
+          continue
+        }
+        set drive 1
+        regexp {x(\d+)} [[[clock_driver $leaf] getMaster] getName] -> drive
+        set added [expr {[dict exists $leaf_added [$leaf getName]] ? [dict get $leaf_added [$leaf getName]] : 0}]
+        if {$added >= $leaf_most} {
+          continue
+        }
+        set load [expr {([llength [$leaf getITerms]] + 4.0 * $added) / $drive
+                        + double(abs($x - $want_x) + abs($y - $want_y)) / (10 * $dbu)}]
+        if {$best_load eq "" || $load < $best_load} {
+          set best $leaf
+          set best_load $load
+        }
+      }
+      if {$best ne ""} {
+        break
+      }
     }
+    if {$best ne ""} {
+      break
+    }
+  }
+  if {$best eq ""} {
+    if {[reaches_port $net]} {
+      error "eco: no leaf for a new sink near [$net getName] reaches no port register"
+    }
+    set best $net
   }
   dict incr leaf_added [$best getName]
   return $best
+}
+
+# New registers without a gate, bus by bus, get a leaf buffer of their own
+# below the least loaded leaf near their siblings, and are placed beside the
+# siblings. Sharing the siblings' leaves took lane 0's FLOOR_MIN registers
+# to leaves up to 107 um away, and their clock pins to 87 ps of slew at TT.
+# Even 3 new sinks within 20 um of a leaf raised its slew at TT from 36.9 to
+# 49.8 ps, while one buffer pin leaves the leaf's registers as they were.
+set bus_leaf_buffer BUFx12f_ASAP7_75t_SL
+set bus_leaves [dict create]
+set bus_places [dict create]
+foreach register $eco_registers {
+  lassign $register name - sibling_name
+  set sibling [$block findInst $sibling_name]
+  set clock_net [[$sibling findITerm CLK] getNet]
+  if {[gate_of $clock_net] eq ""} {
+    regsub {\\?\[\d+\\?\][^\]]*$} $name {} bus
+    dict lappend bus_places $bus [$sibling getLocation]
+    dict set bus_leaves $bus $clock_net
+  }
+}
+set bus_index 0
+dict for {bus places} $bus_places {
+  set sum_x 0
+  set sum_y 0
+  foreach place $places {
+    incr sum_x [lindex $place 0]
+    incr sum_y [lindex $place 1]
+  }
+  set centre [list [expr {$sum_x / [llength $places]}] [expr {$sum_y / [llength $places]}]]
+  set leaf [leaf_for [dict get $bus_leaves $bus] $centre]
+  set buffer [odb::dbInst_create $block [$db findMaster $bus_leaf_buffer] "eco_leaf_$bus_index"]
+  set bus_net [odb::dbNet_create $block "eco_leaf_${bus_index}_clk"]
+  $bus_net setSigType CLOCK
+  [$buffer findITerm A] connect $leaf
+  [$buffer findITerm Y] connect $bus_net
+  touch $leaf
+  touch $bus_net
+  lappend new_cells $buffer
+  lassign [[clock_driver $leaf] getLocation] leaf_x leaf_y
+  set spot [list [expr {$leaf_x + ([lindex $centre 0] - $leaf_x) / 4}] [expr {$leaf_y + ([lindex $centre 1] - $leaf_y) / 4}]]
+  dict set bus_leaves $bus [list $bus_net $buffer $spot]
+  puts $eco_report "leaf $bus [$leaf getName] [llength $places] registers"
+  incr bus_index
 }
 
 set gate_copies [dict create]
@@ -274,10 +384,11 @@ foreach register $eco_registers {
         touch [[$gate findITerm $pin] getNet]
       }
       set leaf [[$gate findITerm CLK] getNet]
-      if {[port_leaf $leaf]} {
+      if {[reaches_port $leaf]} {
         set leaf [leaf_for $leaf [$gate getLocation]]
       }
       [$copy findITerm CLK] connect $leaf
+      puts $eco_report "leaf $gate_name [$leaf getName]"
       touch $leaf
       set copy_net [odb::dbNet_create $block "${gate_name}_eco_gclk"]
       [$copy findITerm GCLK] connect $copy_net
@@ -287,7 +398,8 @@ foreach register $eco_registers {
     }
     set clock_net [dict get $gate_copies $gate_name]
   } else {
-    set clock_net [leaf_for $clock_net [$sibling getLocation]]
+    regsub {\\?\[\d+\\?\][^\]]*$} $name {} bus
+    set clock_net [lindex [dict get $bus_leaves $bus] 0]
   }
   set inst [odb::dbInst_create $block [$db findMaster $master_name] $name]
   foreach {pin net} [list CLK $clock_net SE [[$sibling findITerm SE] getNet] \
@@ -311,11 +423,137 @@ foreach change $eco_data {
   $data connect $net
   touch $net
 }
+# A net on a port's path keeps its wire and load where a buffer of release
+# 1.0 on it, off every port path, gives the same signal: the split buffer
+# on the port register of scan_out[16] moved that arc by 5.4 ps at SS.
+proc quiet_copy {net} {
+  global port_nets
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm getIoType] ne "INPUT" || ![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    if {$output ne "NULL" && ![dict exists $port_nets [$output getName]] && ![llength [$output getBTerms]]} {
+      return $output
+    }
+  }
+  return ""
+}
+
+# A copied gate that repeats a gate of release 1.0 on a port register's
+# output, the same symmetric function on the same nets, is left out and its
+# loads take that gate's net. The copy of the AND4 of block_count[7:4] was
+# the one new load on scan_out[16]'s register, and its split buffer moved
+# that arc by up to 9.9 ps at SS.
+proc gate_function {inst} {
+  if {[regexp {^(AND|OR|NAND|NOR|XOR|XNOR)(\d)x} [[$inst getMaster] getName] -> kind inputs]} {
+    return $kind$inputs
+  }
+  return ""
+}
+
+proc input_nets {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getIoType] eq "INPUT" && [$iterm getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL"} {
+      lappend nets [[$iterm getNet] getName]
+    }
+  }
+  return [lsort $nets]
+}
+
+set waiting_net [dict create]
+dict for {name iterms} $waiting {
+  foreach iterm $iterms {
+    dict set waiting_net $iterm $name
+  }
+}
+set reused 0
+foreach inst $new_cells {
+  set function [gate_function $inst]
+  if {$function eq "" || [dict exists $start_cells [$inst getName]]} {
+    continue
+  }
+  set sources {}
+  set on_port_path 0
+  set inputs 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getIoType] ne "INPUT" || [$iterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    incr inputs
+    if {![dict exists $waiting_net $iterm]} {
+      break
+    }
+    set name [dict get $waiting_net $iterm]
+    lappend sources $name
+    set driver [clock_driver [$block findNet $name]]
+    if {[dict exists $port_nets $name] || ($driver ne "" && [dict exists $port_registers [$driver getName]])} {
+      set on_port_path 1
+    }
+  }
+  if {!$on_port_path || [llength $sources] != $inputs} {
+    continue
+  }
+  set sources [lsort $sources]
+  set twin ""
+  foreach iterm [[$block findNet [lindex $sources 0]] getITerms] {
+    set other [$iterm getInst]
+    if {[$iterm getIoType] eq "INPUT" && [dict exists $start_cells [$other getName]]
+        && [gate_function $other] eq $function && [input_nets $other] eq $sources} {
+      set twin $other
+      break
+    }
+  }
+  if {$twin eq ""} {
+    continue
+  }
+  set output [[$inst findITerm Y] getNet]
+  set twin_output [[$twin findITerm Y] getNet]
+  if {[dict exists $port_nets [$twin_output getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[dict exists $waiting_net $iterm]} {
+      set name [dict get $waiting_net $iterm]
+      dict set waiting $name [lsearch -all -inline -not -exact [dict get $waiting $name] $iterm]
+      if {![llength [dict get $waiting $name]]} {
+        dict unset waiting $name
+      }
+    }
+  }
+  [$inst findITerm Y] disconnect
+  foreach iterm [$output getITerms] {
+    $iterm disconnect
+    $iterm connect $twin_output
+  }
+  touch $twin_output
+  puts $eco_report "reused [$twin getName] for [$inst getName]"
+  set new_cells [lsearch -all -inline -not -exact $new_cells $inst]
+  odb::dbInst_destroy $inst
+  dict unset touched_nets [$output getName]
+  odb::dbNet_destroy $output
+  incr reused
+}
+eco_log "copied gates that repeat a gate on a port register's output, left out $reused"
+
 set splits 0
+set copies 0
 dict for {name iterms} $waiting {
   set net [$block findNet $name]
   set driver [clock_driver $net]
-  if {[llength $iterms] >= $split_fanout || ($driver ne "" && [dict exists $port_registers [$driver getName]])} {
+  set port_path [expr {[dict exists $port_nets $name] || ($driver ne "" && [dict exists $port_registers [$driver getName]])}]
+  if {$port_path} {
+    set copy [quiet_copy $net]
+    if {$copy ne ""} {
+      set net $copy
+      set port_path 0
+      incr copies
+    }
+  }
+  touch $net
+  if {[llength $iterms] >= $split_fanout || $port_path} {
     set buffer [odb::dbInst_create $block [$db findMaster $split_buffer] "eco_split_$splits"]
     set output [odb::dbNet_create $block "eco_split_${splits}_out"]
     [$buffer findITerm A] connect $net
@@ -330,7 +568,8 @@ dict for {name iterms} $waiting {
   }
 }
 eco_log "cells added [llength $new_cells] ([llength $new_registers] registers, [dict size $gate_copies] clock gates,\
-  $splits buffers that split new loads from nets of release 1.0), registers reconnected [llength $eco_data]"
+  $splits buffers that split new loads from nets of release 1.0), registers reconnected [llength $eco_data],\
+  nets of port paths replaced by a buffer beside them $copies"
 
 # ----------------------------------------------------------------------------
 # Dead gates
@@ -506,6 +745,22 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 }
 close $chain_file
 
+# Clock nets and port path nets of release 1.0 that the patch leaves as they
+# are are routed first and give way last. The router otherwise moved
+# clknet_leaf_15_clk to make way, and laid new and rerouted nets beside the
+# unchanged wires of scan_in[21] and scan_out[19] (up to 1.3 fF more).
+set held_nets {}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[dict exists $touched_nets $name] || ![dict exists $start_nets $name]} {
+    continue
+  }
+  if {[$net getSigType] eq "CLOCK" || [dict exists $port_nets $name]} {
+    lappend held_nets $name
+  }
+}
+eco_log "nets held in routing [llength $held_nets]"
+
 # ----------------------------------------------------------------------------
 # Placement in the fill
 # ----------------------------------------------------------------------------
@@ -568,6 +823,11 @@ dict for {gate_name copy_net} $gate_copies {
   dict set wish $copy [list [expr {($gate_x + $sum_x / $count) / 2}] [expr {($gate_y + $sum_y / $count) / 2}]]
 }
 
+dict for {bus entry} $bus_leaves {
+  lassign $entry - buffer spot
+  dict set wish $buffer $spot
+}
+
 # Runs of abutting fill cells in each row, binned by place
 set fill_pattern {^(FILLER|DECAP)}
 set runs {}
@@ -611,10 +871,71 @@ foreach hole $holes {
   incr run_index
 }
 
-# Each new cell takes the start of the nearest run wide enough, and the fill
-# cells under it go. A run that the cell fills exactly wins over one up to
-# 5 um nearer, so that few gaps are left for new fill cells.
+# Each new cell ends on the right edge of a fill cell or hole, so that no gap
+# is left on its right. Its left edge falls on an edge too, or inside a fill
+# cell that then takes the narrower master of the width left, at the same
+# origin. A place that leaves a gap to fill costs 5 um of distance, and one
+# that fills the place of a swept gate gains as much, since such a place
+# has no fill around it to resize.
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set fill_masters [dict create]
+foreach lib [$db getLibs] {
+  foreach master [$lib getMasters] {
+    foreach pattern $filler_cells {
+      if {[string match $pattern [$master getName]]
+          && [regexp {_ASAP7_75t_(\w+)$} [$master getName] -> flavour]} {
+        dict set fill_masters $flavour [$master getWidth] $master
+      }
+    }
+  }
+}
+
+proc narrower_master {inst width} {
+  global fill_masters
+  if {$inst eq "" || ![regexp {_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> flavour]
+      || ![dict exists $fill_masters $flavour $width]} {
+    return ""
+  }
+  return [dict get $fill_masters $flavour $width]
+}
+
+# Best place in a run for a cell of the width: index of the first item
+# touched, of the last, the left edge and its cost in distance
+proc run_place {run y width want_x want_y} {
+  global dbu
+  set best ""
+  set run_start [lindex $run 0 0]
+  set first 0
+  for {set last 0} {$last < [llength $run]} {incr last} {
+    lassign [lindex $run $last] item_x item_width
+    set right [expr {$item_x + $item_width}]
+    set left [expr {$right - $width}]
+    if {$left < $run_start} {
+      continue
+    }
+    while {[lindex $run $first 0] + [lindex $run $first 1] <= $left} {
+      incr first
+    }
+    lassign [lindex $run $first] first_x - first_inst
+    set distance [expr {abs($left - $want_x) + abs($y - $want_y)}]
+    if {$left != $first_x && [narrower_master $first_inst [expr {$left - $first_x}]] eq ""} {
+      incr distance [expr {5 * $dbu}]
+    }
+    foreach item [lrange $run $first $last] {
+      if {[lindex $item 2] eq "" && [lindex $item 0] >= $left} {
+        incr distance [expr {-5 * $dbu}]
+        break
+      }
+    }
+    if {$best eq "" || $distance < [lindex $best 3]} {
+      set best [list $first $last $left $distance]
+    }
+  }
+  return $best
+}
+
 set fill_removed {}
+set fill_resized {}
 foreach inst [lsort -command {apply {{a b} {expr {[[$b getMaster] getWidth] - [[$a getMaster] getWidth]}}}} $new_cells] {
   set width [[$inst getMaster] getWidth]
   if {[dict exists $wish $inst]} {
@@ -644,20 +965,10 @@ foreach inst [lsort -command {apply {{a b} {expr {[[$b getMaster] getWidth] - [[
           if {$run_width < $width} {
             continue
           }
-          set covered 0
-          foreach item $run {
-            incr covered [lindex $item 1]
-            if {$covered >= $width} {
-              break
-            }
-          }
-          set distance [expr {abs([lindex $run 0 0] - $want_x) + abs($y - $want_y)}]
-          if {$covered != $width} {
-            incr distance [expr {5 * $dbu}]
-          }
-          if {$best_distance eq "" || $distance < $best_distance} {
-            set best_distance $distance
-            set best $index
+          set place [run_place $run $y $width $want_x $want_y]
+          if {$place ne "" && ($best_distance eq "" || [lindex $place 3] < $best_distance)} {
+            set best_distance [lindex $place 3]
+            set best [concat $index $place]
             set found_ring [expr {min($found_ring, $ring)}]
           }
         }
@@ -667,24 +978,44 @@ foreach inst [lsort -command {apply {{a b} {expr {[[$b getMaster] getWidth] - [[
   if {$best eq ""} {
     error "eco: no room in the fill for [$inst getName]"
   }
-  lassign [dict get $run_cells $best] y run
-  set x [lindex $run 0 0]
-  set covered 0
-  set first [lindex $run 0]
-  set orient [expr {[lindex $first 2] eq "" ? [lindex $first 3] : [[lindex $first 2] getOrient]}]
-  while {$covered < $width} {
-    lassign [lindex $run 0] fill_x fill_width fill_inst
-    if {$fill_inst ne ""} {
-      lappend fill_removed [$fill_inst getName]
-      odb::dbInst_destroy $fill_inst
+  lassign $best index first last x
+  lassign [dict get $run_cells $index] y run
+  set first_item [lindex $run $first]
+  set orient [expr {[lindex $first_item 2] eq "" ? [lindex $first_item 3] : [[lindex $first_item 2] getOrient]}]
+  set kept [lrange $run 0 [expr {$first - 1}]]
+  for {set item $first} {$item <= $last} {incr item} {
+    lassign [lindex $run $item] item_x item_width item_inst item_orient
+    if {$item == $first && $item_x < $x} {
+      set narrower [narrower_master $item_inst [expr {$x - $item_x}]]
+      if {$narrower ne ""} {
+        $item_inst swapMaster $narrower
+        lappend fill_resized [$item_inst getName]
+      } elseif {$item_inst ne ""} {
+        set item_orient [$item_inst getOrient]
+        lappend fill_removed [$item_inst getName]
+        odb::dbInst_destroy $item_inst
+        set item_inst ""
+      }
+      lappend kept [list $item_x [expr {$x - $item_x}] $item_inst $item_orient]
+    } elseif {$item_inst ne ""} {
+      lappend fill_removed [$item_inst getName]
+      odb::dbInst_destroy $item_inst
     }
-    incr covered $fill_width
-    set run [lrange $run 1 end]
   }
-  dict set run_cells $best [list $y $run]
+  dict set run_cells $index [list $y $kept]
+  set rest [lrange $run [expr {$last + 1}] end]
+  if {[llength $rest]} {
+    dict set bins [expr {[lindex $rest 0 0] / $bin_size}],[expr {$y / $bin_size}] $run_index 1
+    dict set run_cells $run_index [list $y $rest]
+    incr run_index
+  }
   $inst setOrient $orient
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
+}
+eco_log "fill cells resized [llength $fill_resized]"
+foreach name $fill_resized {
+  puts $eco_report "resized $name"
 }
 eco_log "fill cells removed [llength $fill_removed]"
 foreach name $fill_removed {
@@ -724,18 +1055,16 @@ write_db $out_dir/patch_placed.odb
 # Routing of the changed nets
 # ----------------------------------------------------------------------------
 
-# Nets whose pins changed or moved lose their wires and are routed anew
+# Nets whose pins changed are routed again. Those of release 1.0 keep their
+# wires, which the router trims to the pins left and extends to the new
+# ones. Destroyed and routed anew, these 521 nets took other tracks, and the
+# unchanged scan wires beside them lost or gained up to 1.2 fF (scan_out[23]
+# 5.3 ps faster at SS).
 set rerouted {}
 foreach name [dict keys $touched_nets] {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    continue
+  if {[$block findNet $name] ne "NULL"} {
+    lappend rerouted $name
   }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-  lappend rerouted $name
 }
 eco_log "nets rerouted [llength $rerouted]"
 foreach name $rerouted {
@@ -744,6 +1073,10 @@ foreach name $rerouted {
 global_route -end_incremental -congestion_report_file $out_dir/patch_congestion.rpt
 write_db $out_dir/patch_global.odb
 
-detailed_route -output_drc $out_dir/patch_drc.rpt -verbose 1
+set held_file [open $out_dir/held_nets.txt w]
+puts $held_file [join $held_nets \n]
+close $held_file
+set route_drc_file $out_dir/patch_drc.rpt
+run_hook eco/route
 write_db $out_dir/patch_routed.odb
 close $eco_report
