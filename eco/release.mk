@@ -98,11 +98,13 @@ eco-pair-budgets: $(PAIR_ECO)/final.gds $(ECO)/views/zlbp.gds
 # the pair's DEF is laid out on its views. The design descriptions name the
 # patched model. The macro's run comes before the pair's, whose levels check
 # reads it. Every step runs even after a failure, and the target fails if
-# any did.
+# any did. SIGNOFF_FLAGS passes --record or --release to both runs.
+SIGNOFF_FLAGS ?=
+
 signoff: $(BUILD)/final.odb $(ECO_VIEWS) $(ECO_CLOCK_VIEWS) $(PAIR_ECO)/final.gds $(ECO_MODEL)/zlbp_model.py
 	status=0; \
-	signoff run signoff/zlbp_eco.toml -j $(THREADS) || status=1; \
-	signoff run signoff/zlbp_pair_eco.toml -j $(THREADS) || status=1; \
+	signoff run signoff/zlbp_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/zlbp_pair_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k eco-targets eco-correlate eco-pair-budgets eco-scan-shift eco-check-route eco-view-compare eco-clock-slew || status=1; \
 	exit $$status
 
