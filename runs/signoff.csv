@@ -17,20 +17,20 @@ zlbp,timed_endpoints,138496
 zlbp,wire_length_um,791293
 zlbp_eco,bench_beam_cycles,1024
 zlbp_eco,bench_latency_cycles,3245
-zlbp_eco,cell_area_um2,21913.1
+zlbp_eco,cell_area_um2,21916.2
 zlbp_eco,core_area_um2,45722.9
 zlbp_eco,die_area_um2,47701.1
 zlbp_eco,excepted_endpoints,1684
 zlbp_eco,exceptions,12
-zlbp_eco,hold_slack_ns,0.002081
+zlbp_eco,hold_slack_ns,0.001283
 zlbp_eco,latency_spread_cycles,0
 zlbp_eco,max_delays_ns,10.6944
 zlbp_eco,period_ns,0.6944
-zlbp_eco,power_mw,70.6556
-zlbp_eco,setup_slack_ns,0.023072
+zlbp_eco,power_mw,70.6738
+zlbp_eco,setup_slack_ns,0.018109
 zlbp_eco,synth_cells,111667
 zlbp_eco,timed_endpoints,139468
-zlbp_eco,wire_length_um,804346
+zlbp_eco,wire_length_um,803063
 zlbp_pair,bench_beam_cycles,1024
 zlbp_pair,bench_latency_cycles,3245
 zlbp_pair,cell_area_um2,78.4404
@@ -53,11 +53,11 @@ zlbp_pair_eco,core_area_um2,105742
 zlbp_pair_eco,die_area_um2,106376
 zlbp_pair_eco,excepted_endpoints,16
 zlbp_pair_eco,exceptions,8
-zlbp_pair_eco,hold_slack_ns,0.016226
+zlbp_pair_eco,hold_slack_ns,0.016062
 zlbp_pair_eco,max_delays_ns,10.6944
 zlbp_pair_eco,period_ns,0.6944
-zlbp_pair_eco,power_mw,141.451
-zlbp_pair_eco,setup_slack_ns,0.024049
+zlbp_pair_eco,power_mw,141.488
+zlbp_pair_eco,setup_slack_ns,0.024755
 zlbp_pair_eco,synth_cells,0
 zlbp_pair_eco,timed_endpoints,1726
 zlbp_pair_eco,wire_length_um,7579.31
