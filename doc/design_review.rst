@@ -188,8 +188,9 @@ same way. Each finding below gives the failing case, its severity, the fix, and 
        repaired. The port arcs are measured after the ECO's route, against a bound of 5 ps, as is the mean core
        clock arrival.
      - the ECO's port arc measurement after routing; the view comparison with release 1.0
-     - open: the functional ports' arcs are within 1.6 ps and the mean arrival within 0.5 ps, but the scan
-       ports' arcs move by up to 17.0 ps (signoff/pending)
+     - passed on the ECO's fifth round (commit 1a07cdb): every port group's arcs within 5 ps at each corner, the
+       largest 4.56 ps (``scan_out[17]``, SS), and the mean arrival within 0.4 ps. The first round moved the scan
+       ports' arcs by up to 17.0 ps.
    * - E4
      - A fresh synthesis of the patched RTL can map units that did not change (the Booth multipliers, say) in
        another way, and an undecided point fails the equivalence check.

@@ -377,7 +377,7 @@ beside this file under the run's name.
      - 0 router violations; sign-off drc pass
      - not recorded
      - 1,134 cells added without fill and 340 fill cells, 331 gates removed, no start cell moved; every port
-       group's arcs within 5 ps (scan_out[17] 4.56 ps at SS); sign-off clocks, frozen and drc pass; not handed off
+       group's arcs within 5 ps (scan_out[17] 4.56 ps at SS); sign-off clocks, frozen and drc pass; release 1.1
    * - release_1.1, macro
      - 51ffea9
      - whole sign-off of zlbp_eco on the ECO's first round, ``--record``
@@ -410,7 +410,7 @@ beside this file under the run's name.
      - 0
      - 78 (pair's own cells)
      - SIGNOFF PASS, 28 checks; drop 0.25%; 141.5 mW; mutants 29/30, 18/20
-   * - release_1.1 (section 5)
+   * - release_1.1, first round (section 4)
      - f2ace48
      - ``make signoff`` as one command from a clean clone on a new machine: release 1.0 and the ECO rebuilt,
        both levels signed off, then the own checks
@@ -422,3 +422,14 @@ beside this file under the run's name.
      - 21,913 (macro)
      - SIGNOFF PASS at both levels (31 and 29 checks), figures equal to the recorded runs; own checks pass but
        the view comparison (62 scan-port misses, listed in signoff/pending); exit 0 in 2 h 16 min
+   * - release_1.1 (section 2)
+     - 1a07cdb
+     - ``make signoff SIGNOFF_FLAGS=--record`` as one command from a clean clone on a new machine: release 1.0
+       and the ECO's fifth round rebuilt, both levels signed off with ``--record``, then the own checks
+     - +18.1 (macro), +24.8 (pair)
+     - 0
+     - +1.3 (macro, FF), +16.1 (pair)
+     - none
+     - 0
+     - 21,916 (macro)
+     - SIGNOFF PASS at both levels (30 and 28 checks) with --record; every own check passes, the view comparison among them (4.56 ps at most); exit 0 in 2 h 14 min

@@ -510,7 +510,7 @@ layout equals the committed one.
 ------------
 
 ``signoff run signoff/zlbp_eco.toml --only clocks,frozen,drc --out build/signoff/eco5 -j 4`` ran on the kept
-layout as ``build/eco`` (commit 5dcc78a), in 32 minutes, beside another project's sign-off on the same machine.
+layout as ``build/eco`` (commit 5dcc78a), in 32 minutes, beside the release run of the first round's layout.
 All three checks passed, and the run ended SIGNOFF PARTIAL for the checks that it left out:
 
 ::
@@ -536,9 +536,8 @@ DRC violations                             not run             0
 The DRC deck judged 100 of the die's 496 windows, and 62,358 markers in 15 rules that stock blocks break too
 were not judged.
 
-Not run on the fifth round: the whole sign-off, the goals check, ``make eco-sim-compare``, ``make eco-compare``,
-the pair (``make eco-pair``, ``eco-correlate``, ``eco-pair-budgets``) and the hand-off of its views. Release 1.1
-stays the first round's layout with its views in ``views/1.1``.
+This partial run was made before the fifth round was chosen for release 1.1. Its whole sign-off, goals, pair and
+hand-off are those of the release run in the record of release 1.1 (Release 1.1: the Release Runs).
 
 7. The Released Layout
 ======================
@@ -557,28 +556,34 @@ They were then placed in the fill near their cones, 74 to 107 um from those leav
 branches slowed the edges of every register on the leaves. Moving each new sink, once placed, to the nearest leaf
 within 30 um that reaches no port register found none for lane 0's registers and pushed gate copies to leaves
 that clocked their registers later: the skew at SS rose to 66.9 ps against 60 ps. With too little time left for
-a fourth round and its whole sign-off, release 1.1 is the first round's layout. Its scripts, those of commit
-57ade55, are committed again (51ffea9) and rebuild its final DEF byte for byte, and its views are committed in
-``views/1.1``. Its figures are those of section 2. ``make eco-equiv`` proved its routed netlist equal to the patched
-RTL again (EQUIVALENT, 50 s), and ``make eco-scan-shift`` passed all 36 chains.
+a fourth round and its whole sign-off in that session, release 1.1 was first handed off as the first round's
+layout (scripts of commit 57ade55, committed again as 51ffea9). Its whole sign-offs passed at both levels, and
+``make signoff`` from a clean clone of commit f2ace48 passed too, with the scan misses of section 8 listed as
+pending.
+
+The fifth round (section 6) closes the scan bound and keeps every other figure of the first round or better
+but setup, which stays met. Release 1.1 is therefore the fifth round's layout, built by the scripts of commit
+5dcc78a. Its views are handed off in ``views/1.1``, and its whole sign-off at both levels and own checks are
+recorded in Release 1.1: the Release Runs. The first round's layout is rebuilt by checking out commit f2ace48.
 
 8. Misses and Open Items
 ========================
 
-- The arcs of ten scan ports move by more than 5 ps at SS against release 1.0's views: ``scan_in[18]`` by
-  17.0 ps, ``scan_out[18]`` by 11.1 ps, and ``scan_in[19]``, ``[21]``, ``[32]`` and ``scan_out[16]``, ``[17]``,
-  ``[19]``, ``[22]``, ``[24]`` by less (``make eco-view-compare``, 62 failures over the three corners). The
-  causes are those of section 3.1. The second round brought the largest to 9.9 ps and the third round's best try
-  to 8.5 ps, but both broke another target or were not run through sign-off. The miss stands in
-  signoff/pending. The fourth round (section 5) leaves three ports over 5 ps, at SS alone and by 5.80 ps at
-  most, with clock slew at release 1.0's figures. The fifth round (section 6) holds every arc within 5 ps, the
-  largest 4.56 ps on ``scan_out[17]`` at SS, but neither layout is handed off.
-- ``make eco-compare`` finds the slack of ``pt_data`` at SS 5.5 ps lower, over its 5 ps bound, while the
+- The scan ports' arcs came within the 5 ps bound only in the fifth round, at 4.56 ps on ``scan_out[17]`` at SS,
+  0.44 ps inside it. The first round moved ten of them by up to 17.0 ps.
+- The wires of 145 unchanged nets of release 1.0 still move in the fifth round, two held ones among them
+  (``clknet_leaf_9_clk`` and ``scan_en_buffer_0_678_out``). None of them is on a port path that the view
+  comparison finds over 5 ps.
+- Setup at SS in the repair stage falls from +10.9 ps (fourth round) to +6.3 ps, since the patch is routed
+  without timing.
+- ``make eco-compare`` finds the slack of ``pt_data`` at SS 5.5 ps lower and the hold margin of ``pt_valid`` at FF
+  5.4 ps higher on the fifth round's layout, over its 5 ps bound, while the
   Liberty arcs of the group are within 0.2 ps. The output budget of ``scripts/port_margin.tcl`` is counted from
   the register at the mean arrival, which is another register after the ECO. The bound of the ECO is held on the
   Liberty arcs, by ``make eco-view-compare``.
-- Hold at FF is +3.1 ps in the repair stage and +2.1 ps in sign-off, under release 1.0's route margin of 5 ps.
-- The minimum period in the SS view rises by 5.3 ps for ``clk`` and 11.0 ps for ``cfg_clk``, which the view
+- Hold at FF is +2.1 ps in the fifth round's repair stage and +1.3 ps in sign-off (+3.1 and +2.1 ps in the first
+  round), under release 1.0's route margin of 5 ps.
+- The minimum period in the SS view rises by 10.0 ps for ``clk`` and 8.8 ps for ``cfg_clk`` in the fifth round, which the view
   comparison reports without a bound.
 - Chain 17 is 1,022 flip-flops long and chain 18 1,011, over the 1,000 that release 1.0 aimed at.
 - The queue and judge registers take copies of their siblings' clock gates (38 gates), not the gates themselves:

@@ -17,159 +17,170 @@ loaded at the bank load and a floor check against the larger of the table's code
 both case generators and the case check are patched the same way (``eco/*.patch``), and the cases of release 1.1
 lie in ``tests/cases/eco`` and ``tests/cases/eco_pair``.
 
-The ECO is laid on release 1.0's routed database by ``make eco-final``. Its scripts, its three rounds and the
-choice of the first round's layout are recorded in runs/eco_flow.rst, and runs/layout_1.1.png (``make
-eco-picture``) shows the routed result. The frozen check of the whole run below
-gives:
+The ECO is laid on release 1.0's routed database by ``make eco-final``. Its five rounds are recorded in
+runs/eco_flow.rst. Release 1.1 is the fifth round's layout, whose views are handed off at commit 1a07cdb, and
+runs/layout_1.1.png (``make eco-picture``) shows it. The frozen check of the release run below gives:
 
 ::
 
-    PASS  frozen       6 of 6 items passed, 275 s
+    PASS  frozen       6 of 6 items passed, 310 s
             note: placement: frozen.except allows 331 changes
 
 ===================  ========  =================================================================
 Figure               Count     Content
 ===================  ========  =================================================================
-``cells_added``      1,088     224 flip-flops, 38 clock gate copies, the copied cones and 73 hold
-                               buffers, fill left out
+``cells_added``      1,134     224 flip-flops, clock gate copies, two leaf buffers, the copied cones
+                               and hold buffers, fill left out
 ``cells_removed``    331       gates of the old cones that the patch left without a load, each
                                named under the frozen table's exceptions
 ``cells_resized``    0
 ``cells_moved``      0         no cell of release 1.0 moved
-``nets_rerouted``    2,562
+``nets_rerouted``    2,494
 ===================  ========  =================================================================
 
-2. Whole Sign-off of the Macro
-==============================
+2. The Release Run
+==================
 
-``signoff run signoff/zlbp_eco.toml -j 4 --record`` ran on commit 51ffea9 (66 minutes) and wrote the 16
-recorded figures of ``zlbp_eco`` to runs/signoff.csv:
+``make signoff SIGNOFF_FLAGS=--record`` ran as one command on a clean clone of commit 1a07cdb on a new machine,
+with an empty home folder and an empty build folder, and exited 0 after 2 h 14 min. It synthesized and laid out
+release 1.0, made the ECO on it, wrote the views, merged the pair's GDS, ran the whole sign-off of the macro and
+then of the pair at 4 cores, each with ``--record``, and then the own checks. Release 1.0's views came out equal,
+byte for byte, to those committed in ``views/``, and release 1.1's to those in ``views/1.1``, as the rebuilt
+check of the macro's run found. The two runs wrote their figures to runs/signoff.csv. The commits after
+1a07cdb hold those rows and documents, and change no RTL, script, constraint or setting.
+
+2.1 The Macro
+-------------
+
+The whole run of ``zlbp_eco`` took 66 minutes:
 
 ::
 
-    PASS  clocks       16 of 16 items passed, 1896 s
-    PASS  gatesim      24 of 24 items passed, 3477 s
-    PASS  drc          3 of 3 items passed, 3703 s
-    PASS  mutants      2 of 2 items passed, 3982 s
+    PASS  clocks       16 of 16 items passed, 1464 s
+    PASS  gatesim      24 of 24 items passed, 3216 s
+    PASS  drc          3 of 3 items passed, 3729 s
+    PASS  mutants      2 of 2 items passed, 3938 s
     PASS  goals        6 of 6 items passed, 0 s
     SIGNOFF PASS zlbp_eco: 30 passed; not applicable: antenna, levels, faults, record
 
-The table below sets its figures beside those of release 1.0's release run.
+The table below sets its figures beside those of release 1.0's release run and of the ECO's first round, whose
+runs are given in section 4.
 
-=========================================  ==================  ==================
-Figure                                     Release 1.0         Release 1.1
-=========================================  ==================  ==================
-setup at SS, worst (ps)                    +26.1               +23.1
-hold at SS, TT, FF, worst (ps)             +8.9 (FF)           +20.3, +13.3, +2.1
-clk mean arrival SS / TT / FF (ps)         273.8 / 213.5 /     274.3 / 213.8 /
-                                           182.7               183.0
-clk insertion, latest late, SS (ps)        324.9               326.6
-clk skew, SS (ps)                          54.3                55.3
-functional port arcs, largest change       --                  1.6 ps
-scan port arcs, largest change             --                  17.0 ps, open
-static drop, VDD / VSS                     1.12% / 1.51%       1.12% / 1.52%
-power, workload at TT (mW)                 70.5                70.7
-placed cells                               122,559             123,316
-registers                                  32,584              32,808
-bench runs, bit-exact                      11                  12, on RTL, synthesized and routed netlist
-coverage, lines / branches                 98.2% / 97.3%       98.2% / 97.3%
-mutants                                    29 of 30, 18 of 20  29 of 30, 18 of 20
-=========================================  ==================  ==================
+=========================================  ==================  ==================  ==================
+Figure                                     Release 1.0         First round         Release 1.1
+=========================================  ==================  ==================  ==================
+setup at SS, worst (ps)                    +26.1               +23.1               +18.1
+hold at SS, TT, FF, worst (ps)             +8.9 (FF)           +20.3, +13.3, +2.1  +20.5, +12.4, +1.3
+clk mean arrival SS / TT / FF (ps)         273.8 / 213.5 /     274.3 / 213.8 /     274.2 / 213.8 /
+                                           182.7               183.0               182.9
+clk insertion, latest late, SS (ps)        324.9               326.6               328.0
+clk skew, SS (ps)                          54.3                55.3                54.6
+clock pin slew at TT (ps, sign-off)        --                  57.0                50.3
+functional port arcs, largest change       --                  1.6 ps              1.6 ps
+scan port arcs, largest change             --                  17.0 ps             4.6 ps
+static drop, VDD / VSS                     1.12% / 1.51%       1.12% / 1.52%       1.12% / 1.53%
+power, workload at TT (mW)                 70.5                70.7                70.7
+placed cells                               122,559             123,316             123,362
+registers                                  32,584              32,808              32,808
+bench runs, bit-exact                      11                  12                  12, on RTL, synthesized
+                                                                                   and routed netlist
+coverage, lines / branches                 98.2% / 97.3%       98.2% / 97.3%       98.2% / 97.3%
+mutants                                    29 of 30, 18 of 20  29 of 30, 18 of 20  29 of 30, 18 of 20
+=========================================  ==================  ==================  ==================
 
-The clock arrivals, insertion and skew are the own clock report's; the port arcs are the own view comparison's
-(``make eco-view-compare``). The same three mutants survive as in release 1.0. The drop and power rest on the
-SRAMs' assumed power and are estimates.
+The clock arrivals, insertion and skew are the own clock report's, and the port arcs the own view comparison's
+(``make eco-view-compare``). Setup falls by 5 ps against the first round, because the fifth round routes the
+patch without timing and repairs the new cones' ends afterwards (runs/eco_flow.rst, section 6). The same three
+mutants survive as in release 1.0. The drop and power rest on the SRAMs' assumed power and are estimates.
 
-3. Whole Sign-off of the Pair
-=============================
+2.2 The Pair
+------------
 
-``signoff run signoff/zlbp_pair_eco.toml -j 4 --record`` ran on commit d15e2b1 (54 minutes), on release 1.0's
-routed pair DEF (``build/pair/final.def``, unchanged) with release 1.1's views and a GDS merged anew with release
-1.1's macro (``build/pair_eco/final.gds``). Its levels check read the macro's whole run of section 2. It wrote
-the 15 recorded figures of ``zlbp_pair_eco`` to runs/signoff.csv (commit 7e2a905):
+The whole run of ``zlbp_pair_eco`` took 56 minutes, on release 1.0's routed pair DEF (``build/pair/final.def``,
+unchanged) with release 1.1's views and a GDS merged anew with release 1.1's macro (``build/pair_eco/final.gds``).
+Its levels check read the macro's run of section 2.1:
 
 ::
 
-    PASS  slack        36 of 36 items passed, 21 s
-    PASS  lvs          7 of 7 items passed, 974 s
-    PASS  mutants      2 of 2 items passed, 1904 s
-    PASS  drc          3 of 3 items passed, 3212 s
+    PASS  slack        36 of 36 items passed, 27 s
+    PASS  lvs          7 of 7 items passed, 960 s
+    PASS  mutants      2 of 2 items passed, 1892 s
+    PASS  drc          3 of 3 items passed, 3326 s
     PASS  levels       1 of 1 items passed, 0 s
-            pass zlbp | build/signoff/zlbp_eco/report.json says PASS
     SIGNOFF PASS zlbp_pair_eco: 28 passed; not applicable: frozen, antenna, rebuilt, goals, faults, record
 
-The table below sets its figures beside those of release 1.0's pair in runs/signoff.csv. Slack is in ps, in the
-functional mode.
+The table below sets its figures beside those of release 1.0's pair and of the first round's. Slack is in ps, in
+the functional mode.
 
-=========================================  ==================  ==================
-Figure                                     Release 1.0         Release 1.1
-=========================================  ==================  ==================
-setup, worst of SS / TT / FF               +24.8 (SS)          +24.0 / +123.0 / +173.2
-hold, worst of SS / TT / FF                +16.2 (FF)          +79.2 / +44.9 / +16.2
-static drop, VDD / VSS                     --                  0.23% / 0.25%
-power, workload at TT (mW)                 141.2               141.5
-bench runs, bit-exact                      6                   7, on RTL, synthesized and routed netlist
-coverage, lines / branches                 97.3% / 95.4%       97.3% / 95.4%
-mutants                                    29 of 30, 18 of 20  29 of 30, 18 of 20
-DRC violations, LVS shorts and opens       0, 0, 0             0, 0, 0
-=========================================  ==================  ==================
+=========================================  ==================  =======================  =======================
+Figure                                     Release 1.0         First round              Release 1.1
+=========================================  ==================  =======================  =======================
+setup, worst of SS / TT / FF               +24.8 (SS)          +24.0 / +123.0 / +173.2  +24.8 / +123.4 / +173.2
+hold, worst of SS / TT / FF                +16.2 (FF)          +79.2 / +44.9 / +16.2    +79.4 / +45.0 / +16.1
+static drop, VDD / VSS                     --                  0.23% / 0.25%            0.23% / 0.25%
+power, workload at TT (mW)                 141.2               141.5                    141.5
+bench runs, bit-exact                      6                   7                        7, on RTL, synthesized
+                                                                                        and routed netlist
+coverage, lines / branches                 97.3% / 95.4%       97.3% / 95.4%            97.3% / 95.4%
+mutants                                    29 of 30, 18 of 20  29 of 30, 18 of 20       29 of 30, 18 of 20
+DRC violations, LVS shorts and opens       0, 0, 0             0, 0, 0                  0, 0, 0
+=========================================  ==================  =======================  =======================
 
-The worst setup path is ``u_west/nbrw_out[31]`` to the pair's port at SS and the worst hold path
-``u_east/nbre_out[46]`` to its port at FF, both across release 1.1's views. The row closed on release 1.0's
-views therefore closes on release 1.1's with the pair's DEF unchanged. The drop is the pair's own share, with
-each macro's supply pins taken as ideal.
+The row closed on release 1.0's views therefore closes on release 1.1's with the pair's DEF unchanged. The drop
+is the pair's own share, with each macro's supply pins taken as ideal.
 
-4. Own Checks and the Integration Run
+3. Own Checks and the Integration Run
 =====================================
 
-The own checks ran on the layout of commit 51ffea9 in the build folder (``make -k eco-targets eco-correlate
-eco-pair-budgets eco-check-route eco-view-compare eco-scan-shift``, 1.5 minutes). Every one passed but the view
-comparison, whose miss is listed in signoff/pending:
+The own checks ran at the end of the release run, on its build:
 
 ==========================  ==================================================================================
 Check                       Result
 ==========================  ==================================================================================
 pins and targets            0 edge pin mismatches; utilization 70.0%; SLVT 10.3%; outline 1.97:1
-clock report                insertion 326.6 / 252.8 / 220.7 ps and skew 55.3 / 34.8 / 32.9 ps at SS / TT / FF
+clock report                insertion 328.0 / 252.7 / 220.6 ps and skew 54.6 / 34.8 / 32.9 ps at SS / TT / FF
+clock pin slew              72.0 / 52.2 / 42.4 ps at SS / TT / FF, release 1.0's figures
 port groups, 60 ps margin   pass at every corner
 edge capacitance            at most 1.01 fF, 0 of 105 over 4 fF
-correlation                 at most 7.64 ps at SS, 6.68 at TT, 4.53 at FF, on 1,928 paths a corner
-pair's flat budgets         setup +27.1 ps (inputs) and +32.2 ps (outputs) at SS; hold +22.3 ps or more
+correlation                 at most 7.64 ps at SS, 6.67 at TT, 4.53 at FF, on 1,928 paths a corner
+pair's flat budgets         setup +26.2 ps (inputs) and +33.3 ps (outputs) at SS; hold +23.2 ps or more
 route check                 pass
-view comparison             62 misses on ten scan ports, up to 17.0 ps (``scan_in[18]``, SS); functional ports
-                            within 1.6 ps; listed in signoff/pending
+view comparison             pass; functional ports within 1.6 ps, scan ports within 4.6 ps (``scan_out[17]``,
+                            SS), mean ``clk`` arrival within 0.4 ps
 scan shift                  36 of 36 chains, the longest 1,022 flip-flops
-equivalence                 EQUIVALENT (``make eco-equiv``, 50 s)
 ==========================  ==================================================================================
 
-The integration run (``.ci/run`` with an empty home folder) passed on a clean clone of commit 0f6a90d in 46.7
-minutes. It rebuilt release 1.0 from synthesis and ran its checks, then release 1.1's function checks, the ECO,
-its equivalence, scan shift and view comparison, and the pair's GDS merge. Its synthesized netlist, final DEF,
-views, hand-off files and pair DEF and netlist of release 1.0 equal, byte for byte, the 14 files of the build of
-commit 72672ac that release 1.0's ``make signoff`` judged, and its ECO's final DEF equals the one signed off above.
+``make eco-compare``, which is no part of the release run, ran on the same layout rebuilt in the build folder. It
+reports two port margin changes over 5 ps, ``pt_data`` setup at SS (5.5 ps) and ``pt_valid`` hold at FF (5.4 ps),
+while the Liberty arcs of both groups are within 0.2 ps, for the reason given in runs/eco_flow.rst, section 8.
+``make eco-sim-compare`` found 0 of 32,808 registers different in 16,384 random states, and ``make eco-equiv``
+proved the routed netlist equal to the patched RTL (EQUIVALENT).
 
-5. Release Run from a Clean Checkout
-====================================
+The integration run (``.ci/run`` with an empty home folder) passed on a clean clone of commit 1a07cdb in 41.7
+minutes, beside the release run. It rebuilt release 1.0 from synthesis and ran its checks, then release 1.1's
+function checks, the ECO, its equivalence, scan shift and view comparison, and the pair's GDS merge.
 
-``make signoff`` ran as one command on a clean clone of commit f2ace48 on a new machine, with an empty home
-folder and an empty build folder, and exited 0 after 2 h 16 min. It synthesized and laid out release 1.0, made
-the ECO on it, wrote the views, merged the pair's GDS, ran both whole sign-offs at 4 cores and then the own
-checks. The views of both releases came out equal, byte for byte, to those committed in ``views/`` and
-``views/1.1``, and the ECO's final DEF and GDS equal those signed off in sections 2 and 3. The last lines of the
-two runs read as follows.
+4. The First Round
+==================
+
+Release 1.1 was first handed off as the ECO's first round (scripts of commit 51ffea9), whose scan ports' arcs moved
+by up to 17.0 ps against release 1.0's. Its whole sign-off with ``--record`` passed on commit 51ffea9 (30 checks,
+66 minutes), the pair's on commit d15e2b1 (28 checks, 54 minutes), and ``make signoff`` on a clean clone of commit
+f2ace48 on a new machine exited 0 after 2 h 16 min with both levels at SIGNOFF PASS and the figures of the
+recorded runs:
 
 ::
 
     SIGNOFF PASS zlbp_eco: 31 passed; not applicable: antenna, levels, faults
     SIGNOFF PASS zlbp_pair_eco: 29 passed; not applicable: frozen, antenna, rebuilt, goals, faults
 
-Their figures equal those of the recorded runs: setup +23.1 ps and hold +2.1 ps on the macro with 70.7 mW, and
-setup +24.0 ps and hold +16.2 ps on the pair with 141.5 mW. Each own check passed (targets, clock reports, port
-margins, correlation, the pair's budgets, scan shift through 36 chains, route check) except the view
-comparison, whose 62 failures are the scan-port misses listed in signoff/pending.
+Every own check of that run passed but the view comparison, whose 62 failures were the scan-port misses then
+listed in signoff/pending. Its figures are those of the middle columns above, and its layout is rebuilt by
+checking out commit f2ace48.
 
-6. Not Run
+5. Not Run
 ==========
 
-The whole sign-off of release 1.0 (``make signoff-1.0``) was not run again. The release run of section 5
-rebuilt release 1.0's layout and views byte for byte from a clean clone.
+The whole sign-off of release 1.0 (``make signoff-1.0``) was not run again. Both release runs above rebuilt
+release 1.0's layout and views byte for byte from a clean clone. No release run without ``--record`` was made
+after the commit that holds the figures of section 2.
