@@ -580,7 +580,7 @@ recorded in Release 1.1: the Release Runs. The first round's layout is rebuilt b
   5.4 ps higher on the fifth round's layout, over its 5 ps bound, while the
   Liberty arcs of the group are within 0.2 ps. The output budget of ``scripts/port_margin.tcl`` is counted from
   the register at the mean arrival, which is another register after the ECO. The bound of the ECO is held on the
-  Liberty arcs, by ``make eco-view-compare``.
+  Liberty arcs, by ``make eco-view-compare``. The miss is listed in signoff/pending.
 - Hold at FF is +2.1 ps in the fifth round's repair stage and +1.3 ps in sign-off (+3.1 and +2.1 ps in the first
   round), under release 1.0's route margin of 5 ps.
 - The minimum period in the SS view rises by 10.0 ps for ``clk`` and 8.8 ps for ``cfg_clk`` in the fifth round, which the view

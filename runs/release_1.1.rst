@@ -153,6 +153,7 @@ scan shift                  36 of 36 chains, the longest 1,022 flip-flops
 ``make eco-compare``, which is no part of the release run, ran on the same layout rebuilt in the build folder. It
 reports two port margin changes over 5 ps, ``pt_data`` setup at SS (5.5 ps) and ``pt_valid`` hold at FF (5.4 ps),
 while the Liberty arcs of both groups are within 0.2 ps, for the reason given in runs/eco_flow.rst, section 8.
+The miss is listed in signoff/pending.
 ``make eco-sim-compare`` found 0 of 32,808 registers different in 16,384 random states, and ``make eco-equiv``
 proved the routed netlist equal to the patched RTL (EQUIVALENT).
 
