@@ -367,6 +367,18 @@ beside this file under the run's name.
      - 1,144 cells added without fill and 333 fill cells, 331 gates removed, no start cell moved; skew 54.7 ps;
        functional port arcs within 2.4 ps; scan arcs of five chains move by up to 9.9 ps; its whole sign-off
        failed clock slew at TT (87.2 ps against 60 ps, 190 pins), so release 1.1 is the first round's layout
+   * - eco_flow, fourth round
+     - 8de11f5
+     - the second round's scripts with a leaf buffer a bus for the FLOOR_MIN registers, gate reuse on port paths
+       and the leaf search pricing distance (build/eco4b to eco4f)
+     - +10.9
+     - 0
+     - +2.5 (FF)
+     - none left after incremental global route
+     - 0 router violations
+     - not recorded
+     - 1,136 cells added without fill and 342 fill cells; clock pin slew at release 1.0's figures; three scan
+       ports over 5 ps (scan_out[19] 5.80 ps at SS); sign-off clocks and frozen pass; not handed off
    * - eco_flow, fifth round
      - 5dcc78a
      - the same, with release 1.0's clock and port path nets routed first and the wires of reconnected nets kept
