@@ -13,7 +13,7 @@ ECO_OLD_PAIR_RUNS = workload reset reset_lists judging floors
 ECO_RUNS          = $(ECO_OLD_RUNS) tables floor_min
 ECO_PAIR_RUNS     = $(ECO_OLD_PAIR_RUNS) registers floor_min
 
-.PHONY: eco-model eco-cases eco-cases-check eco-model-check eco-bench eco-pair-bench
+.PHONY: eco-model eco-cases eco-cases-check eco-model-check eco-bench eco-pair-bench eco-xreset
 
 eco-model: $(ECO_MODEL)/zlbp_model.py
 
@@ -75,3 +75,10 @@ eco-pair-bench: $(ECO)/rtl/zlbp.v
 	for run in $(ECO_PAIR_RUNS); do \
 	  $(SIM_CHECK) zlbp_pair_tb $(SIM_INCLUDE)tb $(ECO_PAIR_BENCH_FILES) +test=$$run +cases=$(ECO_PAIR_CASES) || exit 1; \
 	done
+
+# ----------------------------------------------------------------------------
+# Release 1.0's four-state reset check on the patched RTL
+# ----------------------------------------------------------------------------
+
+eco-xreset: $(ECO)/rtl/zlbp.v
+	$(SIM_CHECK) zlbp_xreset_tb tests/xreset/zlbp_xreset_tb.sv $(ECO_RTL) $(wildcard sim/macros/*.v) $(ECO_CELL_MODELS)

@@ -121,10 +121,11 @@ eco-function: $(ECO)/rtl/zlbp.v $(ECO_MODEL)/zlbp_model.py
 eco-pair-function: $(ECO)/rtl/zlbp.v $(ECO_MODEL)/zlbp_model.py
 	signoff run signoff/zlbp_pair_eco.toml --only lock,design,bench --out build/signoff/eco_pair_function -j $(THREADS)
 
-# The ECO on release 1.0's routed database through detailed routing, its
-# equivalence with the patched RTL, its chains, its views against release
-# 1.0's, and the pair's GDS merged with its layout
-ci: eco-function eco-pair-function eco-equiv eco-scan-shift eco-view-compare eco-pair
+# The reset check on the patched RTL, the ECO on release 1.0's routed
+# database through detailed routing, its equivalence with the patched RTL,
+# its chains, its views against release 1.0's, and the pair's GDS merged with
+# its layout
+ci: eco-function eco-pair-function eco-xreset eco-equiv eco-scan-shift eco-view-compare eco-pair
 
 # ----------------------------------------------------------------------------
 # Picture of the ECO's routed macro
