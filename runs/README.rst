@@ -445,3 +445,15 @@ beside this file under the run's name.
      - 0
      - 21,916 (macro)
      - SIGNOFF PASS at both levels (30 and 28 checks) with --record; every own check passes, the view comparison among them (4.56 ps at most); exit 0 in 2 h 14 min
+   * - release_1.1 (section 5)
+     - 2d8e421
+     - ``make signoff SIGNOFF_FLAGS=--release`` as one command from a clean clone: release 1.0 and the ECO's
+       fifth round rebuilt, both levels signed off under the release bars, then the own checks
+     - +18.1 (macro), +24.8 (pair)
+     - 0
+     - +1.3 (macro, FF), +16.1 (pair)
+     - none
+     - 0
+     - 21,916 (macro)
+     - SIGNOFF PASS at both levels with --release (31 and 29 checks, record included); every own check passes;
+       exit 0 in 2 h 15 min

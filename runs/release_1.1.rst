@@ -179,9 +179,53 @@ Every own check of that run passed but the view comparison, whose 62 failures we
 listed in signoff/pending. Its figures are those of the middle columns above, and its layout is rebuilt by
 checking out commit f2ace48.
 
-5. Not Run
+5. The Release Run with the Release Bars
+========================================
+
+``make signoff SIGNOFF_FLAGS=--release`` ran as one command on a clean clone of commit 2d8e421, the commit after
+the one that holds the figures of section 2, with an empty home folder and an empty build folder, and exited 0
+after 2 h 15 min (8,097 s). Both whole runs applied the release bars, under which an open item fails, and
+compared their figures with runs/signoff.csv without writing it. Commit 2d8e421 changes no RTL, script,
+constraint or setting against 1a07cdb; its later commits add the reset check on the patched RTL to ``make ci``
+and change documents.
+
+::
+
+    PASS  rebuilt      4 of 4 items passed, 2 s
+    PASS  frozen       6 of 6 items passed, 315 s
+            note: placement: frozen.except allows 331 changes
+    PASS  slack        36 of 36 items passed, 768 s
+    PASS  drc          3 of 3 items passed, 3944 s
+    PASS  mutants      2 of 2 items passed, 4190 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS zlbp_eco: 31 passed; not applicable: antenna, levels, faults
+
+    PASS  slack        36 of 36 items passed, 42 s
+    PASS  lvs          7 of 7 items passed, 1004 s
+    PASS  drc          3 of 3 items passed, 3194 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS zlbp_pair_eco: 29 passed; not applicable: frozen, antenna, rebuilt, goals, faults
+
+Both reports give ``release: true`` and nothing left out. The record check, not applicable in section 2 because
+that run wrote the record, passed at both levels. The figures are those of sections 2 and 3 to the last digit
+given there: at the macro setup +18.1 ps at SS, hold +20.5 / +12.4 / +1.3 ps at SS / TT / FF, 1,134 cells added,
+331 removed, 0 moved, 2,494 nets rerouted, drop 1.53% (VSS) and power 70.7 mW; at the pair setup +24.8 / +123.4 /
++173.2 ps and hold +79.4 / +45.0 / +16.1 ps. The rebuilt check found release 1.1's views equal to those
+committed in ``views/1.1``.
+
+The own checks that followed all passed, with the figures of section 3: utilization 70.0%, SLVT 10.3%, 0 edge pin
+mismatches; insertion 328.0 / 252.7 / 220.6 ps and skew 54.6 / 34.8 / 32.9 ps; clock pin slew 72.0 / 52.2 /
+42.4 ps; every port group over its 60 ps margin; correlation at most 7.64 ps; the pair's flat budgets +26.22 ps
+(inputs) and +33.26 ps (outputs) at SS; 36 of 36 chains, the longest 1,022 flip-flops; route check, view
+comparison and edge capacitance passing.
+
+The integration run (``.ci/run`` with an empty home folder) passed on a clean clone of commit 004b15f in 45.2
+minutes, beside the release run. Its reset check on the patched RTL (``make eco-xreset``) gave 32 passed and 0
+failed.
+
+6. Not Run
 ==========
 
 The whole sign-off of release 1.0 (``make signoff-1.0``) was not run again. Both release runs above rebuilt
-release 1.0's layout and views byte for byte from a clean clone. No release run without ``--record`` was made
-after the commit that holds the figures of section 2.
+release 1.0's layout and views byte for byte from a clean clone.
