@@ -457,3 +457,14 @@ beside this file under the run's name.
      - 21,916 (macro)
      - SIGNOFF PASS at both levels with --release (31 and 29 checks, record included); every own check passes;
        exit 0 in 2 h 15 min
+   * - release_1.1 (section 6)
+     - 2d8e421
+     - ``make signoff-1.0`` in the same clone after section 5: whole sign-off of release 1.0's macro and pair,
+       then release 1.0's own checks
+     - +26.1 (macro), +24.8 (pair)
+     - 0
+     - +8.9 (macro, FF), +16.2 (pair)
+     - none
+     - 0
+     - 21,776 (macro)
+     - SIGNOFF PASS at both levels (30 and 29 checks, record included); own checks pass; exit 0 in 1 h 52 min

@@ -224,8 +224,35 @@ The integration run (``.ci/run`` with an empty home folder) passed on a clean cl
 minutes, beside the release run. Its reset check on the patched RTL (``make eco-xreset``) gave 32 passed and 0
 failed.
 
-6. Not Run
+6. Release 1.0's Own Sign-off
+=============================
+
+``make signoff-1.0`` ran next in the same clone (commit 2d8e421), on release 1.0's database that the run of
+section 5 had rebuilt, and exited 0 after 1 h 52 min (6,712 s). It ran the whole sign-off of ``zlbp`` and of
+``zlbp_pair`` without flags, then release 1.0's own checks:
+
+::
+
+    PASS  rebuilt      4 of 4 items passed, 1 s
+    PASS  slack        36 of 36 items passed, 976 s
+    PASS  drc          3 of 3 items passed, 3454 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS zlbp: 30 passed; not applicable: frozen, antenna, levels, faults
+
+    PASS  slack        36 of 36 items passed, 30 s
+    PASS  drc          3 of 3 items passed, 2919 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS zlbp_pair: 29 passed; not applicable: frozen, antenna, rebuilt, goals, faults
+
+Its figures are release 1.0's: at the macro setup +26.1 ps at SS, hold +8.9 ps at FF, drop 1.51% and power
+70.5 mW; at the pair setup +24.8 ps and hold +16.2 ps. The own checks passed: 0 edge pin mismatches, utilization
+69.6%, SLVT 10.3%, the clock reports and port groups at every corner, correlation at most 7.64 ps, the pair's
+flat budgets (setup +26.66 and +33.68 ps at SS), 36 of 36 chains of at most 924 flip-flops, and the route check.
+The rebuilt check found release 1.0's views equal to those committed in ``views/``.
+
+7. Not Run
 ==========
 
-The whole sign-off of release 1.0 (``make signoff-1.0``) was not run again. Both release runs above rebuilt
-release 1.0's layout and views byte for byte from a clean clone.
+Neither whole run of this section or of section 5 ran with other draws of DRC windows (``--seed``); each judged
+the default draw of 100 of the die's 496 windows.
