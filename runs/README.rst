@@ -468,3 +468,13 @@ beside this file under the run's name.
      - 0
      - 21,776 (macro)
      - SIGNOFF PASS at both levels (30 and 29 checks, record included); own checks pass; exit 0 in 1 h 52 min
+   * - release_1.1 (section 7)
+     - 2d8e421
+     - sign-off DRC alone with other draws of windows: release 1.1's macro seeds 2 and 3, pair seed 2
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - 0 outside the stock rules
+     - not recorded
+     - 3 of 3 items passed in each draw

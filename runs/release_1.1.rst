@@ -251,8 +251,26 @@ Its figures are release 1.0's: at the macro setup +26.1 ps at SS, hold +8.9 ps a
 flat budgets (setup +26.66 and +33.68 ps at SS), 36 of 36 chains of at most 924 flip-flops, and the route check.
 The rebuilt check found release 1.0's views equal to those committed in ``views/``.
 
-7. Not Run
+7. Other Draws of DRC Windows
+=============================
+
+Sign-off's DRC judges a draw of the die's windows. After the runs of sections 5 and 6, the DRC check of
+release 1.1 ran alone with other draws on the same build (commit 2d8e421), each with a folder of its own:
+
+========================================================================  =====================  ==========
+Run                                                                       Result                 Time
+========================================================================  =====================  ==========
+``signoff run signoff/zlbp_eco.toml --only drc --seed 2``                 3 of 3 items passed    17.4 min
+``signoff run signoff/zlbp_eco.toml --only drc --seed 3``                 3 of 3 items passed    17.5 min
+``signoff run signoff/zlbp_pair_eco.toml --only drc --seed 2``            3 of 3 items passed    40.7 min
+========================================================================  =====================  ==========
+
+Each macro draw ran the deck on 100 of the die's 496 windows, and the pair's on 218 of 1,089. Markers in the 15
+rules that stock blocks break too are not judged: 63,226 and 63,287 of them in the macro's two draws, and 119,632 in 16 such rules in the pair's. The
+three ran side by side, which slowed each against a run alone.
+
+8. Not Run
 ==========
 
-Neither whole run of this section or of section 5 ran with other draws of DRC windows (``--seed``); each judged
-the default draw of 100 of the die's 496 windows.
+No other draw of DRC windows was run for release 1.0 on commit 2d8e421; its draws of seeds 2 and 3 ran at its
+release (runs/release_1.0.rst, section 4).
