@@ -81,4 +81,4 @@ eco-pair-bench: $(ECO)/rtl/zlbp.v
 # ----------------------------------------------------------------------------
 
 eco-xreset: $(ECO)/rtl/zlbp.v
-	$(SIM_CHECK) zlbp_xreset_tb tests/xreset/zlbp_xreset_tb.sv $(ECO_RTL) $(wildcard sim/macros/*.v) $(ECO_CELL_MODELS)
+	$(SIM_CHECK) zlbp_xreset_tb $(patsubst rtl/%,$(ECO)/rtl/%,$(XRESET_FILES))
