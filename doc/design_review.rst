@@ -171,7 +171,8 @@ same way. Each finding below gives the failing case, its severity, the fix, and 
      - ``floor_min`` and ``tables`` on the ECO's netlists; scan shift through every chain of the ECO's netlist
      - passed: synthesis gave ``FLOOR_MIN`` a hold multiplexer, so no gate was added for it; the queue and judge
        registers take copies of their siblings' gates, since sharing the gates made the skew 68.6 ps. The ECO's
-       sign-off bench and gatesim and its scan shift passed in the release run of commit 1a07cdb (runs/release_1.1.rst)
+       sign-off bench and gatesim and its scan shift passed in the release run of commit 1a07cdb (runs/release_1.1.rst),
+       and again in the release run with the release bars of commit 2d8e421 (section 5 of that record)
    * - E2
      - The scan swap runs at the floorplan, so flip-flops copied from a fresh synthesis arrive unscanned, and the
        scan shift check reads release 1.0's chain list.
@@ -179,7 +180,8 @@ same way. Each finding below gives the failing case, its severity, the fix, and 
      - The new flip-flops are swapped to scan flip-flops, their scan enables join the ``scan_en`` tree, and they are
        stitched into the 36 chains without reordering release 1.0's. The ECO writes its own chain list.
      - scan shift through all 36 chains of the ECO's routed netlist
-     - passed, 36 of 36 chains, the longest 1,022 flip-flops, in the release run of commit 1a07cdb
+     - passed, 36 of 36 chains, the longest 1,022 flip-flops, in the release run of commit 1a07cdb and in the
+       release run with the release bars of commit 2d8e421
    * - E3
      - The router moves neighbouring wires and clock trunks, and a whole-design repair can put a delay cell on a port
        path or resize an output register, which moves an arc by more than 2 ps.
@@ -189,7 +191,8 @@ same way. Each finding below gives the failing case, its severity, the fix, and 
        clock arrival.
      - the ECO's port arc measurement after routing; the view comparison with release 1.0
      - passed on the ECO's fifth round (commit 1a07cdb): every port group's arcs within 5 ps at each corner, the
-       largest 4.56 ps (``scan_out[17]``, SS), and the mean arrival within 0.4 ps. The first round moved the scan
+       largest 4.56 ps (``scan_out[17]``, SS), and the mean arrival within 0.4 ps, in the release runs of commits
+       1a07cdb and 2d8e421 (the second with the release bars). The first round moved the scan
        ports' arcs by up to 17.0 ps.
    * - E4
      - A fresh synthesis of the patched RTL can map units that did not change (the Booth multipliers, say) in
@@ -200,7 +203,8 @@ same way. Each finding below gives the failing case, its severity, the fix, and 
      - the unit comparison of the two syntheses; ``equiv`` and ``rtl`` of the ECO's sign-off; the own equivalence run
      - passed: 33 units map differently, so the reference netlist is release 1.0's synthesis with the cone patch;
        ``equiv`` and ``rtl`` passed in the release run of commit 1a07cdb, and the own run (``make eco-equiv``) proved
-       that layout's routed netlist equivalent
+       that layout's routed netlist equivalent; ``equiv`` and ``rtl`` passed again in the release run with the
+       release bars of commit 2d8e421
    * - E5
      - The macro's ``tables`` run and the pair's ``registers`` run expect offset ``0x014`` to be refused, so the
        patched model's case generators stop there. A pair laid out again repairs its own ports and hides a change that
@@ -212,4 +216,5 @@ same way. Each finding below gives the failing case, its severity, the fix, and 
      - the pair's 1.1 sign-off on release 1.0's routed pair; correlation and flat budgets on release 1.1's views
      - passed in the release run of commit 1a07cdb: both generators are patched and the pair's bench passed on the
        patched RTL; correlation (7.64 ps) and the flat budgets passed; the pair's whole sign-off gave SIGNOFF PASS
-       with 28 checks (on the first round's views, commit d15e2b1, as well)
+       with 28 checks (on the first round's views, commit d15e2b1, as well), and with 29 under the release bars in the
+       release run of commit 2d8e421, where correlation and the flat budgets passed again

@@ -214,11 +214,7 @@ given there: at the macro setup +18.1 ps at SS, hold +20.5 / +12.4 / +1.3 ps at 
 +173.2 ps and hold +79.4 / +45.0 / +16.1 ps. The rebuilt check found release 1.1's views equal to those
 committed in ``views/1.1``.
 
-The own checks that followed all passed, with the figures of section 3: utilization 70.0%, SLVT 10.3%, 0 edge pin
-mismatches; insertion 328.0 / 252.7 / 220.6 ps and skew 54.6 / 34.8 / 32.9 ps; clock pin slew 72.0 / 52.2 /
-42.4 ps; every port group over its 60 ps margin; correlation at most 7.64 ps; the pair's flat budgets +26.22 ps
-(inputs) and +33.26 ps (outputs) at SS; 36 of 36 chains, the longest 1,022 flip-flops; route check, view
-comparison and edge capacitance passing.
+The own checks that followed all passed, with the figures of section 3 to the digits given there.
 
 The integration run (``.ci/run`` with an empty home folder) passed on a clean clone of commit 004b15f in 45.2
 minutes, beside the release run. Its reset check on the patched RTL (``make eco-xreset``) gave 32 passed and 0
