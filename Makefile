@@ -96,12 +96,16 @@ $(BUILD)/final.sum: $(BUILD)/eco.odb $(SDC) $(FINAL_SCRIPTS) tools/tools.mk $(PN
 $(BUILD)/final.odb: $(BUILD)/final.sum
 	OUT_DIR=$(BUILD) THREADS=$(THREADS) $(PNR_RUN) flow/final.tcl > $(BUILD)/final.log 2>&1 || (rm -f $<; tail -20 $(BUILD)/final.log; false)
 
+# The final stage writes the netlist beside its database. Named as its
+# output, so that one make call sees the file that the stage wrote.
+$(BUILD)/final.v: $(BUILD)/final.odb ;
+
 # ----------------------------------------------------------------------------
 # Views
 # ----------------------------------------------------------------------------
 
-# The recipes below take the folder of a routed layout, so that release 1.1
-# writes its views from the ECO's layout by the same steps (eco/release.mk)
+# The recipes below take the folder of a routed layout as a word
+
 VIEW_INPUTS    = $(SDC) $(VIEW_SCRIPTS) tools/tools.mk
 HANDOFF_INPUTS = flow/handoff_sdc.tcl flow/setup.tcl flow/settings.tcl flow/common.tcl $(SDC)
 CLOCK_INPUTS   = scripts/clock_report.tcl scripts/read_corner.tcl flow/setup.tcl flow/settings.tcl flow/common.tcl $(SDC)
@@ -222,6 +226,15 @@ model-check:
 	python3 model/zlbp_model.py --selftest
 	python3 model/check_cases.py
 
+# Fresh cases in the build folder equal the committed ones
+.PHONY: cases-check
+
+cases-check:
+	rm -rf build/cases
+	python3 model/gen_cases.py --out build/cases > build/cases.log || { tail -5 build/cases.log; exit 1; }
+	diff -r tests/cases build/cases > /dev/null || { diff -rq tests/cases build/cases; exit 1; }
+	python3 model/gen_pair_cases.py --check
+
 # The routed netlist has its scan chains stitched, which the check allows for
 equiv: $(BUILD)/final.odb
 	$(EQUIV_CHECK) $(BUILD)/final.v $(BUILD)/synth/stages $(BUILD)/equiv scan
@@ -229,14 +242,14 @@ equiv: $(BUILD)/final.odb
 equiv-synth: $(NETLIST)
 	$(EQUIV_CHECK) $(NETLIST) $(BUILD)/synth/stages $(BUILD)/equiv_synth
 
-ci: model-check function pair-function mutant-proofs xreset views edge-caps pin-tables-check check-route equiv scan-shift early \
+ci: model-check cases-check function pair-function mutant-proofs xreset views edge-caps pin-tables-check check-route equiv scan-shift early \
     check-floorplan pair pair-check pair-budgets pair-early
 
 # ----------------------------------------------------------------------------
 # Pair of abutted macros: bench and cases
 # ----------------------------------------------------------------------------
 
-PAIR_RUNS        = workload reset reset_lists registers judging floors
+PAIR_RUNS        = workload reset reset_lists registers judging floors floor_min
 PAIR_BENCH_FILES = tb/zlbp_pair_tb.sv $(sort $(wildcard rtl/*.v)) $(wildcard sim/macros/*.v) \
                    $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
@@ -482,28 +495,47 @@ scan-shift: $(SCAN_DIR)/vt_models.v $(SCAN_NETLIST) $(SCAN_CHAINS)
 	$(call scan_shift,$(SCAN_NETLIST),$(SCAN_CHAINS))
 
 # ----------------------------------------------------------------------------
+# Clock pin slew at every corner
+# ----------------------------------------------------------------------------
+
+# Clock pin slew, skew and insertion on the final database, one corner a
+# session. Sign-off bounds the slew at TT alone. The SS and FF bounds scale
+# that 60 ps by release 1.0's worst clock pin slew at the corner against
+# TT's (72.0, 52.2 and 42.4 ps). Words: layout folder, report folder.
+SLEW_LIMITS = ss:82.8 tt:60 ff:48.7
+
+define clock_slew
+@mkdir -p $(2)
+@status=0; for entry in $(SLEW_LIMITS); do \
+  corner=$${entry%%:*}; \
+  CORNER=$$corner SLEW_LIMIT=$${entry#*:} ODB=$(1)/final.odb SPEF=$(1)/final.spef $(PNR_RUN) scripts/clock_slew.tcl \
+    > $(2)/clock_slew_$$corner.log 2>&1 || status=1; \
+  echo "corner $$corner"; sed -n '/^clock_slew: corner/,$$p' $(2)/clock_slew_$$corner.log | grep -v "^    "; \
+done; exit $$status
+endef
+
+.PHONY: clock-slew
+
+clock-slew: $(BUILD)/final.odb
+	$(call clock_slew,$(BUILD),build/targets)
+
+# ----------------------------------------------------------------------------
 # Whole sign-off of both levels and the own checks, outside CI
 # ----------------------------------------------------------------------------
 
-.PHONY: signoff-1.0
+.PHONY: signoff
 
-# Release 1.0. The macro's whole run comes first, since the pair's levels
-# check reads it. Every step runs even after a failure, and the target fails
-# if any did. make signoff signs off release 1.1 (eco/release.mk).
-signoff-1.0: $(VIEWS) $(PAIR)/final.gds
+# The macro's whole run comes first, since the pair's levels check reads it.
+# Every step runs even after a failure, and the target fails if any did.
+# SIGNOFF_FLAGS passes --record or --release to both runs.
+SIGNOFF_FLAGS ?=
+
+signoff: $(VIEWS) $(CLOCK_VIEWS) $(PAIR)/final.gds
 	status=0; \
-	signoff run signoff/$(TOP).toml -j $(THREADS) || status=1; \
-	signoff run signoff/zlbp_pair.toml -j $(THREADS) || status=1; \
-	$(MAKE) targets correlate pair-budgets scan-shift check-route || status=1; \
+	signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/zlbp_pair.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) -k targets correlate pair-budgets scan-shift check-route clock-slew || status=1; \
 	exit $$status
-
-# ----------------------------------------------------------------------------
-# Release 1.1
-# ----------------------------------------------------------------------------
-
-include eco/eco.mk
-include eco/cases.mk
-include eco/release.mk
 
 # ----------------------------------------------------------------------------
 # Pictures of the routed macro and the routed pair

@@ -106,7 +106,8 @@
       "+test=reset_ring",
       "+test=tables",
       "+test=ring_race",
-      "+test=corners"
+      "+test=corners",
+      "+test=floor_min"
     ]
   },
   "spec": "doc/spec.rst",

@@ -102,7 +102,8 @@
       "+test=reset_lists",
       "+test=registers",
       "+test=judging",
-      "+test=floors"
+      "+test=floors",
+      "+test=floor_min"
     ]
   },
   "spec": "doc/spec.rst",

@@ -161,6 +161,7 @@ module zlbp #(
   wire [LANES-1:0]    start;
   wire [16*LANES-1:0] ratio;
   wire [4*LANES-1:0]  decay;
+  wire [16*LANES-1:0] floor_min;
   wire [LANES-1:0]    cal_enable;
   wire [LANES-1:0]    floor_enable;
   wire                window_enable;
@@ -212,6 +213,7 @@ module zlbp #(
     .start             (start),
     .ratio             (ratio),
     .decay             (decay),
+    .floor_min         (floor_min),
     .cal_enable        (cal_enable),
     .floor_enable      (floor_enable),
     .window_enable     (window_enable),
@@ -300,6 +302,7 @@ module zlbp #(
         .start           (start[lane]),
         .ratio           (ratio[16*lane +: 16]),
         .decay           (decay[4*lane +: 4]),
+        .floor_min       (floor_min[16*lane +: 16]),
         .idle            (lane_idle[lane]),
         .clearing        (lane_clearing[lane]),
         .strobe_ignored  (strobe_ignored[lane]),

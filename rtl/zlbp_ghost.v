@@ -17,6 +17,7 @@ module zlbp_ghost (
   input  [49:0]  queue_steer,
   input  [79:0]  queue_ratio,
   input  [19:0]  queue_decay,
+  input  [79:0]  queue_floor_min,
 
   output [47:0]  list_word,
   input  [47:0]  source_a_word,
@@ -199,6 +200,7 @@ module zlbp_ghost (
 
   reg  [15:0]  newest_ratio;
   reg  [3:0]   newest_decay;
+  reg  [15:0]  newest_floor_min;
   wire         floor_read;
   wire [7:0]   floor_address;
   wire [63:0]  floor_data;
@@ -210,22 +212,27 @@ module zlbp_ghost (
       3'd0: begin
         newest_ratio = queue_ratio[15:0];
         newest_decay = queue_decay[3:0];
+        newest_floor_min = queue_floor_min[15:0];
       end
       3'd1: begin
         newest_ratio = queue_ratio[31:16];
         newest_decay = queue_decay[7:4];
+        newest_floor_min = queue_floor_min[31:16];
       end
       3'd2: begin
         newest_ratio = queue_ratio[47:32];
         newest_decay = queue_decay[11:8];
+        newest_floor_min = queue_floor_min[47:32];
       end
       3'd3: begin
         newest_ratio = queue_ratio[63:48];
         newest_decay = queue_decay[15:12];
+        newest_floor_min = queue_floor_min[63:48];
       end
       default: begin
         newest_ratio = queue_ratio[79:64];
         newest_decay = queue_decay[19:16];
+        newest_floor_min = queue_floor_min[79:64];
       end
     endcase
   end
@@ -238,6 +245,7 @@ module zlbp_ghost (
     .newest_bin     (newest_bin),
     .ratio          (newest_ratio),
     .decay          (newest_decay),
+    .floor_min      (newest_floor_min),
     .own_compare    (own_compare),
     .own_bin        (own_bin),
     .own_magnitude  (own_magnitude),

@@ -10,6 +10,7 @@ module zlbp_ghost_judge (
   input  [79:0]  newest_bin,
   input  [15:0]  ratio,
   input  [3:0]   decay,
+  input  [15:0]  floor_min,
   input          own_compare,
   input  [9:0]   own_bin,
   input  [31:0]  own_magnitude,
@@ -45,12 +46,14 @@ module zlbp_ghost_judge (
   reg [79:0] bin_inverted;
   reg [15:0] ratio_q;
   reg [3:0]  decay_q;
+  reg [15:0] floor_min_q;
 
   always @(posedge clk) begin
     if (bank_load) begin
       bin_inverted <= ~newest_bin;
       ratio_q      <= ratio;
       decay_q      <= decay;
+      floor_min_q  <= floor_min;
     end
   end
 
@@ -250,9 +253,10 @@ module zlbp_ghost_judge (
         end
       end
 
+      // The bin's floor is the larger of the table's code and the beam's minimum
       always @(posedge clk) begin
         if (floor_check & (entry == e)) begin
-          floor_q <= work_code < floor_code;
+          floor_q <= (work_code < floor_code) | (work_code < floor_min_q);
         end
       end
 

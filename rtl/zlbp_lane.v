@@ -25,6 +25,7 @@ module zlbp_lane #(
   input         start,
   input  [15:0] ratio,
   input  [3:0]  decay,
+  input  [15:0] floor_min,
   output        idle,
   output        clearing,
   output        strobe_ignored,
@@ -73,6 +74,7 @@ module zlbp_lane #(
   wire [49:0]  queue_steer;
   wire [79:0]  queue_ratio;
   wire [19:0]  queue_decay;
+  wire [79:0]  queue_floor_min;
 
   zlbp_lane_control u_control (
     .clk             (lane_clk),
@@ -88,17 +90,19 @@ module zlbp_lane #(
   );
 
   zlbp_param_queue u_queue (
-    .clk         (lane_clk),
-    .beam_start  (beam_start),
-    .beam_slot   (beam_slot),
-    .beam_seq    (beam_seq),
-    .beam_steer  (beam_steer),
-    .ratio       (ratio),
-    .decay       (decay),
-    .queue_seq   (queue_seq),
-    .queue_steer (queue_steer),
-    .queue_ratio (queue_ratio),
-    .queue_decay (queue_decay)
+    .clk             (lane_clk),
+    .beam_start      (beam_start),
+    .beam_slot       (beam_slot),
+    .beam_seq        (beam_seq),
+    .beam_steer      (beam_steer),
+    .ratio           (ratio),
+    .decay           (decay),
+    .floor_min       (floor_min),
+    .queue_seq       (queue_seq),
+    .queue_steer     (queue_steer),
+    .queue_ratio     (queue_ratio),
+    .queue_decay     (queue_decay),
+    .queue_floor_min (queue_floor_min)
   );
 
   // --------------------------------------------------------------------------
@@ -336,6 +340,7 @@ module zlbp_lane #(
     .queue_steer       (queue_steer),
     .queue_ratio       (queue_ratio),
     .queue_decay       (queue_decay),
+    .queue_floor_min   (queue_floor_min),
     .list_word         (list_word),
     .source_a_word     (source_a_word),
     .source_b_word     (source_b_word),

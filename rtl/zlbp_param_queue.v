@@ -10,10 +10,12 @@ module zlbp_param_queue (
   input  [9:0]  beam_steer,
   input  [15:0] ratio,
   input  [3:0]  decay,
+  input  [15:0] floor_min,
   output [24:0] queue_seq,
   output [49:0] queue_steer,
   output [79:0] queue_ratio,
-  output [19:0] queue_decay
+  output [19:0] queue_decay,
+  output [79:0] queue_floor_min
 );
 
   localparam ENTRIES = 5;
@@ -22,6 +24,7 @@ module zlbp_param_queue (
   reg [9:0]  steer_entry [0:ENTRIES-1];
   reg [15:0] ratio_entry [0:ENTRIES-1];
   reg [3:0]  decay_entry [0:ENTRIES-1];
+  reg [15:0] floor_min_entry [0:ENTRIES-1];
 
   genvar entry;
 
@@ -34,6 +37,7 @@ module zlbp_param_queue (
           steer_entry[entry] <= beam_steer;
           ratio_entry[entry] <= ratio;
           decay_entry[entry] <= decay;
+          floor_min_entry[entry] <= floor_min;
         end
       end
 
@@ -41,6 +45,7 @@ module zlbp_param_queue (
       assign queue_steer[10*entry +: 10] = steer_entry[entry];
       assign queue_ratio[16*entry +: 16] = ratio_entry[entry];
       assign queue_decay[4*entry +: 4] = decay_entry[entry];
+      assign queue_floor_min[16*entry +: 16] = floor_min_entry[entry];
 
     end
   endgenerate

@@ -25,6 +25,7 @@ module zlbp_regs #(
   output reg [LANES-1:0]    start,
   output     [16*LANES-1:0] ratio,
   output     [4*LANES-1:0]  decay,
+  output     [16*LANES-1:0] floor_min,
   output reg [LANES-1:0]    cal_enable,
   output reg [LANES-1:0]    floor_enable,
   output reg                window_enable,
@@ -45,6 +46,7 @@ module zlbp_regs #(
   localparam [1:0]  LANE_DECAY     = 2'd1;
   localparam [1:0]  LANE_IGNORED   = 2'd2;
   localparam [1:0]  LANE_MISSING   = 2'd3;
+  localparam [3:0]  LANE_FLOOR_MIN = 4'd4;
   localparam [3:0]  SPACE_WINDOW   = 4'd5;
   localparam [15:0] COUNT_MAX      = 16'hFFFF;
 
@@ -61,6 +63,7 @@ module zlbp_regs #(
   wire             is_control;
   wire             is_status;
   wire [LANES-1:0] lane_hit;
+  wire [LANES-1:0] floor_min_hit;
   wire [LANES-1:0] cal_hit;
   wire [LANES-1:0] floor_hit;
   wire             window_hit;
@@ -87,13 +90,14 @@ module zlbp_regs #(
       localparam [3:0] SPACE_CAL   = lane + 1;
       localparam [3:0] SPACE_FLOOR = lane + 3;
       assign lane_hit[lane] = (offset[11:4] == LANE_BASE) && (offset[3:2] == 2'd0);
+      assign floor_min_hit[lane] = (offset[11:4] == LANE_BASE) && (offset[3:0] == LANE_FLOOR_MIN);
       assign cal_hit[lane] = (space == SPACE_CAL);
       assign floor_hit[lane] = (space == SPACE_FLOOR);
     end
   endgenerate
 
   assign window_hit = (space == SPACE_WINDOW);
-  assign register_known = is_id | is_control | is_status | (|lane_hit);
+  assign register_known = is_id | is_control | is_status | (|lane_hit) | (|floor_min_hit);
 
   // Access conditions
   assign table_access = (|cal_hit) | (|floor_hit) | window_hit;
@@ -113,6 +117,7 @@ module zlbp_regs #(
   reg        refused_flag;
   reg [15:0] ratio_value   [0:LANES-1];
   reg [3:0]  decay_value   [0:LANES-1];
+  reg [15:0] floor_min_value [0:LANES-1];
   reg [15:0] ignored_count [0:LANES-1];
   reg [15:0] missing_count [0:LANES-1];
 
@@ -167,6 +172,15 @@ module zlbp_regs #(
       end
 
       always @(posedge clk) begin
+        if (rst) begin
+          floor_min_value[lane] <= 16'd0;
+        end
+        else if (register_write && floor_min_hit[lane]) begin
+          floor_min_value[lane] <= request_data[15:0];
+        end
+      end
+
+      always @(posedge clk) begin
         if (rst || (lane_write && offset[1:0] == LANE_IGNORED)) begin
           ignored_count[lane] <= 16'd0;
         end
@@ -189,6 +203,7 @@ module zlbp_regs #(
 
       assign ratio[16*lane +: 16] = ratio_value[lane];
       assign decay[4*lane +: 4] = decay_value[lane];
+      assign floor_min[16*lane +: 16] = floor_min_value[lane];
       assign lane_table_active[lane] = table_active & (cal_hit[lane] | floor_hit[lane]);
 
     end
@@ -222,6 +237,9 @@ module zlbp_regs #(
           LANE_IGNORED: register_data[15:0] = ignored_count[index];
           default:      register_data[15:0] = missing_count[index];
         endcase
+      end
+      if (floor_min_hit[index]) begin
+        register_data[15:0] = floor_min_value[index];
       end
     end
   end
