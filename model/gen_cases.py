@@ -345,6 +345,8 @@ class Run:
                           for r in range(stimulus.ring_cycles)])
         dump("expect_core.hex", ["%08x%02x%016x" % event for event in events])
         dump("expect_ring.hex", ["%03x" % value for value in result.ring_out])
+        strobes = sorted((beam.strobe, beam.lane, beam.delay) for beam in result.log.beams)
+        dump("delays.hex", ["%08x" % (lane << 29 | delay << 24 | strobe) for strobe, lane, delay in strobes])
         return meta
 
 

@@ -14,6 +14,7 @@
 
   localparam int MAX_RING_CYCLES = MAX_CORE_CYCLES;
   localparam int MAX_EVENTS      = MAX_CORE_CYCLES / 4;
+  localparam int MAX_DELAYS      = 4096;
   localparam int MAX_ERRORS      = 20;
   localparam int STROBE_HISTORY  = 256;
   localparam int PORTS           = LANES + 2;
@@ -72,6 +73,7 @@
   logic [11:0]          ring_words  [0:MAX_RING_CYCLES];
   logic [11:0]          ring_expect [0:MAX_RING_CYCLES];
   logic [107:0]         core_expect [0:MAX_EVENTS];
+  logic [31:0]          delay_words [0:MAX_DELAYS];
 
   string test_name;
   string case_folder;
@@ -89,6 +91,7 @@
   int expected_beam_cycles;
   int expected_latency;
   int latency_reference;
+  int delay_count;
 
   // ==========================================================================
   // Run state
@@ -118,6 +121,7 @@
   bit [9:0]  beam_bin           [0:LANES-1];
   bit        last_beam_valid    [0:LANES-1];
   int        last_beam_end      [0:LANES-1];
+  int        last_beam_delay    [0:LANES-1];
   bit [4:0]  last_beam_sequence [0:LANES-1];
 
   // strobes driven, per lane
@@ -273,6 +277,22 @@
       if (i > 0 && current[103:64] <= previous[103:64])
         case_error($sformatf("event %0d is out of order or repeats a port", i));
       previous = current;
+    end
+
+    // sample delay of each accepted strobe: [31:29] lane, [28:24] delay d,
+    // [23:0] strobe cycle; all ones ends the list
+    load_file_check({folder, "delays.hex"});
+    for (int i = 0; i <= MAX_DELAYS; i++)
+      delay_words[i] = '1;
+    $readmemh({folder, "delays.hex"}, delay_words);
+    if (delay_words[MAX_DELAYS] !== '1)
+      case_error($sformatf("delays.hex holds more than %0d strobes", MAX_DELAYS));
+    delay_count = 0;
+    while (delay_words[delay_count] !== '1) begin
+      if ($isunknown(delay_words[delay_count]) || int'(delay_words[delay_count][31:29]) >= LANES ||
+          int'(delay_words[delay_count][23:0]) >= core_cycles)
+        case_error($sformatf("delays.hex line %0d is not a strobe of this case", delay_count));
+      delay_count++;
     end
 
     $timeformat(-9, 3, " ns", 0);
@@ -483,14 +503,19 @@
 
   // The beam's strobe is the driven strobe of its steering code nearest to the
   // cycle that the reference latency gives. A reset that reaches the slots can
-  // cut a beam short, so such a beam is left out of the figures.
+  // cut a beam short, so such a beam is left out of the figures. The latency
+  // counts from the frame's last sample at the pins, strobe + d + 1,023, with
+  // d the beam's sample delay, and the beam period from one beam's last
+  // record to the next less the change of d.
   task automatic close_beam(input int lane);
     int reference;
     int strobe;
+    int delay;
     int distance;
     int best_distance;
     int latency;
     int entries;
+    int cut_last;
     bit cut;
 
     beam_open[lane] = 1'b0;
@@ -515,8 +540,22 @@
       return;
     end
 
-    cut = 1'b0;
-    for (int cycle = strobe + SLOT_FIRST - RESET_DELAY; cycle <= strobe + SLOT_LAST; cycle++)
+    delay = -1;
+    for (int i = 0; i < delay_count; i++)
+      if (int'(delay_words[i][31:29]) == lane && int'(delay_words[i][23:0]) == strobe)
+        delay = int'(delay_words[i][28:24]);
+    if (delay < 0) begin
+      report_error($sformatf("beam %0d of lane %0d (strobe in core cycle %0d) has no sample delay in delays.hex",
+                             beam_sequence[lane], lane, strobe));
+      last_beam_valid[lane] = 1'b0;
+      return;
+    end
+
+    cut      = 1'b0;
+    cut_last = strobe + delay + (BEAM_LENGTH - 1) + latency_reference;
+    if (cut_last < strobe + SLOT_LAST)
+      cut_last = strobe + SLOT_LAST;
+    for (int cycle = strobe + SLOT_FIRST - RESET_DELAY; cycle <= cut_last; cycle++)
       if (cycle >= 0 && cycle < core_cycles && core_words[cycle][CORE_RESET_BIT] !== 1'b1)
         cut = 1'b1;
     if (cut) begin
@@ -524,16 +563,16 @@
       return;
     end
 
-    latency = beam_last[lane] - strobe - (BEAM_LENGTH - 1);
+    latency = beam_last[lane] - strobe - delay - (BEAM_LENGTH - 1);
     if (latency_beams == 0)
       latency_value = latency;
     else if (latency != latency_value)
-      report_error($sformatf("beam %0d of lane %0d (strobe in core cycle %0d) has latency %0d, earlier beams %0d",
-                             beam_sequence[lane], lane, strobe, latency, latency_value));
+      report_error($sformatf("beam %0d of lane %0d (strobe in core cycle %0d, delay %0d) has latency %0d, earlier beams %0d",
+                             beam_sequence[lane], lane, strobe, delay, latency, latency_value));
     latency_beams++;
 
     if (last_beam_valid[lane] && beam_sequence[lane] == last_beam_sequence[lane] + 5'd1) begin
-      distance = beam_last[lane] - last_beam_end[lane];
+      distance = (beam_last[lane] - delay) - (last_beam_end[lane] - last_beam_delay[lane]);
       if (spacing_count == 0 || distance < spacing_min)
         spacing_min = distance;
       if (spacing_count == 0 || distance > spacing_max)
@@ -542,6 +581,7 @@
     end
     last_beam_valid[lane]    = 1'b1;
     last_beam_end[lane]      = beam_last[lane];
+    last_beam_delay[lane]    = delay;
     last_beam_sequence[lane] = beam_sequence[lane];
   endtask
 
