@@ -75,6 +75,10 @@ module zlbp_lane #(
   wire [79:0]  queue_ratio;
   wire [19:0]  queue_decay;
   wire [79:0]  queue_floor_min;
+  wire [24:0]  queue_delay;
+  wire         cal_valid;
+  wire [2:0]   cal_slot;
+  wire [4:0]   cal_delay;
 
   zlbp_lane_control u_control (
     .clk             (lane_clk),
@@ -98,11 +102,15 @@ module zlbp_lane #(
     .ratio           (ratio),
     .decay           (decay),
     .floor_min       (floor_min),
+    .delay_valid     (cal_valid),
+    .delay_slot      (cal_slot),
+    .delay           (cal_delay),
     .queue_seq       (queue_seq),
     .queue_steer     (queue_steer),
     .queue_ratio     (queue_ratio),
     .queue_decay     (queue_decay),
-    .queue_floor_min (queue_floor_min)
+    .queue_floor_min (queue_floor_min),
+    .queue_delay     (queue_delay)
   );
 
   // --------------------------------------------------------------------------
@@ -114,12 +122,9 @@ module zlbp_lane #(
   wire [2:0]  ing_slot;
   wire [11:0] ing_i;
   wire [11:0] ing_q;
-  wire        cal_valid;
-  wire [2:0]  cal_slot;
   wire [23:0] cal_freq;
   wire [15:0] cal_trim;
   wire [15:0] cal_gain;
-  wire [4:0]  cal_delay;
 
   zlbp_ingest u_ingest (
     .clk            (lane_clk),
@@ -375,6 +380,7 @@ module zlbp_lane #(
     .decide_mag    (decide_mag),
     .queue_seq     (queue_seq),
     .queue_steer   (queue_steer),
+    .queue_delay   (queue_delay),
     .pt_valid      (pt_valid),
     .pt_data       (pt_data)
   );

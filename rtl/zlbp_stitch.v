@@ -22,6 +22,7 @@ module zlbp_stitch #(
 
   input  [24:0]  queue_seq,
   input  [49:0]  queue_steer,
+  input  [24:0]  queue_delay,
 
   output         pt_valid,
   output [63:0]  pt_data
@@ -181,9 +182,12 @@ module zlbp_stitch #(
   // Decision and slot window
   // --------------------------------------------------------------------------
 
-  // Slot cycles D + 5 to D + 12 are loaded at the edges that end D + 4 to
-  // D + 11, where the window step counts 4 to 11. A record leaves once the
-  // records left fill the slots left, so n records take the last n slots.
+  // The frame's samples are at the pins d cycles after the strobe's slot, d
+  // being the beam's sample delay, so the window opens d cycles after the
+  // decision: the window step holds at 1 while d counts down. Slot cycles
+  // D + d + 5 to D + d + 12 are loaded at the edges that end D + d + 4 to
+  // D + d + 11, where the window step counts 4 to 11. A record leaves once
+  // the records left fill the slots left, so n records take the last n slots.
   localparam WINDOW_FIRST = 4'd4;
   localparam WINDOW_END   = 4'd12;
 
@@ -201,10 +205,52 @@ module zlbp_stitch #(
                         {3'd0, decide_accept[4]} + {3'd0, decide_accept[5]} +
                         {3'd0, decide_accept[6]} + {3'd0, decide_accept[7]};
 
+  // Queue entry of the slot
+  reg [9:0] slot_steer;
+  reg [4:0] slot_seq;
+  reg [4:0] slot_delay;
+
+  always @(*) begin
+    case (decide_slot)
+      3'd0: begin
+        slot_steer = queue_steer[9:0];
+        slot_seq   = queue_seq[4:0];
+        slot_delay = queue_delay[4:0];
+      end
+      3'd1: begin
+        slot_steer = queue_steer[19:10];
+        slot_seq   = queue_seq[9:5];
+        slot_delay = queue_delay[9:5];
+      end
+      3'd2: begin
+        slot_steer = queue_steer[29:20];
+        slot_seq   = queue_seq[14:10];
+        slot_delay = queue_delay[14:10];
+      end
+      3'd3: begin
+        slot_steer = queue_steer[39:30];
+        slot_seq   = queue_seq[19:15];
+        slot_delay = queue_delay[19:15];
+      end
+      default: begin
+        slot_steer = queue_steer[49:40];
+        slot_seq   = queue_seq[24:20];
+        slot_delay = queue_delay[24:20];
+      end
+    endcase
+  end
+
+  reg  [4:0] window_wait;
+  wire       window_hold;
+
+  assign window_hold = window_step == 4'd1 && window_wait != 5'd0;
+
   always @(posedge clk) begin
     if (rst) begin
       window_step <= 4'd0;
     end else if (decide) begin
+      window_step <= 4'd1;
+    end else if (window_hold) begin
       window_step <= 4'd1;
     end else if (window_step == WINDOW_END - 4'd1) begin
       window_step <= 4'd0;
@@ -213,33 +259,14 @@ module zlbp_stitch #(
     end
   end
 
-  // Queue entry of the slot
-  reg [9:0] slot_steer;
-  reg [4:0] slot_seq;
-
-  always @(*) begin
-    case (decide_slot)
-      3'd0: begin
-        slot_steer = queue_steer[9:0];
-        slot_seq   = queue_seq[4:0];
-      end
-      3'd1: begin
-        slot_steer = queue_steer[19:10];
-        slot_seq   = queue_seq[9:5];
-      end
-      3'd2: begin
-        slot_steer = queue_steer[29:20];
-        slot_seq   = queue_seq[14:10];
-      end
-      3'd3: begin
-        slot_steer = queue_steer[39:30];
-        slot_seq   = queue_seq[19:15];
-      end
-      default: begin
-        slot_steer = queue_steer[49:40];
-        slot_seq   = queue_seq[24:20];
-      end
-    endcase
+  always @(posedge clk) begin
+    if (rst) begin
+      window_wait <= 5'd0;
+    end else if (decide) begin
+      window_wait <= slot_delay;
+    end else if (window_hold) begin
+      window_wait <= window_wait - 5'd1;
+    end
   end
 
   // Next record in list order
