@@ -867,7 +867,7 @@ def offsets_far():
 
 
 # -----------------------------------------------------------------------------
-# params: RATIO and DECAY writes around a strobe, ring at 10 ns
+# params: RATIO and DECAY writes around a strobe, then sample delays, ring at 10 ns
 # -----------------------------------------------------------------------------
 
 def params():
@@ -913,6 +913,24 @@ def params():
 
     last = beams[-1][1]
     run.control(0, earliest=run.ring_after_core(last + 20))
+
+    # Once idle, a start with RATIO and DECAY at zero, so that every peak leaves a record, and three beams back
+    # to back under one tone, with sample delays of 0, 31 and 7. Word a of the calibration table holds a delay
+    # of a mod 32.
+    idle = run.ring_after_core(last + model.PASS_END_OFFSET + 40)
+    run.set_parameters(0, ratio=0, decay=0, earliest=idle)
+    run.load_calibration(0, {word: calibration_word(0, 0, word % 32, 16384) for word in (0, 1, 7, 8, 31, 32)})
+    restart = run.control(1)
+    run.simulate()
+    restarted = run.act_cycle(restart)
+    delayed = [(first_accepted(restarted) + 10 + model.FRAME * k, steer, delay)
+               for k, (steer, delay) in enumerate(((0, 0), (124, 31), (28, 7)))]
+    span = np.arange(delayed[0][0], delayed[-1][0] + model.FRAME + 32)
+    angle = 2 * np.pi * 250 * span / model.FRAME + run.random.uniform(0, 2 * math.pi)
+    for samples, part in ((run.adc_i, np.cos(angle)), (run.adc_q, np.sin(angle))):
+        samples[0, span] = np.round(1500 * part).astype(np.int64) + [run.random.randint(-2, 2) for _ in span]
+    for cycle, steer, _ in delayed:
+        run.strobe(0, cycle, steer)
     result = run.finish()
 
     for (register, placement, written, cycle), (name, _, _) in zip(plan, beams[1:]):
@@ -932,6 +950,19 @@ def params():
         run.notes.append("%s write in cycle %d, strobe in cycle %d (%s), beam took %d"
                          % (register.upper(), written, cycle,
                             {1: "one cycle before", 0: "at", -1: "one cycle after"}[placement], value))
+
+    last_records = []
+    for cycle, steer, delay in delayed:
+        beam = beam_of(result, 0, cycle)
+        last_slot = cycle + delay + model.LAST_SLOT_OFFSET
+        slots = [c for c, port, _ in result.events if port == 0 and last_slot - model.SLOTS < c <= last_slot]
+        if beam.delay != delay or len(slots) != model.SLOTS or slots[-1] != last_slot:
+            raise model.ModelError("params: strobe %d with steering code %d gave delay %d and records in %s"
+                                   % (cycle, steer, beam.delay, slots))
+        last_records.append(last_slot)
+
+    run.notes.append("start written in cycle %d, strobes in cycles %s with delays 0, 31 and 7, last records in %s"
+                     % (restarted, [cycle for cycle, _, _ in delayed], last_records))
     run.latency = LATENCY
     return run
 
@@ -1003,12 +1034,13 @@ def reset_core():
     start = run.control(3)
     run.simulate()
     first = first_accepted(run.act_cycle(start)) + 30
-    cut = first + model.LAST_SLOT_OFFSET - 3
+    delay = run.steer_calibration(0, 362)["delay"]
+    cut = first + delay + model.LAST_SLOT_OFFSET - 3
     again = run.write(0x10, 16384, earliest=run.ring_after_core(cut - 40))
     run.simulate()
     # first reset edge four edges before the edge that acts on 'again'
     act = run.act_cycle(again)
-    strobe_first = act + 1 - 4 - (model.LAST_SLOT_OFFSET - 3)
+    strobe_first = act + 1 - 4 - delay - (model.LAST_SLOT_OFFSET - 3)
     strobes = {lane: [strobe_first + 1024 * k + 200 * lane for k in range(3)] for lane in (0, 1)}
     for lane in (0, 1):
         for k, cycle in enumerate(strobes[lane]):
@@ -1045,7 +1077,8 @@ def reset_core():
     run.notes.append("ratio read back: %s" % " ".join("%x" % fetched_value(run, fetch) for _, fetch in readbacks))
     run.notes.append("during the long reset: ID read status 0x%02x, window write status 0x%02x"
                      % (run.fetched(early[0][1])["status"], run.fetched(early[1][1])["status"]))
-    cut_records = [c for c, port, _ in result.events if port < 2 and strobe_first + 4200 < c < strobe_first + 4300]
+    last_slot = strobe_first + delay + model.LAST_SLOT_OFFSET
+    cut_records = [c for c, port, _ in result.events if port < 2 and last_slot - model.SLOTS < c <= last_slot]
     run.notes.append("first beam records in cycles %s, reset edges from %d" % (cut_records, act - 3))
     if any(b.cancelled is False and b.outcome is None for b in result.log.beams):
         raise model.ModelError("reset_core: beam left undecided")
@@ -1160,7 +1193,9 @@ def tables():
     run.simulate()
     stopped = run.act_cycle(stop)
     run.beam(0, stopped, steer, [(250, 300), (500, 150), (777, 60)], noise=1)
-    run.strobe(0, stopped + 1, steer)
+    # The testbench takes the driven strobe of a beam's steering code nearest to S + d, so this refused one
+    # carries another code.
+    run.strobe(0, stopped + 1, steer + 1)
 
     # once idle: accepted table accesses, W1C of the refused bit
     idle = run.ring_after_core(stopped + model.PASS_END_OFFSET + 40)

@@ -27,7 +27,7 @@ ID_VALUE = (LANES << 32) | 0x5A4C4250
 HEADER_OFFSET = 3184          # H = S + 3184
 CROSS_LANE_DELAY = 2          # list reaches the other lane in H + 2
 DECISION_OFFSET = 4256        # D = H + 1072
-LAST_SLOT_OFFSET = 4268       # last record slot
+LAST_SLOT_OFFSET = 4268       # last record slot, after S + d
 SLOTS = 8
 PASS_END_OFFSET = 4800        # floor pass ends, lane may report idle
 STROBE_BLOCK = 1024
@@ -36,6 +36,7 @@ WINDOW_EARLY = 1024           # list may arrive from H - 1024
 WINDOW_LATE = FRAME + GAP_TOLERANCE  # up to H + 1056
 ACCESS_EDGES = 5
 COUNTER_MAX = 65535
+IGNORED_COUNT_DELAY = 2       # refused strobe counted in S + 2
 
 HALF_CLK = 347
 
@@ -771,9 +772,8 @@ class Core:
         if not running:
             return
         if clearing or (lane.last_strobe is not None and strobe_cycle - lane.last_strobe < STROBE_BLOCK):
-            if lane.cleared.get("ignored") != k:
-                lane.ignored = min(COUNTER_MAX, lane.ignored + 1)
-            self.log.counter_change(strobe_cycle, lane.index, "ignored")
+            self.at(k + IGNORED_COUNT_DELAY, ("ignored", lane.index))
+            self.log.counter_change(strobe_cycle + IGNORED_COUNT_DELAY, lane.index, "ignored")
             self.log.ignored(strobe_cycle, lane.index, "clear" if clearing else "early")
             return
 
@@ -869,7 +869,7 @@ class Core:
         beam.missing = missing
 
         accepted = [item["entry"] for item in outcome if item["verdict"] == "accepted"]
-        first_slot = beam.strobe + LAST_SLOT_OFFSET - len(accepted) + 1
+        first_slot = beam.strobe + beam.delay + LAST_SLOT_OFFSET - len(accepted) + 1
         for i, entry in enumerate(accepted):
             word = record_word(beam.steer, beam.lane, entry, beam.sequence)
             self.at(first_slot + i, ("out", PORT_RECORD[beam.lane], word))
@@ -929,6 +929,10 @@ class Core:
                 self.hold(self.lanes[item[1]], "lane", item[2:])
             elif kind == "decide":
                 self.decide(k, item[1])
+            elif kind == "ignored":
+                lane = self.lanes[item[1]]
+                if lane.cleared.get("ignored") != k:
+                    lane.ignored = min(COUNTER_MAX, lane.ignored + 1)
 
         self.passes = [p for p in self.passes if p[2] >= k]
 
