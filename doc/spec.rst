@@ -409,10 +409,10 @@ cycle r. A packet with done = 0 and hops = 0 is executed by this instance and le
 with done = 0 and hops > 0 leaves with hops - 1. A done packet passes unchanged. So identical instances need no
 identity pins, and the n-th instance from the west executes a packet sent with hops = n - 1.
 
-A write or a read is taken when its twelfth byte arrives. The status and data that a fetch returns are those of the
-cycle after each byte is on ``ring_in``. A fetch returns the result of the last write or read
+A write or a read is taken when its twelfth byte arrives. A fetch returns the result of the last write or read
 that this instance took: it leaves with byte 1 replaced by the status below and bytes 4 to 11 by the read data
-(zero after a write). The other bytes pass unchanged.
+(zero after a write or with the error bit). The other bytes pass unchanged. The status and data that a fetch
+returns are both those of the cycle after its byte 1 is on ``ring_in``.
 
 ======  =========  ===============================================================
 Bit     Name       Meaning
@@ -527,8 +527,9 @@ from the first beam after the start. A ``CONTROL`` write that would start a lane
 whole. Writing 1 to a running lane leaves it running.
 
 A lane is stopped by writing its run bit to 0. The lane then accepts no further strobe and finishes the beams in
-flight. It reports idle from cycle S + 4,800 on, S being its last accepted strobe, by which time the beam's last record
-has left and its floor pass has ended. After a reset every lane is stopped and idle.
+flight. A lane is idle while its run bit is 0 and it is not clearing, from cycle S + 4,800 on, S being its last
+accepted strobe, or at once if it has accepted none since the reset. By cycle S + 4,800 the beam's last record has
+left and its floor pass has ended. After a reset every lane is stopped and idle.
 
 6.2 Per-beam parameters
 -----------------------
@@ -544,7 +545,8 @@ strobe is in cycle w or later, and no beam already in flight sees it.
 
 ``STROBES_IGNORED`` counts strobes refused by a running lane (early or during the clear). ``SOURCES_MISSING``
 counts, for each decision, every cross-aperture source that gave no qualifying list. Both saturate at 65,535. A
-write clears a counter, and an increment in the same cycle as the write is lost.
+write clears a counter, and an increment in the same cycle as the write is lost. A refused strobe in cycle S is
+counted in cycle S + 2, and a missing source in the decision cycle D.
 
 6.4 Requests that meet
 ----------------------
@@ -560,7 +562,8 @@ Where two requests meet on one register, table or port, the outcome is fixed as 
 * A table access and the lane's own use of that table: the access is refused unless the lane is idle, so the two
   never meet. The clear after a start is the lane's own use.
 * Two requests to one instance through the ring: the second is dropped with overrun while the first is in progress.
-* A fetch while a request is in progress: it returns busy with ready low and the data of the previous answer.
+* A fetch while a request is in progress: it returns busy with ready low, and the error bit and data of the previous
+  answer.
 * A counter write and an increment: the write wins (6.3).
 * A ring request and a core reset: the request is acknowledged with the error bit (5.2).
 
@@ -582,7 +585,8 @@ cycle c1 + 3, the second cycle after the first cycle with ``rst_n`` high. The sa
 Every functional clock gate is forced open while its domain's synchronized reset is active, so a reset reaches every
 register whatever the enables were. The handshake synchronizers are not reset, because the core side must follow the
 request through a core reset (5.2). A table write abandoned by a core reset leaves its word undefined, and a core
-reset during a floor pass leaves the floor table undefined until the next start clears it.
+reset during a floor pass or during the clear after a start leaves the floor table undefined until the next start
+clears it.
 
 The minimum reset lengths are listed below.
 
@@ -598,7 +602,8 @@ are acknowledged with the error bit, and ``pt_valid``, ``pt_data``, ``nbrw_out``
 reset clears every beam in flight, the lists held, the counters and the registers.
 
 While the ring domain is in reset ``ring_out`` is zero, incoming bytes are dropped, and the core keeps its
-configuration. The ring side of the handshake waits until the acknowledge has fallen before it takes a new request.
+configuration. A ring reset clears ready, error, overrun and the answer data. The ring side of the handshake waits
+until the acknowledge has fallen before it takes a new request.
 
 7.2 Clock gating
 ----------------
