@@ -84,19 +84,20 @@ stopped lane or during a core reset is ignored. Samples outside every frame are 
 5. Point Records
 ================
 
-A lane's records for the beam with strobe S leave in cycles S + 4,261 to S + 4,268, in the last n of these eight
-cycles, where n (0 to 8) is the number of accepted peaks. ``pt_valid`` is high with each record and ``pt_data`` is
-zero in every cycle without one. The record format is in the specification, section 4.
+A lane's records for the beam with strobe S leave in cycles S + d + 4,261 to S + d + 4,268, in the last n of these
+eight cycles, where n (0 to 8) is the number of accepted peaks and d the beam's sample delay. ``pt_valid`` is high
+with each record and ``pt_data`` is zero in every cycle without one. The record format is in the specification,
+section 4. The events of one beam are listed below.
 
 =====================================  =====================
 Event                                  Cycle
 =====================================  =====================
 Strobe at the pins                     S
-Last cycle of the beam's slot          S + 1,023
+Last sample of the frame at the pins   S + d + 1,023
 List header on the neighbour bus       S + 3,184
 Decision                               S + 4,256
-Last record                            S + 4,268
-Latency (slot end to last record)      3,245 cycles
+Last record                            S + d + 4,268
+Latency (last sample to last record)   3,245 cycles
 Beam period, back to back              1,024 cycles
 =====================================  =====================
 

@@ -45,11 +45,11 @@ Every lane runs a free pipeline at one sample per cycle. Nothing stalls, so ever
 A valid tag, a frame position (0 to 1,023) and a parameter-queue slot travel with each sample.
 
 The table below gives each unit with its cycle count. S is the cycle of the beam's accepted strobe at the pins,
-n is the frame position of a sample, t the FFT output index and k the natural bin number.
+d its sample delay (2.1), n the frame position of a sample, t the FFT output index and k the natural bin number.
 
-=====  ================  ==========================================================  ======================
+=====  ================  ==========================================================  ==============================
 Step   Unit              Function                                                    Cycle of the result
-=====  ================  ==========================================================  ======================
+=====  ================  ==========================================================  ==============================
 1      ``zlbp_ingest``   pin registers, strobe check, 32-entry sample delay line     S + 34 + n
 2      ``zlbp_cal``      table read and interpolation at the strobe                  ready before S + 34
 3      ``zlbp_nco``,     phase and frequency accumulators, sine table, complex       S + 46 + n
@@ -60,8 +60,8 @@ Step   Unit              Function                                               
 7      ``zlbp_specbuf``  ping-pong spectrum buffer, natural-order readout            S + 2,147 + k
 8      ``zlbp_peak``     sorted top-eight local maxima                               S + 3,174 (list)
 9      ``zlbp_ghost``    list exchange, floor and neighbour rules                    S + 4,256 (decision)
-10     ``zlbp_stitch``   sub-bin offset, record format, fixed slot window            S + 4,261 to S + 4,268
-=====  ================  ==========================================================  ======================
+10     ``zlbp_stitch``   sub-bin offset, record format, slot window after d          S + d + 4,261 to S + d + 4,268
+=====  ================  ==========================================================  ==============================
 
 2.1 Ingest
 ----------
@@ -80,8 +80,9 @@ reaches a stopped lane is ignored without a count.
 
 The beam's frame is the 1,024 samples that reach the pins in cycles S + d to S + d + 1,023, where d (0 to 31) is
 the sample delay from the calibration table (2.2). A tapped delay line of 32 flip-flop stages aligns every frame
-to the strobe, so frame sample n leaves the ingest in cycle S + 34 + n whatever d is. The rest of the lane therefore
-runs at a fixed offset from the strobe, and frames never overlap even when d changes from beam to beam.
+to the strobe, so frame sample n leaves the ingest in cycle S + 34 + n whatever d is. The lane therefore runs at a
+fixed offset from the strobe up to the decision, and frames never overlap even when d changes from beam to beam.
+Only the record slots move with d (section 4).
 
 Beams may follow each other back to back (strobes 1,024 cycles apart) or with any gap. During a gap the lane
 carries invalid samples and drains with its latency unchanged.
@@ -346,9 +347,11 @@ The sub-bin offset is the parabolic vertex of the entry's three magnitudes a, m 
 
 The division rounds toward minus infinity. The result lies in -32 to 32 before the clamp, so only +32 saturates.
 
-The records of a beam leave in list order in the last n of eight slot cycles, S + 4,261 to S + 4,268, where n is
-the number of accepted entries. So the last record of every beam leaves in cycle S + 4,268. ``pt_valid`` and
-``pt_data`` are zero in every other cycle.
+The records of a beam leave in list order in the last n of eight slot cycles, S + d + 4,261 to S + d + 4,268, where
+n is the number of accepted entries and d the beam's sample delay. The window opens d + 5 cycles after the decision,
+because the frame reaches the pins d cycles after the strobe's slot and the latency counts from the frame's last
+sample (4.1). So the last record of every beam leaves in cycle S + d + 4,268. ``pt_valid`` and ``pt_data`` are zero
+in every other cycle.
 
 The beam sequence count of a lane counts accepted strobes from the core reset, modulo 32. The first beam after a
 reset has count 0.
@@ -356,14 +359,14 @@ reset has count 0.
 4.1 Latency and throughput
 --------------------------
 
-A lane completes one beam per 1,024 cycles. The latency is counted from the last cycle of the beam's slot at the
-pins (S + 1,023) to its last record (S + 4,268) and is 3,245 cycles, against the limit of 3,300. The frame's own
-last sample reaches the pins d cycles after the slot's last cycle, so measured from it the latency is 3,245 - d.
-The count is made up as follows.
+A lane completes one beam per 1,024 cycles. Back to back, the last records of two beams are 1,024 cycles apart plus
+the change of d. The latency is counted from the frame's last sample at the pins (S + d + 1,023) to the beam's last
+record (S + d + 4,268) and is 3,245 cycles for every d, against the limit of 3,300. The count is made up as
+follows.
 
-===================================  =======
+===================================  ============
 Part                                 Cycles
-===================================  =======
+===================================  ============
 Ingest and delay line                34
 NCO, rotator and gain                12
 Window                               6
@@ -377,10 +380,11 @@ Peak detector                        4
 List send                            10
 Wait for the next list (1,024 + G)   1,056
 Decision                             16
+Wait for the sample delay            d
 Record slots                         12
-Less the slot itself                 -1,023
+Less S to the frame's last sample    -(1,023 + d)
 Total                                3,245
-===================================  =======
+===================================  ============
 
 5. Configuration Ring
 =====================
@@ -537,8 +541,8 @@ left and its floor pass has ended. After a reset every lane is stopped and idle.
 The sidelobe ratio, the decay shift and the floor minimum of a beam are the values that ``RATIO``, ``DECAY`` and
 ``FLOOR_MIN`` hold in the cycle after the beam's strobe. They are captured into a queue of five entries per lane,
 one entry for each beam in flight (a beam lives 4,800 cycles, under five beam periods), together with the steering
-code and the beam sequence count. So a write performed by the edge that ends cycle w lands in every beam whose
-strobe is in cycle w or later, and no beam already in flight sees it.
+code, the sample delay and the beam sequence count. So a write performed by the edge that ends cycle w lands in
+every beam whose strobe is in cycle w or later, and no beam already in flight sees it.
 
 6.3 Error counters
 ------------------
