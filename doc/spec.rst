@@ -45,11 +45,11 @@ Every lane runs a free pipeline at one sample per cycle. Nothing stalls, so ever
 A valid tag, a frame position (0 to 1,023) and a parameter-queue slot travel with each sample.
 
 The table below gives each unit with its cycle count. S is the cycle of the beam's accepted strobe at the pins,
-n is the frame position of a sample, t the FFT output index and k the natural bin number.
+d its sample delay (2.1), n the frame position of a sample, t the FFT output index and k the natural bin number.
 
-=====  ================  ==========================================================  ======================
+=====  ================  ==========================================================  ==============================
 Step   Unit              Function                                                    Cycle of the result
-=====  ================  ==========================================================  ======================
+=====  ================  ==========================================================  ==============================
 1      ``zlbp_ingest``   pin registers, strobe check, 32-entry sample delay line     S + 34 + n
 2      ``zlbp_cal``      table read and interpolation at the strobe                  ready before S + 34
 3      ``zlbp_nco``,     phase and frequency accumulators, sine table, complex       S + 46 + n
@@ -60,8 +60,8 @@ Step   Unit              Function                                               
 7      ``zlbp_specbuf``  ping-pong spectrum buffer, natural-order readout            S + 2,147 + k
 8      ``zlbp_peak``     sorted top-eight local maxima                               S + 3,174 (list)
 9      ``zlbp_ghost``    list exchange, floor and neighbour rules                    S + 4,256 (decision)
-10     ``zlbp_stitch``   sub-bin offset, record format, fixed slot window            S + 4,261 to S + 4,268
-=====  ================  ==========================================================  ======================
+10     ``zlbp_stitch``   sub-bin offset, record format, slot window after d          S + d + 4,261 to S + d + 4,268
+=====  ================  ==========================================================  ==============================
 
 2.1 Ingest
 ----------
@@ -80,8 +80,9 @@ reaches a stopped lane is ignored without a count.
 
 The beam's frame is the 1,024 samples that reach the pins in cycles S + d to S + d + 1,023, where d (0 to 31) is
 the sample delay from the calibration table (2.2). A tapped delay line of 32 flip-flop stages aligns every frame
-to the strobe, so frame sample n leaves the ingest in cycle S + 34 + n whatever d is. The rest of the lane therefore
-runs at a fixed offset from the strobe, and frames never overlap even when d changes from beam to beam.
+to the strobe, so frame sample n leaves the ingest in cycle S + 34 + n whatever d is. The lane therefore runs at a
+fixed offset from the strobe up to the decision, and frames never overlap even when d changes from beam to beam.
+Only the record slots move with d (section 4).
 
 Beams may follow each other back to back (strobes 1,024 cycles apart) or with any gap. During a gap the lane
 carries invalid samples and drains with its latency unchanged.
@@ -346,9 +347,11 @@ The sub-bin offset is the parabolic vertex of the entry's three magnitudes a, m 
 
 The division rounds toward minus infinity. The result lies in -32 to 32 before the clamp, so only +32 saturates.
 
-The records of a beam leave in list order in the last n of eight slot cycles, S + 4,261 to S + 4,268, where n is
-the number of accepted entries. So the last record of every beam leaves in cycle S + 4,268. ``pt_valid`` and
-``pt_data`` are zero in every other cycle.
+The records of a beam leave in list order in the last n of eight slot cycles, S + d + 4,261 to S + d + 4,268, where
+n is the number of accepted entries and d the beam's sample delay. The window opens d + 5 cycles after the decision,
+because the frame reaches the pins d cycles after the strobe's slot and the latency counts from the frame's last
+sample (4.1). So the last record of every beam leaves in cycle S + d + 4,268. ``pt_valid`` and ``pt_data`` are zero
+in every other cycle.
 
 The beam sequence count of a lane counts accepted strobes from the core reset, modulo 32. The first beam after a
 reset has count 0.
@@ -356,14 +359,14 @@ reset has count 0.
 4.1 Latency and throughput
 --------------------------
 
-A lane completes one beam per 1,024 cycles. The latency is counted from the last cycle of the beam's slot at the
-pins (S + 1,023) to its last record (S + 4,268) and is 3,245 cycles, against the limit of 3,300. The frame's own
-last sample reaches the pins d cycles after the slot's last cycle, so measured from it the latency is 3,245 - d.
-The count is made up as follows.
+A lane completes one beam per 1,024 cycles. Back to back, the last records of two beams are 1,024 cycles apart plus
+the change of d. The latency is counted from the frame's last sample at the pins (S + d + 1,023) to the beam's last
+record (S + d + 4,268) and is 3,245 cycles for every d, against the limit of 3,300. The count is made up as
+follows.
 
-===================================  =======
+===================================  ============
 Part                                 Cycles
-===================================  =======
+===================================  ============
 Ingest and delay line                34
 NCO, rotator and gain                12
 Window                               6
@@ -377,10 +380,11 @@ Peak detector                        4
 List send                            10
 Wait for the next list (1,024 + G)   1,056
 Decision                             16
+Wait for the sample delay            d
 Record slots                         12
-Less the slot itself                 -1,023
+Less S to the frame's last sample    -(1,023 + d)
 Total                                3,245
-===================================  =======
+===================================  ============
 
 5. Configuration Ring
 =====================
@@ -409,10 +413,10 @@ cycle r. A packet with done = 0 and hops = 0 is executed by this instance and le
 with done = 0 and hops > 0 leaves with hops - 1. A done packet passes unchanged. So identical instances need no
 identity pins, and the n-th instance from the west executes a packet sent with hops = n - 1.
 
-A write or a read is taken when its twelfth byte arrives. The status and data that a fetch returns are those of the
-cycle after each byte is on ``ring_in``. A fetch returns the result of the last write or read
+A write or a read is taken when its twelfth byte arrives. A fetch returns the result of the last write or read
 that this instance took: it leaves with byte 1 replaced by the status below and bytes 4 to 11 by the read data
-(zero after a write). The other bytes pass unchanged.
+(zero after a write or with the error bit). The other bytes pass unchanged. The status and data that a fetch
+returns are both those of the cycle after its byte 1 is on ``ring_in``.
 
 ======  =========  ===============================================================
 Bit     Name       Meaning
@@ -527,8 +531,9 @@ from the first beam after the start. A ``CONTROL`` write that would start a lane
 whole. Writing 1 to a running lane leaves it running.
 
 A lane is stopped by writing its run bit to 0. The lane then accepts no further strobe and finishes the beams in
-flight. It reports idle from cycle S + 4,800 on, S being its last accepted strobe, by which time the beam's last record
-has left and its floor pass has ended. After a reset every lane is stopped and idle.
+flight. A lane is idle while its run bit is 0 and it is not clearing, from cycle S + 4,800 on, S being its last
+accepted strobe, or at once if it has accepted none since the reset. By cycle S + 4,800 the beam's last record has
+left and its floor pass has ended. After a reset every lane is stopped and idle.
 
 6.2 Per-beam parameters
 -----------------------
@@ -536,15 +541,16 @@ has left and its floor pass has ended. After a reset every lane is stopped and i
 The sidelobe ratio, the decay shift and the floor minimum of a beam are the values that ``RATIO``, ``DECAY`` and
 ``FLOOR_MIN`` hold in the cycle after the beam's strobe. They are captured into a queue of five entries per lane,
 one entry for each beam in flight (a beam lives 4,800 cycles, under five beam periods), together with the steering
-code and the beam sequence count. So a write performed by the edge that ends cycle w lands in every beam whose
-strobe is in cycle w or later, and no beam already in flight sees it.
+code, the sample delay and the beam sequence count. So a write performed by the edge that ends cycle w lands in
+every beam whose strobe is in cycle w or later, and no beam already in flight sees it.
 
 6.3 Error counters
 ------------------
 
 ``STROBES_IGNORED`` counts strobes refused by a running lane (early or during the clear). ``SOURCES_MISSING``
 counts, for each decision, every cross-aperture source that gave no qualifying list. Both saturate at 65,535. A
-write clears a counter, and an increment in the same cycle as the write is lost.
+write clears a counter, and an increment in the same cycle as the write is lost. A refused strobe in cycle S is
+counted in cycle S + 2, and a missing source in the decision cycle D.
 
 6.4 Requests that meet
 ----------------------
@@ -560,7 +566,8 @@ Where two requests meet on one register, table or port, the outcome is fixed as 
 * A table access and the lane's own use of that table: the access is refused unless the lane is idle, so the two
   never meet. The clear after a start is the lane's own use.
 * Two requests to one instance through the ring: the second is dropped with overrun while the first is in progress.
-* A fetch while a request is in progress: it returns busy with ready low and the data of the previous answer.
+* A fetch while a request is in progress: it returns busy with ready low, and the error bit and data of the previous
+  answer.
 * A counter write and an increment: the write wins (6.3).
 * A ring request and a core reset: the request is acknowledged with the error bit (5.2).
 
@@ -582,7 +589,8 @@ cycle c1 + 3, the second cycle after the first cycle with ``rst_n`` high. The sa
 Every functional clock gate is forced open while its domain's synchronized reset is active, so a reset reaches every
 register whatever the enables were. The handshake synchronizers are not reset, because the core side must follow the
 request through a core reset (5.2). A table write abandoned by a core reset leaves its word undefined, and a core
-reset during a floor pass leaves the floor table undefined until the next start clears it.
+reset during a floor pass or during the clear after a start leaves the floor table undefined until the next start
+clears it.
 
 The minimum reset lengths are listed below.
 
@@ -598,7 +606,8 @@ are acknowledged with the error bit, and ``pt_valid``, ``pt_data``, ``nbrw_out``
 reset clears every beam in flight, the lists held, the counters and the registers.
 
 While the ring domain is in reset ``ring_out`` is zero, incoming bytes are dropped, and the core keeps its
-configuration. The ring side of the handshake waits until the acknowledge has fallen before it takes a new request.
+configuration. A ring reset clears ready, error, overrun and the answer data. The ring side of the handshake waits
+until the acknowledge has fallen before it takes a new request.
 
 7.2 Clock gating
 ----------------
