@@ -233,9 +233,15 @@ detailed_placement
 # Placement's estimate of the tree misjudged port and scan paths by up to
 # 40 ps, and the cells then put in stayed through routing, so this repair
 # takes only the clear misses and the routes' estimate decides the rest.
+# The neighbour inputs have the least setup room of all inputs, and cells
+# put in here left them 20 ps of hold too much at FF and 35 ps of setup
+# too little at SS after routing, so their hold is left to the repair on
+# extracted wires.
 unset_dont_use $hold_cells
 estimate_parasitics -placement
+hold_repair_skips $late_hold_groups 1
 repair_timing -hold -hold_margin $cts_hold_margin
+hold_repair_skips $late_hold_groups 0
 detailed_placement
 set_dont_use $hold_cells
 check_placement

@@ -53,3 +53,24 @@ proc group_flops {groups} {
   }
   return [dict values $flops]
 }
+
+# Nets from the pins of the groups to their registers
+proc group_nets {groups} {
+  set nets {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[regexp {^([a-z_]+)\[} [$bterm getName] -> group] && $group in $groups} {
+      lappend nets [$bterm getNet]
+      foreach gate [lindex [port_cells $bterm] 1] {
+        lappend nets [[$gate findITerm Y] getNet]
+      }
+    }
+  }
+  return $nets
+}
+
+# Repair leaves a net marked do-not-touch alone
+proc hold_repair_skips {groups skip} {
+  foreach net [group_nets $groups] {
+    $net setDoNotTouch $skip
+  }
+}

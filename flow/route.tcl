@@ -4,6 +4,7 @@
 
 set flow_corners {ss ff}
 source flow/setup.tcl
+source flow/ports.tcl
 
 read_routing_db $out_dir/cts.odb
 source $platform/setRC.tcl
@@ -35,9 +36,11 @@ repair_design
 repair_timing -setup -setup_margin $route_setup_margin
 # Hold on global routes takes only clear misses, as the estimate of the
 # tree still misjudges short paths, and the repair on extracted wires below
-# decides the rest
+# decides the rest, the neighbour inputs' alone
 unset_dont_use $hold_cells
+hold_repair_skips $late_hold_groups 1
 repair_timing -hold -hold_margin $hold_margin
+hold_repair_skips $late_hold_groups 0
 set_dont_use $hold_cells
 detailed_placement
 check_placement

@@ -90,6 +90,7 @@ set clock_max_skew      40
 set clock_max_slew      60
 set cts_hold_margin     -10
 set hold_margin         -5
+set late_hold_groups    {nbrw_in nbre_in}
 set hold_cells          {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # ----------------------------------------------------------------------------
