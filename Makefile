@@ -231,6 +231,7 @@ model-check:
 
 cases-check:
 	rm -rf build/cases
+	mkdir -p build
 	python3 model/gen_cases.py --out build/cases > build/cases.log || { tail -5 build/cases.log; exit 1; }
 	diff -r tests/cases build/cases > /dev/null || { diff -rq tests/cases build/cases; exit 1; }
 	python3 model/gen_pair_cases.py --check
