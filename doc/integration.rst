@@ -17,9 +17,10 @@ ring clock ``cfg_clk`` at 10 ns. The level above supplies the clock trees up to 
 the scan controls, the ADC words, the ring host and the power grid down to the macro's M9 straps.
 
 This datasheet gives what the level above needs to close two or more abutted instances without touching the
-macro. The behaviour at the ports is in the interface description (Zumbrota-LBP Interface) and the function in
-the specification (Zumbrota-LBP Beat Processor Macro). Every measured figure names the run and commit that made
-it, and section 13 lists them together for the next layout.
+macro. It describes release 1.2, the layout of commit e4a2e7a. Section 15 gives what changed against release
+1.1, and section 14 records release 1.1. The behaviour at the ports is in the interface description (Zumbrota-LBP
+Interface) and the function in the specification (Zumbrota-LBP Beat Processor Macro). Every measured figure names
+the run and commit that made it, and section 13 lists them together for the next layout.
 
 2. Outline and Abutment
 =======================
@@ -39,14 +40,15 @@ Pin shapes                  on the outline, 0.24 um deep, on M4 and M6 (west, ea
                             each with the macro's own wire of its net behind it within 2 um, at drawn size
 Supply pins                 M9 straps, ``VDD`` and ``VSS``, section 8
 Obstructions                in detail at drawn size within 2 um of the outline, closed beyond, on M1 to M8
-                            but not M9, and the 1,040 cuts of that band on V2 to V6
+                            but not M9, and the 1,006 cuts of that band on V2 to V6
 ==========================  ===========================================================================
 
 The placement step is the least common multiple of the row height (0.27 um), the site (0.054 um) and the track
 pitches of M4 to M9 (0.048, 0.064 and 0.080 um), so that every pin of every instance lands on a track of the
 level above. The abutment pitch is 18 such steps. The pair places its instances 8.64 um inside its die, as
-drawn below from its routed DEF on the views of commit db56b7f (``make pair-picture``), with cell density from
-dark to light, SRAMs in orange and pins in yellow.
+drawn below from its routed DEF on the views of release 1.0's layout, commit db56b7f (``make pair-picture``),
+with cell density from dark to light, SRAMs in orange and pins in yellow. The pair routed on the views of commit
+e4a2e7a has the same die, 328.32 um by 324.00 um, with its instances at the same places.
 
 .. image:: ../runs/pair_layout.png
    :width: 330
@@ -69,8 +71,8 @@ own layers, so that the level above keeps its vias at the cut spacing from them 
 The tables below and those of appendix A are generated from ``views/zlbp.lef`` by ``scripts/pin_tables.py``
 (``make pin-tables``), and are not edited by hand. Offsets are those of the pin's centre, from the instance's
 south-west corner. The check that each east pin sits straight across from its west partner is
-``scripts/check_pins.py``, which found no mismatch among the 210 edge pins of the abstract of the final layout (commit
-db56b7f, ``views/zlbp.lef``, in ``make targets``).
+``scripts/check_pins.py``, which found no mismatch among the 210 edge pins of the abstract of commit e4a2e7a
+(``views/zlbp.lef``, in ``make targets``).
 
 .. begin generated pin groups
 
@@ -198,77 +200,77 @@ Output                                 Value                   While
 --------------
 
 The level above brings ``clk`` to the ``clk`` pin of each instance, on M5 at x = 77.484 um of the south edge
-(x = x0 + n * 155.52 + 77.484 um in the row). From that pin the macro's own tree reaches its 32,332 registers
+(x = x0 + n * 155.52 + 77.484 um in the row). From that pin the macro's own tree reaches its 32,624 registers
 and 17 SRAM clock pins. Its insertion delay at each corner is listed below, from the project's clock report
-(``make targets``, build/targets/clock_*.log) on the routed macro of commit db56b7f, the final layout. Early and
-late carry the 5% derates of the constraints, and midway is free of them.
+(``make targets``, build/targets/clock_*.log) on the routed macro of commit e4a2e7a. Early and late carry the 5%
+derates of the constraints, and midway is free of them.
 
 =================================================  ===============  ===============  ===============
 Arrival at the registers (ps)                      SS               TT               FF
 =================================================  ===============  ===============  ===============
-Earliest, early                                    230.4            181.5            156.3
-Mean, midway                                       273.8            213.5            182.7
-Latest, late (limit 380)                           324.9            252.7            220.6
-Skew, spread of the registers (limit 60)           54.3             34.8             33.0
-SRAM clock pins against the mean                   -41.9 to -5.3    -31.7 to -2.9    -26.1 to -1.5
-Latest west or east input register less earliest   -2.4             -3.7             -2.6
+Earliest, early                                    250.7            198.0            169.2
+Mean, midway                                       291.8            228.0            194.6
+Latest, late (limit 380)                           342.8            271.7            234.9
+Skew, spread of the registers (limit 60)           49.5             40.7             37.1
+SRAM clock pins against the mean                   -46.0 to -11.7   -32.7 to -6.8    -25.1 to -4.1
+Latest west or east input register less earliest   +2.1             +1.7             +4.9
 west or east output register
 =================================================  ===============  ===============  ===============
 
 The registers behind the ports are clocked apart from the others on purpose. Each run of up to 12 input port
 registers (ADC and neighbour inputs) hangs on a ``BUFx12f`` buffer of its own one level up its branch, and each
-run of neighbour output registers on a ``BUFx6f`` buffer below its leaf (``flow/cts.tcl``, 36 buffers in all). So
-the inputs are clocked before the mean, which pays their hold, and the neighbour outputs after it, so that their
-hold past the clock needs fewer delay cells. The point record, ring and scan registers stay on the tree. Every
-port register that serves one port was moved to its pin after global placement, and every output port register
-was given the ``SDFHx3`` flip-flop there (``flow/place.tcl``, 408 ports). Setup repair sizes them again, and in
-the routed netlist of commit db56b7f 56 of the 96 neighbour output registers are ``SDFHx1``, which has the
-shorter clock-to-output at the port buffer's load. Their setup margin is kept by the layout's own output margin
-(section 9). The arrival of each group's registers
-against the mean midway arrival is listed below, from the same clock report.
+run of neighbour output registers on a ``BUFx6f`` buffer below its leaf (``flow/cts.tcl``, 37 buffers in all).
+The ADC sample and steering registers are clocked before the mean, which pays their hold, the neighbour input
+registers close to it, and the neighbour outputs after it, so that their hold past the clock needs fewer
+delay cells. The point record, ring and scan registers stay on the tree. Every port register that serves one
+port was moved to its pin after global placement, and every output port register was given the ``SDFHx3``
+flip-flop there (``flow/place.tcl``, 408 ports). Setup repair sizes them again. In the routed netlist of commit
+e4a2e7a the 96 neighbour output registers are 42 ``SDFHx1``, 23 ``SDFHx2``, one ``SDFHx3`` and 30 ``SDFHx4``,
+and their setup margin is kept by the layout's own output margin (section 9). The arrival of each group's
+registers against the mean midway arrival is listed below, from the same clock report.
 
 ===================  ===========  =====  ================  ================  ================
 Port registers (ps)  Clock        Ports  SS                TT                FF
 ===================  ===========  =====  ================  ================  ================
-``adc_i``            ``clk``      24     -18.3 to -15.0    -12.5 to -7.4     -9.5 to -2.5
-``adc_q``            ``clk``      24     -18.5 to -15.2    -12.5 to -7.5     -9.7 to -2.5
-``adc_start``        ``clk``      2      -4.0 to -1.3      -4.0 to +1.6      -4.2 to +3.6
-``adc_steer``        ``clk``      20     -24.3 to -13.5    -17.3 to -6.0     -13.9 to -1.1
-``nbrw_in``          ``clk``      48     -15.1 to +0.5     -12.6 to -5.3     -11.3 to -8.4
-``nbre_in``          ``clk``      48     -13.1 to -2.9     -12.0 to -4.1     -11.7 to -5.1
-``nbrw_out``         ``clk``      48     +4.7 to +30.1     +2.1 to +16.9     -0.7 to +8.7
-``nbre_out``         ``clk``      48     +2.9 to +14.6     -0.4 to +8.7      -2.5 to +4.9
-``pt_valid``         ``clk``      2      +2.9 to +4.5      +2.0 to +9.1      +1.1 to +12.3
-``pt_data``          ``clk``      128    +2.1 to +9.0      +1.2 to +11.8     +0.3 to +14.2
-``scan_in``          ``clk``      35     -7.1 to +11.1     -8.3 to +14.5     -9.8 to +17.1
-``scan_out``         ``clk``      35     -7.0 to +10.2     -6.6 to +13.8     -8.4 to +16.7
-``ring_in``          ``cfg_clk``  9      -5.4 to -4.9      -3.1 to -2.8      -2.0 to -1.7
-``ring_out``         ``cfg_clk``  9      -4.8              -2.5 to -2.4      -1.4 to -1.3
-``scan_in[35]``      ``cfg_clk``  1      -2.7              -0.6              +0.2
-``scan_out[35]``     ``cfg_clk``  1      -4.8              -2.5              -1.4
+``adc_i``            ``clk``      24     -21.1 to -12.6    -14.7 to -7.0     -11.5 to -3.4
+``adc_q``            ``clk``      24     -15.7 to -8.3     -11.0 to -4.0     -8.6 to -1.2
+``adc_start``        ``clk``      2      -5.3 to +1.0      -6.1 to +1.8      -7.2 to +2.4
+``adc_steer``        ``clk``      20     -15.2 to -8.5     -10.4 to -4.2     -8.0 to -1.4
+``nbrw_in``          ``clk``      48     -7.1 to +1.3      -2.8 to +5.3      -0.5 to +8.0
+``nbre_in``          ``clk``      48     -11.8 to +7.7     -3.1 to +10.9     +2.6 to +13.0
+``nbrw_out``         ``clk``      48     +9.4 to +19.4     +9.2 to +18.9     +8.2 to +19.3
+``nbre_out``         ``clk``      48     +5.6 to +28.4     +9.4 to +26.1     +12.4 to +25.2
+``pt_valid``         ``clk``      2      -3.6 to +8.4      +0.0 to +9.3      +2.6 to +10.1
+``pt_data``          ``clk``      128    -6.1 to +8.5      -1.8 to +9.3      +0.9 to +10.1
+``scan_in``          ``clk``      35     -8.6 to +9.5      -5.4 to +7.2      -7.8 to +5.7
+``scan_out``         ``clk``      35     -9.5 to +9.6      -6.4 to +7.3      -7.9 to +7.4
+``ring_in``          ``cfg_clk``  9      -7.2 to -6.8      -4.7 to -4.4      -3.6 to -3.4
+``ring_out``         ``cfg_clk``  9      -6.8 to -6.6      -4.0 to -3.6      -2.6 to -2.0
+``scan_in[35]``      ``cfg_clk``  1      -9.3              -6.4              -5.1
+``scan_out[35]``     ``cfg_clk``  1      +1.3              +1.0              +0.9
 ===================  ===========  =====  ================  ================  ================
 
-At every corner the latest west or east input register is clocked before the earliest output register, by 2.4 ps
-at SS, 3.7 ps at TT and 2.6 ps at FF, as the plan asks (inputs no later than outputs).
+The latest west or east input register is clocked after the earliest output register, by 2.1 ps at SS, 1.7 ps at
+TT and 4.9 ps at FF. Hold across the abutment, below, has far more margin than that.
 
 To balance the row, the level above reaches the eight ``clk`` pins at the same time, each with the same tree below
 it. A register of the level above that exchanges data with the macro sees the macro's registers one mean insertion
-later than the ``clk`` pin, 273.8 ps at SS and 182.7 ps at FF. That insertion changes by 91.1 ps from SS to FF, so
+later than the ``clk`` pin, 291.8 ps at SS and 194.6 ps at FF. That insertion changes by 97.2 ps from SS to FF, so
 a register of the level above that is balanced against it at one corner is off at the others by the difference
 between that change and the change of its own branch. The timing views carry this insertion in their clock arcs, so
 a timer that reads them sees it at each corner.
 
 Across the abutment the sending instance's output register and the receiving instance's input register are clocked
 by two trees. The flat timing of the pair (``make pair-budgets``, ``build/budgets/*.log``), with the macros read
-from the hand-off netlist and SPEF of commit db56b7f and the pair routed on the views of that commit, gives the
+from the hand-off netlist and SPEF of commit e4a2e7a and the pair routed on the views of that commit, gives the
 margins below. In it one buffer drives both ``clk`` pins. Any skew of the level above's tree between the ``clk``
 pins of two neighbours comes off them.
 
 ===============================  ==========  ==========  ==========
 Across the abutment (ps)         SS          TT          FF
 ===============================  ==========  ==========  ==========
-Setup slack                      +243.32     +387.45     +466.46
-Hold slack                       +202.01     +127.84     +88.27
+Setup slack                      +254.45     +392.29     +468.55
+Hold slack                       +180.90     +114.82     +74.17
 ===============================  ==========  ==========  ==========
 
 The macro's own budgets give the neighbour outputs 25 ps of hold after the clock and ask 0 ps of the neighbour
@@ -280,9 +282,9 @@ period.
 --------------
 
 ``cfg_clk`` runs at 10 ns and is asynchronous to ``clk``. Its pin is on M5 at x = 78.012 um of the south edge.
-Its tree reaches 252 registers, with a mean midway arrival of 166.0 ps at SS, 130.8 ps at TT and 112.8 ps at FF,
-a latest late arrival of 180.7, 142.0 and 122.4 ps, and a spread over the registers of 7.5, 4.8 and 3.7 ps (own
-clock report, commit db56b7f). The ring budgets are half the period on each side of an instance, so the skew of
+Its tree reaches 252 registers, with a mean midway arrival of 168.2 ps at SS, 132.5 ps at TT and 114.2 ps at FF,
+a latest late arrival of 184.0, 144.4 and 124.0 ps, and a spread over the registers of 12.0, 8.3 and 6.5 ps (own
+clock report, commit e4a2e7a). The ring budgets are half the period on each side of an instance, so the skew of
 the level above's ring tree between neighbours only has to stay within the 25 ps of hold that ``ring_out`` keeps
 after the clock. The two clocks need no phase relation. Every crossing between them inside the macro passes a
 two-flop synchronizer or a word held under a handshake (specification, section 5.2).
@@ -329,27 +331,27 @@ inside the macro, and the level above has no timing to meet on it beyond the min
 =======
 
 Every flip-flop of the macro is a scan flip-flop. The chains are stitched by location within each clock domain, as
-listed below from ``build/zlbp/scan_chains.txt`` of the routed macro of commit db56b7f (``flow/scan.tcl``).
+listed below from ``build/zlbp/scan_chains.txt`` of the routed macro of commit e4a2e7a (``flow/scan.tcl``).
 
 ============  ===========  =============  ================
 Chains        Clock        Length         Flip-flops
 ============  ===========  =============  ================
-0 to 33       ``clk``      924 each       31,416
-34            ``clk``      916            916
+0 to 33       ``clk``      933 each       31,722
+34            ``clk``      902            902
 35            ``cfg_clk``  252            252
-All 36                                    32,584
+All 36                                    32,876
 ============  ===========  =============  ================
 
-Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. At 100 MHz the longest chain loads in 924 cycles, 9.24 us,
+Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. At 100 MHz the longest chain loads in 933 cycles, 9.33 us,
 and all 36 chains of an instance shift at once. A level above that joins chain k of the eight instances into one
-chain has chains of 7,392 flip-flops, 73.9 us a load, and must keep chain 35 of every instance on ``cfg_clk``
+chain has chains of 7,464 flip-flops, 74.6 us a load, and must keep chain 35 of every instance on ``cfg_clk``
 apart from the others. The controls are listed below.
 
 =============  ==============  ==============  ==========================================================
 Pin            Functional      Shift           Use inside the macro
 =============  ==============  ==============  ==========================================================
 ``scan_en``    0               1               scan enable of every flip-flop and test enable of every
-                                               clock gate, through a tree of 750 buffers
+                                               clock gate, through a tree of 757 buffers
 ``test_mode``  0               1               none, the pin belongs to the fixed interface and has no load
 ``scan_in``    not used        tester data     chain inputs, ``scan_in[35]`` on ``cfg_clk``
 ``rst_n``,     section 6       1               held inactive in shift by the project's shift test
@@ -357,8 +359,8 @@ Pin            Functional      Shift           Use inside the macro
 =============  ==============  ==============  ==========================================================
 
 In shift the budgets of ``scan_in`` and ``scan_out`` are half the 10 ns period on each side, with no hold
-required past the clock. The project's scan test (``make scan-shift``) shifted 1,180 cycles through all 36
-chains of the routed netlist of commit db56b7f (``build/zlbp/final.v``, simulated without cell delays), and
+required past the clock. The project's scan test (``make scan-shift``) shifted 1,189 cycles through all 36
+chains of the routed netlist of commit e4a2e7a (``build/zlbp/final.v``, simulated without cell delays), and
 every chain passed. The timing models are of the functional mode only, so the level above times its scan
 network from these budgets, or from the macro's netlist and SPEF with the handed-off ``zlbp_shift.sdc``
 (section 10).
@@ -394,8 +396,9 @@ Every other SRAM          13      2            26
 ========================  ======  ===========  ==========
 
 The static drop and the power of the macro are listed below, from the sign-off ir and power checks of the eighth
-whole run (commit db56b7f, the final layout), on the workload at TT with the ring clock at 10 ns and ideal
-supplies at the 14 pin shapes of each net. Both rest on the assumed SRAM power and are estimates.
+whole run on release 1.0's layout (commit db56b7f), on the workload at TT with the ring clock at 10 ns and ideal
+supplies at the 14 pin shapes of each net. Both rest on the assumed SRAM power and are estimates. The whole
+sign-off of release 1.2's layout has not been run yet, so its drop and power are not yet measured.
 
 ==================================  ===========================================================
 Figure                              Value
@@ -416,7 +419,7 @@ row drawing its current at once.
 ===============
 
 The macro was closed against the budgets below (``constraints/zlbp_common.sdc``), and the level above must meet
-them at each edge. Each budget counts from the mean arrival of the port's clock at the macro's registers, 273.8
+them at each edge. Each budget counts from the mean arrival of the port's clock at the macro's registers, 291.8
 ps after the ``clk`` pin at SS (section 5.1). An input budget is the time after that edge by which the level
 above must have the data at the pin (max), and before which it must not change (min). An output budget (max) is
 the time that the path beyond the pin may take before the next edge, so the macro has its data at the pin by the
@@ -445,33 +448,33 @@ these is timed anew from the views.
 
 Every data input (``adc_*``, ``nbrw_in``, ``nbre_in`` and ``ring_in``, 175 pins) drives one ``BUFx4_ASAP7_75t_R``
 placed at its pin (``flow/place.tcl``), and nothing else. Its capacitance in the timing views is therefore that of
-the buffer and its short wire. The largest of the 105 west and east inputs is that of ``nbrw_in[5]``, 0.94 fF at
-SS, 0.96 fF at TT and 1.01 fF at FF, against the 4 fF into which the neighbour's outputs are timed
-(``scripts/check_edge_caps.py`` in ``make targets``, on the views of commit db56b7f). The largest of all 175 is
-that of ``adc_start[1]``, 1.37 fF at SS and 1.45 fF at FF in the same views. The scan inputs, ``scan_en``, the
+the buffer and its short wire. The largest of the 105 west and east inputs is that of ``nbrw_in[29]``, 0.79 fF at
+SS, 0.81 fF at TT and 0.86 fF at FF, against the 4 fF into which the neighbour's outputs are timed
+(``scripts/check_edge_caps.py`` in ``make targets``, on the views of commit e4a2e7a). The largest of all 175 is
+that of ``adc_q[8]``, 0.84 fF at SS and 0.91 fF at FF in the same views. The scan inputs, ``scan_en``, the
 resets and the clocks have no such buffer.
 
 The slack that the macro leaves at each port group, at the budgets above, is listed below from the project's port
 group check (``scripts/port_margin.tcl`` in ``make targets``, ``build/targets/port_margin_*.log``) on the routed
-macro of commit db56b7f with its own extraction. It is the time by which an input may reach the pin later than
+macro of commit e4a2e7a with its own extraction. It is the time by which an input may reach the pin later than
 its budget, or an output's path beyond the pin may be longer than its budget, before the macro's own register
 fails. The level above can spend it on its port buffers and edge wire.
 
 =============  ====  =====  ========  ========  ========  =======  =======  =======
 Ports          Dir   Count  Setup SS  Setup TT  Setup FF  Hold SS  Hold TT  Hold FF
 =============  ====  =====  ========  ========  ========  =======  =======  =======
-``adc_i``      in    24     142.5     226.4     270.3     74.4     40.9     23.6
-``adc_q``      in    24     143.5     227.0     270.6     73.5     41.1     24.5
-``adc_start``  in    2      154.7     226.5     262.4     77.0     46.5     25.2
-``adc_steer``  in    20     128.5     219.8     269.4     62.6     33.7     19.9
-``nbrw_in``    in    48     74.7      155.6     200.6     57.2     35.7     21.6
-``nbre_in``    in    48     81.2      159.7     200.5     51.6     29.6     17.9
-``ring_in``    in    9      4,516.7   4,578.2   4,610.6   79.9     44.6     27.1
-``nbrw_out``   out   48     80.9      165.4     208.8     88.9     46.1     16.7
-``nbre_out``   out   48     81.0      166.0     209.8     77.7     37.2     10.2
-``pt_valid``   out   2      144.0     196.4     228.8     74.8     51.5     28.3
-``pt_data``    out   128    92.6      168.1     207.2     67.7     46.1     29.1
-``ring_out``   out   9      4,460.9   4,544.4   4,592.7   78.2     40.8     19.1
+``adc_i``      in    24     115.7     210.2     262.4     75.4     41.3     23.4
+``adc_q``      in    24     111.7     207.5     260.5     83.6     50.9     29.3
+``adc_start``  in    2      92.3      191.4     242.2     80.5     54.4     37.7
+``adc_steer``  in    20     114.1     209.2     261.8     82.8     50.3     26.6
+``nbrw_in``    in    48     87.2      168.7     210.5     60.4     28.7     9.8
+``nbre_in``    in    48     72.3      161.1     208.9     68.0     30.2     8.8
+``ring_in``    in    9      4,515.9   4,577.5   4,609.5   62.3     33.6     19.2
+``nbrw_out``   out   48     90.9      162.0     200.7     62.7     34.4     14.9
+``nbre_out``   out   48     92.5      162.8     200.3     55.4     31.1     16.1
+``pt_valid``   out   2      142.2     193.5     225.0     77.5     55.6     35.2
+``pt_data``    out   128    96.7      172.7     207.3     66.2     41.6     27.8
+``ring_out``   out   9      4,472.7   4,552.8   4,598.1   83.4     46.0     23.5
 =============  ====  =====  ========  ========  ========  =======  =======  =======
 
 The figures are in ps. Each output was timed into the loads given above (4 fF and 10 fF), so an output that the
@@ -484,27 +487,28 @@ clock tree, route and ECO stages therefore repair these outputs against a requir
 budget (``constraints/zlbp_output_margin.sdc``), and ``make targets`` runs the port group check with that margin
 (``MARGIN``, read from the same file), so it fails if any port group keeps less setup at any corner. The margin
 is the layout's own. The budgets above, the timing views and sign-off keep the specification's 350 ps. On the
-final layout the least setup of an output group is 80.9 ps (``nbrw_out``, SS) and of an input group 74.7 ps
-(``nbrw_in``, SS). The table is from ``make targets`` on that layout, run before the check asked for the margin,
-and the check run again with ``MARGIN`` = 60 on the same database gave the same figures and passed at all three
-corners.
+layout of commit e4a2e7a the least setup of an output group is 90.9 ps (``nbrw_out``, SS) and of an input group
+72.3 ps (``nbre_in``, SS), and the check with ``MARGIN`` = 60 passed at all three corners.
+
+The neighbour inputs have the least setup room of all inputs, so their hold is repaired only on extracted wires.
+The ECO stage then gives each delay cell on those paths the smallest delay cell that keeps the input's hold at FF
+within the 5 ps route margin (``flow/eco.tcl``). On the layout of commit e4a2e7a it changed 109 cells, and the
+neighbour inputs keep 8.8 ps of hold at FF beyond their budget.
 
 The flat timing of two abutted instances (``make pair-budgets``, ``build/budgets/*.log``), with the macros read
-from the hand-off netlist and SPEF of commit db56b7f and the pair routed on the views of that commit (section
+from the hand-off netlist and SPEF of commit e4a2e7a and the pair routed on the views of that commit (section
 5.1), gives the slacks below at the pair's own ports, with its port buffers between them and the macros.
 
 ===========================  ==========  ==========  ==========
 Pair's ports (ps)            SS          TT          FF
 ===========================  ==========  ==========  ==========
-Setup, inputs                +26.66      +124.01     +177.06
-Setup, outputs               +33.68      +130.04     +178.33
-Hold, inputs                 +81.82      +50.75      +31.59
-Hold, outputs                +92.34      +48.96      +17.80
+Setup, inputs                +22.54      +128.39     +185.70
+Setup, outputs               +42.87      +127.11     +173.41
+Hold, inputs                 +86.55      +48.62      +23.20
+Hold, outputs                +85.78      +46.18      +22.81
 ===========================  ==========  ==========  ==========
 
-Every item is met in flat timing. The output setup at SS was -9.9 ps on the layout of commit c17a10b and +3.51
-ps on that of commit 5b5676c, and is +33.68 ps with the output margin. The smallest margin at the pair's ports
-is now the input setup at SS, +26.66 ps.
+Every item is met in flat timing. The smallest margin at the pair's ports is the input setup at SS, +22.54 ps.
 
 10. Views
 =========
@@ -512,7 +516,7 @@ is now the input setup at SS, +26.66 ps.
 The hand-off views are listed below. ``make views`` writes them from the routed macro into
 ``build/zlbp/views/``, ``make targets`` writes the clock files there, and ``make hand-off`` copies the abstract,
 the timing models and the clock files into ``views/``, where sign-off holds them equal to the ones just built
-(views/README.rst). The committed views are those of the final layout, commit db56b7f.
+(views/README.rst). The committed views are those of release 1.2, the layout of commit e4a2e7a.
 
 =====================  =========================================================  ===================
 File                   Content                                                    Committed
@@ -548,10 +552,11 @@ SRAM derate of its own constraints is applied, because the pair's constraints le
 (``scripts/correlate.tcl``). The pair's constraints read the clock file beside the timing model of their corner,
 so that its port budgets count from the macros' registers.
 
-On every boundary path of the pair the models of commit db56b7f agreed with flat timing within 7.64 ps at SS,
-6.68 ps at TT and 4.53 ps at FF on 1,928 paths a corner (``make correlate`` on the pair routed on those views,
+On every boundary path of the pair the models of commit e4a2e7a agree with flat timing within 8.97 ps at SS,
+7.65 ps at TT and 5.64 ps at FF on 1,928 paths a corner (``make correlate`` on the pair routed on those views,
 ``build/correlate/report.txt``), against the limit of 15 ps. The largest difference at each corner is on the
-setup of ``u_west/scan_in[24]``. The models of commit 3a1f21e had agreed within 7.24, 6.30 and 4.66 ps on the
+setup of a scan input (``u_west/scan_in[26]`` at SS, ``u_east/scan_in[21]`` at TT and ``u_west/scan_in[19]`` at
+FF). The models of commit 3a1f21e had agreed within 7.24, 6.30 and 4.66 ps on the
 pair built from the hand-off files alone (runs/closure_pair.rst, section 3).
 
 11. What the Views Leave Out
@@ -574,7 +579,7 @@ The views leave out the items below, which the level above must allow for.
   SRAM power, and glitch power is left out of the workload's activity.
 - For ``rst_n`` and ``cfg_rst_n`` the models' setup arcs include the clock latency that the macro's bound on the
   reset paths leaves out, so they are pessimistic by about that latency. In the correlation on the views of
-  commit c17a10b that was up to 231 ps and 121 ps at SS. These paths were not judged in the correlation.
+  commit e4a2e7a that is up to 263 ps and 149 ps at SS. These paths are not judged in the correlation.
 - The abstract gives the obstructions in detail only within 2 um of the outline, so the level above cannot route
   over the macro.
 - The crossings of the reset pins into the macro's synchronizers are proved in the macro's own sign-off, but not
@@ -585,7 +590,7 @@ The views leave out the items below, which the level above must allow for.
 
 The pair's whole sign-off runs on the views of commit c17a10b (commit 99cbecf) and of commit 5b5676c (commit
 e619a22) left the items below open. Each was closed at its cause since, and checked by partial sign-off runs of
-the pair on the views of the final layout, commit db56b7f, or by the macro's own runs, as listed
+the pair on the views of release 1.0's layout, commit db56b7f, or by the macro's own runs, as listed
 (runs/closure_pair.rst). The pair's partial runs read the macro as its abstract and timing views, so their slack
 is an estimate and their LVS stops at the macro's pins. The pair's
 second whole run on the views of commit db56b7f (started on commit 02db9db) passed 28 checks, every one but its
@@ -630,63 +635,73 @@ Hold at FF on ``scan_in[1]``              views of c17a10b: -0.14 ps inside   th
 ========================================  ==================================  ==================================
 
 The slack, electrical, routing, lvs, parasitics and crossings checks of the pair were one partial run, and drc
-another, both on the views of commit db56b7f (runs/closure_pair.rst, section 4). Flat timing of the same pair
-gives the margins of sections 5.1 and 9.
+another, both on the views of commit db56b7f (runs/closure_pair.rst, section 4).
+
+On the views of release 1.2, commit e4a2e7a, the pair has been routed again and timed flat (sections 5.1 and 9),
+with +42.87 ps of setup at its outputs at SS, but no sign-off check of the pair has been run on them yet. The
+measures in the right-hand column are part of the flow and the abstract, and carry over to these views: the
+abstract at drawn size with the 1,006 cuts near its edges as obstructions, a bridge wire on each of the 105
+abutted nets, a buffer at every data input pin, pins with their own wire and the reset pins listed as crossings.
 
 13. Figures and Their Runs
 ==========================
 
-The measured figures of this datasheet come from the runs below. Unless a row says otherwise they are of the final
-layout, the routed macro of commit db56b7f, whose views are committed with it. When the macro is laid out again,
-each row is read anew from its source.
+The measured figures of this datasheet come from the runs below. Unless a row says otherwise they are of release
+1.2, the routed macro of commit e4a2e7a, whose views are committed with it. The rows of commit db56b7f are of
+release 1.0's layout and wait for the whole sign-off of release 1.2. When the macro is laid out again, each row is
+read anew from its source.
 
 ==========================================  ===================================================  ====================
 Figures                                     Source                                               Commit
 ==========================================  ===================================================  ====================
-Outline, pins, supply straps (2, 3, 8)      ``views/zlbp.lef``, ``scripts/pin_tables.py``        db56b7f
-                                            ``--check``, ``scripts/check_pins.py``
+Outline, pins, supply straps, edge cuts     ``views/zlbp.lef``, ``scripts/pin_tables.py``        e4a2e7a
+(2, 3, 8)                                   ``--check``, ``scripts/check_pins.py``
 Pair picture (2)                            ``make pair-picture``, runs/pair_layout.png          db56b7f
-Insertion, skew, SRAM clock pins, port      own clock report, ``build/targets/clock_*.log``      db56b7f
+Insertion, skew, SRAM clock pins, port      own clock report, ``build/targets/clock_*.log``      e4a2e7a
 registers, ring clock (5.1, 5.2)
-Output registers' flip-flops (5.1)          routed netlist ``build/zlbp/final.v``                db56b7f
-Port group slack and its margin (9)         own port group check, ``make targets``,              db56b7f
-                                            ``build/targets/port_margin_*.log``, and again
-                                            with ``MARGIN`` = 60
-Abutment and pair port slacks (5.1, 9)      own flat timing of the pair, ``make pair-budgets``,  db56b7f
+Port clock buffers (5.1), ``scan_en`` tree  own cell count, ``make cell-count``,                 e4a2e7a
+(7)                                         ``build/cell_count/report.txt``
+Output registers' flip-flops (5.1)          routed netlist ``build/zlbp/final.v``                e4a2e7a
+Port group slack and its margin (9)         own port group check with ``MARGIN`` = 60 in         e4a2e7a
+                                            ``make targets``,
+                                            ``build/targets/port_margin_*.log``
+Delay cells trimmed (9)                     ECO stage, ``build/zlbp/eco_trim.txt``               e4a2e7a
+Abutment and pair port slacks (5.1, 9)      own flat timing of the pair, ``make pair-budgets``,  e4a2e7a
                                             ``build/budgets/*.log``
-Input capacitance (9)                       ``scripts/check_edge_caps.py`` on                    db56b7f
+Input capacitance (9)                       ``scripts/check_edge_caps.py`` on                    e4a2e7a
                                             ``build/zlbp/views/zlbp_*.lib``
-Scan chains (7)                             ``build/zlbp/scan_chains.txt``                       db56b7f
-Scan shift (7)                              own scan shift, ``make scan-shift``                  db56b7f
+Scan chains (7)                             ``build/zlbp/scan_chains.txt``                       e4a2e7a
+Scan shift (7)                              own scan shift, ``make scan-shift``                  e4a2e7a
 Drop and power (8), hold (12)               sign-off ir, power and slack checks, eighth whole    db56b7f
                                             run, build/signoff/zlbp/report.json; estimates
-Correlation (10)                            own correlation, ``make correlate``,                 db56b7f
+Correlation (10), reset arcs (11)           own correlation, ``make correlate``,                 e4a2e7a
                                             ``build/correlate/report.txt``
-Reset arcs (11)                             own correlation, ``make correlate``                  1c70fb1 on c17a10b
 Open items (12)                             pair's whole runs, partial sign-off runs of the      99cbecf and e619a22,
                                             pair on the views (estimates),                       partial runs on
                                             runs/closure_pair.rst                                db56b7f
+Output drive (15)                           ``max_capacitance`` in ``views/zlbp_*.lib`` and      e4a2e7a and 1a07cdb
+                                            ``views/1.1/zlbp_*.lib``
 ==========================================  ===================================================  ====================
 
 14. Release 1.1
 ===============
 
-Release 1.1 is release 1.0 with one change of function, made as an ECO on release 1.0's routed macro: a register
+Release 1.1 was release 1.0 with one change of function, made as an ECO on release 1.0's routed macro: a register
 ``FLOOR_MIN`` in each lane, which sets a minimum for the floor of every bin (Zumbrota-LBP Beat Processor Macro,
 sections 3.4 and 5.3). Its reset value is zero, at which a release 1.1 macro behaves exactly as release 1.0.
 Release 1.0 refuses the offsets 0x014 and 0x024, so a read of ``FLOOR_MIN`` tells the two apart: release 1.0
 answers with the error bit, release 1.1 with the register's value. The outline, the pins, the supply straps, the
 clocks, the resets and the port budgets are those of release 1.0, and a level above that closes on release 1.0's
-views closes on release 1.1's without a change. The items below are what the level above sees change. The
-handed-off constraints keep every budget, and name as each budget's reference the register at the mean arrival of
+views closes on release 1.1's without a change. The items below are what the level above saw change. The
+handed-off constraints kept every budget, and named as each budget's reference the register at the mean arrival of
 the ECO's layout, which is another register than in release 1.0.
 
 14.1 Views
 ----------
 
-The views of release 1.1 are committed in ``views/1.1/`` beside those of release 1.0, and ``make eco-views``
-writes them from the ECO's layout into ``build/eco/views/``. The own view comparison (``make eco-view-compare``,
-``scripts/compare_views.py``) holds them to release 1.0's, as listed below for the layout of commit 1a07cdb.
+The views of release 1.1 are kept in ``views/1.1/``. They were written from the ECO's layout by ``make
+eco-views``, which runs at commit 0eabafd, and the own view comparison (``make eco-view-compare``,
+``scripts/compare_views.py``) held them to release 1.0's, as listed below for the layout of commit 1a07cdb.
 
 =====================================  ==========================  ===========================================
 Item                                   Bound                       Release 1.1 against release 1.0
@@ -702,16 +717,17 @@ Minimum period in the SS view          none                        ``clk`` 10.0 
                                                                    longer, both within their periods
 =====================================  ==========================  ===========================================
 
-The scan ports move most, because new clock loads and wires lie near the end registers of some chains. Their
-largest change, 4.6 ps on ``scan_out[17]``, is inside the bound, and in shift their budgets are 5 ns on each
+The scan ports moved most, because new clock loads and wires lay near the end registers of some chains. Their
+largest change, 4.6 ps on ``scan_out[17]``, was inside the bound, and in shift their budgets are 5 ns on each
 side.
 
 14.2 Scan
 ---------
 
-The 224 new flip-flops are scan flip-flops, each stitched into the chain of the register of release 1.0 beside it,
-right behind that register, so the order of release 1.0's flip-flops is kept. Six chains grow, as listed below
-from ``build/eco/scan_chains.txt``, and the others keep the lengths of section 7.
+The 224 flip-flops that the ECO added were scan flip-flops, each stitched into the chain of the register of
+release 1.0 beside it, right behind that register, so the order of release 1.0's flip-flops was kept. Six chains
+grew, as listed below from ``build/eco/scan_chains.txt``, and the others kept release 1.0's lengths (924
+flip-flops in chains 0 to 33, 916 in chain 34 and 252 in chain 35).
 
 =======  ===========  ===========
 Chain    Release 1.0  Release 1.1
@@ -725,9 +741,73 @@ Chain    Release 1.0  Release 1.1
 All 36   32,584       32,808
 =======  ===========  ===========
 
-The longest chain loads in 1,022 cycles, 10.22 us at 100 MHz. A level above that joins chain 17 of eight
-instances has 8,176 flip-flops in it. The project's scan test passed all 36 chains of release 1.1's routed
-netlist (``make eco-scan-shift``, commit 1a07cdb), and tester patterns of release 1.0 do not serve release 1.1.
+The longest chain of release 1.1 loads in 1,022 cycles, 10.22 us at 100 MHz. A level above that joins chain 17
+of eight instances has 8,176 flip-flops in it. The project's scan test passed all 36 chains of release 1.1's
+routed netlist (``make eco-scan-shift``, commit 1a07cdb), and tester patterns of release 1.0 do not serve release
+1.1.
+
+15. Release 1.2
+===============
+
+Release 1.2 keeps the function of release 1.1 and changes the timing of the records. ``FLOOR_MIN`` is as in
+release 1.1 (section 14), so a read of it still tells release 1.0 apart. Release 1.2 is a new layout of the whole
+macro from synthesis, commit e4a2e7a, by the flow of release 1.0 with the one addition of section 15.2. The
+outline, the pins, the supply straps, the clocks, the resets and the port budgets are those of releases 1.0 and
+1.1, and the pin tables of section 3 are unchanged. The timing models, the clock files and the scan chains are
+new, so a level above that closed on release 1.1's views must be timed again on those of release 1.2. The items
+below are what it sees change.
+
+15.1 Record timing
+------------------
+
+The records of the beam with strobe S leave in the last n of the cycles S + d + 4,261 to S + d + 4,268, where n
+is the number of accepted entries and d the beam's sample delay (0 to 31). The latency from the frame's last
+sample at the pins, in cycle S + d + 1,023, to the beam's last record is 3,245 cycles for every d. The last
+records of two beams of a lane sent back to back are 1,024 cycles apart plus the change of d between them
+(interface description, section 5). In releases 1.0 and 1.1 the records left in cycles S + 4,261 to S + 4,268
+whatever d, so their latency from the frame's last sample was 3,245 - d. A record sink that takes records on
+``pt_valid`` needs no change. One that waits a fixed time after the strobe must add d.
+
+15.2 Layout and views
+---------------------
+
+The ECO stage of the flow, on the routed database, now also gives each delay cell on a neighbour input path the
+smallest delay cell that keeps the input's hold at FF within the 5 ps route margin (section 9). The views of the
+new layout are committed in ``views/`` (section 10). The clock figures are listed below against those of release
+1.1 (section 14.1).
+
+===================================  ===========================  ===========================
+Item                                 Release 1.1                  Release 1.2
+===================================  ===========================  ===========================
+Mean ``clk`` arrival, SS / TT / FF   274.2 / 213.8 / 182.9 ps     291.8 / 228.0 / 194.6 ps
+``clk`` insertion, SS / TT / FF      328.0 / 252.7 / 220.6 ps     342.8 / 271.7 / 234.9 ps
+``clk`` skew, SS / TT / FF           54.6 / 34.8 / 32.9 ps        49.5 / 40.7 / 37.1 ps
+===================================  ===========================  ===========================
+
+The mean arrival is 17.6 ps later at SS and 11.7 ps later at FF, well beyond the 5 ps that held release 1.1 to
+release 1.0, so the level above reads the new clock files beside the new timing models. The port budgets count
+from that arrival (section 9).
+
+Some neighbour outputs are driven by smaller cells than in release 1.1, so their ``max_capacitance`` in the
+timing models is lower. ``nbre_out[35]``, for example, now takes at most 23.04 fF, against 92.16 fF in release
+1.1's view. Of the 96 neighbour outputs, 22 have a ``max_capacitance`` of 23.04 fF and 18 one of 46.08 fF,
+against 21 and one in release 1.1. The least ``max_capacitance`` of any output is 23.04 fF, well above the 4 fF
+and 10 fF into which the outputs are timed. The port group check at the budgets of section 9 passed at every
+corner with its 60 ps output margin, and the flat timing of the pair met every item (sections 5.1 and 9), so those
+budgets hold for release 1.2.
+
+15.3 Scan
+---------
+
+The chains are stitched anew by location (section 7). Release 1.2 has 36 chains, the longest of 933 flip-flops,
+against 1,022 in release 1.1. Tester patterns of release 1.0 or 1.1 do not serve release 1.2.
+
+15.4 Sign-off
+-------------
+
+The whole sign-off of release 1.2 has not been run yet. Until it is, the drop and power of section 8 and the
+macro's hold figure of section 12 are those of release 1.0's layout, commit db56b7f, and the pair's sign-off
+checks of section 12 stand for the views of that layout.
 
 Appendix A. Pin List
 ====================
