@@ -13,8 +13,10 @@ The ``zlbp`` macro has five interfaces: the ADC lanes on the south edge, the poi
 neighbour-list buses on the west and east edges, the configuration ring from west to east, and the clock, reset and
 test pins at the south centre. Vectors are packed per lane with lane 0 in the low bits. The figures below are for
 ``LANES`` = 2. The formats, rounding and cycle counts behind these ports are in the specification, Zumbrota-LBP Beat
-Processor Macro, sections 2 to 7. Release 1.1 adds the register ``FLOOR_MIN`` (section 8) and leaves the ports as
-they are in release 1.0.
+Processor Macro, sections 2 to 7. This description is of release 1.2. Release 1.1 added the register ``FLOOR_MIN``
+(section 8) and left the ports as they are in release 1.0. Release 1.2 keeps them and moves each beam's records by
+its sample delay d (section 5). In releases 1.0 and 1.1 the records leave in cycles S + 4,261 to S + 4,268 whatever
+d, so their latency from the frame's last sample is 3,245 - d.
 
 2. Ports
 ========
@@ -55,8 +57,9 @@ the macro's M8 mesh ends inside the outline (Zumbrota-LBP Integration Datasheet,
 ==============
 
 Every port has a register next to its pin, with only buffers or delay cells between them. The budgets below count
-from the mean clock arrival at the macro's registers. The west and east port registers hang on one branch of the
-clock tree, with input registers never later than output registers.
+from the mean clock arrival at the macro's registers. The west and east port registers hang on clock buffers of
+their own, the input registers near the mean arrival and the output registers after it (Zumbrota-LBP Integration
+Datasheet, section 5.1).
 
 =================  ===========  =========  =========  ==================================================
 Ports              Clock        Min (ps)   Max (ps)   Note
@@ -126,7 +129,7 @@ The sequence to configure one instance n (counting from 0 at the west end of the
 
 1. Write the window table (space 5) and each lane's calibration table (spaces 1 and 2) with hops = n while the
    lanes are idle.
-2. Write ``RATIO`` and ``DECAY`` of each lane, and in release 1.1 ``FLOOR_MIN``.
+2. Write ``RATIO``, ``DECAY`` and, from release 1.1 on, ``FLOOR_MIN`` of each lane.
 3. Write ``CONTROL`` with the run bits. The start clears the floor table in 256 cycles.
 4. Send strobes and samples.
 

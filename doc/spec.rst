@@ -34,9 +34,11 @@ edge that ends it.
 1.2 Releases
 ------------
 
-This document describes releases 1.0 and 1.1. Release 1.1 adds one register per lane, ``FLOOR_MIN``, which sets a
-minimum for the floor of every bin (sections 3.4 and 5.3), and changes nothing else. With ``FLOOR_MIN`` at zero, its
-reset value, a release 1.1 macro behaves exactly as release 1.0. Release 1.0 refuses the offsets of ``FLOOR_MIN``.
+This document describes release 1.2. Release 1.1 added one register per lane, ``FLOOR_MIN``, which sets a minimum
+for the floor of every bin (sections 3.4 and 5.3). With ``FLOOR_MIN`` at zero, its reset value, the floor rules are
+those of release 1.0, which refuses the offsets of ``FLOOR_MIN``. Release 1.2 opens the record slots of each beam d
+cycles later, d being its sample delay (4.1). In releases 1.0 and 1.1 the records leave in cycles S + 4,261 to
+S + 4,268 whatever d, so their latency from the frame's last sample is 3,245 - d.
 
 2. Data Path of One Lane
 ========================
@@ -704,7 +706,7 @@ under one, so the planned size is the measured one below.
 
 The planned size of each unit of a lane is listed below beside the earlier estimate. The figures are counts of
 logic cells, without fill, decaps and taps, made by ``scripts/cell_count.py`` (``make cell-count``, commit
-b4a933a) on the synthesized netlist and the routed DEF and netlist of the final layout, commit db56b7f. A cell
+b4a933a) on the synthesized netlist and the routed DEF and netlist of release 1.0's layout, commit db56b7f. A cell
 that layout adds is counted with the unit whose cells it drives.
 
 ===========================================  ========  ===========  ===========  ===========  ===========
