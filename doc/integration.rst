@@ -46,9 +46,8 @@ Obstructions                in detail at drawn size within 2 um of the outline, 
 The placement step is the least common multiple of the row height (0.27 um), the site (0.054 um) and the track
 pitches of M4 to M9 (0.048, 0.064 and 0.080 um), so that every pin of every instance lands on a track of the
 level above. The abutment pitch is 18 such steps. The pair places its instances 8.64 um inside its die, as
-drawn below from its routed DEF on the views of release 1.0's layout, commit db56b7f (``make pair-picture``),
-with cell density from dark to light, SRAMs in orange and pins in yellow. The pair routed on the views of commit
-e4a2e7a has the same die, 328.32 um by 324.00 um, with its instances at the same places.
+drawn below from its routed DEF on the views of commit e4a2e7a (``make pair-picture``), with cell density from
+dark to light, SRAMs in orange and pins in yellow. Its die is 328.32 um by 324.00 um.
 
 .. image:: ../runs/pair_layout.png
    :width: 330
@@ -656,7 +655,7 @@ Figures                                     Source                              
 ==========================================  ===================================================  ====================
 Outline, pins, supply straps, edge cuts     ``views/zlbp.lef``, ``scripts/pin_tables.py``        e4a2e7a
 (2, 3, 8)                                   ``--check``, ``scripts/check_pins.py``
-Pair picture (2)                            ``make pair-picture``, runs/pair_layout.png          db56b7f
+Pair picture (2)                            ``make pair-picture``, runs/pair_layout.png          e4a2e7a
 Insertion, skew, SRAM clock pins, port      own clock report, ``build/targets/clock_*.log``      e4a2e7a
 registers, ring clock (5.1, 5.2)
 Port clock buffers (5.1), ``scan_en`` tree  own cell count, ``make cell-count``,                 e4a2e7a
