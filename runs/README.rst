@@ -478,3 +478,46 @@ beside this file under the run's name.
      - 0 outside the stock rules
      - not recorded
      - 3 of 3 items passed in each draw
+   * - release_1.2 (section 2), run 1
+     - 4916f3a with the RTL of b0645d2
+     - layout to GDS and views, own checks; sign-off slack and electrical alone
+     - +22.3 (flow), +25.7 (sign-off)
+     - 0
+     - +7.1 (flow, FF), +5.5 (sign-off)
+     - none
+     - 0 (router)
+     - 22,157
+     - port group check fails: setup at SS 23.9 ps (``nbre_in``) and 28.8 ps (``nbrw_in``) against 60 ps, the
+       inputs' delay cells 27 to 40 ps over the route margin at FF
+   * - release_1.2 (section 2), run 2
+     - run 1 with the hold repairs of placement and global route kept off the neighbour inputs (in e4a2e7a)
+     - layout to GDS and views, own checks
+     - +21.9 (flow)
+     - 0
+     - +5.0 (flow, FF)
+     - none
+     - 0 (router)
+     - 22,160
+     - the repair on extracted wires overshoots the same way: ``nbre_in`` 23.6 ps, ``nbrw_in`` 38.8 ps
+   * - release_1.2 (section 2), trim
+     - e4a2e7a
+     - run 2 with the ECO stage's trim of the neighbour inputs' delay cells, to GDS and views; own checks; pair
+       layout, flat budgets and correlation; sign-off slack, electrical, power and ir alone
+     - +21.9 (flow), sign-off in section 4
+     - 0
+     - +4.5 (ECO stage, FF)
+     - none
+     - 0 (router)
+     - 22,157
+     - 109 delay cells made smaller; port groups 72.3 ps (``nbre_in``) and up at SS; every own check passes;
+       the latest edge input register 2.1 ps after the earliest output register at SS (plan's rule missed)
+   * - release_1.2 (section 2), output branches
+     - e4a2e7a with BUFx4f on the output port branches (not committed)
+     - layout to GDS and views, own targets
+     - +22.1 (flow)
+     - 0
+     - +5.0 (ECO stage, FF)
+     - none
+     - 0 (router)
+     - 22,158
+     - inputs still after outputs (+1.8, +1.5, +6.0 ps), skew 53.0 ps, ``nbre_in`` 65.7 ps: not taken
