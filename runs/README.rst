@@ -521,3 +521,13 @@ beside this file under the run's name.
      - 0 (router)
      - 22,158
      - inputs still after outputs (+1.8, +1.5, +6.0 ps), skew 53.0 ps, ``nbre_in`` 65.7 ps: not taken
+   * - release_1.2 (section 2), input branches
+     - 90c1245 with BUFx16f on the input port branches (not committed)
+     - layout to GDS and views, own targets
+     - not read
+     - not read
+     - +5.0 (ECO stage, FF)
+     - none
+     - not read
+     - not recorded
+     - inputs further after outputs (+4.6, +5.3, +8.0 ps), skew 45.2 ps, ``nbre_in`` 66.0 ps: not taken

@@ -81,7 +81,9 @@ The clock report also shows the latest west and east input register after the ea
 +2.1 ps at SS, +1.7 at TT and +4.9 at FF, where release 1.0 had them 2.4, 3.7 and 2.6 ps before. The late inputs
 are three runs of ``nbre_in`` (296.6 to 299.5 ps at SS) whose branch buffers hang on a late net one level up
 their leaf, and the early outputs a run of ``nbre_out`` at 297.4 ps. A trial with the weaker BUFx4f on the output
-runs (not committed) gave +1.8, +1.5 and +6.0 ps, a skew of 53.0 ps and less port margin, so it was not taken.
+runs (not committed) gave +1.8, +1.5 and +6.0 ps, a skew of 53.0 ps and less port margin, and one with the
+stronger BUFx16f on the input runs +4.6, +5.3 and +8.0 ps, since each placement moves the late and early runs
+elsewhere. Neither was taken.
 The rule stays unmet (section 5).
 
 The layout of commit e4a2e7a gave the figures below from the project's own checks. Releases 1.0 and 1.1 are
