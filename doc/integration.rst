@@ -394,21 +394,20 @@ SRAM                      Count   Each (mW)    Total (mW)
 Every other SRAM          13      2            26
 ========================  ======  ===========  ==========
 
-The static drop and the power of the macro are listed below, from the sign-off ir and power checks of the eighth
-whole run on release 1.0's layout (commit db56b7f), on the workload at TT with the ring clock at 10 ns and ideal
-supplies at the 14 pin shapes of each net. Both rest on the assumed SRAM power and are estimates. The whole
-sign-off of release 1.2's layout has not been run yet, so its drop and power are not yet measured.
+The static drop and the power of the macro are listed below, from the sign-off ir and power checks of the release
+run of release 1.2 (commit d660e27, the layout of commit e4a2e7a), on the workload at TT with the ring clock at
+10 ns and ideal supplies at the 14 pin shapes of each net. Both rest on the assumed SRAM power and are estimates.
 
 ==================================  ===========================================================
 Figure                              Value
 ==================================  ===========================================================
-Drop on ``VDD``                     1.12% (7.87 mV), at the register file of lane 0's FFT stage 3
+Drop on ``VDD``                     1.12% (7.86 mV), at the register file of lane 0's FFT stage 3
                                     at (6.3, 156.5) um
-Drop on ``VSS``                     1.51% (10.5 mV), at the clock buffer at (58.8, 158.2) um
+Drop on ``VSS``                     1.29% (9.04 mV), at the clock buffer at (58.8, 185.8) um
 Limit in the macro                  2% of the supply
 Left to the level above             1% of the supply, 7.0 mV at 0.70 V, on each rail
-Power, workload at TT               70.5 mW, of it SRAMs 50.4, registers 10.8, clock 5.6, logic 3.7
-Current at 0.70 V                   about 101 mA an instance, 806 mA for a row of eight
+Power, workload at TT               70.7 mW, of it SRAMs 50.4, registers 10.7, clock 5.9, logic 3.6
+Current at 0.70 V                   about 101 mA an instance, 808 mA for a row of eight
 ==================================  ===========================================================
 
 The 1% is counted from the supply of the level above to the M9 pins of each instance, with every instance of the
@@ -636,19 +635,20 @@ Hold at FF on ``scan_in[1]``              views of c17a10b: -0.14 ps inside   th
 The slack, electrical, routing, lvs, parasitics and crossings checks of the pair were one partial run, and drc
 another, both on the views of commit db56b7f (runs/closure_pair.rst, section 4).
 
-On the views of release 1.2, commit e4a2e7a, the pair has been routed again and timed flat (sections 5.1 and 9),
-with +42.87 ps of setup at its outputs at SS, but no sign-off check of the pair has been run on them yet. The
-measures in the right-hand column are part of the flow and the abstract, and carry over to these views: the
-abstract at drawn size with the 1,006 cuts near its edges as obstructions, a bridge wire on each of the 105
-abutted nets, a buffer at every data input pin, pins with their own wire and the reset pins listed as crossings.
+The measures in the right-hand column are part of the flow and the abstract, and carry over to the views of
+release 1.2: the abstract at drawn size with the 1,006 cuts near its edges as obstructions, a bridge wire on each
+of the 105 abutted nets, a buffer at every data input pin, pins with their own wire and the reset pins listed as
+crossings. On those views, commit e4a2e7a, the pair was routed again, and the whole sign-off of the pair in the
+release run of release 1.2 (commit d660e27) passed 28 checks, slack (setup +21.4 ps at SS, hold +18.3 ps at FF),
+lvs, drc (218 of the die's 1,089 windows), parasitics, electrical, routing, crossings, mutants and levels among
+them. The macro's own run in it met hold at every corner, +3.5 ps at FF.
 
 13. Figures and Their Runs
 ==========================
 
 The measured figures of this datasheet come from the runs below. Unless a row says otherwise they are of release
-1.2, the routed macro of commit e4a2e7a, whose views are committed with it. The rows of commit db56b7f are of
-release 1.0's layout and wait for the whole sign-off of release 1.2. When the macro is laid out again, each row is
-read anew from its source.
+1.2, the routed macro of commit e4a2e7a, whose views are committed with it. When the macro is laid out again,
+each row is read anew from its source.
 
 ==========================================  ===================================================  ====================
 Figures                                     Source                                               Commit
@@ -671,13 +671,14 @@ Input capacitance (9)                       ``scripts/check_edge_caps.py`` on   
                                             ``build/zlbp/views/zlbp_*.lib``
 Scan chains (7)                             ``build/zlbp/scan_chains.txt``                       e4a2e7a
 Scan shift (7)                              own scan shift, ``make scan-shift``                  e4a2e7a
-Drop and power (8), hold (12)               sign-off ir, power and slack checks, eighth whole    db56b7f
-                                            run, build/signoff/zlbp/report.json; estimates
+Drop and power (8), hold (12)               sign-off ir, power and slack checks, release run,    d660e27
+                                            build/signoff/zlbp/report.json; estimates
 Correlation (10), reset arcs (11)           own correlation, ``make correlate``,                 e4a2e7a
                                             ``build/correlate/report.txt``
 Open items (12)                             pair's whole runs, partial sign-off runs of the      99cbecf and e619a22,
                                             pair on the views (estimates),                       partial runs on
-                                            runs/closure_pair.rst                                db56b7f
+                                            runs/closure_pair.rst; the pair's whole run in the   db56b7f; d660e27
+                                            release run of release 1.2
 Output drive (15)                           ``max_capacitance`` in ``views/zlbp_*.lib`` and      e4a2e7a and 1a07cdb
                                             ``views/1.1/zlbp_*.lib``
 ==========================================  ===================================================  ====================
@@ -804,9 +805,10 @@ against 1,022 in release 1.1. Tester patterns of release 1.0 or 1.1 do not serve
 15.4 Sign-off
 -------------
 
-The whole sign-off of release 1.2 has not been run yet. Until it is, the drop and power of section 8 and the
-macro's hold figure of section 12 are those of release 1.0's layout, commit db56b7f, and the pair's sign-off
-checks of section 12 stand for the views of that layout.
+``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of commit d660e27 rebuilt the layout of commit e4a2e7a
+byte for byte and gave SIGNOFF PASS for the macro (29 checks) and for the pair on its views (28 checks), and every
+own check passed. The macro meets setup by +30.4 ps at SS and hold by +3.5 ps at FF, with a drop of 1.12% on
+``VDD`` and 1.29% on ``VSS`` and 70.7 mW on the workload (section 8).
 
 Appendix A. Pin List
 ====================

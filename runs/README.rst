@@ -531,3 +531,14 @@ beside this file under the run's name.
      - not read
      - not recorded
      - inputs further after outputs (+4.6, +5.3, +8.0 ps), skew 45.2 ps, ``nbre_in`` 66.0 ps: not taken
+   * - release_1.2 (section 4)
+     - d660e27
+     - ``make signoff SIGNOFF_FLAGS=--record`` as one command from a clean clone: layout of the macro and the pair
+       rebuilt, both levels signed off, then the own checks
+     - +30.4 (macro), +21.4 (pair)
+     - 0
+     - +3.5 (macro, FF), +18.3 (pair)
+     - none
+     - 0
+     - 21,955 (macro)
+     - SIGNOFF PASS at both levels (29 and 28 checks); every own check passes; exit 0 in 2 h 10 min

@@ -68,12 +68,12 @@ cells' nets again (commit e4a2e7a):
     ff hold wns before 5.00
     ff hold wns after the trim 4.53, 109 delay cells made smaller
 
-===============  ================  ================  ================  ================
-Group            Setup at SS, run 1  Setup at SS, trim  Hold at FF, run 1  Hold at FF, trim
-===============  ================  ================  ================  ================
-``nbrw_in``      28.8 ps           87.2 ps           29.3 ps           9.8 ps
-``nbre_in``      23.9 ps           72.3 ps           27.7 ps           8.8 ps
-===============  ================  ================  ================  ================
+===============  ==================  =================  ==================  =================
+Group            Setup at SS, run 1  Setup at SS, trim  Hold at FF, run 1   Hold at FF, trim
+===============  ==================  =================  ==================  =================
+``nbrw_in``      28.8 ps             87.2 ps            29.3 ps             9.8 ps
+``nbre_in``      23.9 ps             72.3 ps            27.7 ps             8.8 ps
+===============  ==================  =================  ==================  =================
 
 Of the 109 cells, 88 went from HB3 to HB1. The router reported no violation after the trim.
 
@@ -136,3 +136,88 @@ their own wire, the tables of the neighbour outputs differ by up to 750 ps at th
 cells now drive some of them (``nbre_out[35]`` takes at most 23.04 fF, against 92.16 fF), and the mean ``clk``
 arrival is 17.6 ps later at SS. Release 1.2 is therefore no drop-in for release 1.1's views, and the level above
 times again on the new ones (Zumbrota-LBP Integration Datasheet, section 15).
+
+4. The Release Run
+==================
+
+``make signoff SIGNOFF_FLAGS=--record`` ran as one command on a clean clone of commit d660e27, with empty build and
+home folders and the environment cleared but for the tool paths, and exited 0 after 7,801 s (2 h 10 min). It
+synthesized and laid out the macro, wrote the views, laid out the pair on them, ran the whole sign-off of the
+macro and then of the pair at 4 cores, each with ``--record``, and then the own checks. The routed DEF came out
+byte for byte equal to that of the build folder in which the runs of section 2 were made, and the views equal to
+those committed in ``views/``, as the rebuilt check found. The commits after d660e27 hold records and documents.
+
+4.1 The Macro
+-------------
+
+The whole run of ``zlbp`` took 69 minutes and gave SIGNOFF PASS with 29 checks passing; frozen, antenna, levels,
+faults and record did not apply.
+
+::
+
+    PASS  slack        36 of 36 items passed, 1082 s
+    PASS  clocks       16 of 16 items passed, 1963 s
+    PASS  ir           2 of 2 items passed, 2747 s
+    PASS  drc          3 of 3 items passed, 3894 s
+    PASS  mutants      2 of 2 items passed, 4111 s
+    SIGNOFF PASS zlbp: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+==========================================  ====================================================
+Figure                                      Value
+==========================================  ====================================================
+Setup at SS                                 +30.4 ps
+Hold at SS, TT, FF                          +34.2, +18.2, +3.5 ps
+Port registers against the mean, SS         29.7 ps at most (``u_link.nbre_out[32]``), bound 34.7
+Clock pin slew at TT                        43.4 ps, bound 60
+Drop                                        1.12% on VDD, 1.29% on VSS
+Power, workload at TT                       70.7 mW
+Latency from the frame's last sample        3,245 cycles in every run, spread 0
+Beam period                                 1,024 cycles
+Coverage                                    98.2% of lines, 97.3% of branches
+Mutants                                     29 of 30, 18 of 20 (survivors 16, 102 and 106)
+DRC                                         0 violations on 100 of 496 windows; 62,114 markers in 14
+                                            stock rules, not judged
+LVS                                         0 shorts, 0 of 132,359 nets open
+==========================================  ====================================================
+
+The worst hold at FF is lane 1's FFT stage 1, ``held_n[1]`` to ``read_word[52]``.
+
+4.2 The Pair
+------------
+
+The whole run of ``zlbp_pair`` took about 55 minutes and gave SIGNOFF PASS with 28 checks passing; frozen, antenna,
+rebuilt, goals, faults and record did not apply.
+
+::
+
+    PASS  mutants      2 of 2 items passed, 2024 s
+    PASS  drc          3 of 3 items passed, 3288 s
+    PASS  levels       1 of 1 items passed, 0 s
+    SIGNOFF PASS zlbp_pair: 28 passed; not applicable: frozen, antenna, rebuilt, goals, faults, record
+
+==========================================  ====================================================
+Figure                                      Value
+==========================================  ====================================================
+Setup at SS                                 +21.4 ps
+Hold at SS, TT, FF                          +65.8, +35.7, +18.3 ps
+Drop                                        0.24% on VDD, 0.26% on VSS (bound 1%)
+Power                                       141.5 mW
+Latency and beam period                     3,245 and 1,024 cycles
+Mutants                                     29 of 30, 18 of 20 (survivors 33, 96 and 105)
+DRC                                         0 violations on 218 of 1,089 windows
+==========================================  ====================================================
+
+4.3 Own Checks
+--------------
+
+The own checks at the end of the run gave the figures of section 3 again: every port group 72.3 ps or more at SS,
+the pair's flat budgets +22.54 ps (inputs) and +42.87 ps (outputs) at SS, correlation within 15 ps, 36 of 36
+chains, the route check and the clock slew at every corner passing.
+
+5. Not Run and Open
+===================
+
+The release bars (``--release``) are treated in the README, section 2. DRC ran on 100 of the macro's 496 windows
+and 218 of the pair's 1,089, the seeds' default draws, and on no other draw. The latest west and east input
+register comes after the earliest output register (section 2), and hold at FF is +3.5 ps, under the route margin
+of 5 ps.
