@@ -542,3 +542,14 @@ beside this file under the run's name.
      - 0
      - 21,955 (macro)
      - SIGNOFF PASS at both levels (29 and 28 checks); every own check passes; exit 0 in 2 h 10 min
+   * - release_1.2 (section 4.4)
+     - e49bb94
+     - ``make signoff SIGNOFF_FLAGS=--release`` as one command from a clean clone, beside an integration run
+     - +30.4 (macro)
+     - 0
+     - +3.5 (macro, FF)
+     - none
+     - 0 (macro)
+     - 21,955 (macro)
+     - macro SIGNOFF PASS under the release bars (30 checks, record included); the pair's run had not ended at
+       landing, its verdict unknown

@@ -214,10 +214,19 @@ The own checks at the end of the run gave the figures of section 3 again: every 
 the pair's flat budgets +22.54 ps (inputs) and +42.87 ps (outputs) at SS, correlation within 15 ps, 36 of 36
 chains, the route check and the clock slew at every corner passing.
 
+4.4 The Release Bars
+--------------------
+
+``make signoff SIGNOFF_FLAGS=--release`` ran as one command on a clean clone of commit e49bb94, which holds the
+figures of section 4 in runs/signoff.csv. The macro's run gave SIGNOFF PASS with 30 checks, the record check
+among them (18 of 18 items within their bounds), ``release`` true and nothing left out. The pair's run had passed
+every check it had reported, mutants and lvs among them, with its DRC still running, when the work landed, so
+its verdict under the bars is not known.
+
 5. Not Run and Open
 ===================
 
-The release bars (``--release``) are treated in the README, section 2. DRC ran on 100 of the macro's 496 windows
+The pair's run under the release bars did not end before the work landed (section 4.4). DRC ran on 100 of the macro's 496 windows
 and 218 of the pair's 1,089, the seeds' default draws, and on no other draw. The latest west and east input
 register comes after the earliest output register (section 2), and hold at FF is +3.5 ps, under the route margin
 of 5 ps.
