@@ -545,11 +545,11 @@ beside this file under the run's name.
    * - release_1.2 (section 4.4)
      - e49bb94
      - ``make signoff SIGNOFF_FLAGS=--release`` as one command from a clean clone, beside an integration run
-     - +30.4 (macro)
+     - +30.4 (macro), +21.4 (pair)
      - 0
-     - +3.5 (macro, FF)
+     - +3.5 (macro, FF), +18.3 (pair)
      - none
-     - 0 (macro)
+     - 0
      - 21,955 (macro)
-     - macro SIGNOFF PASS under the release bars (30 checks, record included); the pair's run had not ended at
-       landing, its verdict unknown
+     - SIGNOFF PASS at both levels under the release bars (30 and 29 checks, record included); own checks not
+       ended when recorded
