@@ -90,21 +90,26 @@ macro from an all-unknown state with its lanes stopped.
      - passed at the pair level (commit db56b7f): hold across the abutment +88.3 ps at FF in flat timing of the
        pair, and sign-off's slack of the pair met at every corner (release run, commit 36a8943); views and flat timing agree within 7.64 ps (own correlation); the latest edge input register comes
        2.4 ps before the earliest output register at SS, 2.6 at FF (own clock report; runs, Closure of the
-       Macro zlbp, section 3)
+       Macro zlbp, section 3). Release 1.2 (layout of commit e4a2e7a): hold across the abutment +74.17 ps at FF
+       (own flat timing), sign-off's slack of the pair met, hold +18.3 ps (release run, commit d660e27), views and
+       flat timing within 8.97 ps; open: the latest edge input register comes 2.1 ps after the earliest output
+       register at SS and 4.9 ps at FF (own clock report, signoff/pending)
    * - R10
      - Seven complex twiddle multipliers brought the design to about 117,000 cells.
      - high
      - Radix-2^2 FFT with four twiddle multipliers a lane, Booth encoding.
      - first synthesis, cell count by unit (runs, cell count record)
      - open: 121,510 at first, 111,168 after the multiplier rework, above 105,000; the specification now plans
-       the measured 111,031 synthesized and 122,559 placed cells (own cell count, commit db56b7f)
+       the measured 111,031 synthesized and 122,559 placed cells (own cell count, commit db56b7f); release 1.2
+       has 111,983 synthesized and 124,253 placed (own cell count, commit e4a2e7a)
    * - R11
      - The logic budget assumed SLVT flip-flops, and one stage could not hold a complex product tree.
      - high
      - Every multiplier has three stages, and the latency carries them.
      - placed timing at SS within 5% of the period; SLVT share in the placement report
      - passed after routing: setup +26.1 ps in sign-off's slack check (eighth whole run, commit db56b7f);
-       SLVT 10.3% (own target check, commit db56b7f)
+       SLVT 10.3% (own target check, commit db56b7f); release 1.2: setup +30.4 ps (release run, commit
+       d660e27), SLVT 9.5% (own target check, commit e4a2e7a)
    * - R12
      - The SRAM Liberty charges every clock edge, far above the assumed power, and the drop split was inverted.
      - medium
@@ -113,7 +118,8 @@ macro from an all-unknown state with its lanes stopped.
      - passed at the macro (eighth whole sign-off run, commit db56b7f): power 70.5 mW, drop 1.12% on VDD and
        1.51% on VSS, estimates on the assumed SRAM power. At the pair (release run, commit 36a8943, views of
        db56b7f): power 141.2 mW with the ring clock at 10 ns, drop 0.229% on VDD and 0.246% on VSS, within the
-       1% left to the level above
+       1% left to the level above. Release 1.2 (release run, commit d660e27): 70.7 mW, drop 1.12% on VDD and
+       1.29% on VSS at the macro; 141.5 mW and 0.24% and 0.26% at the pair
    * - R13
      - Two stacked spectrum buffers did not fit the north half as drawn.
      - medium
@@ -218,3 +224,39 @@ same way. Each finding below gives the failing case, its severity, the fix, and 
        patched RTL; correlation (7.64 ps) and the flat budgets passed; the pair's whole sign-off gave SIGNOFF PASS
        with 28 checks (on the first round's views, commit d15e2b1, as well), and with 29 under the release bars in the
        release run of commit 2d8e421, where correlation and the flat budgets passed again
+
+3. Release 1.2 Findings
+=======================
+
+The findings below led to release 1.2, a new layout of the RTL with ``FLOOR_MIN`` and the record slots moved by
+each beam's sample delay. Each gives the failing case, its severity, the fix, and the run that covers it.
+
+.. list-table:: Release 1.2 review findings
+   :header-rows: 1
+   :widths: 5 35 7 30 13 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - L1
+     - Back-to-back beams of one lane with sample delays 0, 31 and 7 left their last records 3,245, 3,214 and 3,238
+       cycles after their frames' last samples, since every unit after the ingest runs at a fixed offset from the
+       strobe.
+     - high
+     - The parameter queue keeps each beam's sample delay d, and the stitcher opens the record window d cycles
+       after the decision (spec 4, 4.1). The testbench counts the latency from the frame's last sample.
+     - ``params`` (d = 0, 31 and 7 back to back) and the latency figure of every run at both levels
+     - passed on the RTL, the synthesized and the routed netlist: latency 3,245 cycles in every run, spread 0
+       (release run, commit d660e27); ``params`` failed on release 1.1's RTL
+   * - L2
+     - On the first layout of release 1.2 the hold repair on extracted wires left the neighbour inputs 27 to 40 ps
+       of hold at FF, and their setup margin at SS fell to 23.9 ps against 60.
+     - medium
+     - The ECO stage at FF gives each delay cell on a neighbour input the smallest cell that keeps hold at FF within
+       the route margin.
+     - own port group check (``make targets``); sign-off slack
+     - passed: ``nbre_in`` 72.3 ps and ``nbrw_in`` 87.2 ps at SS (own port group check, commit e4a2e7a); hold
+       +3.5 ps at FF (release run, commit d660e27)
