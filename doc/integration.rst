@@ -807,8 +807,7 @@ against 1,022 in release 1.1. Tester patterns of release 1.0 or 1.1 do not serve
 
 ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of commit d660e27 rebuilt the layout of commit e4a2e7a
 byte for byte and gave SIGNOFF PASS for the macro (29 checks) and for the pair on its views (28 checks), and every
-own check passed. The macro meets setup by +30.4 ps at SS and hold by +3.5 ps at FF, with a drop of 1.12% on
-``VDD`` and 1.29% on ``VSS`` and 70.7 mW on the workload (section 8).
+own check passed. Its drop and power are those of section 8, and its hold at FF is +3.5 ps (section 12).
 
 Appendix A. Pin List
 ====================
