@@ -551,5 +551,5 @@ beside this file under the run's name.
      - none
      - 0
      - 21,955 (macro)
-     - SIGNOFF PASS at both levels under the release bars (30 and 29 checks, record included); own checks not
-       ended when recorded
+     - SIGNOFF PASS at both levels under the release bars (30 and 29 checks, record included); every own check
+       passes; exit 0 in 2 h 40 min

@@ -221,12 +221,13 @@ chains, the route check and the clock slew at every corner passing.
 figures of section 4 in runs/signoff.csv. The macro's run gave SIGNOFF PASS with 30 checks, the record check
 among them (18 of 18 items within their bounds), ``release`` true and nothing left out. The pair's run gave SIGNOFF
 PASS with 29 checks, the record check included, setup +21.4 ps and hold +18.3 ps. The own checks that follow
-had not ended when this was written.
+passed with the figures of section 3, and the run exited 0 after 9,612 s (2 h 40 min), slower than section 4's
+because an integration run shared the machine.
 
 5. Not Run and Open
 ===================
 
-The own checks of the run under the release bars had not ended when this was written (section 4.4). DRC ran on 100 of the macro's 496 windows
+Every run of this record ended. DRC ran on 100 of the macro's 496 windows
 and 218 of the pair's 1,089, the seeds' default draws, and on no other draw. The latest west and east input
 register comes after the earliest output register (section 2), and hold at FF is +3.5 ps, under the route margin
 of 5 ps.
